@@ -1,0 +1,202 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the block
+implementation specification and the plan. A second set of cases, found by
+reading the plan against the specification, followed later. Each row gives the
+failing case, its severity, the fix now in the plan and the test or run that
+covers it. Test names are the bench's ``+test=`` runs (see ``tb/README.rst``)
+and the unit tests in ``tests/unit``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - 4-root mode, occasions back to back: the next occasion's first spectrum
+       writes in bit-reversed order while the readout runs in natural order,
+       so profile entries are overwritten before they are read.
+     - high
+     - Alternate location order per occasion (see SR-4): the next occasion's
+       writes visit the locations in the order the readout reads them, and a
+       write waits in the lane's write FIFO until the readout has passed its
+       location. The plan's readout hold is no longer needed.
+     - ``workload`` (occasions of one, two and four spectra, every report
+       against the model, ``pass_cycles`` and ``occasion_cycles``);
+       ``tests/unit`` profile test across two occasions
+   * - DR-02
+     - N_CS = 13, user at shift 5 with 0.5 samples of delay and 2 samples of
+       Doppler: the two peaks fall into neighbouring windows and the user is
+       lost.
+     - high
+     - Windows widened by the configured Doppler guard G, a pair accepted only
+       if its midpoint lies in the window's core, window 0 wrapped to the end
+       of the profile. Since SR-1, the widened windows tile.
+     - ``doppler``; picker unit test
+   * - DR-03
+     - Parameters held only during their own pass reach the IFFT output of
+       the previous pass, one pass late.
+     - high
+     - A pass tag travels with every broadcast beat, lane stages take their
+       parameters from it, and the top keeps a two-entry queue of occasion
+       records for the picker.
+     - ``config`` (N_CS 13 then 26, threshold and mode changes back to back)
+   * - DR-04
+     - The phase start increment is q + 1 only for odd q, and a quarter-wave
+       table at multiples of pi/839 holds no cosine values.
+     - high
+     - Phase in units of pi/1678, q' = q + 839 for even q, one 840-entry
+       quarter-wave table, checked against an 839-point DFT in the model.
+     - ``tests/unit`` generator test (u = 1, 838, 420, phase index 419);
+       model self-test
+   * - DR-05
+     - 8-root words of scattered outputs need a read and a write every cycle,
+       and 32-bit sums of a full-scale matched preamble wrap after six spectra.
+     - high
+     - 8-root words hold four consecutive IFFT outputs, every entry is shifted
+       by a configured amount and accumulated with saturation, and the
+       largest repetitions x antennas is 32.
+     - ``eightroot`` (pass spacing, full-scale preamble at 32 spectra,
+       saturated peak still detected)
+   * - DR-06
+     - ``spec_last`` on beat 300 deadlocks writer and reader.
+     - high
+     - The beat count frames a spectrum, ``spec_last`` resynchronizes it, an
+       early end is zero-filled and late beats are dropped, with a framing
+       flag in the end-of-occasion report.
+     - ``framing`` (beat 300, beat 600, missing)
+   * - DR-07
+     - A ring reset during a transfer commits a mix of old and reset values; a
+       core reset alone leaves the core on a zero configuration.
+     - medium
+     - The core commits only on a completed handshake, asks for the held
+       configuration after its own reset, and keeps ``spec_ready`` low until
+       a configuration is loaded and its roots derived. Minimum reset lengths
+       are stated in the interface document.
+     - ``core_reset``, ``ring_reset``, ``both_reset``; ring unit test (reset
+       swept over every core cycle of a transfer)
+   * - DR-08
+     - Counting macros into utilization puts the die 9.7% over 7 mm2.
+     - high
+     - Utilization is cell area over the placeable area (core less macros and
+       keep-out).
+     - trial synthesis cell area and the utilization figure of the placed
+       lane and top (``runs/``)
+   * - DR-09
+     - Six SRAMs with pins on one long edge do not fit along a lane's edges.
+     - high
+     - A stack of three facing pairs with 60 um pin channels along the lane's
+       outer side.
+     - lane floorplan and placement run (``runs/``)
+   * - DR-10
+     - The latency row left out the final spectrum's 1,024 reads and about a
+       dozen register stages.
+     - medium
+     - Latency counted stage by stage, about 2,630 of 2,800 cycles at
+       ``LANES`` = 1.
+     - ``workload`` (``report_latency_cycles``)
+   * - DR-11
+     - The locked pass goal allowed 1,056 cycles against the required 1,024.
+     - medium
+     - Goal set to 1,024.
+     - goals check of the sign-off run (``bench_pass_cycles``)
+   * - DR-12
+     - A drain started on a short source gap inside an occasion cannot be cut
+       short and breaks the latency limit.
+     - high
+     - Drain frames only after an occasion's final spectrum; within an
+       occasion the IFFT waits.
+     - ``gaps`` (gaps of 1, 6 and 100 cycles)
+   * - DR-13
+     - Windows counted up from bin 0 misplace users, because the cyclic shift
+       is an advance.
+     - medium
+     - Window 0 at the start of the profile, windows v >= 1 counted down from
+       its end.
+     - ``doppler`` (users at v = 0, 1 and the last shift)
+   * - DR-14
+     - The ``LANES`` = 2 IFFT cannot take two samples a cycle with the stated
+       memory mapping.
+     - medium
+     - Two 512-point pipelines and a final radix-2 stage at ``LANES`` = 2.
+       Sizing chose ``LANES`` = 1, so this variant is not built.
+     - trial synthesis at ``LANES`` = 1 (the sizing record in the plan)
+   * - DR-15
+     - The lanes have no way to stop the broadcast while a readout is stalled
+       by report back-pressure.
+     - medium
+     - ``st_hold`` from each lane holds ``bc_valid`` for all lanes, and
+       ``spec_ready`` then falls.
+     - ``backpressure`` (``rpt_ready`` low for 5,000 cycles, both modes)
+   * - DR-16
+     - The host cannot tell which occasion a configuration change reached.
+     - medium
+     - Changes apply at the first occasion boundary after transfer and
+       derivation, and every end-of-occasion report carries the sequence
+       number in use.
+     - ``config``
+   * - DR-17
+     - End-of-pass reports and an overrun counter contradict the plan.
+     - low
+     - One end-of-occasion report per root group, and a broadcast-hold cycle
+       counter in place of overruns.
+     - report count per occasion, checked in every run
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - Overlapping widened windows keep only one maximum, so a stronger user
+       in the next window hides a weaker one above the threshold.
+     - high
+     - Each window's core is its cyclic-shift span less 2G, and the widened
+       window is the raw window shifted down by G, so widened windows tile.
+       A configuration with no room for this is rejected.
+     - ``doppler``; picker unit test
+   * - SR-2
+     - After a core reset or a lost ``spec_last`` every later occasion mixes
+       spectra of two occasions, since nothing marks an occasion's start.
+     - high
+     - Open. The spectrum interface has no start-of-occasion marker.
+     - listed in ``signoff/pending``
+   * - SR-3
+     - After power-up the core loads an all-zero configuration, whose root
+       has no inverse.
+     - medium
+     - A ``valid`` flag in the ring domain, set by an accepted update and
+       cleared by ring reset; the ring answers the core only while it is
+       set, and updates with a zero root or count are rejected.
+     - ``both_reset``; ring unit test
+   * - SR-4
+     - The readout hold lies between two passes of one occasion, so the
+       1,024-cycle pass goal cannot be met, and 450 cycles are too few.
+     - high
+     - Word locations alternate between natural and bit-reversed order from
+       one occasion to the next, with bank = visit index bit 0 XOR bit 8, so
+       the next occasion's writes follow the readout without a hold.
+     - ``workload`` (``pass_cycles``)
+   * - SR-5
+     - A ``ring_update`` while a transfer waits gives the core a mix of two
+       configurations.
+     - medium
+     - The ring keeps its configuration registers from request to
+       acknowledge, ignores updates meanwhile, and shows a busy flag, an
+       ignored flag and the last accepted sequence number in its status.
+     - ``config``; ring unit test

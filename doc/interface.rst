@@ -1,0 +1,772 @@
+Shorebird-PRACH interface
+=========================
+
+Shorebird-PRACH takes the received PRACH spectra of each random-access occasion on the ``spec_``
+stream, correlates them against the configured Zadoff-Chu roots and sends detection reports on
+the ``rpt_`` stream. The host configures it and reads its status through an 8-bit register ring on
+its own clock. This document gives everything that is seen at these ports, enough to verify the
+block from. The structure behind them is in the Shorebird-PRACH block plan.
+
+Both streams use valid and ready. A beat is transferred at a rising ``core_clk`` edge at which
+valid and ready are both high, and data is sampled only then. The block's own valid stays high
+with its data unchanged until the beat is transferred.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 6 10 62
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 153.6 MHz (40 ns in ``shift``)
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``spec_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - spectrum beat present
+   * - ``spec_ready``
+     - out
+     - 1
+     - ``core_clk``
+     - the block takes the beat (from a flop)
+   * - ``spec_data``
+     - in
+     - 64
+     - ``core_clk``
+     - two spectrum bins
+   * - ``spec_last``
+     - in
+     - 1
+     - ``core_clk``
+     - last beat (beat 511) of a spectrum
+   * - ``rpt_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - report present (from a flop)
+   * - ``rpt_ready``
+     - in
+     - 1
+     - ``core_clk``
+     - the receiver takes the report
+   * - ``rpt_data``
+     - out
+     - 64
+     - ``core_clk``
+     - report word (from flops)
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - ring clock, 25 MHz, asynchronous to ``core_clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - ring reset, active low
+   * - ``ring_in``
+     - in
+     - 8
+     - ``ring_clk``
+     - byte shifted into R0
+   * - ``ring_shift``
+     - in
+     - 1
+     - ``ring_clk``
+     - shift the chain one byte
+   * - ``ring_capture``
+     - in
+     - 1
+     - ``ring_clk``
+     - load the status bytes into the chain
+   * - ``ring_update``
+     - in
+     - 1
+     - ``ring_clk``
+     - offer the chain as a new configuration
+   * - ``ring_out``
+     - out
+     - 8
+     - ``ring_clk``
+     - R15 of the chain (from flops)
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - scan shift enable, also the clock gates' test enable
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - reset synchronizer bypass for scan
+   * - ``scan_in``
+     - in
+     - 8
+     - ``core_clk``
+     - scan chain inputs (``scan_in[7]`` starts on ``ring_clk`` flops)
+   * - ``scan_out``
+     - out
+     - 8
+     - ``core_clk``
+     - scan chain outputs
+
+In functional operation ``scan_en`` and ``test_mode`` are low. ``scan_out`` is 0 in the RTL,
+and the chains exist only in the netlist after scan insertion.
+
+Spectrum stream
+---------------
+
+A spectrum is 1,024 bins sent as 512 beats. Bins are two's complement with I in the low half.
+
+.. list-table:: Spectrum beat i (i = 0 to 511)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - I of bin 2i
+   * - 31:16
+     - Q of bin 2i
+   * - 47:32
+     - I of bin 2i + 1
+   * - 63:48
+     - Q of bin 2i + 1
+
+Bins 0 to 838 carry the 839 preamble subcarriers. Bins 839 to 1023 are multiplied by a zero root,
+so their content has no effect.
+
+The block frames spectra by counting accepted beats. The first beat accepted after a core reset is
+beat 0, and ``spec_last`` must be high on beat 511 and only there. The block handles a framing
+error as follows, and the next spectrum is then framed normally.
+
+* ``spec_last`` on beat n < 511 ends the spectrum. Beat n is used, bins 2n + 2 to 1023 are zero,
+  and the next accepted beat is beat 0 of the next spectrum.
+* ``spec_last`` low on beat 511 ends the spectrum there as well. The block goes on accepting beats
+  and discards them up to and including the next beat with ``spec_last`` high. The beat after it
+  is beat 0 of the next spectrum.
+
+Either case sets the framing-error flag in the end-of-occasion reports of the occasion to which
+the spectrum belongs, and adds one to the framing-error count in the status bytes.
+
+Spectra are counted into occasions of ``repetitions`` x ``antennas`` spectra, starting with the
+first spectrum after the first configuration became current. The stream has no start-of-occasion
+marker, so a discarded spectrum (the second case above) shifts every later occasion boundary
+until the next core reset.
+
+``spec_ready`` is low while the core is in reset and after it, until a configuration has been
+transferred from the ring, its roots derived and the configuration made current. After that it
+falls only when the skid buffer is full, which happens when the buffer slot is full because the
+broadcast is behind or held. In 4-root mode the block sustains one beat every two cycles and in
+8-root mode one every four, and it takes beats at full rate while there is room.
+
+Report stream
+-------------
+
+Every report is one 64-bit word. Bits 63:62 give its type (01 detection, 10 end of occasion).
+``rpt_ready`` may be held low for any length of time, and no report is dropped. While the core is
+in reset ``rpt_valid`` is low, and reports not yet transferred are lost.
+
+.. list-table:: Detection report
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:62
+     - 01
+   * - 61:56
+     - occasion number
+   * - 55
+     - root group
+   * - 54
+     - pair
+   * - 53:48
+     - window v
+   * - 47:37
+     - delay2, unsigned
+   * - 36:26
+     - doppler2, two's complement
+   * - 25:0
+     - level, min(M_u, M_c) >> 6
+
+.. list-table:: End-of-occasion report
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:62
+     - 10
+   * - 61:56
+     - occasion number
+   * - 55
+     - root group
+   * - 54
+     - 0
+   * - 53:46
+     - configuration sequence number of the occasion
+   * - 45:44
+     - 0
+   * - 43
+     - saturation, an accumulation of this group clipped
+   * - 42
+     - framing error in a spectrum of this occasion
+   * - 41:34
+     - detection reports of this group
+   * - 33:32
+     - 0
+   * - 31:0
+     - noise floor, (mean_0 + mean_1 + mean_2 + mean_3) >> 2 over the group's four roots
+
+The occasion number is 0 for the first occasion after a core reset and wraps at 64. The root
+group is the pass (0 in 4-root mode, 0 or 1 in 8-root mode). The pair is 0 for lanes 0 and 1
+and 1 for lanes 2 and 3.
+
+.. list-table:: Roots of each lane
+   :header-rows: 1
+
+   * - Group
+     - Lane 0
+     - Lane 1
+     - Lane 2
+     - Lane 3
+   * - 0
+     - u0
+     - 839 - u0
+     - u1
+     - 839 - u1
+   * - 1 (8-root mode only)
+     - u2
+     - 839 - u2
+     - u3
+     - 839 - u3
+
+Every occasion gives one end-of-occasion report per group, so one in 4-root mode and two in
+8-root mode. The reports leave in this order.
+
+* All reports of an occasion leave before any report of the next occasion.
+* Within a group the detection reports may leave in any order.
+* A group's end-of-occasion report is the last report of that group.
+* Group 0's end-of-occasion report leaves before any report of group 1.
+
+The detection count saturates at 255. A group holds at most 2 x 64 windows, so it is never
+reached.
+
+Arithmetic
+----------
+
+The reports are bit-exact functions of the spectra and the configuration, as defined below. The
+reference model in ``model/`` implements the same definitions.
+
+Notation
+~~~~~~~~
+
+* rnd(x, s) = (x + 2^(s-1)) >> s, with an arithmetic shift (round half up).
+* sat16 clamps to [-32768, 32767], sat16u to [0, 65535] and sat32u to [0, 2^32 - 1].
+* bitrevN(x) reverses the N low bits of x.
+
+Root
+~~~~
+
+Each lane derives q = u^-1 mod 839 for its root u and sets q' = q for odd q and q' = q + 839 for
+even q. The phase P is in units of pi/1678, modulo 3,356. With P_0 = 0 and D_0 = 2(q' + 1) mod 3356,
+each bin k steps P_(k+1) = (P_k + D_k) mod 3356 and D_(k+1) = (D_k + 4q') mod 3356.
+
+The quarter-wave table is T[i] = floor(16384 cos(pi i / 1678) + 0.5) for i = 0 to 839, so T[0] =
+16384 and T[839] = 0. With h = P div 839 and r = P mod 839 the root (c, s) is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - h
+     - c
+     - s
+   * - 0
+     - T[r]
+     - T[839 - r]
+   * - 1
+     - -T[839 - r]
+     - T[r]
+   * - 2
+     - -T[r]
+     - -T[839 - r]
+   * - 3
+     - T[839 - r]
+     - -T[r]
+
+This is exp(+j pi P/1678), which equals X_u[k]/X_u[0] for the DFT X_u of the root
+x_u(n) = exp(-j pi u n(n+1)/839) (TS 38.211, section 6.3.3.1). Bins k >= 839 get c = s = 0.
+
+Conjugate multiply
+~~~~~~~~~~~~~~~~~~
+
+For bin (I, Q) and root (c, s) the product is re = sat16(rnd(I c + Q s, 14)) and
+im = sat16(rnd(Q c - I s, 14)).
+
+IFFT
+~~~~
+
+A 1,024-point radix-2^2 decimation-in-frequency IFFT on 16-bit I and Q, in stages s = 0 to 4.
+Stage s has a BF-I with D1 = 512 >> 2s, a BF-II with D2 = D1/2 and, for s = 0 to 3, a twiddle
+multiplier.
+
+* BF-I works on blocks of 2 D1 samples. With z the sample D1 earlier and x the current one, the
+  first D1 outputs of a block are the stored values, and for the second D1 inputs the output is
+  sat16(rnd(z + x, 1)) and the value stored is sat16(rnd(z - x, 1)).
+* BF-II is the same on blocks of 2 D2, except that in the fourth quarter of every 2 D1 block x is
+  first multiplied by +j exactly, (xr, xi) becoming (-xi, xr), before the add.
+* The twiddle after stage s uses L = 1024 >> 2s, p = (sample index in the frame) mod L,
+  b = p div (L/4), n3 = p mod (L/4), e = n3 bitrev2(b) and m = (e << 2s) mod 1024. With
+  wr = floor(16384 cos(2 pi m/1024) + 0.5) and wi = floor(16384 sin(2 pi m/1024) + 0.5) the output
+  is sat16(rnd(xr wr - xi wi, 14)) and sat16(rnd(xr wi + xi wr, 14)).
+
+Output index t of a frame is time sample n = bitrev10(t).
+
+Profile
+~~~~~~~
+
+Each lane accumulates m = I^2 + Q^2 (32 bits) of its IFFT outputs over the spectra of an
+occasion. In 4-root mode every entry is 32 bits, v = m >> shift4 and the entry is v for the
+occasion's first spectrum and sat32u(entry + v) after it. In 8-root mode every entry is 16 bits,
+v = sat16u(m >> shift8) and the entry is v for the first spectrum and sat16u(entry + v) after it.
+
+A root's mean is the sum of its 1,024 final entries shifted right by 10 (32 bits). The saturation
+flag of a root is set when any accumulation of the occasion's group clipped, including the
+clamp of v in 8-root mode.
+
+Threshold and windows
+~~~~~~~~~~~~~~~~~~~~~
+
+A root's threshold is thr = sat32u((mean x factor) >> 3), with the factor an unsigned number with
+three fraction bits.
+
+Windows are placed from N_CS (ncs, in samples) and the Doppler guard G (in profile bins).
+
+* Q = floor(ncs x 1024/839), b(v) = floor(v x ncs x 1024/839) and nwin = floor(839/ncs).
+* Raw window 0 is [0, b(1)). Raw window v = 1 to nwin - 1 is [1024 - b(v), 1024 - b(v - 1)),
+  because the cyclic shift is an advance.
+* For a raw window [lo, hi) the widened window is [lo - G, hi - G) and the core is [lo, hi - 2G).
+  The widened windows tile. Window 0's widened window wraps, and its part [1024 - G, 1024)
+  counts as positions -G to -1.
+* Delays in no widened window are ignored.
+
+In each widened window and for each root of a pair the picker finds the largest entry M and its
+position p. A later entry replaces the maximum only if it is strictly greater, so the lowest
+position wins a tie, with positions compared unwrapped. With x = p - lo, a user is reported when
+M_u > thr_u, M_c > thr_c and 0 <= x_u + x_c < 2(hi - lo - 2G). The report carries
+delay2 = x_u + x_c and doppler2 = x_u - x_c, both in half profile bins from the core's start.
+A profile bin is 839/1024 samples.
+
+Configuration ring
+------------------
+
+The ring is a chain of sixteen bytes, R0 to R15, on ``ring_clk``. The host carries out at most
+one operation per ``ring_clk`` cycle, sampled at the rising edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Effect
+   * - ``ring_shift``
+     - R0 takes ``ring_in`` and R(i) takes R(i - 1)
+   * - ``ring_capture``
+     - R0 to R15 take the status bytes
+   * - ``ring_update``
+     - the chain is offered as a configuration and validated
+
+When more than one is high in a cycle, only the first of capture, update and shift is carried
+out, and the others are dropped. A dropped update sets no flag. ``ring_out`` shows R15 from the
+chain's flops, so the host writes a configuration by shifting R15 first and R0 last (16 shifts)
+and reads status by capturing and then reading R15, R14 and so on after each shift. One capture
+followed by 16 shifts reads every status byte while shifting in the next configuration.
+
+Configuration bytes
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Field
+   * - R0
+     - sequence number [7:0], chosen by the host
+   * - R1
+     - bit 0 mode8 (1 = 8-root mode)
+   * - R2, R3
+     - u0 [7:0] in R2, u0 [9:8] in R3[1:0]
+   * - R4, R5
+     - u1, the same way
+   * - R6, R7
+     - u2, the same way
+   * - R8, R9
+     - u3, the same way
+   * - R10, R11
+     - ncs [7:0] in R10, ncs [9:8] in R11[1:0]
+   * - R12
+     - guard G in [5:0]
+   * - R13
+     - threshold factor, unsigned with three fraction bits
+   * - R14
+     - repetitions in [3:0], antennas in [7:4]
+   * - R15
+     - shift4 in [3:0] (4-root mode), shift8 in [7:4] (8-root mode)
+
+Bits not listed have no effect and should be written as 0. In 4-root mode u2 and u3 are not used,
+but their inverses are still derived, so writing 0 there shortens the derivation.
+
+An update is rejected when any of the following holds.
+
+* u0 or u1 is 0 or 839 and up.
+* In 8-root mode, u2 or u3 is 0 or 839 and up.
+* repetitions or antennas is 0, or repetitions x antennas is over 32.
+* ncs is below 13 or over 419.
+* floor(ncs x 1024/839) <= 2G, which leaves a window no core.
+
+Flags
+~~~~~
+
+.. list-table:: Outcome of a ``ring_update`` that is carried out
+   :header-rows: 1
+
+   * - Condition
+     - Outcome
+     - rejected
+     - ignored
+     - valid
+     - Held word
+   * - busy
+     - ignored, not checked
+     - 0
+     - 1
+     - unchanged
+     - unchanged
+   * - not busy, a rule fails
+     - rejected
+     - 1
+     - 0
+     - unchanged
+     - unchanged
+   * - not busy, every rule holds
+     - accepted, starts a transfer
+     - 0
+     - 0
+     - 1
+     - the chain
+
+``rejected`` and ``ignored`` show the most recent update that was carried out. ``valid`` is set by
+an accepted update and cleared only by a ring reset. The ring transfers its held word to the
+core only while ``valid`` is set.
+
+``busy`` is set while an accepted update has not yet been requested from the core, while the
+handshake runs, and while the core asks for the word again (after a core reset) and ``valid`` is
+set. The core takes a word only when no earlier configuration waits for its occasion boundary,
+so ``busy`` can last until that boundary.
+
+Status bytes
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Field
+   * - R0
+     - bit 0 valid, bit 1 busy, bit 2 rejected, bit 3 ignored, bits 7:4 zero
+   * - R1
+     - sequence number of the held word while valid, 0 while not valid
+   * - R2
+     - sequence number of the configuration current in the core
+   * - R3, R4
+     - occasions completed [15:0], R3 low
+   * - R5, R6
+     - detection reports [15:0], R5 low
+   * - R7
+     - spectra with a framing error [7:0]
+   * - R8 to R10
+     - cycles with the broadcast held [23:0], R8 low
+   * - R11 to R15
+     - 0
+
+R0 and R1 are ring-domain values at the capture. R2 to R10 come from a copy of the core's
+counters that crosses continuously and is at most 240 ns old at the capture, and all of them in
+one capture come from the same core cycle. The occasion count rises when an occasion's last
+end-of-occasion report enters the report FIFO, and the detection count when a detection report
+does. The three counts wrap. The hold count saturates at 2^24 - 1. The counters are cleared by a
+core reset. R2 has no defined value until the first configuration after power-up is current, and
+after a core reset it keeps its old value until the re-sent configuration is current.
+
+When a configuration takes effect
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An accepted update is committed in the core (``cfg_new``) 8 to 9 core cycles after the
+``ring_clk`` edge that sampled ``ring_update``, when the core has no configuration waiting. The
+core then derives q for each of u0 to u3 serially, in q + 1 cycles a root (2 cycles for a value
+of 0 or 839 and up). The configuration becomes current at the first occasion boundary after the
+derivation, which ends 2 + the sum of those cycles after ``cfg_new``, at most 3,367 core cycles
+after the ``ring_clk`` edge. An occasion boundary lies between the start of the last pass of an
+occasion's final spectrum and the start of the next occasion's first pass. When no occasion is
+running the configuration becomes current as soon as it is derived.
+
+The occasion in progress finishes with the configuration it started with. Every end-of-occasion
+report carries the sequence number of its occasion's configuration, so the host can see which
+occasion a change reached.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop synchronizer in its own
+domain. ``core_rst_n`` must be low for at least 160 ns and ``ring_rst_n`` for at least 80 ns. When
+both are low together each must meet its own minimum, and they may be released in either order.
+The derivation of the lengths is in the block plan, section Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 22 36
+
+   * - Reset
+     - Clears
+     - Keeps
+     - Seen by the host
+   * - core alone
+     - beat framing (the next accepted beat is beat 0), the buffer, every pass and occasion in
+       progress, the lanes, the picker, the report FIFO, the status counters, the occasion
+       number (it starts at 0 again), the current and staged configurations
+     - the ring chain, its flags and the held word
+     - ``spec_ready`` and ``rpt_valid`` low from the assertion. While ``valid`` is set the ring
+       shows ``busy`` until the core has the word again. The status bytes show the values from
+       before the reset until the first copy after release, and then the cleared counters.
+   * - ring alone
+     - the chain (``ring_out`` = 0), ``valid``, ``rejected``, ``ignored``, the ring side of both
+       handshakes and the status copy
+     - the held word (no longer valid, not cleared), the core with its configuration, and all
+       spectrum and report traffic
+     - every status byte 0 until the first copy after release, at most 240 ns later
+   * - both
+     - everything listed in both rows
+     - the held word, not valid
+     - ``spec_ready`` and ``rpt_valid`` low, every status byte 0 until the first copy after
+       release, and ``busy`` low because ``valid`` is clear
+
+After a core reset alone the core asks the ring for the held word by itself. If ``valid`` is set
+the ring re-sends it, ``cfg_new`` follows 5 to 6 core cycles after the release, and the word
+becomes current as soon as it is derived, since no occasion is running. ``spec_ready`` rises one cycle
+after that. A transfer that the core reset cut is repeated in this way. If ``valid`` is not set
+the core stays without a configuration, with ``spec_ready`` low, until the next accepted update.
+
+A ring reset alone invalidates the held word without changing it, so the core never sees a part of
+a word. A transfer in progress either completes with the whole word, within the two core cycles
+the core's synchronizer needs to see the request fall, or is not committed. The core goes on with
+the configuration it has.
+
+After both resets nothing is transferred until the next accepted update, and ``spec_ready`` stays
+low until that configuration is current.
+
+First access after release
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The core's synchronizer releases at the second rising ``core_clk`` edge after ``core_rst_n``
+  rises. A beat offered in the first cycle after the release waits with ``spec_valid`` high and
+  is accepted once ``spec_ready`` rises. ``rpt_valid`` stays low until the first new report.
+* The ring's synchronizer releases at the second rising ``ring_clk`` edge after ``ring_rst_n``
+  rises. Operations sampled at those two edges are dropped, and the first operation can be carried
+  out at the third.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Requests
+     - Outcome
+   * - buffer reader and writer on one bank pair
+     - The reader wins and the writer writes the beat in the next cycle in which the reader is on
+       the other pair. The writer never overwrites a bin that the last pass of the held spectrum
+       has not read, and the reader never overtakes the writer.
+   * - accumulation read, readout read and write on one profile bank in one cycle
+     - The accumulation read wins, the readout read is next, and the write takes a cycle left
+       free. Writes wait in the lane's eight-entry write FIFO.
+   * - next occasion's writes against the readout (4-root mode)
+     - A write of visit i waits until the readout is past visit i. Because locations alternate
+       between occasions, the readout visits them in the order the writes come, so without
+       report back-pressure the writes do not wait long enough to hold the broadcast.
+   * - next occasion's writes against the readout (8-root mode)
+     - A write to a bank waits until that bank's readout is complete. Each bank has a whole pass
+       of slack, so this holds the broadcast only under report back-pressure.
+   * - lane write FIFO at three entries, or an 8-root write waiting for its bank
+     - ``st_hold`` rises, and the top holds the broadcast for all four lanes until every lane's
+       ``st_hold`` is low. The spectrum buffer then fills and ``spec_ready`` falls.
+   * - report FIFO full
+     - The picker stops taking profile beats. The profile queues fill, ``pdp_ready`` falls, the
+       readouts stop, the write FIFOs fill and ``st_hold`` rises, so the chain above reaches
+       ``spec_ready``. Nothing is dropped.
+   * - occasion record queue full (two occasions not yet finished by the picker)
+     - The next occasion's first pass waits, and the buffer and then ``spec_ready`` hold the
+       spectrum.
+   * - a drain frame and the next spectrum
+     - A drain frame is sent only when the next spectrum's bin 0 is not yet written when the
+       decision is taken, and is never cut short, so the next spectrum may wait up to 1,024
+       cycles.
+   * - two windows closing in one cycle (lower and upper stream)
+     - The lower one is tested first and the upper one in the next cycle, and the picker takes
+       no beat meanwhile. The report order within a group is free.
+   * - configuration update during an occasion
+     - The occasion finishes with its own configuration, and the new one becomes current at the
+       first occasion boundary after its derivation.
+   * - configuration update during the root-inverse derivation
+     - The ring accepts it if it is not busy, but the core takes it only after the configuration
+       being derived has become current. The ring shows ``busy`` meanwhile and ignores further
+       updates. Two configurations are never mixed.
+   * - ``ring_update`` while busy
+     - Ignored without checks, ``ignored`` is set.
+   * - ``ring_shift``, ``ring_capture`` and ``ring_update`` in one cycle
+     - Capture, then update, then shift. Only the first one that is high is carried out.
+   * - ``ring_capture`` and a status change in the core
+     - The capture takes the latest complete copy, at most 240 ns old.
+   * - ``spec_last`` early, late or missing
+     - See section Spectrum stream. The next spectrum is framed normally, and the error is
+       reported with the occasion of the faulty spectrum.
+   * - core reset or ring reset during a transfer
+     - See section Resets.
+
+Lane ports and pass tag
+-----------------------
+
+The four lanes are instances of ``prach_lane``. Every lane input and output is registered inside
+the lane next to its pin, and the top registers its side next to the lane. The lane has its own
+core reset synchronizer on the raw ``core_rst_n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 6 72
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - core clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - raw core reset
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - as at the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8
+     - lane scan chains 0 to 7
+   * - ``bc_valid``
+     - in
+     - 1
+     - one broadcast bin, which the lane always takes
+   * - ``bc_sop``
+     - in
+     - 1
+     - bin 0 of a frame
+   * - ``bc_data``
+     - in
+     - 32
+     - the bin, I in [15:0], Q in [31:16]
+   * - ``bc_tag``
+     - in
+     - 16
+     - pass tag of the frame, read on the ``bc_sop`` beat
+   * - ``cfg_q``
+     - in
+     - 10
+     - q of this lane's root for the frame, read on the ``bc_sop`` beat
+   * - ``pdp_valid``
+     - out
+     - 1
+     - a profile beat, which the top always takes
+   * - ``pdp_head``
+     - out
+     - 1
+     - the beat is a header
+   * - ``pdp_data``
+     - out
+     - 64
+     - header or profile beat
+   * - ``pdp_ready``
+     - in
+     - 1
+     - the top has room for profile beats
+   * - ``st_hold``
+     - out
+     - 1
+     - the lane asks the top to hold the broadcast (from a flop)
+
+A frame is exactly 1,024 beats with ``bc_sop`` on the first, and ``bc_tag`` and ``cfg_q`` keep
+their values for the whole frame. ``bc_valid`` may be low in any cycle. The top stops
+``bc_valid`` at the lane's pin two cycles after ``st_hold`` is high there. ``pdp_valid`` is high
+in a cycle only if ``pdp_ready`` was high at the lane's pin two cycles before. The top's profile
+queue has six entries and lowers ``pdp_ready`` at two, which covers the beats still on their way.
+
+.. list-table:: Pass tag
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 5:0
+     - occasion number
+   * - 6
+     - pass (8-root mode 0 for group 0, 1 for group 1, 4-root mode 0)
+   * - 7
+     - first spectrum of the occasion
+   * - 8
+     - final spectrum of the occasion
+   * - 9
+     - mode8
+   * - 10
+     - location parity (occasion number bit 0)
+   * - 14:11
+     - profile shift of the pass
+   * - 15
+     - drain frame (zero data, its own output never accumulated)
+
+In 4-root mode profile word w (0 to 511) holds outputs t = 2w (bits 31:0, delay bitrev9(w)) and
+t = 2w + 1 (bits 63:32, the delay 512 above it). Visit i = w is at row L(i)[8:1] of bank
+i[0] XOR i[8], with L(i) = i for parity 0 and bitrev9(i) for parity 1. In 8-root mode word w
+(0 to 255) of bank ``pass`` holds outputs t = 4w to 4w + 3 in bits 16j + 15 to 16j, which are
+delays bitrev8(w) + 0, 512, 256 and 768 for j = 0 to 3.
+
+After the last write of a group's final spectrum the lane sends a header beat and then 512 data
+beats for delays d = 0 to 511, each {entry(d + 512), entry(d)} with 32 bits per entry (8-root
+entries zero-extended). In 8-root mode group 0 is sent before group 1.
+
+.. list-table:: Profile header beat
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:58
+     - occasion number
+   * - 57
+     - group
+   * - 56
+     - mode8
+   * - 55
+     - saturated
+   * - 54:32
+     - 0
+   * - 31:0
+     - mean

@@ -1,0 +1,545 @@
+Shorebird-PRACH block plan
+==========================
+
+Shorebird-PRACH detects NR non-terrestrial PRACH preambles in the uplink baseband of the
+regenerative payload. For every random-access occasion it takes the received preamble spectrum
+from the uplink FFT block, correlates it against up to eight Zadoff-Chu roots and reports each
+detected user with its delay and Doppler. The block is closed on IHP SG13G2 at 153.6 MHz
+(five times the 30.72 MHz sample rate). sky130 is kept as the reference kit and is synthesized
+only.
+
+The design has one top level, ``shorebird_prach``, and one hardened partition, ``prach_lane``,
+placed four times (``u_lane0`` to ``u_lane3``). The top holds the spectrum buffer, the pass
+controller, the peak picker and the configuration ring. Each lane correlates one root. Lanes 0
+and 1 carry the first conjugate pair (u, 839 - u) of a pass, and lanes 2 and 3 the second.
+
+What is seen at the ports, every format and every arbitration outcome is specified in the
+Shorebird-PRACH interface document. This plan gives the structure, the floorplan, the clocking
+and the derivation of the main sizes and margins. The requirements are in the block
+implementation specification. The findings of the design review, with their fixes and covering
+tests, are in the Design review table.
+
+Data flow
+---------
+
+Ingress and spectrum buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A spectrum arrives as 512 beats of two bins on the 64-bit ``spec_`` stream. A two-entry skid
+buffer at the west pins takes the beats, so ``spec_ready`` comes from a flop. The framing logic
+behind it counts beats. An early ``spec_last`` makes the writer fill the rest of the spectrum
+with zeros without taking beats, and beats after beat 511 are dropped up to and including the
+next ``spec_last``. Either case marks the spectrum with a framing error.
+
+The spectrum buffer is four single-port 256x32 banks. Bin k is in bank k[1:0] at row k[9:2], so
+a beat writes one bank pair (banks 0 and 1 for an even beat, 2 and 3 for an odd one). The pass
+reader takes one bin a cycle and has priority. The writer writes a beat in any cycle in which
+the reader is not on that pair. The reader stays two cycles on each pair, so the writer keeps
+pace with it at one beat every two cycles.
+
+The buffer holds one spectrum slot. A bin is rewritten only after the last pass of the spectrum
+held there has read it, so the next spectrum follows the reader into the slot. A pass starts as
+soon as the bins it needs are written (cut-through), and the reader never overtakes the writer.
+
+Read data is registered at each bank's pins, then passes a three-stage read pipeline into a
+five-entry output queue. Reads are issued only against free queue entries, so the broadcast can
+stop in any cycle without losing a bin.
+
+Passes and pass tags
+~~~~~~~~~~~~~~~~~~~~
+
+A pass broadcasts one spectrum to the four lanes at one bin a cycle, with one root per lane, and
+takes 1,024 cycles. In 4-root mode every spectrum gets one pass. In 8-root mode it gets a second
+pass from the buffer with the other four roots. An occasion is ``repetitions`` x ``antennas``
+spectra (1 to 32), counted by the pass controller.
+
+Every broadcast frame carries a 16-bit pass tag (occasion number, pass, first and final spectrum
+of the occasion, mode, location parity, profile shift, drain). An IFFT output frame leaves a lane
+during the next input frame, so each lane stage takes its parameters from the tag that reaches
+it and never from a live register. The lane keeps the tags of frames in flight in a four-entry
+queue. The pass controller keeps the current configuration for new passes and a two-entry queue
+of occasion records (occasion, sequence number, mode, N_CS, guard, threshold factor, framing
+error) for the picker. A new occasion does not start while that queue is full.
+
+Within an occasion the IFFT waits for the next spectrum. After an occasion's final spectrum, if
+the next spectrum's first beats are not in the buffer, the controller sends a drain frame of
+1,024 zero bins that pushes the last outputs out. A drain frame is never cut short.
+
+A configuration from the ring is staged, its roots are inverted serially (q = u^-1 mod 839, one
+load cycle and q steps a root, at most 3,356 cycles for four roots), and it becomes current at
+the first occasion boundary after that.
+
+Lane
+~~~~
+
+Every lane input is registered at its pin, and the datapath from that register to the profile
+write advances only on an accepted broadcast beat. All its pipeline registers are clock-gated
+with the advance, so a stall of the broadcast freezes the lane without a per-bit hold mux.
+
+Root generator
+   The ZC generator produces exp(+j pi P/1678) for every bin by a second-order phase recursion in
+   units of pi/1678 (3,356 steps a turn). One quarter-wave table of 840 entries gives both cosine
+   and sine. The start increment depends on the parity of q, and bins 839 to 1023 get a zero root.
+   The generator takes four advances from its step register to its output register.
+
+Conjugate multiply
+   The bin is multiplied by the conjugate of the root and rounded to 16-bit I and Q, in three
+   pipeline stages (products, rounded sums, saturation).
+
+IFFT
+   A 1,024-point radix-2^2 single-path delay feedback pipeline (natural order in, bit-reversed
+   order out) of five stages, each a BF-I, a BF-II and, in the first four, a twiddle multiplier.
+   Output index t of a frame is in the output register 1,045 advances after the advance that took
+   the frame's bin 0 (1,024 plus 21 register stages). The scaling is a fixed halving in every
+   butterfly.
+
+Profile accumulation
+   Magnitude squared, shifted right by the tag's profile shift, is accumulated with saturation in
+   two single-port 256x64 banks. The first spectrum of an occasion writes without reading. During
+   the final spectrum the lane sums the final entries for the noise floor and records whether any
+   accumulation of the occasion clipped.
+
+Readout
+   After the final spectrum's last write the lane reads the profile out on ``pdp_`` as a header
+   beat and 512 data beats in natural delay order, each data beat carrying the entries of delays
+   d and d + 512. In 8-root mode group 0 and group 1 are read out one after the other.
+
+The IFFT delay lines of 128 words and longer are in the four two-port 256x32 macros. Each macro
+is a circular buffer whose read address leads its write address by (259 - depth) mod 256, which
+is never zero, so no row is read and written in one cycle. The lines of 64 words and shorter are
+flops, 127 words or 4,064 bits in all.
+
+.. list-table:: IFFT delay-line memory map
+   :header-rows: 1
+
+   * - Stage
+     - Butterfly
+     - Depth
+     - Storage (under ``u_ifft``)
+     - Read lead
+   * - 0
+     - BF-I
+     - 512
+     - two macros in series, ``g_stage[0].u_bf1.u_delay.g_two_macros.u_first`` and ``.u_second``,
+       256 words each
+     - 3 in each
+   * - 0
+     - BF-II
+     - 256
+     - one macro, ``g_stage[0].u_bf2.u_delay.g_macro.u_line``
+     - 3
+   * - 1
+     - BF-I
+     - 128
+     - one macro, ``g_stage[1].u_bf1.u_delay.g_macro.u_line``, all 256 rows in rotation
+     - 131
+   * - 1 to 4
+     - the rest
+     - 64, 32, 16, 8, 4, 2, 1
+     - flops
+     -
+
+In 4-root mode one profile of 1,024 32-bit entries spans both banks. A 64-bit word holds the
+outputs t = 2w and 2w + 1, which are delays d and d + 512 with d = bitrev9(w), so a read-add-write
+costs one read and one write a word. The words are visited in output order (visit index i = w),
+but the location of visit i alternates between occasions. In occasions of even number the
+location is i, in odd ones bitrev9(i), and the bank is i[0] XOR i[8]. The readout of an occasion
+visits the delays in natural order, which is the location order of the next occasion's
+accumulation. The next occasion's first-spectrum writes therefore follow the readout through the
+same locations, and a write is let through only once the readout has passed its location. The
+accumulation reads a word when its first output arrives and writes the sum back through the
+write FIFO, so the two banks together see one read and one write per two advances.
+
+In 8-root mode a lane holds two profiles of 16-bit entries, one per bank (bank = pass). A word
+holds four consecutive outputs (t = 4w to 4w + 3), so a bank sees one read and one write per
+four outputs. Each bank has a whole pass of slack between its readout and the next writes to it.
+
+Each bank is shared by three requesters. The accumulation read cannot wait and always wins, the
+readout comes next, and writes take the cycles left. Writes wait in an eight-entry write FIFO,
+and ``st_hold`` rises at three entries (or when an 8-root write waits for its bank's readout),
+which holds the broadcast. Without report back-pressure ``st_hold`` never rises.
+
+Peak picker and reports
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top queues each lane's profile stream in a six-entry FIFO next to the lane and feeds the
+picker when all four heads are present. The picker takes the four header beats, forms each
+root's threshold (mean x factor / 8, by a serial multiplier that finishes in 16 cycles) and then
+scans the 512 beats of the two pairs in lockstep, one beat a cycle.
+
+Each cyclic-shift window is scaled by 1024/839 and widened by the Doppler guard G. Window 0 sits
+at the start of the profile and windows v >= 1 are counted down from its end, because the
+cyclic shift is an advance (TS 38.211, section 6.3.3.1). The widened window is the raw window
+shifted down by G, so the widened windows tile and one running maximum per root and per
+half-profile stream is enough. The lower stream (delays below 512) and the upper stream (delays
+512 and up) each have a tracker, and a 32-bit compare and select updates every maximum each
+cycle. Window 0's start, which wraps to the end of the profile, and the window that straddles
+delay 512 are held as partial maxima and completed after the scan. When a window closes on both
+roots of a pair the picker tests it, and a user is reported when both maxima pass their
+thresholds and their midpoint lies in the window's core.
+
+Reports go into a 16-entry report FIFO and leave through an output register and skid entry at the
+east pins. Every occasion ends with one end-of-occasion report per root group. When the FIFO
+fills, the picker stops taking beats, the profile FIFOs fill, ``pdp_ready`` falls, the lanes'
+readouts stop, their write FIFOs fill, ``st_hold`` rises and the broadcast stops. The spectrum
+buffer then fills and ``spec_ready`` falls. Nothing is dropped anywhere on this chain.
+
+Configuration ring
+~~~~~~~~~~~~~~~~~~
+
+The ring is a chain of sixteen 8-bit registers on ``ring_clk``, with shift, capture and update
+operations from the host. An accepted update loads the held configuration word, which a
+four-phase request and acknowledge handshake through two-flop synchronizers moves into the core
+domain. The core commits the word only when the handshake completes. The status counters cross
+back by a second handshake that runs continuously, so the copy in the ring domain is at most
+240 ns old.
+
+Memories
+--------
+
+There are 28 IHP macros. Every one is reached through a kit wrapper, and the wrappers
+(``sram_sp_256x32``, ``sram_2p_256x32``, ``sram_sp_256x64``, ``clock_gate``) are the only
+kit-specific RTL, in ``rtl/ihp`` and ``rtl/sky130``. ``sync_2ff`` and ``reset_sync`` are common
+RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Level
+     - Wrapper
+     - IHP macro
+     - Count
+     - sky130 reference
+   * - spectrum buffer
+     - top
+     - ``sram_sp_256x32``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 4
+     - sky130_sram_1kbyte_1rw1r_32x256_8, port 0
+   * - IFFT delay lines
+     - lane
+     - ``sram_2p_256x32``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 4 per lane
+     - same macro, port 0 writes, port 1 reads
+   * - power-delay profile
+     - lane
+     - ``sram_sp_256x64``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 2 per lane
+     - two 32x256 macros side by side
+
+Every wrapper reads synchronously. The data of a read issued in cycle t is on ``rdata`` in cycle
+t + 1 only, and the using module captures it there in a flop with no logic ahead of it. On IHP
+the ``*_DLY`` inputs are tied to 1 and the BIST inputs are held inactive. The 2P macro has no
+collision handling, which the delay lines avoid by their address lead. The sky130 macro reads
+after the falling edge, and that half-cycle behaviour stays inside the sky130 wrapper and its
+constraints.
+
+Clocks
+------
+
+``core_clk`` (153.6 MHz, 6.51 ns) times everything except the ring. ``ring_clk`` (25 MHz, 40 ns)
+is asynchronous to it and times the ring chain, its flags, the held configuration word and the
+ring side of both handshakes. The only signals that cross are the handshake bits (request and
+acknowledge of both handshakes, and the core's request for the held word after its reset), each
+through a ``sync_2ff``, and the configuration and status words, which are held stable from
+request to acknowledge. The constraints bound each crossing word to one core period,
+without clock latency, so its skew stays below a synchronizer's delay.
+
+``core_clk`` has one tree. It enters at the north pins, runs down the channel between lanes 0
+and 1 on TopMetal1 to an H-tree at the spine's centre, and drives the spine's registers and the
+four lane clock pins. The top's tree is balanced against the insertion delay in the lane's timing
+view. ``ring_clk`` drives a small tree for the ring logic, which sits at the spine's centre at
+the channel's end. Leaves take at most eight sinks.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously and released through a
+two-flop ``reset_sync`` in their own domain. The top and every lane have their own core reset
+synchronizer. In ``test_mode`` the synchronizer is bypassed and the pin drives the reset tree, so
+that scan controls it. Only control flops have a reset, and datapath flops have none.
+
+The minimum lengths come from the two handshakes, whose synchronizers must see the reset domain's
+request or acknowledge fall before that domain can raise it again.
+
+* ``core_rst_n`` low for at least 160 ns. A core reset drops the status request and the
+  configuration acknowledge at once. The ring side must see the drop through its two-flop
+  synchronizer (two ring_clk edges) and answer with its own flop (one more edge). Allowing one
+  further period for the phase of the assertion against ``ring_clk`` gives four ring_clk periods
+  (160 ns). Both handshakes then restart from their idle state on both sides.
+* ``ring_rst_n`` low for at least 80 ns. A ring reset drops the configuration request and the
+  status acknowledge at once. The core sees the drop through its synchronizer in at most three
+  core cycles and answers in one more (26 ns). We set the minimum to two ring_clk periods
+  (80 ns, 12 core cycles), so that every ring-domain flop is held over at least one whole
+  ``ring_clk`` period as well.
+
+When both resets are asserted together the longer minimum (160 ns) applies. What each reset
+clears, what the host sees and the first access after release are specified in the interface
+document, section Resets.
+
+Modes and scan
+--------------
+
+There are two modes. In ``func`` both clocks run at their own rates with ``scan_en`` and
+``test_mode`` low. In ``shift`` both clocks run at 40 ns (25 MHz) with ``scan_en`` and
+``test_mode`` high. Both test controls are static within a mode.
+
+Every flop is a scan flop, and the chains are stitched after placement so that each follows the
+flops' places. Each lane has eight chains on ``core_clk``. The top has eight chains, and top chain
+i runs through the top's own segment i and then through lane chain i of lanes 0, 1, 2 and 3, so
+``scan_in[i]`` and ``scan_out[i]`` of the top are the ends of one chain. The ring-domain flops
+lead chain 7, so ``scan_in[7]`` is timed with the ring interface. A lockup latch, open while the
+launching clock is low, sits wherever a chain passes from one clock tree to another. No chain
+ends on a synchronizer's first stage, because that flop would then drive a port or another
+clock's flop.
+
+Clock gating
+------------
+
+Every register enable that covers a wide word (delay lines, IFFT stages, accumulator, readout,
+buffer registers, picker and FIFO entries) uses a ``clock_gate`` instance, never a per-bit
+feedback mux, because the cell area is mostly the flops of the short delay lines and a mux per
+bit would not fit the outline. The gate is a latch-based integrated clock gate (IHP
+sg13g2_slgcp_1, sky130 sky130_fd_sc_hd__sdlclkp_1). Its test enable must be ``scan_en``, so
+that every gated flop shifts in ``shift`` mode.
+
+Power grid
+----------
+
+The lanes' grid is on Metal5 and TopMetal1 and the lane's signals route on Metal1 to Metal5.
+Metal1 rails follow the rows and TopMetal1 straps (4 um wide, 60 um pitch) cover the lane and are
+its supply pins. Over every SRAM, Metal5 straps (2 um wide, 20 um pitch) cross the macro's
+upright Metal4 supply pins and join them to TopMetal1.
+
+The top routes signals up to TopMetal1 and uses TopMetal2 for power only. TopMetal1 straps come
+in VDD and VSS pairs (4 um wide, 60 um pitch, 6 um apart), and their offset centres one pair in
+the channel between the lanes. TopMetal2 straps (4 um wide, 40 um pitch, 10 um apart) cross the whole die,
+lanes included, and connect to the lanes' TopMetal1 pins. The SRAMs of the spine get the same
+Metal5 straps as in the lanes.
+
+The specification's static IR-drop limit of 3% per rail is shared out between the levels, since
+their drops add. A lane is allowed 2.0% from its TopMetal1 pins down to the cells, and the top
+1.0% from its TopMetal2 pins to the lanes' pins and its own cells.
+
+TopMetal2 lines wider than 5 um must keep 5 um from a parallel neighbour over 50 um (the kit's
+TM2.bR). Our TopMetal2 straps are 4 um wide, under the width at which the rule applies, and they
+keep 10 um anyway. The spacing is measured on the final layout.
+
+Floorplan
+---------
+
+The die holds two rows of two lanes on either side of a horizontal top spine that runs from the
+west edge to the east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Place
+     - Orientation
+   * - ``u_lane0``
+     - north-west
+     - R0
+   * - ``u_lane1``
+     - north-east
+     - MY
+   * - ``u_lane2``
+     - south-west
+     - MX
+   * - ``u_lane3``
+     - south-east
+     - R180
+
+The lanes are one abstract in four orientations, so every lane's pins face the spine and cluster
+at its corner nearest the die centre. A lane is 1,500 x 1,000 um. The channels between lanes 0 and
+1 and between lanes 2 and 3 are 25 um wide, the specification's largest plain channel, and carry
+only routing (the ring, the test signals, the resets and the ``core_clk`` trunk) from the north
+pins to the spine. The spine is 260 um high. The die is 2 x 1,500 + 25 = 3,025 um wide and
+2 x 1,000 + 260 = 2,260 um high.
+
+The spine carries the spectrum ingress at its west end, the four buffer SRAMs in two pairs against
+its north edge on either side of the lanes' pin span, the broadcast and lane hop registers and the
+peak picker near the centre, and the report egress at its east end. The spectrum pins are on the
+west edge at the spine, the report pins on the east edge at the spine, and the ring, clock, reset
+and test pins on the north edge at the channel.
+
+Every IHP macro has all its pins on one long edge, so a lane's six SRAMs cannot line its edges.
+They form a stack along the lane's outer (die-edge) side in three pairs whose pin edges face each
+other across a 60 um pin channel. From the far end to the spine these are the stage-0 BF-I pair
+(the 512-word line), the pair of the 256-word and 128-word lines, and the profile pair. The
+stack is 965 um high and 785 um wide, and the 27 um left over in the core's height is shared
+between the two places where pairs meet back to back. The pin channels hold the read-data
+registers and open toward the logic area, which fills the lane between the stack and the die
+centre. The lane's pins sit on its spine edge within 400 um of the die-centre corner. Every
+macro has a 5 um keep-out.
+
+Sizes and margins
+-----------------
+
+Area and utilization
+~~~~~~~~~~~~~~~~~~~~
+
+Utilization is the standard-cell area (with buffers and clock cells, without fill or taps) over
+the placeable area, which is the core less the macros and their keep-out. It is 66% in every
+lane and in the spine. This is the customary measure for a partition that is mostly macros.
+Counting the macros in would put the die 9.7% over the area limit at the same cell estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline
+     - SRAMs
+     - SRAMs with keep-out
+     - Placeable
+     - Cell area at 66%
+     - Cell estimate
+   * - ``prach_lane``
+     - 1,500 x 1,000 um (core 1,492 x 992 um)
+     - 0.571 mm2
+     - 0.616 mm2
+     - 0.86 mm2
+     - 0.57 mm2
+     - 0.55 mm2 (28,000 cells)
+   * - top spine
+     - 3,025 x 260 um
+     - 0.198 mm2
+     - 0.220 mm2
+     - 0.54 mm2 (after the lanes' keep-out)
+     - 0.35 mm2
+     - 0.34 mm2 (22,000 cells)
+
+The die is 3,025 x 2,260 um = 6.84 mm2, 2.3% under the specification's 7 mm2. The lane's
+height is set by the SRAM stack, so only its width can follow the cell area, at about 987 um2 of
+rows a micron. About half of a lane's cell area is the 4,064 scan flops of the short delay
+lines (about 0.26 mm2), which is why enables use clock gates. The outlines are set from trial
+synthesis at RTL freeze (section Sizing).
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+Timing is signed off at the slow corner (1.08 V, 125 C) with 5% OCV (late derate 1.05, early
+0.95) and 0.2 ns setup uncertainty, and hold also at the fast corner with 50 ps uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Consequence
+   * - flop to flop
+     - 6.51 - 0.2 = 6.31 ns, less 5% on the data path and clock skew, about 5.9 ns
+     - 16x16 products take their own pipeline stage, and a 32-bit compare and select is one
+       stage
+   * - SRAM read
+     - clock to output 5.2 to 5.3 ns, 5.57 ns with the late derate, leaving about 0.7 ns for
+       wire, setup and skew
+     - read data goes straight into a flop at the macro's pins
+   * - SRAM inputs
+     - hold of up to 0.4 ns (fast corner) and 1.0 ns (slow corner) on address and data
+     - delay cells are expected on those inputs
+   * - spectrum inputs
+     - 6.51 - 2.9 = 3.6 ns inside
+     - registered in the skid buffer at the west pins, ``spec_ready`` from a flop
+   * - report outputs
+     - 6.51 - 3.6 = 2.9 ns inside
+     - ``rpt_valid`` and ``rpt_data`` from flops at the east pins, ``rpt_ready`` reaches one clock
+       gate and the control flops only
+   * - ring ports
+     - 40% of 40 ns, 16 ns outside and 24 ns inside
+     - none
+   * - lane ports
+     - 60% of the period (3.9 ns) outside the lane, 40% (2.6 ns) inside
+     - every lane port is registered next to its pin, and the top registers its side next to the
+       lane, so each spine hop is flop to flop. The top's share covers clock to output and up
+       to 400 um of buffered spine wire (about 1.5 ns).
+   * - other ports, and every port in ``shift``
+     - 40% of the period
+     - none
+
+Latency
+~~~~~~~
+
+The specification limits the time from the last spectrum bin of an occasion in to its detection
+report out to 2,800 cycles for a four-root pass without contention. The worst uncontended case is
+an occasion of two spectra sent back to back, because the final spectrum's last beat is written
+only when the previous pass frees its slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - reads of the final spectrum left after its last beat
+     - 1,024
+   * - root and multiply stages, then the IFFT to output index 1023 (fed by the drain frame)
+     - 7 + 1,045 = 1,052
+   * - squares, magnitude, shift, accumulate and write
+     - 6
+   * - readout, header and 512 beats
+     - 513
+   * - picker, report FIFO and egress
+     - about 20
+   * - spine and port registers (buffer read pipeline, hops, pin registers)
+     - about 12
+   * - total
+     - about 2,630 of 2,800
+
+The testbench measures this figure (``report_latency_cycles``) from the last accepted beat of
+the final spectrum to the occasion's end-of-occasion report, on an occasion of two spectra sent
+back to back with ``spec_valid`` and ``rpt_ready`` held high.
+
+Throughput
+~~~~~~~~~~
+
+A four-root pass takes 1,024 cycles, and passes within an occasion start exactly 1,024 cycles
+apart. Occasions follow each other with no readout hold, because the alternating location order
+lets the next occasion's writes follow the readout. An 8-root spectrum takes two passes
+(2,048 cycles). The testbench reports the mean spacing of four-root pass starts within an
+occasion (``pass_cycles``, at most 1,024) and the mean cycles per occasion
+(``occasion_cycles``) over the sustained workload.
+
+Sizing
+------
+
+``LANES`` (a localparam in ``prach_pkg``) is the number of bins a lane takes a cycle. It is 1.
+``LANES`` = 2 would turn the IFFT into two 512-point pipelines with a final radix-2 stage and
+double the flop delay lines to 8,128 bits, which does not fit the area margin, so it is not
+built and the RTL supports only ``LANES`` = 1.
+
+The cell counts of trial synthesis are recorded here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned cells
+     - Synthesized cells
+     - Cell area
+   * - ``prach_lane``
+     - 28,000
+     - pending the first synthesis run
+     - pending the first synthesis run
+   * - ``shorebird_prach`` (spine)
+     - 22,000
+     - pending the first synthesis run
+     - pending the first synthesis run
+
+Departures from the architecture plan
+-------------------------------------
+
+The implementation departs from the architecture plan (Shorebird-PRACH architecture, section
+Data flow) in three places.
+
+* The widened windows tile instead of overlapping with two trackers per stream. With overlapping
+  windows a stronger user in the next window could hide a weaker one above the threshold. The
+  core of each window is its cyclic-shift span less 2G, and a configuration with no room for a
+  core is rejected (Design review, case SR-1).
+* The profile locations alternate between natural and bit-reversed order from one occasion to
+  the next instead of holding the pass that starts the next occasion until the readout has
+  passed. The hold fell between two passes of an occasion, so the 1,024-cycle pass spacing could
+  not be met, and its 450 cycles were too few (Design review, case SR-4).
+* ``LANES`` = 2 is not built (section Sizing).
