@@ -83,14 +83,16 @@
     "plusargs": [
       "+test=workload",
       "+test=eightroot",
-      "+test=backpressure",
+      "+test=backpressure +seed=2",
       "+test=framing",
-      "+test=config",
+      "+test=config +seed=3",
       "+test=doppler",
       "+test=gaps",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=both_reset"
+      "+test=core_reset +seed=4",
+      "+test=ring_reset +seed=5",
+      "+test=both_reset +seed=6",
+      "+test=transfer_core +seed=7",
+      "+test=transfer_ring +seed=8"
     ],
     "timescale": "1ns/1ps"
   },
