@@ -28,7 +28,10 @@ First review
      - Alternate location order per occasion (see SR-4): the next occasion's
        writes visit the locations in the order the readout reads them, and a
        write waits in the lane's write FIFO until the readout has passed its
-       location. The plan's readout hold is no longer needed.
+       location. The plan's readout hold is no longer needed, except that a
+       readout in one mode holds back the next occasion's writes in the
+       other, which holds the broadcast for about 512 cycles once per change
+       of mode.
      - ``workload`` (occasions of one, two and four spectra, every report
        against the model, ``pass_cycles`` and ``occasion_cycles``);
        ``tests/unit`` profile test across two occasions
@@ -46,8 +49,10 @@ First review
        the previous pass, one pass late.
      - high
      - A pass tag travels with every broadcast beat, lane stages take their
-       parameters from it, and the top keeps a two-entry queue of occasion
-       records for the picker.
+       parameters from it, and the top keeps a queue of occasion records for
+       the picker. The queue has three entries, because with one-spectrum
+       occasions three are in flight before the oldest one finishes, and two
+       entries deadlocked.
      - ``config`` (N_CS 13 then 26, threshold and mode changes back to back)
    * - DR-04
      - The phase start increment is q + 1 only for odd q, and a quarter-wave
@@ -87,7 +92,8 @@ First review
      - Counting macros into utilization puts the die 9.7% over 7 mm2.
      - high
      - Utilization is cell area over the placeable area (core less macros and
-       keep-out).
+       keep-out). Open: at trial synthesis the lane needs 2,150 x 1,000 um
+       for 66%, and the die about 9.8 mm2 (block plan, section Sizing).
      - trial synthesis cell area and the utilization figure of the placed
        lane and top (``runs/``)
    * - DR-09
@@ -100,8 +106,10 @@ First review
      - The latency row left out the final spectrum's 1,024 reads and about a
        dozen register stages.
      - medium
-     - Latency counted stage by stage, about 2,630 of 2,800 cycles at
-       ``LANES`` = 1.
+     - Latency counted stage by stage. The final spectrum's writer runs at
+       the reader's pace, so only about 15 reads remain after its last beat,
+       and the total is about 1,620 of 2,800 cycles at ``LANES`` = 1
+       (1,609 measured).
      - ``workload`` (``report_latency_cycles``)
    * - DR-11
      - The locked pass goal allowed 1,056 cycles against the required 1,024.
@@ -112,15 +120,18 @@ First review
      - A drain started on a short source gap inside an occasion cannot be cut
        short and breaks the latency limit.
      - high
-     - Drain frames only after an occasion's final spectrum; within an
-       occasion the IFFT waits.
+     - Drain frames follow only an occasion's final spectrum. Within an
+       occasion the IFFT waits. Two drain frames are owed, because the last
+       word of a frame is formed 1,056 advances after its last bin, and each
+       is sent only if the next spectrum has not begun.
      - ``gaps`` (gaps of 1, 6 and 100 cycles)
    * - DR-13
      - Windows counted up from bin 0 misplace users, because the cyclic shift
        is an advance.
      - medium
      - Window 0 at the start of the profile, windows v >= 1 counted down from
-       its end.
+       its end, with edges 1024 - ceil(v x ncs x 1024/839) so that a user at
+       zero delay stays in window v.
      - ``doppler`` (users at v = 0, 1 and the last shift)
    * - DR-14
      - The ``LANES`` = 2 IFFT cannot take two samples a cycle with the stated

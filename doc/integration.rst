@@ -2,10 +2,16 @@ Shorebird-PRACH integration notes
 =================================
 
 Shorebird-PRACH is delivered as one hard macro, ``shorebird_prach``, for IHP SG13G2. It contains
-four instances of the hardened partition ``prach_lane`` and 28 SRAM macros, and it is
-3,025 x 2,260 um. The ports and their behaviour are specified in the Shorebird-PRACH interface
-document, and the floorplan, clocking and budgets in the Shorebird-PRACH block plan. These notes
-cover what chip integration has to provide and what it receives.
+four instances of the hardened partition ``prach_lane`` and 28 SRAM macros. The ports and their
+behaviour are specified in the Shorebird-PRACH interface document, and the floorplan, clocking
+and budgets in the Shorebird-PRACH block plan. These notes cover what chip integration has to
+provide and what it receives.
+
+The outline is not final. It was planned at 3,025 x 2,260 um (6.84 mm2), but the lane's cells
+do not fit the planned lane. Trial placement needs a die of about 4,325 x 2,260 um (9.8 mm2),
+which is over the specification's 7 mm2 (Shorebird-PRACH block plan, section Sizing). Until the
+lane is made smaller, the outline, the pin positions and the strap offsets follow from the lane
+width that the floorplan derives.
 
 Clocks
 ------
@@ -61,7 +67,7 @@ Pins
      - Position
    * - ``spec_valid``, ``spec_ready``, ``spec_data[63:0]``, ``spec_last``
      - west
-     - on the spine, 10 um inside its edges (y from 1,010 to 1,250 um)
+     - on the spine, 10 um inside its north and south edges
    * - ``rpt_valid``, ``rpt_ready``, ``rpt_data[63:0]``
      - east
      - on the spine, as on the west edge

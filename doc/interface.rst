@@ -354,9 +354,10 @@ three fraction bits.
 
 Windows are placed from N_CS (ncs, in samples) and the Doppler guard G (in profile bins).
 
-* Q = floor(ncs x 1024/839), b(v) = floor(v x ncs x 1024/839) and nwin = floor(839/ncs).
-* Raw window 0 is [0, b(1)). Raw window v = 1 to nwin - 1 is [1024 - b(v), 1024 - b(v - 1)),
-  because the cyclic shift is an advance.
+* Q = floor(ncs x 1024/839), c(v) = ceil(v x ncs x 1024/839) and nwin = floor(839/ncs).
+* Raw window 0 is [0, Q). Raw window v = 1 to nwin - 1 is [1024 - c(v), 1024 - c(v - 1)),
+  because the cyclic shift is an advance. The edges are rounded up so that a user at zero delay,
+  whose peak lies up to one bin below 1024 - v x ncs x 1024/839, stays in window v.
 * For a raw window [lo, hi) the widened window is [lo - G, hi - G) and the core is [lo, hi - 2G).
   The widened windows tile. Window 0's widened window wraps, and its part [1024 - G, 1024)
   counts as positions -G to -1.
@@ -505,8 +506,9 @@ counters that crosses continuously and is at most 240 ns old at the capture, and
 one capture come from the same core cycle. The occasion count rises when an occasion's last
 end-of-occasion report enters the report FIFO, and the detection count when a detection report
 does. The three counts wrap. The hold count saturates at 2^24 - 1. The counters are cleared by a
-core reset. R2 has no defined value until the first configuration after power-up is current, and
-after a core reset it keeps its old value until the re-sent configuration is current.
+core reset. R2 reads 0 until the first configuration is current. A core reset clears it with the
+counters, so from the first copy after the release it reads 0 until the re-sent configuration is
+current.
 
 When a configuration takes effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -601,26 +603,32 @@ Where requests meet
      - The accumulation read wins, the readout read is next, and the write takes a cycle left
        free. Writes wait in the lane's eight-entry write FIFO.
    * - next occasion's writes against the readout (4-root mode)
-     - A write of visit i waits until the readout is past visit i. Because locations alternate
-       between occasions, the readout visits them in the order the writes come, so without
-       report back-pressure the writes do not wait long enough to hold the broadcast.
+     - A write of visit i waits until the readout is past visit i, and every write waits while
+       a readout is queued. Because locations alternate between occasions, the readout visits
+       them in the order the writes come, so without report back-pressure the writes do not
+       wait long enough to hold the broadcast.
    * - next occasion's writes against the readout (8-root mode)
-     - A write to a bank waits until that bank's readout is complete. Each bank has a whole pass
-       of slack, so this holds the broadcast only under report back-pressure.
-   * - lane write FIFO at three entries, or an 8-root write waiting for its bank
+     - A write to a bank waits while a readout of that bank is running or queued. Each bank has a
+       whole pass of slack, so this holds the broadcast only under report back-pressure.
+   * - next occasion's writes against a readout in the other mode
+     - A 4-root readout, running or queued, holds back every 8-root write, and an 8-root readout
+       holds back the 4-root writes to its bank. The broadcast is held for about 512 cycles once
+       per change of mode.
+   * - lane write FIFO at three entries or more, or an 8-root write at its head whose bank has a
+       readout running or queued
      - ``st_hold`` rises, and the top holds the broadcast for all four lanes until every lane's
        ``st_hold`` is low. The spectrum buffer then fills and ``spec_ready`` falls.
    * - report FIFO full
      - The picker stops taking profile beats. The profile queues fill, ``pdp_ready`` falls, the
        readouts stop, the write FIFOs fill and ``st_hold`` rises, so the chain above reaches
        ``spec_ready``. Nothing is dropped.
-   * - occasion record queue full (two occasions not yet finished by the picker)
+   * - occasion record queue full (three occasions not yet finished by the picker)
      - The next occasion's first pass waits, and the buffer and then ``spec_ready`` hold the
        spectrum.
    * - a drain frame and the next spectrum
-     - A drain frame is sent only when the next spectrum's bin 0 is not yet written when the
-       decision is taken, and is never cut short, so the next spectrum may wait up to 1,024
-       cycles.
+     - Up to two drain frames follow an occasion's final spectrum. Each is sent only when the
+       next spectrum's bin 0 is not yet written when its decision is taken, and is never cut
+       short, so the next spectrum may wait up to 1,024 cycles.
    * - two windows closing in one cycle (lower and upper stream)
      - The lower one is tested first and the upper one in the next cycle, and the picker takes
        no beat meanwhile. The report order within a group is free.
@@ -717,9 +725,12 @@ core reset synchronizer on the raw ``core_rst_n``.
 
 A frame is exactly 1,024 beats with ``bc_sop`` on the first, and ``bc_tag`` and ``cfg_q`` keep
 their values for the whole frame. ``bc_valid`` may be low in any cycle. The top stops
-``bc_valid`` at the lane's pin two cycles after ``st_hold`` is high there. ``pdp_valid`` is high
-in a cycle only if ``pdp_ready`` was high at the lane's pin two cycles before. The top's profile
-queue has six entries and lowers ``pdp_ready`` at two, which covers the beats still on their way.
+``bc_valid`` at the lane's pin two cycles after ``st_hold`` is high there.
+
+Every cycle with ``pdp_valid`` high transfers a beat. The lane raises ``pdp_valid`` in a cycle
+only if ``pdp_ready`` was high at its pin two cycles before, so up to two beats follow a falling
+``pdp_ready``. The top's profile queue has six entries and lowers ``pdp_ready`` at two, which
+covers the beats still on their way.
 
 .. list-table:: Pass tag
    :header-rows: 1
@@ -742,6 +753,9 @@ queue has six entries and lowers ``pdp_ready`` at two, which covers the beats st
      - profile shift of the pass
    * - 15
      - drain frame (zero data, its own output never accumulated)
+
+A drain frame carries the tag of the occasion's final spectrum, with drain set to 1 and pass,
+first and final set to 0.
 
 In 4-root mode profile word w (0 to 511) holds outputs t = 2w (bits 31:0, delay bitrev9(w)) and
 t = 2w + 1 (bits 63:32, the delay 512 above it). Visit i = w is at row L(i)[8:1] of bank

@@ -57,13 +57,23 @@ Every broadcast frame carries a 16-bit pass tag (occasion number, pass, first an
 of the occasion, mode, location parity, profile shift, drain). An IFFT output frame leaves a lane
 during the next input frame, so each lane stage takes its parameters from the tag that reaches
 it and never from a live register. The lane keeps the tags of frames in flight in a four-entry
-queue. The pass controller keeps the current configuration for new passes and a two-entry queue
-of occasion records (occasion, sequence number, mode, N_CS, guard, threshold factor, framing
-error) for the picker. A new occasion does not start while that queue is full.
+queue. The pass controller keeps the current configuration for new passes and a three-entry
+queue of occasion records (occasion, sequence number, mode, N_CS, guard, threshold factor,
+framing error) for the picker. A new occasion does not start while that queue is full.
 
-Within an occasion the IFFT waits for the next spectrum. After an occasion's final spectrum, if
-the next spectrum's first beats are not in the buffer, the controller sends a drain frame of
-1,024 zero bins that pushes the last outputs out. A drain frame is never cut short.
+An occasion's last outputs leave the lane only during the second frame after its final spectrum
+(section Lane timing), so the picker finishes an occasion only after the next occasion's first
+frame has started. With one-spectrum occasions back to back, three occasions are therefore in
+flight before the oldest one finishes. A queue of two entries deadlocked there, because the
+third occasion waited for a record and the oldest waited for the third occasion's frame.
+
+Within an occasion the IFFT waits for the next spectrum. After an occasion's final spectrum the
+controller owes two drain frames of 1,024 zero bins, which push the last outputs out. Each one is
+sent only if the next spectrum's bin 0 is not yet in the buffer when its decision is taken, and
+a drain frame is never cut short. Two are needed because the last word of a frame is formed
+1,056 advances after the frame's last bin, so one drain frame of 1,024 bins leaves the last 16
+words unformed. A drain frame carries the tag of the occasion's final spectrum, with drain set to
+1 and pass, first and final set to 0.
 
 A configuration from the ring is staged, its roots are inverted serially (q = u^-1 mod 839, one
 load cycle and q steps a root, at most 3,356 cycles for four roots), and it becomes current at
@@ -90,8 +100,8 @@ IFFT
    A 1,024-point radix-2^2 single-path delay feedback pipeline (natural order in, bit-reversed
    order out) of five stages, each a BF-I, a BF-II and, in the first four, a twiddle multiplier.
    Output index t of a frame is in the output register 1,045 advances after the advance that took
-   the frame's bin 0 (1,024 plus 21 register stages). The scaling is a fixed halving in every
-   butterfly.
+   the frame's bin 0 (delay lines of 1,023 words and 22 registers). The scaling is a fixed halving
+   in every butterfly.
 
 Profile accumulation
    Magnitude squared, shifted right by the tag's profile shift, is accumulated with saturation in
@@ -155,28 +165,67 @@ holds four consecutive outputs (t = 4w to 4w + 3), so a bank sees one read and o
 four outputs. Each bank has a whole pass of slack between its readout and the next writes to it.
 
 Each bank is shared by three requesters. The accumulation read cannot wait and always wins, the
-readout comes next, and writes take the cycles left. Writes wait in an eight-entry write FIFO,
-and ``st_hold`` rises at three entries (or when an 8-root write waits for its bank's readout),
-which holds the broadcast. Without report back-pressure ``st_hold`` never rises.
+readout read comes next, and the write at the head of the write FIFO takes the cycles left. The
+FIFO has eight entries. ``st_hold`` comes from a flop and is high when the FIFO holds three or
+more entries, or when its head is an 8-root write whose bank has a readout running or queued. It
+holds the broadcast for all four lanes.
+
+A readout in one mode also blocks the next occasion's first writes in the other mode. A 4-root
+readout covers both banks and holds back every 8-root write, and an 8-root readout holds back
+the 4-root writes to its bank, which soon fill the FIFO. ``st_hold`` therefore rises for about
+512 cycles once per change of mode (511 cycles in simulation). Without report back-pressure and
+without a change of mode ``st_hold`` never rises.
+
+Lane timing
+~~~~~~~~~~~
+
+The lane's stages are timed in advances. Advance a_k of a frame is the one in which the lane's
+input register holds the frame's bin k, and the count runs on into the frames that follow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Advance
+   * - bin k's conjugate product enters the IFFT
+     - a_(k+7)
+   * - IFFT output index t is presented to the accumulation
+     - a_(1053+t)
+   * - 4-root word w (outputs 2w and 2w + 1) is formed
+     - a_(1057+2w)
+   * - 8-root word w (outputs 4w to 4w + 3) is formed
+     - a_(1059+4w)
+
+A formed word is written two cycles later if its bank is free, and otherwise waits in the write
+FIFO. The last 4-root word of a frame is therefore formed at a_2079, 1,056 advances after the
+frame's last bin.
 
 Peak picker and reports
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The top queues each lane's profile stream in a six-entry FIFO next to the lane and feeds the
-picker when all four heads are present. The picker takes the four header beats, forms each
-root's threshold (mean x factor / 8, by a serial multiplier that finishes in 16 cycles) and then
-scans the 512 beats of the two pairs in lockstep, one beat a cycle.
+picker when all four heads are present. The FIFO lowers ``pdp_ready`` at two entries, and the
+other four take the beats still on their way from the lane. The picker takes the four header
+beats, forms each root's threshold (mean x factor / 8, by a serial multiplier that finishes in
+16 cycles) and then scans the 512 beats of the two pairs in lockstep, one beat a cycle.
 
 Each cyclic-shift window is scaled by 1024/839 and widened by the Doppler guard G. Window 0 sits
 at the start of the profile and windows v >= 1 are counted down from its end, because the
-cyclic shift is an advance (TS 38.211, section 6.3.3.1). The widened window is the raw window
-shifted down by G, so the widened windows tile and one running maximum per root and per
-half-profile stream is enough. The lower stream (delays below 512) and the upper stream (delays
-512 and up) each have a tracker, and a 32-bit compare and select updates every maximum each
-cycle. Window 0's start, which wraps to the end of the profile, and the window that straddles
-delay 512 are held as partial maxima and completed after the scan. When a window closes on both
-roots of a pair the picker tests it, and a user is reported when both maxima pass their
-thresholds and their midpoint lies in the window's core.
+cyclic shift is an advance (TS 38.211, section 6.3.3.1). Window 0 is [0, floor(ncs x 1024/839))
+and window v >= 1 is [1024 - c(v), 1024 - c(v - 1)) with c(v) = ceil(v x ncs x 1024/839). The
+edges of windows v >= 1 are rounded up because a user at zero delay peaks up to one bin below
+1024 - v x ncs x 1024/839. With the edges rounded down that peak lay before the window's start
+on both roots, and the pair test refused the user. At the start of an occasion the picker
+divides ncs x 1024 by 839 serially, and during the scan the trackers step from one edge to the
+next by the quotient and the remainder.
+
+The widened window is the raw window shifted down by G, so the widened windows tile and one
+running maximum per root and per half-profile stream is enough. The lower stream (delays below
+512) and the upper stream (delays 512 and up) each have a tracker, and a 32-bit compare and
+select updates every maximum each cycle. Window 0's start, which wraps to the end of the
+profile, and the window that straddles delay 512 are held as partial maxima and completed after
+the scan. When a window closes on both roots of a pair the picker tests it, and a user is
+reported when both maxima pass their thresholds and their midpoint lies in the window's core.
 
 Reports go into a 16-entry report FIFO and leave through an output register and skid entry at the
 east pins. Every occasion ends with one end-of-occasion report per root group. When the FIFO
@@ -354,11 +403,13 @@ west edge to the east edge.
      - R180
 
 The lanes are one abstract in four orientations, so every lane's pins face the spine and cluster
-at its corner nearest the die centre. A lane is 1,500 x 1,000 um. The channels between lanes 0 and
-1 and between lanes 2 and 3 are 25 um wide, the specification's largest plain channel, and carry
-only routing (the ring, the test signals, the resets and the ``core_clk`` trunk) from the north
-pins to the spine. The spine is 260 um high. The die is 2 x 1,500 + 25 = 3,025 um wide and
-2 x 1,000 + 260 = 2,260 um high.
+at its corner nearest the die centre. The channels between lanes 0 and 1 and between lanes 2
+and 3 are 25 um wide, the specification's largest plain channel, and carry only routing (the
+ring, the test signals, the resets and the ``core_clk`` trunk) from the north pins to the spine.
+The die is two lane widths and the channel wide, and two lane heights and the spine high. The
+floorplan sets the lane's width from its synthesized cell area and the spine's height from the
+top's, both at 66%. The plan's outline was a 1,500 x 1,000 um lane and a 260 um spine, a die of
+3,025 x 2,260 um. Trial synthesis needs more (section Sizing).
 
 The spine carries the spectrum ingress at its west end, the four buffer SRAMs in two pairs against
 its north edge on either side of the lanes' pin span, the broadcast and lane hop registers and the
@@ -368,10 +419,12 @@ and test pins on the north edge at the channel.
 
 Every IHP macro has all its pins on one long edge, so a lane's six SRAMs cannot line its edges.
 They form a stack along the lane's outer (die-edge) side in three pairs whose pin edges face each
-other across a 60 um pin channel. From the far end to the spine these are the stage-0 BF-I pair
+other across a pin channel. From the far end to the spine these are the stage-0 BF-I pair
 (the 512-word line), the pair of the 256-word and 128-word lines, and the profile pair. The
-stack is 965 um high and 785 um wide, and the 27 um left over in the core's height is shared
-between the two places where pairs meet back to back. The pin channels hold the read-data
+macros block Metal1 to Metal4, so every signal of a pair leaves its channel on Metal3 and
+Metal5. The channels of the delay-line pairs are 60 um, and the profile pair's is 100 um for
+its 64-bit ports, since a 60 um channel overflowed in global routing. The stack is then about
+1,005 um high and 785 um wide, and the lane 1,030 um high. The pin channels hold the read-data
 registers and open toward the logic area, which fills the lane between the stack and the die
 centre. The lane's pins sit on its spine edge within 400 um of the die-centre corner. Every
 macro has a 5 um keep-out.
@@ -387,7 +440,7 @@ the placeable area, which is the core less the macros and their keep-out. It is 
 lane and in the spine. This is the customary measure for a partition that is mostly macros.
 Counting the macros in would put the die 9.7% over the area limit at the same cell estimates.
 
-.. list-table::
+.. list-table:: Planned outlines
    :header-rows: 1
 
    * - Level
@@ -412,11 +465,12 @@ Counting the macros in would put the die 9.7% over the area limit at the same ce
      - 0.35 mm2
      - 0.34 mm2 (22,000 cells)
 
-The die is 3,025 x 2,260 um = 6.84 mm2, 2.3% under the specification's 7 mm2. The lane's
-height is set by the SRAM stack, so only its width can follow the cell area, at about 987 um2 of
-rows a micron. About half of a lane's cell area is the 4,064 scan flops of the short delay
-lines (about 0.26 mm2), which is why enables use clock gates. The outlines are set from trial
-synthesis at RTL freeze (section Sizing).
+At these estimates the die is 3,025 x 2,260 um = 6.84 mm2, 2.3% under the specification's
+7 mm2. The lane's height is set by the SRAM stack, so only its width can follow the cell area,
+at about 987 um2 of rows a micron. The plan counted about half of a lane's cell area as the
+4,064 scan flops of the short delay lines (about 0.26 mm2), which is why enables use clock gates.
+Trial synthesis gave about 1.5 times the lane's estimated cell area and put the die over the
+limit, which is open (section Sizing).
 
 Timing budgets
 ~~~~~~~~~~~~~~
@@ -464,9 +518,10 @@ Latency
 ~~~~~~~
 
 The specification limits the time from the last spectrum bin of an occasion in to its detection
-report out to 2,800 cycles for a four-root pass without contention. The worst uncontended case is
-an occasion of two spectra sent back to back, because the final spectrum's last beat is written
-only when the previous pass frees its slot.
+report out to 2,800 cycles for a four-root pass without contention. The writer of the spectrum
+buffer keeps pace with the reader at one beat every two cycles, so a spectrum sent at full rate
+is written alongside its own pass, and its last beat is accepted about 1,009 cycles into that
+pass. From the final spectrum's last beat the report is then about 1,620 cycles away.
 
 .. list-table::
    :header-rows: 1
@@ -474,11 +529,14 @@ only when the previous pass frees its slot.
    * - Step
      - Cycles
    * - reads of the final spectrum left after its last beat
-     - 1,024
-   * - root and multiply stages, then the IFFT to output index 1023 (fed by the drain frame)
-     - 7 + 1,045 = 1,052
-   * - squares, magnitude, shift, accumulate and write
-     - 6
+     - about 15
+   * - occasion boundary before the first drain frame
+     - 2
+   * - root and multiply stages, the IFFT and the accumulation, from the last bin to the last
+       word (section Lane timing, fed by the drain frames)
+     - 7 + 1,045 + 4 = 1,056
+   * - write of the last word and start of the readout
+     - about 3
    * - readout, header and 512 beats
      - 513
    * - picker, report FIFO and egress
@@ -486,31 +544,60 @@ only when the previous pass frees its slot.
    * - spine and port registers (buffer read pipeline, hops, pin registers)
      - about 12
    * - total
-     - about 2,630 of 2,800
+     - about 1,620 of 2,800
 
-The testbench measures this figure (``report_latency_cycles``) from the last accepted beat of
-the final spectrum to the occasion's end-of-occasion report, on an occasion of two spectra sent
-back to back with ``spec_valid`` and ``rpt_ready`` held high.
+The sign-off bench check, ``+test=workload``, measured ``report_latency_cycles`` 1,609. The
+testbench counts from the last accepted beat of the final spectrum to the acceptance of the
+occasion's end-of-occasion report, on the workload's first occasion of two spectra sent back to
+back with ``spec_valid`` and ``rpt_ready`` held high. The architecture plan's estimate of about
+2,630 cycles assumed that all 1,024 reads of the final spectrum remain after its last beat,
+because that beat would wait for the previous pass to free its slot. Since the writer runs at the
+reader's pace, only about 15 reads remain.
 
 Throughput
 ~~~~~~~~~~
 
-A four-root pass takes 1,024 cycles, and passes within an occasion start exactly 1,024 cycles
-apart. Occasions follow each other with no readout hold, because the alternating location order
-lets the next occasion's writes follow the readout. An 8-root spectrum takes two passes
-(2,048 cycles). The testbench reports the mean spacing of four-root pass starts within an
-occasion (``pass_cycles``, at most 1,024) and the mean cycles per occasion
-(``occasion_cycles``) over the sustained workload.
+A four-root pass takes 1,024 cycles. Within an occasion the next pass is queued while the
+current one runs, so passes start exactly 1,024 cycles apart in both modes. At an occasion
+boundary the pass controller waits until the reader is idle before it decides, which makes the
+spacing 1,026 cycles. Making a new configuration current takes a cycle of its own, so a boundary
+at which that falls in the cycle of the decision is 1,027 cycles long. Occasions of one mode
+follow each other with no readout hold, because the alternating location order lets the next
+occasion's writes follow the readout. A change of mode costs about 512 cycles of held broadcast
+(section Lane). An 8-root spectrum takes two passes (2,048 cycles).
+
+The testbench reports the mean spacing of four-root pass starts within an occasion
+(``pass_cycles``) and the mean spacing of end-of-occasion reports (``occasion_cycles``) over the
+sustained workload. The sign-off bench check, ``+test=workload``, measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured
+     - Expected
+   * - ``pass_cycles``
+     - 1,024
+     - 1,024
+   * - ``occasion_cycles``
+     - 1,283
+     - about 1,282, the mean over one occasion of two spectra and three of one, (2,050 + 3 x
+       1,026)/4, with the reports moving by a few cycles with the picker's scan
+   * - ``report_latency_cycles``
+     - 1,609
+     - about 1,620 (section Latency), limit 2,800
 
 Sizing
 ------
 
-``LANES`` (a localparam in ``prach_pkg``) is the number of bins a lane takes a cycle. It is 1.
-``LANES`` = 2 would turn the IFFT into two 512-point pipelines with a final radix-2 stage and
-double the flop delay lines to 8,128 bits, which does not fit the area margin, so it is not
-built and the RTL supports only ``LANES`` = 1.
+``LANES`` (a localparam in ``prach_pkg``) is the number of bins a lane takes a cycle. It is 1,
+the smallest value of its range. ``LANES`` = 2 would turn the IFFT into two 512-point pipelines
+with a final radix-2 stage and double the flop delay lines to 8,128 bits, and the lane is
+already over its area at 1, so it was not built and the RTL supports only ``LANES`` = 1.
 
-The cell counts of trial synthesis are recorded here.
+The first synthesis ran at the IHP slow corner with registers kept as written and before the
+scan swap. The cell counts below are standard cells only, without the SRAMs and, at the top,
+without the lanes.
 
 .. list-table::
    :header-rows: 1
@@ -518,21 +605,47 @@ The cell counts of trial synthesis are recorded here.
    * - Level
      - Planned cells
      - Synthesized cells
+     - Planned cell area
      - Cell area
+     - Flops
+     - Clock gates
+     - SRAMs
    * - ``prach_lane``
      - 28,000
-     - pending the first synthesis run
-     - pending the first synthesis run
+     - 53,838
+     - 0.55 mm2
+     - 0.851 mm2
+     - 8,742
+     - 67
+     - 6
    * - ``shorebird_prach`` (spine)
      - 22,000
-     - pending the first synthesis run
-     - pending the first synthesis run
+     - 19,730
+     - 0.34 mm2
+     - 0.441 mm2
+     - 6,488
+     - 86
+     - 4
+
+The whole design is about 235,000 cells (four lanes and the spine). The lane is nearly twice
+its estimate, and 70% of its cells are in the IFFT.
+
+The lane does not fit its planned outline. After the scan swap its cells take about 0.98 mm2,
+and a 1,500 x 1,000 um lane has 0.85 mm2 of rows once the SRAMs and their keep-outs are cut out,
+so placement stopped at 115% utilization. A lane of 2,150 x 1,000 um placed at 66%. With such
+lanes the spine holds the top at 260 um, and the die becomes about 4,325 x 2,260 um (9.8 mm2),
+over the specification's 7 mm2. This is open. The floorplan now sets the lane's width from the
+synthesized cell area at 66%, and with the profile pair's pin channel widened to 100 um the
+lane is 2,110 x 1,030 um and the die about 4,245 x 2,360 um (10.0 mm2). The outline can meet the
+limit only if the lane's cell count comes down by about a third, mostly in the IFFT. The
+placement runs are recorded in ``runs/lane_place_outline.rst``, ``runs/top_place_spine.rst``
+and ``runs/lane_route.rst``.
 
 Departures from the architecture plan
 -------------------------------------
 
 The implementation departs from the architecture plan (Shorebird-PRACH architecture, section
-Data flow) in three places.
+Data flow) in four places.
 
 * The widened windows tile instead of overlapping with two trackers per stream. With overlapping
   windows a stronger user in the next window could hide a weaker one above the threshold. The
@@ -542,4 +655,7 @@ Data flow) in three places.
   the next instead of holding the pass that starts the next occasion until the readout has
   passed. The hold fell between two passes of an occasion, so the 1,024-cycle pass spacing could
   not be met, and its 450 cycles were too few (Design review, case SR-4).
+* The picker takes its parameters from a queue of three occasion records instead of a second
+  configuration set, because with one-spectrum occasions three occasions are in flight before
+  the oldest one finishes (section Passes and pass tags).
 * ``LANES`` = 2 is not built (section Sizing).
