@@ -1,0 +1,206 @@
+# CHECKS
+# Included by the top Makefile after tools/tools.mk, which gives sim_build.
+BUILD ?= build
+UNIT_DIR := $(BUILD)/unit
+BENCH_DIR := $(BUILD)/bench
+CHECK_DIR := $(BUILD)/checks
+
+# Every step runs under a time limit, so a hung simulation or tool fails its target.
+BUILD_LIMIT ?= 900
+RUN_LIMIT ?= 300
+SIGNOFF_LIMIT ?= 3600
+SIGNOFF_CORES ?= 4
+
+comma := ,
+
+# pass_line LOG PATTERN: the log holds the pass line, else its end is shown
+pass_line = grep -q -E '$(2)' $(1) || (tail -15 $(1); echo "no '$(2)' in $(1)"; exit 1)
+
+.PHONY: model-check unit bench signoff-quick floorplan-check early ci
+.PHONY: unit-picker unit-cfg-link unit-spec-path unit-ifft unit-zc unit-pdp-accum unit-lane
+
+# REFERENCE MODEL
+model-check:
+	mkdir -p $(CHECK_DIR)
+	timeout $(RUN_LIMIT) python3 model/selftest.py > $(CHECK_DIR)/model.log 2>&1 || (tail -20 $(CHECK_DIR)/model.log; exit 1)
+	tail -1 $(CHECK_DIR)/model.log
+	$(call pass_line,$(CHECK_DIR)/model.log,^[0-9]+ passed$(comma) 0 failed$$)
+
+# UNIT BENCHES
+# Benches without the kit's cell models take the behavioural clock gate of tests/unit.
+KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SRAM_1P_MODELS := $(KIT_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(KIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+SRAM_2P_MODELS := $(KIT_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(KIT_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+UNIT_GATE := tests/unit/clock_gate.sv
+
+IFFT_RTL := rtl/prach_pkg.sv rtl/gen/ifft_twiddle_rom.sv rtl/delay_line_flop.sv rtl/delay_line_sram.sv \
+  rtl/ifft_delay.sv rtl/ifft_bf1.sv rtl/ifft_bf2.sv rtl/ifft_twiddle.sv rtl/ifft_1024.sv rtl/ihp/sram_2p_256x32.sv
+ZC_RTL := rtl/prach_pkg.sv rtl/gen/zc_table.sv rtl/zc_gen.sv
+PDP_RTL := rtl/prach_pkg.sv rtl/pdp_fifo.sv rtl/pdp_readout.sv rtl/pdp_accum.sv rtl/ihp/sram_sp_256x64.sv
+LANE_RTL := $(sort $(IFFT_RTL) $(ZC_RTL) $(PDP_RTL)) rtl/conj_mult.sv rtl/reset_sync.sv rtl/prach_lane.sv
+
+IFFT_FILES := $(UNIT_GATE) $(IFFT_RTL) $(SRAM_2P_MODELS) tests/unit/ifft_tb.sv
+ZC_FILES := $(UNIT_GATE) $(ZC_RTL) tests/unit/zc_gen_tb.sv
+PDP_FILES := $(UNIT_GATE) $(PDP_RTL) $(SRAM_1P_MODELS) tests/unit/pdp_accum_tb.sv
+LANE_FILES := rtl/prach_pkg.sv $(UNIT_GATE) $(filter-out rtl/prach_pkg.sv,$(LANE_RTL)) $(SRAM_1P_MODELS) $(SRAM_2P_MODELS) \
+  tests/unit/prach_lane_tb.sv
+
+unit: unit-picker unit-cfg-link unit-spec-path unit-ifft unit-zc unit-pdp-accum unit-lane
+
+unit-picker: tests/unit/run_picker.sh
+	mkdir -p $(UNIT_DIR)
+	timeout $(BUILD_LIMIT) sh tests/unit/run_picker.sh $(UNIT_DIR)/picker > $(UNIT_DIR)/picker.log 2>&1 || (cat $(UNIT_DIR)/picker.log; exit 1)
+
+unit-cfg-link: tests/unit/run_cfg_link.sh
+	mkdir -p $(UNIT_DIR)
+	timeout $(BUILD_LIMIT) sh tests/unit/run_cfg_link.sh $(UNIT_DIR)/cfg_link > $(UNIT_DIR)/cfg_link.log 2>&1 || (cat $(UNIT_DIR)/cfg_link.log; exit 1)
+
+unit-spec-path: tests/unit/run_spec_path.sh
+	mkdir -p $(UNIT_DIR)
+	timeout $(BUILD_LIMIT) sh tests/unit/run_spec_path.sh $(UNIT_DIR)/spec_path > $(UNIT_DIR)/spec_path.log 2>&1 || (cat $(UNIT_DIR)/spec_path.log; exit 1)
+
+# The IFFT's inputs and outputs are generated afresh and must equal the committed case.
+unit-ifft: $(IFFT_FILES) tests/unit/ifft_check.py
+	mkdir -p $(UNIT_DIR)/ifft
+	timeout $(RUN_LIMIT) python3 tests/unit/ifft_check.py --out $(UNIT_DIR)/ifft/case > $(UNIT_DIR)/ifft/check.log 2>&1 \
+	  || (cat $(UNIT_DIR)/ifft/check.log; exit 1)
+	cmp $(UNIT_DIR)/ifft/case/input.hex tests/cases/ifft/input.hex
+	cmp $(UNIT_DIR)/ifft/case/expect.hex tests/cases/ifft/expect.hex
+	printf '%s\n' $(abspath $(IFFT_FILES)) > $(UNIT_DIR)/ifft/files.f
+	timeout $(BUILD_LIMIT) $(call sim_build,ifft_tb,$(UNIT_DIR)/ifft/obj,$(UNIT_DIR)/ifft/files.f)
+	for seed in 1 2 3; do \
+	  log=$(UNIT_DIR)/ifft/seed$$seed.log; \
+	  timeout $(RUN_LIMIT) $(UNIT_DIR)/ifft/obj/ifft_tb +cases=$(UNIT_DIR)/ifft/case +seed=$$seed > $$log 2>&1 \
+	    || { tail -15 $$log; exit 1; }; \
+	  $(call pass_line,$$log,^PASS ifft_tb) || exit 1; \
+	done
+
+unit-zc: $(ZC_FILES) tests/unit/zc_check.py
+	mkdir -p $(UNIT_DIR)/zc
+	timeout $(RUN_LIMIT) python3 tests/unit/zc_check.py $(UNIT_DIR)/zc/expect.hex > $(UNIT_DIR)/zc/check.log 2>&1 \
+	  || (cat $(UNIT_DIR)/zc/check.log; exit 1)
+	printf '%s\n' $(abspath $(ZC_FILES)) > $(UNIT_DIR)/zc/files.f
+	timeout $(BUILD_LIMIT) $(call sim_build,zc_gen_tb,$(UNIT_DIR)/zc/obj,$(UNIT_DIR)/zc/files.f)
+	timeout $(RUN_LIMIT) $(UNIT_DIR)/zc/obj/zc_gen_tb +expect=$(UNIT_DIR)/zc/expect.hex > $(UNIT_DIR)/zc/run.log 2>&1 \
+	  || (tail -15 $(UNIT_DIR)/zc/run.log; exit 1)
+	$(call pass_line,$(UNIT_DIR)/zc/run.log,^PASS zc_gen)
+
+unit-pdp-accum: $(PDP_FILES)
+	mkdir -p $(UNIT_DIR)/pdp_accum
+	printf '%s\n' $(abspath $(PDP_FILES)) > $(UNIT_DIR)/pdp_accum/files.f
+	timeout $(BUILD_LIMIT) $(call sim_build,pdp_accum_tb,$(UNIT_DIR)/pdp_accum/obj,$(UNIT_DIR)/pdp_accum/files.f)
+	for mode in plain stress; do \
+	  log=$(UNIT_DIR)/pdp_accum/$$mode.log; \
+	  timeout $(RUN_LIMIT) $(UNIT_DIR)/pdp_accum/obj/pdp_accum_tb +$$mode > $$log 2>&1 || { tail -15 $$log; exit 1; }; \
+	  $(call pass_line,$$log,^PASS pdp_accum) || exit 1; \
+	done
+
+unit-lane: $(LANE_FILES) tests/unit/lane_check.py
+	mkdir -p $(UNIT_DIR)/lane
+	timeout $(RUN_LIMIT) python3 tests/unit/lane_check.py $(UNIT_DIR)/lane/stim.hex $(UNIT_DIR)/lane/expect.hex \
+	  > $(UNIT_DIR)/lane/check.log 2>&1 || (cat $(UNIT_DIR)/lane/check.log; exit 1)
+	printf '%s\n' $(abspath $(LANE_FILES)) > $(UNIT_DIR)/lane/files.f
+	timeout $(BUILD_LIMIT) $(call sim_build,prach_lane_tb,$(UNIT_DIR)/lane/obj,$(UNIT_DIR)/lane/files.f)
+	for mode in plain stress; do \
+	  log=$(UNIT_DIR)/lane/$$mode.log; \
+	  timeout $(RUN_LIMIT) $(UNIT_DIR)/lane/obj/prach_lane_tb +stim=$(UNIT_DIR)/lane/stim.hex \
+	    +expect=$(UNIT_DIR)/lane/expect.hex +$$mode > $$log 2>&1 || { tail -15 $$log; exit 1; }; \
+	  $(call pass_line,$$log,^PASS prach_lane) || exit 1; \
+	done
+
+# TESTBENCH
+# The ten runs of the design description, then the two reset-transfer sweeps.
+BENCH_TESTS := workload eightroot backpressure framing config doppler gaps core_reset ring_reset both_reset \
+  transfer_core transfer_ring
+BENCH_MODELS := $(KIT_SRAM)/RM_IHPSG13_1P_256x32_c2_bm_bist.v $(SRAM_2P_MODELS) $(SRAM_1P_MODELS) \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/shorebird_prach.json"))["files"]))' 2>/dev/null)
+
+bench: $(addprefix $(BENCH_DIR)/,$(addsuffix .pass,$(BENCH_TESTS)))
+	@for test in $(BENCH_TESTS); do printf '%-14s ' $$test; grep -h '^FIGURE' $(BENCH_DIR)/$$test.log | tr '\n' ' '; echo; done
+
+$(BENCH_DIR)/prach_tb: designs/shorebird_prach.json $(BENCH_FILES) tb/prach_tb.sv tb/prach_port_checks.sv $(BENCH_MODELS)
+	@test -n "$(BENCH_FILES)" || (echo "no RTL files in designs/shorebird_prach.json"; exit 1)
+	mkdir -p $(BENCH_DIR)
+	printf '%s\n' $(abspath $(BENCH_FILES) $(BENCH_MODELS) tb/prach_port_checks.sv tb/prach_tb.sv) > $(BENCH_DIR)/files.f
+	timeout $(BUILD_LIMIT) $(call sim_build,prach_tb,$(BENCH_DIR)/obj,$(BENCH_DIR)/files.f)
+	cp $(BENCH_DIR)/obj/prach_tb $@
+
+# A run passes when its last BENCH line is BENCH PASS.
+$(BENCH_DIR)/%.pass: $(BENCH_DIR)/prach_tb $(wildcard tests/cases/*/stim.hex tests/cases/*/expect.hex)
+	rm -f $@
+	timeout $(RUN_LIMIT) $(BENCH_DIR)/prach_tb +test=$* +period_ns=6.51 > $(BENCH_DIR)/$*.log 2>&1 \
+	  || (grep -E '^(ERROR|BENCH)' $(BENCH_DIR)/$*.log | head; tail -3 $(BENCH_DIR)/$*.log; echo "bench run $* failed"; exit 1)
+	test "$$(grep '^BENCH' $(BENCH_DIR)/$*.log | tail -1)" = "BENCH PASS" \
+	  || (grep -E '^(ERROR|BENCH)' $(BENCH_DIR)/$*.log | head; echo "bench run $* failed"; exit 1)
+	touch $@
+
+# SIGN-OFF SUBSETS
+# The two levels run one after the other, each into a folder of its own so that the report of a
+# whole run stays where it is. Both levels run even when the first one fails.
+LEVELS := prach_lane shorebird_prach
+
+signoff-quick:
+	status=0; \
+	for level in $(LEVELS); do \
+	  timeout $(SIGNOFF_LIMIT) signoff run signoff/$$level.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	    --out $(BUILD)/quick/$$level || status=1; \
+	done; \
+	exit $$status
+
+# Constraints and taps on each level's placed layout.
+early:
+	status=0; \
+	for level in $(LEVELS); do \
+	  if [ ! -f $(BUILD)/$$level/place.def ]; then echo "$(BUILD)/$$level/place.def not found"; status=1; continue; fi; \
+	  timeout $(SIGNOFF_LIMIT) signoff run signoff/$$level.toml --early $(BUILD)/$$level/place.def -j $(SIGNOFF_CORES) \
+	    --out $(BUILD)/early/$$level || status=1; \
+	done; \
+	exit $$status
+
+# FLOORPLAN AND SCAN TARGETS
+floorplan-check: tests/check_floorplan.py
+	mkdir -p $(CHECK_DIR)
+	status=0; \
+	for level in $(LEVELS); do \
+	  log=$(CHECK_DIR)/floorplan_$$level.log; \
+	  timeout $(RUN_LIMIT) python3 tests/check_floorplan.py $$level $(BUILD)/$$level/place.def \
+	    --lane-lef $(BUILD)/prach_lane/views/prach_lane.lef > $$log 2>&1 || status=1; \
+	  cat $$log; \
+	done; \
+	exit $$status
+
+# CONTINUOUS INTEGRATION
+# The checks and the layout run side by side, each as a sequence that goes on after a failed
+# step, so that one run shows every failure. Each step's log and time are kept in CHECK_DIR.
+CI_MAKEFILE ?= $(firstword $(MAKEFILE_LIST))
+CI_CHECKS := model-check unit bench signoff-quick
+CI_LAYOUT := place-lane views-lane place-top floorplan-check early
+
+# ci_sequence STEPS
+ci_sequence = for step in $(1); do \
+    start=$$(date +%s); \
+    if $(MAKE) -k --no-print-directory -f $(CI_MAKEFILE) $$step > $(CHECK_DIR)/ci_$$step.log 2>&1; then \
+      result=pass; else result=FAIL; fi; \
+    printf '%-16s %-5s %6d s\n' $$step $$result $$(( $$(date +%s) - start )) >> $(CHECK_DIR)/ci_times.txt; \
+  done
+
+ci:
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(CHECK_DIR)/ci_times.txt $(CHECK_DIR)/ci_*.log
+	@start=$$(date +%s); \
+	( $(call ci_sequence,$(CI_CHECKS)) ) & checks=$$!; \
+	( $(call ci_sequence,$(CI_LAYOUT)) ) & layout=$$!; \
+	wait $$checks; wait $$layout; \
+	for step in $(CI_CHECKS) $(CI_LAYOUT); do \
+	  echo "=== $$step"; \
+	  if grep -q "^$$step .* pass " $(CHECK_DIR)/ci_times.txt; then tail -8 $(CHECK_DIR)/ci_$$step.log; \
+	  else tail -60 $(CHECK_DIR)/ci_$$step.log; fi; \
+	done; \
+	echo "=== times (wall clock $$(( $$(date +%s) - start )) s)"; \
+	cat $(CHECK_DIR)/ci_times.txt; \
+	passed=$$(grep -c ' pass ' $(CHECK_DIR)/ci_times.txt); \
+	failed=$$(( $(words $(CI_CHECKS) $(CI_LAYOUT)) - passed )); \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
