@@ -115,6 +115,27 @@ module lane_hop (
 
   assign count_next = queue_count + {2'd0, pdp_valid_q} - {2'd0, profile_take};
 
+`ifndef SYNTHESIS
+  // Checks wait for a reset held over three clock edges, because flops start unknown and the
+  // reset synchronizer alone can hold a reset for two.
+  logic [1:0] reset_edges = 2'd0;
+  logic       reset_seen;
+
+  always @(posedge clk) begin
+    if (!reset_seen) begin
+      reset_edges <= (rst_n === 1'b0) ? reset_edges + 2'd1 : 2'd0;
+    end
+  end
+
+  assign reset_seen = reset_edges == 2'd3;
+
+  always @(posedge clk) begin
+    if (reset_seen && rst_n) begin
+      profile_overflow: assert (~pdp_valid_q | profile_take | (queue_count != 3'(DEPTH)));
+    end
+  end
+`endif
+
   // Ready falls at two entries; the four entries left take the beats still on their way from the lane
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -131,7 +152,6 @@ module lane_hop (
         queue_read <= (queue_read == DEPTH[2:0] - 3'd1) ? 3'd0 : queue_read + 3'd1;
       end
       pdp_ready <= count_next < 3'd2;
-      profile_overflow: assert (~pdp_valid_q | profile_take | (queue_count != 3'(DEPTH)));
     end
   end
 

@@ -180,7 +180,6 @@ module pass_ctrl
   );
 
   always_ff @(posedge promote_clock) begin
-    current_seq <= staged_seq;
     current_mode8 <= staged_mode8;
     current_ncs <= staged_ncs;
     current_guard <= staged_guard;
@@ -191,11 +190,14 @@ module pass_ctrl
     current_conj <= derived_conj;
   end
 
+  // The sequence number reaches the status bytes, so it reads 0 until a configuration is current
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       current_valid <= 1'b0;
+      current_seq <= 8'd0;
     end else if (promote) begin
       current_valid <= 1'b1;
+      current_seq <= staged_seq;
     end
   end
 
@@ -385,6 +387,27 @@ module pass_ctrl
     end
   end
 
+`ifndef SYNTHESIS
+  // Checks wait for a reset held over three clock edges, because flops start unknown and the
+  // reset synchronizer alone can hold a reset for two.
+  logic [1:0] reset_edges = 2'd0;
+  logic       reset_seen;
+
+  always @(posedge clk) begin
+    if (!reset_seen) begin
+      reset_edges <= (rst_n === 1'b0) ? reset_edges + 2'd1 : 2'd0;
+    end
+  end
+
+  assign reset_seen = reset_edges == 2'd3;
+
+  always @(posedge clk) begin
+    if (reset_seen && rst_n) begin
+      record_overflow: assert (~record_push | (record_count != 2'(RECORDS)));
+    end
+  end
+`endif
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       record_count <= 2'd0;
@@ -392,7 +415,6 @@ module pass_ctrl
       record_read <= 2'd0;
     end else begin
       record_count <= record_count + {1'b0, record_push} - {1'b0, occ_done};
-      record_overflow: assert (~record_push | (record_count != 2'(RECORDS)));
       if (record_push) begin
         record_write <= (record_write == 2'(RECORDS - 1)) ? 2'd0 : record_write + 2'd1;
       end

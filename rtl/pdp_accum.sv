@@ -595,7 +595,22 @@ module pdp_accum (
 
     assign bank_data[b] = data_flop;
 
-    one_access: assert property (@(posedge clk) !(select_acc && select_readout) && !(select_write && (select_acc || select_readout)));
+`ifndef SYNTHESIS
+    // Checks wait for a reset held over three clock edges, because flops start unknown and the
+    // reset synchronizer alone can hold a reset for two.
+    logic [1:0] reset_edges = 2'd0;
+    logic       reset_seen;
+
+    always @(posedge clk) begin
+      if (!reset_seen) begin
+        reset_edges <= (rst_n === 1'b0) ? reset_edges + 2'd1 : 2'd0;
+      end
+    end
+
+    assign reset_seen = reset_edges == 2'd3;
+
+    one_access: assert property (@(posedge clk) disable iff (!reset_seen) !(select_acc && select_readout) && !(select_write && (select_acc || select_readout)));
+`endif
   end
 
 endmodule

@@ -20,6 +20,28 @@ module pdp_fifo #(
   logic [PTR_W-1:0] read_ptr;
   logic [WIDTH-1:0] entries [DEPTH];
 
+`ifndef SYNTHESIS
+  // Checks wait for a reset held over three clock edges, because flops start unknown and the
+  // reset synchronizer alone can hold a reset for two.
+  logic [1:0] reset_edges = 2'd0;
+  logic       reset_seen;
+
+  always @(posedge clk) begin
+    if (!reset_seen) begin
+      reset_edges <= (rst_n === 1'b0) ? reset_edges + 2'd1 : 2'd0;
+    end
+  end
+
+  assign reset_seen = reset_edges == 2'd3;
+
+  always @(posedge clk) begin
+    if (reset_seen && rst_n) begin
+      overflow: assert (!push || pop || count != COUNT_W'(DEPTH));
+      underflow: assert (!pop || count != '0);
+    end
+  end
+`endif
+
   // POINTERS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -30,8 +52,6 @@ module pdp_fifo #(
       if (push) write_ptr <= (write_ptr == PTR_W'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
       if (pop) read_ptr <= (read_ptr == PTR_W'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
       count <= count + COUNT_W'(push) - COUNT_W'(pop);
-      overflow: assert (!push || pop || count != COUNT_W'(DEPTH));
-      underflow: assert (!pop || count != '0);
     end
   end
 

@@ -64,9 +64,29 @@ module pdp_readout (
           queue_group[1] <= request_group;
         end
       end
+    end
+  end
+
+`ifndef SYNTHESIS
+  // Checks wait for a reset held over three clock edges, because flops start unknown and the
+  // reset synchronizer alone can hold a reset for two.
+  logic [1:0] reset_edges = 2'd0;
+  logic       reset_seen;
+
+  always @(posedge clk) begin
+    if (!reset_seen) begin
+      reset_edges <= (rst_n === 1'b0) ? reset_edges + 2'd1 : 2'd0;
+    end
+  end
+
+  assign reset_seen = reset_edges == 2'd3;
+
+  always @(posedge clk) begin
+    if (reset_seen && rst_n) begin
       queue_overflow: assert (!request || start || !queue_valid[1]);
     end
   end
+`endif
 
   // SEQUENCER
   logic        active;                     // header or reads left to issue

@@ -440,13 +440,26 @@ module peak_picker (
 
 `ifndef SYNTHESIS
   /* verilator lint_off SYNCASYNCNET */
+  // Checks wait for a reset held over three clock edges, because flops start unknown and the
+  // reset synchronizer alone can hold a reset for two.
+  logic [1:0] reset_edges = 2'd0;
+  logic       reset_seen;
+
+  always @(posedge clk) begin
+    if (!reset_seen) begin
+      reset_edges <= (rst_n === 1'b0) ? reset_edges + 2'd1 : 2'd0;
+    end
+  end
+
+  assign reset_seen = reset_edges == 2'd3;
+
   // ASSERTIONS
   // Thresholds are ready long before the first complete window can close.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n)
     !(mult_busy && ((lower_close && !lower_partial) || (upper_close && !upper_partial))));
-  assert property (@(posedge clk) disable iff (!rst_n) !(take_head && (pdp_head != 4'hf)));
-  assert property (@(posedge clk) disable iff (!rst_n) !(advance && (pdp_head != 4'h0)));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) !(take_head && (pdp_head != 4'hf)));
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) !(advance && (pdp_head != 4'h0)));
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n)
     !(take_head && ((pdp_data[57] != group) || (pdp_data[63:58] != occ_number))));
   /* verilator lint_on SYNCASYNCNET */
 `endif

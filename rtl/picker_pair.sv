@@ -208,10 +208,23 @@ module picker_pair (
 
 `ifndef SYNTHESIS
   /* verilator lint_off SYNCASYNCNET */
+  // Checks wait for a reset held over three clock edges, because flops start unknown and the
+  // reset synchronizer alone can hold a reset for two.
+  logic [1:0] reset_edges = 2'd0;
+  logic       reset_seen;
+
+  always @(posedge clk) begin
+    if (!reset_seen) begin
+      reset_edges <= (rst_n === 1'b0) ? reset_edges + 2'd1 : 2'd0;
+    end
+  end
+
+  assign reset_seen = reset_edges == 2'd3;
+
   // A slot is refilled only after it has left, because windows are at least 15 beats long and
   // the picker stops taking beats while the report FIFO is full.
-  assert property (@(posedge clk) disable iff (!rst_n) !(fill[0] && slot_valid[0] && !slot_pop[0]));
-  assert property (@(posedge clk) disable iff (!rst_n) !(fill[1] && slot_valid[1] && !slot_pop[1]));
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) !(fill[0] && slot_valid[0] && !slot_pop[0]));
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) !(fill[1] && slot_valid[1] && !slot_pop[1]));
   /* verilator lint_on SYNCASYNCNET */
 `endif
 

@@ -175,11 +175,26 @@ module prach_lane (
   );
 
   // Every IFFT output frame must find its tag waiting.
-  always_ff @(posedge core_clk or negedge rst_n) begin
-    if (rst_n) begin
+`ifndef SYNTHESIS
+  // Checks wait for a reset held over three clock edges, because flops start unknown and the
+  // reset synchronizer alone can hold a reset for two.
+  logic [1:0] reset_edges = 2'd0;
+  logic       reset_seen;
+
+  always @(posedge core_clk) begin
+    if (!reset_seen) begin
+      reset_edges <= (rst_n === 1'b0) ? reset_edges + 2'd1 : 2'd0;
+    end
+  end
+
+  assign reset_seen = reset_edges == 2'd3;
+
+  always @(posedge core_clk) begin
+    if (reset_seen && rst_n) begin
       tag_order: assert (!(advance && ifft_sop) || tag_valid);
     end
   end
+`endif
 
   // PROFILE
   logic unused_tag_count;

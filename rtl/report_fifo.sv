@@ -64,7 +64,20 @@ module report_fifo (
 
 `ifndef SYNTHESIS
   /* verilator lint_off SYNCASYNCNET */
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && full));
+  // Checks wait for a reset held over three clock edges, because flops start unknown and the
+  // reset synchronizer alone can hold a reset for two.
+  logic [1:0] reset_edges = 2'd0;
+  logic       reset_seen;
+
+  always @(posedge clk) begin
+    if (!reset_seen) begin
+      reset_edges <= (rst_n === 1'b0) ? reset_edges + 2'd1 : 2'd0;
+    end
+  end
+
+  assign reset_seen = reset_edges == 2'd3;
+
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) !(push && full));
   /* verilator lint_on SYNCASYNCNET */
 `endif
 

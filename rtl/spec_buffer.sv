@@ -96,6 +96,34 @@ module spec_buffer (
   assign release_done = last_issue & release_pass;
   assign next_ready = writer_ahead | (beat_index != 9'd0);
 
+`ifndef SYNTHESIS
+  // Checks wait for a reset held over three clock edges, because flops start unknown and the
+  // reset synchronizer alone can hold a reset for two.
+  logic [1:0] reset_edges = 2'd0;
+  logic       reset_seen;
+
+  always @(posedge clk) begin
+    if (!reset_seen) begin
+      reset_edges <= (rst_n === 1'b0) ? reset_edges + 2'd1 : 2'd0;
+    end
+  end
+
+  assign reset_seen = reset_edges == 2'd3;
+
+  always @(posedge clk) begin
+    if (reset_seen && rst_n && active && !drain) begin
+      reader_behind_writer: assert (writer_ahead | (beat_index >= bin[9:1]));
+      writer_behind_reader: assert (~writer_ahead | ~release_pass | (beat_index <= bin[9:1]));
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && rst_n) begin
+      queue_overflow: assert (~stage3_valid | out_pop | (queue_count != 3'(DEPTH)));
+    end
+  end
+`endif
+
   // PASS COMMAND
   // One pass can wait here, so the next one starts right after the last read of the current one
   assign take_command = command_valid & reader_free;
@@ -137,10 +165,6 @@ module spec_buffer (
       end
       if (release_done) begin
         read_generation <= ~read_generation;
-      end
-      if (active & ~drain) begin
-        reader_behind_writer: assert (writer_ahead | (beat_index >= bin[9:1]));
-        writer_behind_reader: assert (~writer_ahead | ~release_pass | (beat_index <= bin[9:1]));
       end
     end
   end
@@ -290,7 +314,6 @@ module spec_buffer (
       queue_read <= 3'd0;
     end else begin
       queue_count <= queue_count + {2'd0, stage3_valid} - {2'd0, out_pop};
-      queue_overflow: assert (~stage3_valid | out_pop | (queue_count != 3'(DEPTH)));
       if (stage3_valid) begin
         queue_write <= (queue_write == DEPTH[2:0] - 3'd1) ? 3'd0 : queue_write + 3'd1;
       end

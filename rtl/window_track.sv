@@ -195,6 +195,19 @@ module window_track #(
 `ifndef SYNTHESIS
   // ASSERTIONS
   /* verilator lint_off SYNCASYNCNET */
+  // Checks wait for a reset held over three clock edges, because flops start unknown and the
+  // reset synchronizer alone can hold a reset for two.
+  logic [1:0] reset_edges = 2'd0;
+  logic       reset_seen;
+
+  always @(posedge clk) begin
+    if (!reset_seen) begin
+      reset_edges <= (rst_n === 1'b0) ? reset_edges + 2'd1 : 2'd0;
+    end
+  end
+
+  assign reset_seen = reset_edges == 2'd3;
+
   logic [1:0] settle_age;
 
   always_ff @(posedge clk) begin
@@ -206,7 +219,7 @@ module window_track #(
   end
 
   // A window v > 1 must not end before the next-window pipeline has settled on it.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n)
     !(advance && at_end && (segment == SHIFT) && (v != 6'd1) && (settle_age != 2'd3)));
   /* verilator lint_on SYNCASYNCNET */
 `endif
