@@ -1,0 +1,40 @@
+# EQUIVALENCE
+# Proves the netlist of EQCHECK_STAGE (synth, place, cts, route or final) of each level equal
+# to the RTL, with the scan chains cut off and scan_en and test_mode held low.
+EQCHECK_STAGE ?= final
+EQCHECK_THREADS ?= $(THREADS)
+EQCHECK_WALL ?= 600
+EQCHECK_ROOT ?= $(abspath $(BUILD))/eqcheck
+EQCHECK = python3 tools/eqcheck/run.py --threads $(EQCHECK_THREADS) --wall $(EQCHECK_WALL) \
+  --constant scan_en=0 --constant test_mode=0 --scan-out scan_out
+
+# eqcheck_input DIR: what make builds before the check
+eqcheck_input = $(if $(filter synth,$(EQCHECK_STAGE)),$(1)/synth.v,$(1)/$(EQCHECK_STAGE).odb)
+
+EQCHECK_LANE = $(EQCHECK) --top prach_lane --clock core_clk \
+  --netlist $(LANE_DIR)/$(EQCHECK_STAGE).v $(RTL_IHP)
+
+# The top's chains run through the lanes, whose scan pins the RTL ties off.
+EQCHECK_TOP = $(EQCHECK) --top shorebird_prach --clock core_clk --clock ring_clk --blackbox prach_lane \
+  --box prach_lane --box-tie scan_in:8 --boxes 4 \
+  --netlist $(TOP_DIR)/$(EQCHECK_STAGE).v $(RTL_IHP)
+
+.PHONY: eqcheck eqcheck-lane eqcheck-top eqcheck-fault-lane eqcheck-fault-top
+
+eqcheck: eqcheck-lane eqcheck-top
+
+eqcheck-lane: $(call eqcheck_input,$(LANE_DIR))
+	$(EQCHECK_LANE) --work $(EQCHECK_ROOT)/prach_lane
+
+eqcheck-top: $(call eqcheck_input,$(TOP_DIR))
+	$(EQCHECK_TOP) --work $(EQCHECK_ROOT)/shorebird_prach
+
+# SELF-TEST
+# The output buffer of one reset control port becomes an inverter, and the check must report a
+# difference. A layout stage is needed, since synthesis puts no buffers at the ports. A fault
+# deep in the datapath can end without an answer instead (exit 2), which fails as well.
+eqcheck-fault-lane: $(call eqcheck_input,$(LANE_DIR))
+	$(EQCHECK_LANE) --work $(EQCHECK_ROOT)/prach_lane_fault --invert-output pdp_valid
+
+eqcheck-fault-top: $(call eqcheck_input,$(TOP_DIR))
+	$(EQCHECK_TOP) --work $(EQCHECK_ROOT)/shorebird_prach_fault --invert-output spec_ready
