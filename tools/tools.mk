@@ -1,0 +1,28 @@
+# SYNTHESIS, LAYOUT AND PICTURES
+# Every step that names a tool takes its command from here.
+THREADS ?= 8
+
+SYNTH = gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+PNR = laypnr -exit -no_splash -threads $(THREADS)
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
+GDS_MERGE = klayout -zz -r
+# shrink_png FILE: 1,000 pixels across and 24 colours keep a layout picture under 300 kB
+shrink_png = convert $(1) -resize 1000x -colors 24 $(1)
+PNR_HOOKS = tools/pnr_hooks.tcl
+
+# synth_run TOP KIT FILELIST SDC NETLIST [BLACKBOXES]
+synth_run = $(SYNTH) --run-record $(dir $(5))synth.record.json $(SYNTH_SCRIPT) $(1) $(2) $(3) $(4) $(5) $(THREADS) $(6) \
+  > $(dir $(5))synth.log 2>&1 || (tail -20 $(dir $(5))synth.log; exit 1)
+
+# pnr_run SCRIPT LOG
+pnr_run = $(PNR) -log $(2) $(1) > $(2).out 2>&1 || (tail -20 $(2).out; exit 1)
+
+# SIMULATION
+# The testbench and the unit benches build with Verilator, as sign-off runs them.
+SIM_THREADS ?= 4
+SIM_BUILD = verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+  --timescale 1ns/1ps -DFUNCTIONAL -j $(SIM_THREADS)
+
+# sim_build TOP OBJDIR FILELIST: writes OBJDIR/TOP, and its log beside OBJDIR
+sim_build = $(SIM_BUILD) --top-module $(1) --Mdir $(2) -o $(1) -f $(3) > $(2).log 2>&1 || (tail -20 $(2).log; exit 1)
