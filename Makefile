@@ -1,0 +1,16 @@
+BUILD ?= build
+LANE_DIR := $(abspath $(BUILD)/prach_lane)
+TOP_DIR := $(abspath $(BUILD)/shorebird_prach)
+SKY130_DIR := $(abspath $(BUILD)/sky130)
+
+# RTL
+# The package goes first, then the generated tables, the common units and the kit's wrappers.
+RTL_COMMON := rtl/prach_pkg.sv $(sort $(wildcard rtl/gen/*.sv)) $(filter-out rtl/prach_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_IHP := $(RTL_COMMON) $(sort $(wildcard rtl/ihp/*.sv))
+RTL_SKY130 := $(RTL_COMMON) $(sort $(wildcard rtl/sky130/*.sv))
+
+.DEFAULT_GOAL := layout
+
+include tools/tools.mk
+include flow/flow.mk
+-include tests/tests.mk

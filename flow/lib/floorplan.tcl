@@ -1,0 +1,81 @@
+# FLOORPLAN PROCEDURES
+
+# Instances whose master matches the pattern, sorted by name.
+proc instances_of_master {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  return [lmap pair [lsort -dictionary -index 0 $found] { lindex $pair 1 }]
+}
+
+# Places an instance with its bounding box's lower-left corner at (x, y) microns and fixes it.
+proc place_fixed {inst x y orient} {
+  set block [ord::get_db_block]
+  $inst setOrient $orient
+  $inst setLocation [$block micronsToDbu $x] [$block micronsToDbu $y]
+  $inst setPlacementStatus FIRM
+}
+
+# Standard-cell area of the netlist in um2, every flop counted as the scan twin that replaces it.
+proc netlist_cell_area {} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isCore]} {
+      continue
+    }
+    if {[regexp {^sg13g2_dfrbp(q?)_([0-9]+)$} [$master getName] -> q_only size]} {
+      set master [$db findMaster sg13g2_sdfrbp${q_only}_$size]
+    }
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  return [expr {$area / pow([$block getDbUnitsPerMicron], 2)}]
+}
+
+proc master_size {name} {
+  set master [[ord::get_db] findMaster $name]
+  set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  return [list [expr {[$master getWidth] / $dbu}] [expr {[$master getHeight] / $dbu}]]
+}
+
+proc inst_height {inst} {
+  set block [ord::get_db_block]
+  return [$block dbuToMicrons [[$inst getMaster] getHeight]]
+}
+
+proc inst_width {inst} {
+  set block [ord::get_db_block]
+  return [$block dbuToMicrons [[$inst getMaster] getWidth]]
+}
+
+# Core box in microns as {llx lly urx ury}.
+proc core_box {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  return [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { $block dbuToMicrons $value }]
+}
+
+# Rounds down to a multiple of the grid.
+proc snap {value grid} {
+  return [expr {floor($value / $grid + 1e-9) * $grid}]
+}
+
+# Removes the rows that lie wholly inside a box in microns, for areas that carry only routing.
+proc remove_rows_inside {llx lly urx ury} {
+  set block [ord::get_db_block]
+  lassign [lmap value [list $llx $lly $urx $ury] { $block micronsToDbu $value }] x0 y0 x1 y1
+  set removed 0
+  foreach row [$block getRows] {
+    set bbox [$row getBBox]
+    if {[$bbox xMin] >= $x0 && [$bbox yMin] >= $y0 && [$bbox xMax] <= $x1 && [$bbox yMax] <= $y1} {
+      odb::dbRow_destroy $row
+      incr removed
+    }
+  }
+  return $removed
+}

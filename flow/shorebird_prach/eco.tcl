@@ -1,0 +1,2 @@
+# ECO
+source $flow_root/flow/lib/routed_repair.tcl
