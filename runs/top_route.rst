@@ -1,0 +1,95 @@
+Top clock tree and routing
+==========================
+
+The top was taken from placement through the clock tree, global and detailed routing, the
+repair on extracted wires and the GDS merge with the routed lane's views and GDS. It meets
+setup and hold at both corners with no router violation. Its clock tree is not the planned
+H-tree: the builder's own tree from a hand-placed trunk balanced the lanes, and the H-tree
+did not.
+
+Clock tree
+----------
+
+``core_clk`` enters on the north edge at the channel, which holds no rows, and the port's
+driver carries it down the channel to a trunk buffer at the spine's north edge below the
+channel, next to the four lanes' clock pins. The lanes' timing views give their insertion
+delay as clock tree paths of 2.15 to 2.34 ns at the slow corner.
+
+The first build followed the plan: branch buffers a quarter of the die width either side of
+the centre, four taps an eighth further in and out, every register, clock gate, SRAM and
+lane clock pin moved to its nearest tap, and the tree builder given the tap nets, the
+clock gates' outputs and ``ring_clk`` as separate nets. The builder balanced each net on its
+own, so the taps' trees ended 0.6 to 1.4 ns after the trunk and a tap's lane pins 2.4 ns
+before its registers:
+
+.. code-block:: text
+
+   Clock net "clock_tap_west_inner" has 60 sinks.
+   Latency 228.8 - 2611.8 ps, skew 2383.0 ps
+   Clock net "clock_tap_west_outer" has 426 sinks.   Latency 600.4 - 616.0 ps
+   Clock net "clock_tap_east_outer" has 531 sinks.   Latency 1416.2 - 1453.5 ps
+   timing cts: wns -0.991 ns, tns -227.592 ns, hold 0.100 ns, utilization 82.8%
+
+Hold repair across the lane hops filled the spine to 83%. With the trunk alone and the
+builder growing one tree from it, the lanes' clock pins are reached first and the spine's
+registers about 2 ns later, which matches the lanes' insertion delay:
+
+.. code-block:: text
+
+   Clock net "core_clk" has 6192 sinks.
+   Created 2797 clock buffers.
+   Max level of the clock tree: 21.
+   Latency 1637.0 - 3367.0 ps, skew 1730.0 ps (lane clock pins to registers)
+   By the timer the registers of core_clk lie 669.5 ps apart, over all ways and edges
+   Clock net "ring_clk" has 305 sinks.  Latency 1714.8 - 1775.6 ps, skew 60.8 ps
+
+The 670 ps is the timer's spread over the spine's registers and the lanes' registers seen
+through their views, derates included.
+
+Routing
+-------
+
+Signals use Metal1 to TopMetal1, and TopMetal2 carries only the grid. Before the global
+route an antenna diode is placed beside every lane input pin and beside every gate that a
+lane output drives (588 diodes), since the lane's abstract has no antenna values. The
+spine's height and the buffer SRAMs' places were set by the global route (see the record on
+the spine height). 7.6 mm of signal wire runs on TopMetal1, most of it in the channel.
+The global route kept 5% of Metal1 to Metal5 back; at 10% one gcell at the east lanes' pin
+span was one track over.
+
+Results
+-------
+
+From ``make``, die 4,245 x 2,410 um with a 350 um spine. Slow corner for setup, fast corner
+for hold, 5% derates; wires estimated up to the global route and extracted in the final
+stage. The lanes are timed by their views, so paths inside them are left out. Run times are
+wall clock on eight threads.
+
+=========================  ==========  ==========  ============  ==============
+figure                     place       cts         global route  final (routed)
+=========================  ==========  ==========  ============  ==============
+worst setup slack          +0.582 ns   +0.423 ns   +0.437 ns     +0.333 ns
+total negative slack       0           0           0             0
+worst hold slack           -0.434 ns   +0.100 ns   +0.101 ns     +0.100 ns
+global-route overflow      --          --          0             --
+router violations          --          --          --            0
+antenna violations         --          --          --            0
+cell area                  0.568 mm2   0.607 mm2   0.621 mm2     0.621 mm2
+utilization                46.8%       50.0%       51.2%         51.1%
+run time                   14 s        25 s        62 s (route)  39 s
+=========================  ==========  ==========  ============  ==============
+
+Signal wire is 2.33 m, none of it on TopMetal2. The GDS merge took 22 s.
+
+Open
+----
+
+- The planned H-tree is not built. An H-tree would need its taps balanced against each
+  other and against the lanes' insertion delay by hand (delay at the taps), which was not
+  tried.
+- The spine's tree is 21 levels deep, mainly to wait about 2 ns for the lanes' trees.
+- The trunk is not held to TopMetal1 in the channel; the router chose its layers.
+- The margin of 0.25 ns kept on extracted wires was reached at the lane (+0.156 ns) only in
+  part, and the top was not run through sign-off's timing.
+- Not checked here: KLayout DRC, LVS and the stricter antenna deck on the top's GDS, IR drop,
+  TM2.bR spacing, and flat timing through the lanes.
