@@ -264,517 +264,260 @@ module ifft_twiddle_rom (
       10'd254: begin cos_value = 16'sd201; sin_value = 16'sd16383; end
       10'd255: begin cos_value = 16'sd101; sin_value = 16'sd16384; end
       10'd256: begin cos_value = 16'sd0; sin_value = 16'sd16384; end
-      10'd257: begin cos_value = -16'sd101; sin_value = 16'sd16384; end
       10'd258: begin cos_value = -16'sd201; sin_value = 16'sd16383; end
-      10'd259: begin cos_value = -16'sd302; sin_value = 16'sd16381; end
       10'd260: begin cos_value = -16'sd402; sin_value = 16'sd16379; end
       10'd261: begin cos_value = -16'sd503; sin_value = 16'sd16376; end
       10'd262: begin cos_value = -16'sd603; sin_value = 16'sd16373; end
-      10'd263: begin cos_value = -16'sd704; sin_value = 16'sd16369; end
       10'd264: begin cos_value = -16'sd804; sin_value = 16'sd16364; end
-      10'd265: begin cos_value = -16'sd904; sin_value = 16'sd16359; end
       10'd266: begin cos_value = -16'sd1005; sin_value = 16'sd16353; end
       10'd267: begin cos_value = -16'sd1105; sin_value = 16'sd16347; end
       10'd268: begin cos_value = -16'sd1205; sin_value = 16'sd16340; end
-      10'd269: begin cos_value = -16'sd1306; sin_value = 16'sd16332; end
       10'd270: begin cos_value = -16'sd1406; sin_value = 16'sd16324; end
-      10'd271: begin cos_value = -16'sd1506; sin_value = 16'sd16315; end
       10'd272: begin cos_value = -16'sd1606; sin_value = 16'sd16305; end
       10'd273: begin cos_value = -16'sd1706; sin_value = 16'sd16295; end
       10'd274: begin cos_value = -16'sd1806; sin_value = 16'sd16284; end
-      10'd275: begin cos_value = -16'sd1906; sin_value = 16'sd16273; end
       10'd276: begin cos_value = -16'sd2006; sin_value = 16'sd16261; end
-      10'd277: begin cos_value = -16'sd2105; sin_value = 16'sd16248; end
       10'd278: begin cos_value = -16'sd2205; sin_value = 16'sd16235; end
       10'd279: begin cos_value = -16'sd2305; sin_value = 16'sd16221; end
       10'd280: begin cos_value = -16'sd2404; sin_value = 16'sd16207; end
-      10'd281: begin cos_value = -16'sd2503; sin_value = 16'sd16192; end
       10'd282: begin cos_value = -16'sd2603; sin_value = 16'sd16176; end
-      10'd283: begin cos_value = -16'sd2702; sin_value = 16'sd16160; end
       10'd284: begin cos_value = -16'sd2801; sin_value = 16'sd16143; end
       10'd285: begin cos_value = -16'sd2900; sin_value = 16'sd16125; end
       10'd286: begin cos_value = -16'sd2999; sin_value = 16'sd16107; end
-      10'd287: begin cos_value = -16'sd3098; sin_value = 16'sd16088; end
       10'd288: begin cos_value = -16'sd3196; sin_value = 16'sd16069; end
-      10'd289: begin cos_value = -16'sd3295; sin_value = 16'sd16049; end
       10'd290: begin cos_value = -16'sd3393; sin_value = 16'sd16029; end
       10'd291: begin cos_value = -16'sd3492; sin_value = 16'sd16008; end
       10'd292: begin cos_value = -16'sd3590; sin_value = 16'sd15986; end
-      10'd293: begin cos_value = -16'sd3688; sin_value = 16'sd15964; end
       10'd294: begin cos_value = -16'sd3786; sin_value = 16'sd15941; end
-      10'd295: begin cos_value = -16'sd3883; sin_value = 16'sd15917; end
       10'd296: begin cos_value = -16'sd3981; sin_value = 16'sd15893; end
       10'd297: begin cos_value = -16'sd4078; sin_value = 16'sd15868; end
       10'd298: begin cos_value = -16'sd4176; sin_value = 16'sd15843; end
-      10'd299: begin cos_value = -16'sd4273; sin_value = 16'sd15817; end
       10'd300: begin cos_value = -16'sd4370; sin_value = 16'sd15791; end
-      10'd301: begin cos_value = -16'sd4467; sin_value = 16'sd15763; end
       10'd302: begin cos_value = -16'sd4563; sin_value = 16'sd15736; end
       10'd303: begin cos_value = -16'sd4660; sin_value = 16'sd15707; end
       10'd304: begin cos_value = -16'sd4756; sin_value = 16'sd15679; end
-      10'd305: begin cos_value = -16'sd4852; sin_value = 16'sd15649; end
       10'd306: begin cos_value = -16'sd4948; sin_value = 16'sd15619; end
-      10'd307: begin cos_value = -16'sd5044; sin_value = 16'sd15588; end
       10'd308: begin cos_value = -16'sd5139; sin_value = 16'sd15557; end
       10'd309: begin cos_value = -16'sd5235; sin_value = 16'sd15525; end
       10'd310: begin cos_value = -16'sd5330; sin_value = 16'sd15493; end
-      10'd311: begin cos_value = -16'sd5425; sin_value = 16'sd15460; end
       10'd312: begin cos_value = -16'sd5520; sin_value = 16'sd15426; end
-      10'd313: begin cos_value = -16'sd5614; sin_value = 16'sd15392; end
       10'd314: begin cos_value = -16'sd5708; sin_value = 16'sd15357; end
       10'd315: begin cos_value = -16'sd5803; sin_value = 16'sd15322; end
       10'd316: begin cos_value = -16'sd5897; sin_value = 16'sd15286; end
-      10'd317: begin cos_value = -16'sd5990; sin_value = 16'sd15250; end
       10'd318: begin cos_value = -16'sd6084; sin_value = 16'sd15213; end
-      10'd319: begin cos_value = -16'sd6177; sin_value = 16'sd15175; end
       10'd320: begin cos_value = -16'sd6270; sin_value = 16'sd15137; end
       10'd321: begin cos_value = -16'sd6363; sin_value = 16'sd15098; end
       10'd322: begin cos_value = -16'sd6455; sin_value = 16'sd15059; end
-      10'd323: begin cos_value = -16'sd6547; sin_value = 16'sd15019; end
       10'd324: begin cos_value = -16'sd6639; sin_value = 16'sd14978; end
-      10'd325: begin cos_value = -16'sd6731; sin_value = 16'sd14937; end
       10'd326: begin cos_value = -16'sd6823; sin_value = 16'sd14896; end
       10'd327: begin cos_value = -16'sd6914; sin_value = 16'sd14854; end
       10'd328: begin cos_value = -16'sd7005; sin_value = 16'sd14811; end
-      10'd329: begin cos_value = -16'sd7096; sin_value = 16'sd14768; end
       10'd330: begin cos_value = -16'sd7186; sin_value = 16'sd14724; end
-      10'd331: begin cos_value = -16'sd7276; sin_value = 16'sd14680; end
       10'd332: begin cos_value = -16'sd7366; sin_value = 16'sd14635; end
       10'd333: begin cos_value = -16'sd7456; sin_value = 16'sd14589; end
       10'd334: begin cos_value = -16'sd7545; sin_value = 16'sd14543; end
-      10'd335: begin cos_value = -16'sd7635; sin_value = 16'sd14497; end
       10'd336: begin cos_value = -16'sd7723; sin_value = 16'sd14449; end
-      10'd337: begin cos_value = -16'sd7812; sin_value = 16'sd14402; end
       10'd338: begin cos_value = -16'sd7900; sin_value = 16'sd14354; end
       10'd339: begin cos_value = -16'sd7988; sin_value = 16'sd14305; end
       10'd340: begin cos_value = -16'sd8076; sin_value = 16'sd14256; end
-      10'd341: begin cos_value = -16'sd8163; sin_value = 16'sd14206; end
       10'd342: begin cos_value = -16'sd8250; sin_value = 16'sd14155; end
-      10'd343: begin cos_value = -16'sd8337; sin_value = 16'sd14104; end
       10'd344: begin cos_value = -16'sd8423; sin_value = 16'sd14053; end
       10'd345: begin cos_value = -16'sd8509; sin_value = 16'sd14001; end
       10'd346: begin cos_value = -16'sd8595; sin_value = 16'sd13949; end
-      10'd347: begin cos_value = -16'sd8680; sin_value = 16'sd13896; end
       10'd348: begin cos_value = -16'sd8765; sin_value = 16'sd13842; end
-      10'd349: begin cos_value = -16'sd8850; sin_value = 16'sd13788; end
       10'd350: begin cos_value = -16'sd8935; sin_value = 16'sd13733; end
       10'd351: begin cos_value = -16'sd9019; sin_value = 16'sd13678; end
       10'd352: begin cos_value = -16'sd9102; sin_value = 16'sd13623; end
-      10'd353: begin cos_value = -16'sd9186; sin_value = 16'sd13567; end
       10'd354: begin cos_value = -16'sd9269; sin_value = 16'sd13510; end
-      10'd355: begin cos_value = -16'sd9352; sin_value = 16'sd13453; end
       10'd356: begin cos_value = -16'sd9434; sin_value = 16'sd13395; end
       10'd357: begin cos_value = -16'sd9516; sin_value = 16'sd13337; end
       10'd358: begin cos_value = -16'sd9598; sin_value = 16'sd13279; end
-      10'd359: begin cos_value = -16'sd9679; sin_value = 16'sd13219; end
       10'd360: begin cos_value = -16'sd9760; sin_value = 16'sd13160; end
-      10'd361: begin cos_value = -16'sd9841; sin_value = 16'sd13100; end
       10'd362: begin cos_value = -16'sd9921; sin_value = 16'sd13039; end
       10'd363: begin cos_value = -16'sd10001; sin_value = 16'sd12978; end
       10'd364: begin cos_value = -16'sd10080; sin_value = 16'sd12916; end
-      10'd365: begin cos_value = -16'sd10159; sin_value = 16'sd12854; end
       10'd366: begin cos_value = -16'sd10238; sin_value = 16'sd12792; end
-      10'd367: begin cos_value = -16'sd10316; sin_value = 16'sd12729; end
       10'd368: begin cos_value = -16'sd10394; sin_value = 16'sd12665; end
       10'd369: begin cos_value = -16'sd10471; sin_value = 16'sd12601; end
       10'd370: begin cos_value = -16'sd10549; sin_value = 16'sd12537; end
-      10'd371: begin cos_value = -16'sd10625; sin_value = 16'sd12472; end
       10'd372: begin cos_value = -16'sd10702; sin_value = 16'sd12406; end
-      10'd373: begin cos_value = -16'sd10778; sin_value = 16'sd12340; end
       10'd374: begin cos_value = -16'sd10853; sin_value = 16'sd12274; end
       10'd375: begin cos_value = -16'sd10928; sin_value = 16'sd12207; end
       10'd376: begin cos_value = -16'sd11003; sin_value = 16'sd12140; end
-      10'd377: begin cos_value = -16'sd11077; sin_value = 16'sd12072; end
       10'd378: begin cos_value = -16'sd11151; sin_value = 16'sd12004; end
-      10'd379: begin cos_value = -16'sd11224; sin_value = 16'sd11935; end
       10'd380: begin cos_value = -16'sd11297; sin_value = 16'sd11866; end
       10'd381: begin cos_value = -16'sd11370; sin_value = 16'sd11797; end
       10'd382: begin cos_value = -16'sd11442; sin_value = 16'sd11727; end
-      10'd383: begin cos_value = -16'sd11514; sin_value = 16'sd11656; end
       10'd384: begin cos_value = -16'sd11585; sin_value = 16'sd11585; end
-      10'd385: begin cos_value = -16'sd11656; sin_value = 16'sd11514; end
       10'd386: begin cos_value = -16'sd11727; sin_value = 16'sd11442; end
       10'd387: begin cos_value = -16'sd11797; sin_value = 16'sd11370; end
       10'd388: begin cos_value = -16'sd11866; sin_value = 16'sd11297; end
-      10'd389: begin cos_value = -16'sd11935; sin_value = 16'sd11224; end
       10'd390: begin cos_value = -16'sd12004; sin_value = 16'sd11151; end
-      10'd391: begin cos_value = -16'sd12072; sin_value = 16'sd11077; end
       10'd392: begin cos_value = -16'sd12140; sin_value = 16'sd11003; end
       10'd393: begin cos_value = -16'sd12207; sin_value = 16'sd10928; end
       10'd394: begin cos_value = -16'sd12274; sin_value = 16'sd10853; end
-      10'd395: begin cos_value = -16'sd12340; sin_value = 16'sd10778; end
       10'd396: begin cos_value = -16'sd12406; sin_value = 16'sd10702; end
-      10'd397: begin cos_value = -16'sd12472; sin_value = 16'sd10625; end
       10'd398: begin cos_value = -16'sd12537; sin_value = 16'sd10549; end
       10'd399: begin cos_value = -16'sd12601; sin_value = 16'sd10471; end
       10'd400: begin cos_value = -16'sd12665; sin_value = 16'sd10394; end
-      10'd401: begin cos_value = -16'sd12729; sin_value = 16'sd10316; end
       10'd402: begin cos_value = -16'sd12792; sin_value = 16'sd10238; end
-      10'd403: begin cos_value = -16'sd12854; sin_value = 16'sd10159; end
       10'd404: begin cos_value = -16'sd12916; sin_value = 16'sd10080; end
       10'd405: begin cos_value = -16'sd12978; sin_value = 16'sd10001; end
       10'd406: begin cos_value = -16'sd13039; sin_value = 16'sd9921; end
-      10'd407: begin cos_value = -16'sd13100; sin_value = 16'sd9841; end
       10'd408: begin cos_value = -16'sd13160; sin_value = 16'sd9760; end
-      10'd409: begin cos_value = -16'sd13219; sin_value = 16'sd9679; end
       10'd410: begin cos_value = -16'sd13279; sin_value = 16'sd9598; end
       10'd411: begin cos_value = -16'sd13337; sin_value = 16'sd9516; end
       10'd412: begin cos_value = -16'sd13395; sin_value = 16'sd9434; end
-      10'd413: begin cos_value = -16'sd13453; sin_value = 16'sd9352; end
       10'd414: begin cos_value = -16'sd13510; sin_value = 16'sd9269; end
-      10'd415: begin cos_value = -16'sd13567; sin_value = 16'sd9186; end
       10'd416: begin cos_value = -16'sd13623; sin_value = 16'sd9102; end
       10'd417: begin cos_value = -16'sd13678; sin_value = 16'sd9019; end
       10'd418: begin cos_value = -16'sd13733; sin_value = 16'sd8935; end
-      10'd419: begin cos_value = -16'sd13788; sin_value = 16'sd8850; end
       10'd420: begin cos_value = -16'sd13842; sin_value = 16'sd8765; end
-      10'd421: begin cos_value = -16'sd13896; sin_value = 16'sd8680; end
       10'd422: begin cos_value = -16'sd13949; sin_value = 16'sd8595; end
       10'd423: begin cos_value = -16'sd14001; sin_value = 16'sd8509; end
       10'd424: begin cos_value = -16'sd14053; sin_value = 16'sd8423; end
-      10'd425: begin cos_value = -16'sd14104; sin_value = 16'sd8337; end
       10'd426: begin cos_value = -16'sd14155; sin_value = 16'sd8250; end
-      10'd427: begin cos_value = -16'sd14206; sin_value = 16'sd8163; end
       10'd428: begin cos_value = -16'sd14256; sin_value = 16'sd8076; end
       10'd429: begin cos_value = -16'sd14305; sin_value = 16'sd7988; end
       10'd430: begin cos_value = -16'sd14354; sin_value = 16'sd7900; end
-      10'd431: begin cos_value = -16'sd14402; sin_value = 16'sd7812; end
       10'd432: begin cos_value = -16'sd14449; sin_value = 16'sd7723; end
-      10'd433: begin cos_value = -16'sd14497; sin_value = 16'sd7635; end
       10'd434: begin cos_value = -16'sd14543; sin_value = 16'sd7545; end
       10'd435: begin cos_value = -16'sd14589; sin_value = 16'sd7456; end
       10'd436: begin cos_value = -16'sd14635; sin_value = 16'sd7366; end
-      10'd437: begin cos_value = -16'sd14680; sin_value = 16'sd7276; end
       10'd438: begin cos_value = -16'sd14724; sin_value = 16'sd7186; end
-      10'd439: begin cos_value = -16'sd14768; sin_value = 16'sd7096; end
       10'd440: begin cos_value = -16'sd14811; sin_value = 16'sd7005; end
       10'd441: begin cos_value = -16'sd14854; sin_value = 16'sd6914; end
       10'd442: begin cos_value = -16'sd14896; sin_value = 16'sd6823; end
-      10'd443: begin cos_value = -16'sd14937; sin_value = 16'sd6731; end
       10'd444: begin cos_value = -16'sd14978; sin_value = 16'sd6639; end
-      10'd445: begin cos_value = -16'sd15019; sin_value = 16'sd6547; end
       10'd446: begin cos_value = -16'sd15059; sin_value = 16'sd6455; end
       10'd447: begin cos_value = -16'sd15098; sin_value = 16'sd6363; end
       10'd448: begin cos_value = -16'sd15137; sin_value = 16'sd6270; end
-      10'd449: begin cos_value = -16'sd15175; sin_value = 16'sd6177; end
       10'd450: begin cos_value = -16'sd15213; sin_value = 16'sd6084; end
-      10'd451: begin cos_value = -16'sd15250; sin_value = 16'sd5990; end
       10'd452: begin cos_value = -16'sd15286; sin_value = 16'sd5897; end
       10'd453: begin cos_value = -16'sd15322; sin_value = 16'sd5803; end
       10'd454: begin cos_value = -16'sd15357; sin_value = 16'sd5708; end
-      10'd455: begin cos_value = -16'sd15392; sin_value = 16'sd5614; end
       10'd456: begin cos_value = -16'sd15426; sin_value = 16'sd5520; end
-      10'd457: begin cos_value = -16'sd15460; sin_value = 16'sd5425; end
       10'd458: begin cos_value = -16'sd15493; sin_value = 16'sd5330; end
       10'd459: begin cos_value = -16'sd15525; sin_value = 16'sd5235; end
       10'd460: begin cos_value = -16'sd15557; sin_value = 16'sd5139; end
-      10'd461: begin cos_value = -16'sd15588; sin_value = 16'sd5044; end
       10'd462: begin cos_value = -16'sd15619; sin_value = 16'sd4948; end
-      10'd463: begin cos_value = -16'sd15649; sin_value = 16'sd4852; end
       10'd464: begin cos_value = -16'sd15679; sin_value = 16'sd4756; end
       10'd465: begin cos_value = -16'sd15707; sin_value = 16'sd4660; end
       10'd466: begin cos_value = -16'sd15736; sin_value = 16'sd4563; end
-      10'd467: begin cos_value = -16'sd15763; sin_value = 16'sd4467; end
       10'd468: begin cos_value = -16'sd15791; sin_value = 16'sd4370; end
-      10'd469: begin cos_value = -16'sd15817; sin_value = 16'sd4273; end
       10'd470: begin cos_value = -16'sd15843; sin_value = 16'sd4176; end
       10'd471: begin cos_value = -16'sd15868; sin_value = 16'sd4078; end
       10'd472: begin cos_value = -16'sd15893; sin_value = 16'sd3981; end
-      10'd473: begin cos_value = -16'sd15917; sin_value = 16'sd3883; end
       10'd474: begin cos_value = -16'sd15941; sin_value = 16'sd3786; end
-      10'd475: begin cos_value = -16'sd15964; sin_value = 16'sd3688; end
       10'd476: begin cos_value = -16'sd15986; sin_value = 16'sd3590; end
       10'd477: begin cos_value = -16'sd16008; sin_value = 16'sd3492; end
       10'd478: begin cos_value = -16'sd16029; sin_value = 16'sd3393; end
-      10'd479: begin cos_value = -16'sd16049; sin_value = 16'sd3295; end
       10'd480: begin cos_value = -16'sd16069; sin_value = 16'sd3196; end
-      10'd481: begin cos_value = -16'sd16088; sin_value = 16'sd3098; end
       10'd482: begin cos_value = -16'sd16107; sin_value = 16'sd2999; end
       10'd483: begin cos_value = -16'sd16125; sin_value = 16'sd2900; end
       10'd484: begin cos_value = -16'sd16143; sin_value = 16'sd2801; end
-      10'd485: begin cos_value = -16'sd16160; sin_value = 16'sd2702; end
       10'd486: begin cos_value = -16'sd16176; sin_value = 16'sd2603; end
-      10'd487: begin cos_value = -16'sd16192; sin_value = 16'sd2503; end
       10'd488: begin cos_value = -16'sd16207; sin_value = 16'sd2404; end
       10'd489: begin cos_value = -16'sd16221; sin_value = 16'sd2305; end
       10'd490: begin cos_value = -16'sd16235; sin_value = 16'sd2205; end
-      10'd491: begin cos_value = -16'sd16248; sin_value = 16'sd2105; end
       10'd492: begin cos_value = -16'sd16261; sin_value = 16'sd2006; end
-      10'd493: begin cos_value = -16'sd16273; sin_value = 16'sd1906; end
       10'd494: begin cos_value = -16'sd16284; sin_value = 16'sd1806; end
       10'd495: begin cos_value = -16'sd16295; sin_value = 16'sd1706; end
       10'd496: begin cos_value = -16'sd16305; sin_value = 16'sd1606; end
-      10'd497: begin cos_value = -16'sd16315; sin_value = 16'sd1506; end
       10'd498: begin cos_value = -16'sd16324; sin_value = 16'sd1406; end
-      10'd499: begin cos_value = -16'sd16332; sin_value = 16'sd1306; end
       10'd500: begin cos_value = -16'sd16340; sin_value = 16'sd1205; end
       10'd501: begin cos_value = -16'sd16347; sin_value = 16'sd1105; end
       10'd502: begin cos_value = -16'sd16353; sin_value = 16'sd1005; end
-      10'd503: begin cos_value = -16'sd16359; sin_value = 16'sd904; end
       10'd504: begin cos_value = -16'sd16364; sin_value = 16'sd804; end
-      10'd505: begin cos_value = -16'sd16369; sin_value = 16'sd704; end
       10'd506: begin cos_value = -16'sd16373; sin_value = 16'sd603; end
       10'd507: begin cos_value = -16'sd16376; sin_value = 16'sd503; end
       10'd508: begin cos_value = -16'sd16379; sin_value = 16'sd402; end
-      10'd509: begin cos_value = -16'sd16381; sin_value = 16'sd302; end
       10'd510: begin cos_value = -16'sd16383; sin_value = 16'sd201; end
-      10'd511: begin cos_value = -16'sd16384; sin_value = 16'sd101; end
-      10'd512: begin cos_value = -16'sd16384; sin_value = 16'sd0; end
       10'd513: begin cos_value = -16'sd16384; sin_value = -16'sd101; end
-      10'd514: begin cos_value = -16'sd16383; sin_value = -16'sd201; end
-      10'd515: begin cos_value = -16'sd16381; sin_value = -16'sd302; end
       10'd516: begin cos_value = -16'sd16379; sin_value = -16'sd402; end
-      10'd517: begin cos_value = -16'sd16376; sin_value = -16'sd503; end
-      10'd518: begin cos_value = -16'sd16373; sin_value = -16'sd603; end
       10'd519: begin cos_value = -16'sd16369; sin_value = -16'sd704; end
-      10'd520: begin cos_value = -16'sd16364; sin_value = -16'sd804; end
-      10'd521: begin cos_value = -16'sd16359; sin_value = -16'sd904; end
       10'd522: begin cos_value = -16'sd16353; sin_value = -16'sd1005; end
-      10'd523: begin cos_value = -16'sd16347; sin_value = -16'sd1105; end
-      10'd524: begin cos_value = -16'sd16340; sin_value = -16'sd1205; end
       10'd525: begin cos_value = -16'sd16332; sin_value = -16'sd1306; end
-      10'd526: begin cos_value = -16'sd16324; sin_value = -16'sd1406; end
-      10'd527: begin cos_value = -16'sd16315; sin_value = -16'sd1506; end
       10'd528: begin cos_value = -16'sd16305; sin_value = -16'sd1606; end
-      10'd529: begin cos_value = -16'sd16295; sin_value = -16'sd1706; end
-      10'd530: begin cos_value = -16'sd16284; sin_value = -16'sd1806; end
       10'd531: begin cos_value = -16'sd16273; sin_value = -16'sd1906; end
-      10'd532: begin cos_value = -16'sd16261; sin_value = -16'sd2006; end
-      10'd533: begin cos_value = -16'sd16248; sin_value = -16'sd2105; end
       10'd534: begin cos_value = -16'sd16235; sin_value = -16'sd2205; end
-      10'd535: begin cos_value = -16'sd16221; sin_value = -16'sd2305; end
-      10'd536: begin cos_value = -16'sd16207; sin_value = -16'sd2404; end
       10'd537: begin cos_value = -16'sd16192; sin_value = -16'sd2503; end
-      10'd538: begin cos_value = -16'sd16176; sin_value = -16'sd2603; end
-      10'd539: begin cos_value = -16'sd16160; sin_value = -16'sd2702; end
       10'd540: begin cos_value = -16'sd16143; sin_value = -16'sd2801; end
-      10'd541: begin cos_value = -16'sd16125; sin_value = -16'sd2900; end
-      10'd542: begin cos_value = -16'sd16107; sin_value = -16'sd2999; end
       10'd543: begin cos_value = -16'sd16088; sin_value = -16'sd3098; end
-      10'd544: begin cos_value = -16'sd16069; sin_value = -16'sd3196; end
-      10'd545: begin cos_value = -16'sd16049; sin_value = -16'sd3295; end
       10'd546: begin cos_value = -16'sd16029; sin_value = -16'sd3393; end
-      10'd547: begin cos_value = -16'sd16008; sin_value = -16'sd3492; end
-      10'd548: begin cos_value = -16'sd15986; sin_value = -16'sd3590; end
       10'd549: begin cos_value = -16'sd15964; sin_value = -16'sd3688; end
-      10'd550: begin cos_value = -16'sd15941; sin_value = -16'sd3786; end
-      10'd551: begin cos_value = -16'sd15917; sin_value = -16'sd3883; end
       10'd552: begin cos_value = -16'sd15893; sin_value = -16'sd3981; end
-      10'd553: begin cos_value = -16'sd15868; sin_value = -16'sd4078; end
-      10'd554: begin cos_value = -16'sd15843; sin_value = -16'sd4176; end
       10'd555: begin cos_value = -16'sd15817; sin_value = -16'sd4273; end
-      10'd556: begin cos_value = -16'sd15791; sin_value = -16'sd4370; end
-      10'd557: begin cos_value = -16'sd15763; sin_value = -16'sd4467; end
       10'd558: begin cos_value = -16'sd15736; sin_value = -16'sd4563; end
-      10'd559: begin cos_value = -16'sd15707; sin_value = -16'sd4660; end
-      10'd560: begin cos_value = -16'sd15679; sin_value = -16'sd4756; end
       10'd561: begin cos_value = -16'sd15649; sin_value = -16'sd4852; end
-      10'd562: begin cos_value = -16'sd15619; sin_value = -16'sd4948; end
-      10'd563: begin cos_value = -16'sd15588; sin_value = -16'sd5044; end
       10'd564: begin cos_value = -16'sd15557; sin_value = -16'sd5139; end
-      10'd565: begin cos_value = -16'sd15525; sin_value = -16'sd5235; end
-      10'd566: begin cos_value = -16'sd15493; sin_value = -16'sd5330; end
       10'd567: begin cos_value = -16'sd15460; sin_value = -16'sd5425; end
-      10'd568: begin cos_value = -16'sd15426; sin_value = -16'sd5520; end
-      10'd569: begin cos_value = -16'sd15392; sin_value = -16'sd5614; end
       10'd570: begin cos_value = -16'sd15357; sin_value = -16'sd5708; end
-      10'd571: begin cos_value = -16'sd15322; sin_value = -16'sd5803; end
-      10'd572: begin cos_value = -16'sd15286; sin_value = -16'sd5897; end
       10'd573: begin cos_value = -16'sd15250; sin_value = -16'sd5990; end
-      10'd574: begin cos_value = -16'sd15213; sin_value = -16'sd6084; end
-      10'd575: begin cos_value = -16'sd15175; sin_value = -16'sd6177; end
       10'd576: begin cos_value = -16'sd15137; sin_value = -16'sd6270; end
-      10'd577: begin cos_value = -16'sd15098; sin_value = -16'sd6363; end
-      10'd578: begin cos_value = -16'sd15059; sin_value = -16'sd6455; end
       10'd579: begin cos_value = -16'sd15019; sin_value = -16'sd6547; end
-      10'd580: begin cos_value = -16'sd14978; sin_value = -16'sd6639; end
-      10'd581: begin cos_value = -16'sd14937; sin_value = -16'sd6731; end
       10'd582: begin cos_value = -16'sd14896; sin_value = -16'sd6823; end
-      10'd583: begin cos_value = -16'sd14854; sin_value = -16'sd6914; end
-      10'd584: begin cos_value = -16'sd14811; sin_value = -16'sd7005; end
       10'd585: begin cos_value = -16'sd14768; sin_value = -16'sd7096; end
-      10'd586: begin cos_value = -16'sd14724; sin_value = -16'sd7186; end
-      10'd587: begin cos_value = -16'sd14680; sin_value = -16'sd7276; end
       10'd588: begin cos_value = -16'sd14635; sin_value = -16'sd7366; end
-      10'd589: begin cos_value = -16'sd14589; sin_value = -16'sd7456; end
-      10'd590: begin cos_value = -16'sd14543; sin_value = -16'sd7545; end
       10'd591: begin cos_value = -16'sd14497; sin_value = -16'sd7635; end
-      10'd592: begin cos_value = -16'sd14449; sin_value = -16'sd7723; end
-      10'd593: begin cos_value = -16'sd14402; sin_value = -16'sd7812; end
       10'd594: begin cos_value = -16'sd14354; sin_value = -16'sd7900; end
-      10'd595: begin cos_value = -16'sd14305; sin_value = -16'sd7988; end
-      10'd596: begin cos_value = -16'sd14256; sin_value = -16'sd8076; end
       10'd597: begin cos_value = -16'sd14206; sin_value = -16'sd8163; end
-      10'd598: begin cos_value = -16'sd14155; sin_value = -16'sd8250; end
-      10'd599: begin cos_value = -16'sd14104; sin_value = -16'sd8337; end
       10'd600: begin cos_value = -16'sd14053; sin_value = -16'sd8423; end
-      10'd601: begin cos_value = -16'sd14001; sin_value = -16'sd8509; end
-      10'd602: begin cos_value = -16'sd13949; sin_value = -16'sd8595; end
       10'd603: begin cos_value = -16'sd13896; sin_value = -16'sd8680; end
-      10'd604: begin cos_value = -16'sd13842; sin_value = -16'sd8765; end
-      10'd605: begin cos_value = -16'sd13788; sin_value = -16'sd8850; end
       10'd606: begin cos_value = -16'sd13733; sin_value = -16'sd8935; end
-      10'd607: begin cos_value = -16'sd13678; sin_value = -16'sd9019; end
-      10'd608: begin cos_value = -16'sd13623; sin_value = -16'sd9102; end
       10'd609: begin cos_value = -16'sd13567; sin_value = -16'sd9186; end
-      10'd610: begin cos_value = -16'sd13510; sin_value = -16'sd9269; end
-      10'd611: begin cos_value = -16'sd13453; sin_value = -16'sd9352; end
       10'd612: begin cos_value = -16'sd13395; sin_value = -16'sd9434; end
-      10'd613: begin cos_value = -16'sd13337; sin_value = -16'sd9516; end
-      10'd614: begin cos_value = -16'sd13279; sin_value = -16'sd9598; end
       10'd615: begin cos_value = -16'sd13219; sin_value = -16'sd9679; end
-      10'd616: begin cos_value = -16'sd13160; sin_value = -16'sd9760; end
-      10'd617: begin cos_value = -16'sd13100; sin_value = -16'sd9841; end
       10'd618: begin cos_value = -16'sd13039; sin_value = -16'sd9921; end
-      10'd619: begin cos_value = -16'sd12978; sin_value = -16'sd10001; end
-      10'd620: begin cos_value = -16'sd12916; sin_value = -16'sd10080; end
       10'd621: begin cos_value = -16'sd12854; sin_value = -16'sd10159; end
-      10'd622: begin cos_value = -16'sd12792; sin_value = -16'sd10238; end
-      10'd623: begin cos_value = -16'sd12729; sin_value = -16'sd10316; end
       10'd624: begin cos_value = -16'sd12665; sin_value = -16'sd10394; end
-      10'd625: begin cos_value = -16'sd12601; sin_value = -16'sd10471; end
-      10'd626: begin cos_value = -16'sd12537; sin_value = -16'sd10549; end
       10'd627: begin cos_value = -16'sd12472; sin_value = -16'sd10625; end
-      10'd628: begin cos_value = -16'sd12406; sin_value = -16'sd10702; end
-      10'd629: begin cos_value = -16'sd12340; sin_value = -16'sd10778; end
       10'd630: begin cos_value = -16'sd12274; sin_value = -16'sd10853; end
-      10'd631: begin cos_value = -16'sd12207; sin_value = -16'sd10928; end
-      10'd632: begin cos_value = -16'sd12140; sin_value = -16'sd11003; end
       10'd633: begin cos_value = -16'sd12072; sin_value = -16'sd11077; end
-      10'd634: begin cos_value = -16'sd12004; sin_value = -16'sd11151; end
-      10'd635: begin cos_value = -16'sd11935; sin_value = -16'sd11224; end
       10'd636: begin cos_value = -16'sd11866; sin_value = -16'sd11297; end
-      10'd637: begin cos_value = -16'sd11797; sin_value = -16'sd11370; end
-      10'd638: begin cos_value = -16'sd11727; sin_value = -16'sd11442; end
       10'd639: begin cos_value = -16'sd11656; sin_value = -16'sd11514; end
-      10'd640: begin cos_value = -16'sd11585; sin_value = -16'sd11585; end
-      10'd641: begin cos_value = -16'sd11514; sin_value = -16'sd11656; end
       10'd642: begin cos_value = -16'sd11442; sin_value = -16'sd11727; end
-      10'd643: begin cos_value = -16'sd11370; sin_value = -16'sd11797; end
-      10'd644: begin cos_value = -16'sd11297; sin_value = -16'sd11866; end
       10'd645: begin cos_value = -16'sd11224; sin_value = -16'sd11935; end
-      10'd646: begin cos_value = -16'sd11151; sin_value = -16'sd12004; end
-      10'd647: begin cos_value = -16'sd11077; sin_value = -16'sd12072; end
       10'd648: begin cos_value = -16'sd11003; sin_value = -16'sd12140; end
-      10'd649: begin cos_value = -16'sd10928; sin_value = -16'sd12207; end
-      10'd650: begin cos_value = -16'sd10853; sin_value = -16'sd12274; end
       10'd651: begin cos_value = -16'sd10778; sin_value = -16'sd12340; end
-      10'd652: begin cos_value = -16'sd10702; sin_value = -16'sd12406; end
-      10'd653: begin cos_value = -16'sd10625; sin_value = -16'sd12472; end
       10'd654: begin cos_value = -16'sd10549; sin_value = -16'sd12537; end
-      10'd655: begin cos_value = -16'sd10471; sin_value = -16'sd12601; end
-      10'd656: begin cos_value = -16'sd10394; sin_value = -16'sd12665; end
       10'd657: begin cos_value = -16'sd10316; sin_value = -16'sd12729; end
-      10'd658: begin cos_value = -16'sd10238; sin_value = -16'sd12792; end
-      10'd659: begin cos_value = -16'sd10159; sin_value = -16'sd12854; end
       10'd660: begin cos_value = -16'sd10080; sin_value = -16'sd12916; end
-      10'd661: begin cos_value = -16'sd10001; sin_value = -16'sd12978; end
-      10'd662: begin cos_value = -16'sd9921; sin_value = -16'sd13039; end
       10'd663: begin cos_value = -16'sd9841; sin_value = -16'sd13100; end
-      10'd664: begin cos_value = -16'sd9760; sin_value = -16'sd13160; end
-      10'd665: begin cos_value = -16'sd9679; sin_value = -16'sd13219; end
       10'd666: begin cos_value = -16'sd9598; sin_value = -16'sd13279; end
-      10'd667: begin cos_value = -16'sd9516; sin_value = -16'sd13337; end
-      10'd668: begin cos_value = -16'sd9434; sin_value = -16'sd13395; end
       10'd669: begin cos_value = -16'sd9352; sin_value = -16'sd13453; end
-      10'd670: begin cos_value = -16'sd9269; sin_value = -16'sd13510; end
-      10'd671: begin cos_value = -16'sd9186; sin_value = -16'sd13567; end
       10'd672: begin cos_value = -16'sd9102; sin_value = -16'sd13623; end
-      10'd673: begin cos_value = -16'sd9019; sin_value = -16'sd13678; end
-      10'd674: begin cos_value = -16'sd8935; sin_value = -16'sd13733; end
       10'd675: begin cos_value = -16'sd8850; sin_value = -16'sd13788; end
-      10'd676: begin cos_value = -16'sd8765; sin_value = -16'sd13842; end
-      10'd677: begin cos_value = -16'sd8680; sin_value = -16'sd13896; end
       10'd678: begin cos_value = -16'sd8595; sin_value = -16'sd13949; end
-      10'd679: begin cos_value = -16'sd8509; sin_value = -16'sd14001; end
-      10'd680: begin cos_value = -16'sd8423; sin_value = -16'sd14053; end
       10'd681: begin cos_value = -16'sd8337; sin_value = -16'sd14104; end
-      10'd682: begin cos_value = -16'sd8250; sin_value = -16'sd14155; end
-      10'd683: begin cos_value = -16'sd8163; sin_value = -16'sd14206; end
       10'd684: begin cos_value = -16'sd8076; sin_value = -16'sd14256; end
-      10'd685: begin cos_value = -16'sd7988; sin_value = -16'sd14305; end
-      10'd686: begin cos_value = -16'sd7900; sin_value = -16'sd14354; end
       10'd687: begin cos_value = -16'sd7812; sin_value = -16'sd14402; end
-      10'd688: begin cos_value = -16'sd7723; sin_value = -16'sd14449; end
-      10'd689: begin cos_value = -16'sd7635; sin_value = -16'sd14497; end
       10'd690: begin cos_value = -16'sd7545; sin_value = -16'sd14543; end
-      10'd691: begin cos_value = -16'sd7456; sin_value = -16'sd14589; end
-      10'd692: begin cos_value = -16'sd7366; sin_value = -16'sd14635; end
       10'd693: begin cos_value = -16'sd7276; sin_value = -16'sd14680; end
-      10'd694: begin cos_value = -16'sd7186; sin_value = -16'sd14724; end
-      10'd695: begin cos_value = -16'sd7096; sin_value = -16'sd14768; end
       10'd696: begin cos_value = -16'sd7005; sin_value = -16'sd14811; end
-      10'd697: begin cos_value = -16'sd6914; sin_value = -16'sd14854; end
-      10'd698: begin cos_value = -16'sd6823; sin_value = -16'sd14896; end
       10'd699: begin cos_value = -16'sd6731; sin_value = -16'sd14937; end
-      10'd700: begin cos_value = -16'sd6639; sin_value = -16'sd14978; end
-      10'd701: begin cos_value = -16'sd6547; sin_value = -16'sd15019; end
       10'd702: begin cos_value = -16'sd6455; sin_value = -16'sd15059; end
-      10'd703: begin cos_value = -16'sd6363; sin_value = -16'sd15098; end
-      10'd704: begin cos_value = -16'sd6270; sin_value = -16'sd15137; end
       10'd705: begin cos_value = -16'sd6177; sin_value = -16'sd15175; end
-      10'd706: begin cos_value = -16'sd6084; sin_value = -16'sd15213; end
-      10'd707: begin cos_value = -16'sd5990; sin_value = -16'sd15250; end
       10'd708: begin cos_value = -16'sd5897; sin_value = -16'sd15286; end
-      10'd709: begin cos_value = -16'sd5803; sin_value = -16'sd15322; end
-      10'd710: begin cos_value = -16'sd5708; sin_value = -16'sd15357; end
       10'd711: begin cos_value = -16'sd5614; sin_value = -16'sd15392; end
-      10'd712: begin cos_value = -16'sd5520; sin_value = -16'sd15426; end
-      10'd713: begin cos_value = -16'sd5425; sin_value = -16'sd15460; end
       10'd714: begin cos_value = -16'sd5330; sin_value = -16'sd15493; end
-      10'd715: begin cos_value = -16'sd5235; sin_value = -16'sd15525; end
-      10'd716: begin cos_value = -16'sd5139; sin_value = -16'sd15557; end
       10'd717: begin cos_value = -16'sd5044; sin_value = -16'sd15588; end
-      10'd718: begin cos_value = -16'sd4948; sin_value = -16'sd15619; end
-      10'd719: begin cos_value = -16'sd4852; sin_value = -16'sd15649; end
       10'd720: begin cos_value = -16'sd4756; sin_value = -16'sd15679; end
-      10'd721: begin cos_value = -16'sd4660; sin_value = -16'sd15707; end
-      10'd722: begin cos_value = -16'sd4563; sin_value = -16'sd15736; end
       10'd723: begin cos_value = -16'sd4467; sin_value = -16'sd15763; end
-      10'd724: begin cos_value = -16'sd4370; sin_value = -16'sd15791; end
-      10'd725: begin cos_value = -16'sd4273; sin_value = -16'sd15817; end
       10'd726: begin cos_value = -16'sd4176; sin_value = -16'sd15843; end
-      10'd727: begin cos_value = -16'sd4078; sin_value = -16'sd15868; end
-      10'd728: begin cos_value = -16'sd3981; sin_value = -16'sd15893; end
       10'd729: begin cos_value = -16'sd3883; sin_value = -16'sd15917; end
-      10'd730: begin cos_value = -16'sd3786; sin_value = -16'sd15941; end
-      10'd731: begin cos_value = -16'sd3688; sin_value = -16'sd15964; end
       10'd732: begin cos_value = -16'sd3590; sin_value = -16'sd15986; end
-      10'd733: begin cos_value = -16'sd3492; sin_value = -16'sd16008; end
-      10'd734: begin cos_value = -16'sd3393; sin_value = -16'sd16029; end
       10'd735: begin cos_value = -16'sd3295; sin_value = -16'sd16049; end
-      10'd736: begin cos_value = -16'sd3196; sin_value = -16'sd16069; end
-      10'd737: begin cos_value = -16'sd3098; sin_value = -16'sd16088; end
       10'd738: begin cos_value = -16'sd2999; sin_value = -16'sd16107; end
-      10'd739: begin cos_value = -16'sd2900; sin_value = -16'sd16125; end
-      10'd740: begin cos_value = -16'sd2801; sin_value = -16'sd16143; end
       10'd741: begin cos_value = -16'sd2702; sin_value = -16'sd16160; end
-      10'd742: begin cos_value = -16'sd2603; sin_value = -16'sd16176; end
-      10'd743: begin cos_value = -16'sd2503; sin_value = -16'sd16192; end
       10'd744: begin cos_value = -16'sd2404; sin_value = -16'sd16207; end
-      10'd745: begin cos_value = -16'sd2305; sin_value = -16'sd16221; end
-      10'd746: begin cos_value = -16'sd2205; sin_value = -16'sd16235; end
       10'd747: begin cos_value = -16'sd2105; sin_value = -16'sd16248; end
-      10'd748: begin cos_value = -16'sd2006; sin_value = -16'sd16261; end
-      10'd749: begin cos_value = -16'sd1906; sin_value = -16'sd16273; end
       10'd750: begin cos_value = -16'sd1806; sin_value = -16'sd16284; end
-      10'd751: begin cos_value = -16'sd1706; sin_value = -16'sd16295; end
-      10'd752: begin cos_value = -16'sd1606; sin_value = -16'sd16305; end
       10'd753: begin cos_value = -16'sd1506; sin_value = -16'sd16315; end
-      10'd754: begin cos_value = -16'sd1406; sin_value = -16'sd16324; end
-      10'd755: begin cos_value = -16'sd1306; sin_value = -16'sd16332; end
       10'd756: begin cos_value = -16'sd1205; sin_value = -16'sd16340; end
-      10'd757: begin cos_value = -16'sd1105; sin_value = -16'sd16347; end
-      10'd758: begin cos_value = -16'sd1005; sin_value = -16'sd16353; end
       10'd759: begin cos_value = -16'sd904; sin_value = -16'sd16359; end
-      10'd760: begin cos_value = -16'sd804; sin_value = -16'sd16364; end
-      10'd761: begin cos_value = -16'sd704; sin_value = -16'sd16369; end
       10'd762: begin cos_value = -16'sd603; sin_value = -16'sd16373; end
-      10'd763: begin cos_value = -16'sd503; sin_value = -16'sd16376; end
-      10'd764: begin cos_value = -16'sd402; sin_value = -16'sd16379; end
       10'd765: begin cos_value = -16'sd302; sin_value = -16'sd16381; end
-      10'd766: begin cos_value = -16'sd201; sin_value = -16'sd16383; end
-      10'd767: begin cos_value = -16'sd101; sin_value = -16'sd16384; end
       default: begin cos_value = 16'sd0; sin_value = 16'sd0; end
     endcase
   end
