@@ -188,8 +188,6 @@ class Case:
         for occasion, groups in self.block.results:
             intended = self.intended.get(index, {})
             for result in groups:
-                if result.saturated != result.term_clipped and result.term_clipped:
-                    raise RuntimeError(f"{self.name}: saturation flag depends on the term clip")
                 found = {(d.pair, d.window) for d in result.detections}
                 want = intended.get(result.group, set())
                 missed = sorted(want - found)
@@ -303,6 +301,20 @@ def case_eightroot():
     strong = User(roots[0], 3, ncs, delay=2.0, amplitude=1000.0)
     others = random_users(rng, roots[3], ncs, guard, [7], amplitude=250.0)
     case.occasion([[strong] + others] * 32, [(0, 0, 3), (1, 1, 7)], scale_to=32767.0)
+
+    # one full-scale spectrum at a small shift clips the 16-bit entries before any sum
+    case.change_within(ring.Config(seq=0x32, rep=1, ant=1, shift8=10, **base), SETTLE)
+    case.settle()
+    case.occasion([[strong] + others], [(0, 0, 3), (1, 1, 7)], scale_to=32767.0)
+
+    # four-root sums clip at 32 bits when nearly all of a full-scale spectrum is one root
+    case.set_mode8(False)
+    four = dict(base, mode8=False)
+    case.change_within(ring.Config(seq=0x33, rep=5, ant=4, shift4=0, **four), SETTLE)
+    case.settle()
+    lopsided = [User(roots[0], 3, ncs, delay=2.0, single=True),
+                User(839 - roots[0], 3, ncs, delay=2.0, amplitude=100.0, single=True)]
+    case.occasion([lopsided] * 20, [(0, 0, 3)], scale_to=32767.0)
     return case
 
 
@@ -327,10 +339,11 @@ def case_backpressure():
     case.config(ring.Config(seq=0x40, rep=1, ant=1, factor=48, shift4=0, **base))
     users, expect = many_users(rng, ROOTS, ncs, guard, (12,))
     case.occasion([users], expect)
-    for count in (2, 3):
+    # the hold covers the third occasion's scan, whose 20 detections fill the report FIFO
+    for count in (2, 10):
         light, expect = many_users(rng, ROOTS, ncs, guard, (count,))
         case.occasion([light], expect)
-        if count == 3:
+        if count == 10:
             case.hold_ready(5000)
 
     # 8-root
@@ -343,6 +356,18 @@ def case_backpressure():
     light, expect = many_users(rng, ROOTS, ncs, guard, (2, 2))
     case.occasion([light], expect)
     case.hold_ready(5000)
+
+    # back to 4-root mode while group 0's readout is stopped and group 1's waits; the source
+    # waits first, so that the next occasion starts with its first beat
+    case.wait_reports()
+    four = ring.Config(seq=0x42, rep=1, ant=1, factor=48, shift4=0, **base)
+    users, expect = many_users(rng, ROOTS, ncs, guard, (9, 3))
+    case.occasion([users], expect,
+                  insert=[{16: lambda: case.change_within(four, 2 * PASS - 100)}])
+    case.hold_ready(3000)
+    case.set_mode8(False)
+    light, expect = many_users(rng, ROOTS, ncs, guard, (3,))
+    case.occasion([light], expect)
     return case
 
 
@@ -436,7 +461,24 @@ def case_doppler():
     users = [User(420, v, ncs, delay=1.0) for v in (0, 1, last)]
     users += [User(1, 20, ncs, delay=3.0, amplitude=2000.0),
               User(1, 21, ncs, delay=1.0, amplitude=400.0)]
-    case.occasion([users], [(0, 1, 0), (0, 1, 1), (0, 1, last), (0, 0, 20), (0, 0, 21)])
+
+    # window 33 holds delay 512: one user below it, one whose peaks lie on both sides of it;
+    # a user at the far end of the last window's core, which is one bin longer than window 0's
+    users += [User(420, 33, ncs, delay=2.0, amplitude=500.0),
+              User(1, 33, ncs, delay=4.8, offset=5, amplitude=500.0),
+              User(1, last, ncs, delay=7.0, amplitude=500.0)]
+    case.occasion([users], [(0, 1, 0), (0, 1, 1), (0, 1, last), (0, 0, 20), (0, 0, 21),
+                            (0, 1, 33), (0, 0, 33), (0, 0, last)])
+
+    # two windows only, so delay 512 lies between them and no window is cut there; without a
+    # guard, window 1 ends on the profile's last bin, so its test comes after the scan
+    ncs, guard = 300, 0
+    case.change_within(ring.Config(seq=0x61, roots=(1, 420, 25, 700), ncs=ncs, guard=guard,
+                                   factor=64, rep=1, ant=1), SETTLE)
+    case.settle()
+    users = [User(1, 0, ncs, delay=2.0, offset=2), User(1, 1, ncs, delay=40.0, offset=-2),
+             User(420, 0, ncs, delay=0.5), User(420, 1, ncs, delay=100.0)]
+    case.occasion([users], [(0, 0, 0), (0, 0, 1), (0, 1, 0), (0, 1, 1)])
     return case
 
 

@@ -17,6 +17,7 @@ module prach_tb;
   localparam int QUIET_CYCLES = 4000;       // after the last expected report, longer than an occasion's latency
   localparam int LATENCY_LIMIT = 2800;      // the specification's, four-root pass at one lane
   localparam int PASS_CYCLES = 1024;        // one pass of 1,024 bins at one bin a cycle
+  localparam int BOUNDARY_SLACK = 64;       // occasion boundary and picker scan, a few cycles in the plan
   localparam real TRANSFER_STEP_NS = 6.5;    // reset placement in the generated transfer tests
   localparam int TRANSFER_STEPS = 48;        // resets in one generated transfer test, 312 ns
 
@@ -184,6 +185,7 @@ module prach_tb;
   bit  seq_written [256];
   logic [7:0] last_written_seq;
   bit  any_config_written = 1'b0;
+  bit  any_mode8_written = 1'b0;
 
   // CONFIGURATION KNOWLEDGE
   // Loose on purpose: spec_ready may only rise once some configuration can have reached the core.
@@ -650,10 +652,12 @@ module prach_tb;
   task automatic check_final_status(input logic [127:0] status);
     logic [15:0] occasions;
     logic [15:0] detections;
+    logic [23:0] hold_cycles;
 
     $display("INFO status%s", status_text(status));
     occasions = {status[4 * 8 +: 8], status[3 * 8 +: 8]};
     detections = {status[6 * 8 +: 8], status[5 * 8 +: 8]};
+    hold_cycles = status[8 * 8 +: 24];
     if (occasions !== 16'(occasions_since_reset))
       fail($sformatf("status counts %0d occasions, %0d were reported since the last core reset",
                      occasions, occasions_since_reset));
@@ -667,6 +671,11 @@ module prach_tb;
         && status[2 * 8 +: 8] !== last_written_seq)
       fail($sformatf("status seq in use is %0d, the last end-of-occasion report carries %0d",
                      status[2 * 8 +: 8], last_written_seq));
+
+    // Four-root writes never wait long enough to hold the broadcast unless rpt_ready falls
+    if (!random_backpressure && !stim_holds_ready && !any_mode8_written && hold_cycles !== '0)
+      fail($sformatf("status counts %0d broadcast hold cycles in a four-root run with rpt_ready high",
+                     hold_cycles));
   endtask
 
   task automatic run_ring_host();
@@ -729,6 +738,7 @@ module prach_tb;
     seq_written[seq] = 1'b1;
     last_written_seq = seq;
     any_config_written = 1'b1;
+    any_mode8_written |= bytes[8];
   endtask
 
   // RESETS
@@ -995,6 +1005,23 @@ module prach_tb;
     mean = count > 0 ? real'(total) / real'(count) : 0.0;
   endtask
 
+  // Four-root occasions of one mode follow each other with no readout hold, so each one after
+  // the first takes its passes and a few cycles more
+  task automatic check_occasion_spacing();
+    for (int i = 1; i < occasion_count; i++) begin
+      bit paused;
+      int spacing;
+      paused = 1'b0;
+      for (int k = 0; k < occasion_spectra(i); k++)
+        paused |= spectrum_paused[occasion_first_spectrum[i] + k];
+      spacing = occasion_done_cycle[i] - occasion_done_cycle[i - 1];
+      if (!paused && !occasion_mode8[i] && !occasion_mode8[i - 1]
+          && spacing > occasion_spectra(i) * PASS_CYCLES + BOUNDARY_SLACK)
+        fail($sformatf("occasion %0d ends %0d cycles after the one before, its %0d passes take %0d",
+                       occasion_number[i], spacing, occasion_spectra(i), occasion_spectra(i) * PASS_CYCLES));
+    end
+  endtask
+
   function automatic int occasion_latency(input int occasion);
     int final_spectrum;
     final_spectrum = occasion_first_spectrum[occasion] + occasion_spectra(occasion) - 1;
@@ -1021,6 +1048,7 @@ module prach_tb;
       occasion_spacing(mean, pairs);
       if (pairs == 0)
         fail("no occasion without a source pause to measure occasion_cycles");
+      check_occasion_spacing();
       $display("INFO occasion_cycles over %0d occasions: %0.2f", pairs, mean);
       $display("FIGURE occasion_cycles %0d", int'(mean));
 
