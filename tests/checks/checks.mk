@@ -1,0 +1,91 @@
+# LAYOUT CHECKS
+# Included by the top Makefile after tools/tools.mk (SIM_BUILD) and the flow (LANE_DIR, TOP_DIR).
+# Each target reads the layouts of CHECKS_STAGE (final, or place before the layouts are routed)
+# and writes into a folder of its own under build/checks.
+CHECKS_STAGE ?= final
+CHECKS_OUT := $(BUILD)/checks
+CHECKS_LIMIT ?= 3600
+CHECKS_LANE_NETLIST = $(LANE_DIR)/$(CHECKS_STAGE).v
+CHECKS_TOP_NETLIST = $(TOP_DIR)/$(CHECKS_STAGE).v
+CHECKS_LANE_DEF = $(LANE_DIR)/$(CHECKS_STAGE).def
+CHECKS_TOP_DEF = $(TOP_DIR)/$(CHECKS_STAGE).def
+CHECKS_LANE_LEF = $(LANE_DIR)/views/prach_lane.lef
+CHECKS_PYTHON ?= $(PYTHON_EXE)
+CHECKS_OPENROAD ?= openroad -exit -no_splash -threads 1
+
+.PHONY: layout-checks scan-shift scan-shift-lane scan-shift-top flat-sessions flat-timing clock-skew tm2-spacing \
+  utilization
+
+layout-checks: scan-shift flat-timing clock-skew tm2-spacing utilization
+
+# SCAN SHIFT
+# Both levels' netlists as laid out, with the kit's SRAM models and the cells' models from Liberty.
+CHECKS_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+scan_env = SIM_BUILD='$(SIM_BUILD)' CELL_LIBERTY=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  SRAM_MODELS='$(addprefix $(CHECKS_SRAM)/,RM_IHPSG13_1P_256x32_c2_bm_bist.v RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+  RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_256x32_c2_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)'
+
+scan-shift: scan-shift-lane scan-shift-top
+
+scan-shift-lane:
+	mkdir -p $(CHECKS_OUT)
+	$(scan_env) timeout $(CHECKS_LIMIT) sh tests/checks/scan_shift.sh $(CHECKS_OUT)/scan_lane prach_lane \
+	  $(CHECKS_LANE_NETLIST) $(CHECKS_LANE_DEF)
+
+scan-shift-top:
+	mkdir -p $(CHECKS_OUT)
+	$(scan_env) timeout $(CHECKS_LIMIT) sh tests/checks/scan_shift.sh $(CHECKS_OUT)/scan_top shorebird_prach \
+	  $(CHECKS_TOP_NETLIST) $(CHECKS_TOP_DEF) $(CHECKS_LANE_NETLIST) $(CHECKS_LANE_DEF)
+
+# FLAT TIMING AND CLOCK SKEW
+# Four sessions, func and shift at the slow and fast corners, whose logs both checks read. Each
+# level's parasitics come from its SPEF where CHECKS_TOP_SPEF_<corner> or CHECKS_LANE_SPEF_<corner>
+# names one, and otherwise from its DEF: extracted when routed, estimated from the placement
+# before that. Placed netlists have no clock tree, so their clocks stay ideal.
+FLAT_DIR := $(CHECKS_OUT)/flat
+FLAT_STA ?= sta -no_splash -exit
+FLAT_LOGS := $(foreach mode,func shift,$(foreach corner,slow fast,$(FLAT_DIR)/$(mode)_$(corner).log))
+CHECKS_TOP_SPEF_slow ?=
+CHECKS_TOP_SPEF_fast ?=
+CHECKS_LANE_SPEF_slow ?=
+CHECKS_LANE_SPEF_fast ?=
+flat_env = FLAT_STA='$(FLAT_STA)' FLAT_OPENROAD='$(CHECKS_OPENROAD)' \
+  FLAT_IDEAL_CLOCKS=$(if $(filter floorplan place,$(CHECKS_STAGE)),1,0) \
+  FLAT_TOP_NETLIST=$(CHECKS_TOP_NETLIST) FLAT_LANE_NETLIST=$(CHECKS_LANE_NETLIST) \
+  FLAT_TOP_DEF=$(CHECKS_TOP_DEF) FLAT_LANE_DEF=$(CHECKS_LANE_DEF) FLAT_LANE_LEF=$(CHECKS_LANE_LEF) \
+  FLAT_TOP_SPEF_slow=$(CHECKS_TOP_SPEF_slow) FLAT_TOP_SPEF_fast=$(CHECKS_TOP_SPEF_fast) \
+  FLAT_LANE_SPEF_slow=$(CHECKS_LANE_SPEF_slow) FLAT_LANE_SPEF_fast=$(CHECKS_LANE_SPEF_fast)
+
+# The layouts are read, never made here: a prerequisite on them would start the flow.
+flat-sessions:
+	$(flat_env) timeout $(CHECKS_LIMIT) sh tests/checks/flat_sessions.sh $(FLAT_DIR)
+
+flat-timing: flat-sessions
+	@status=0; \
+	for log in $(FLAT_LOGS); do \
+	  session=$$(basename $$log .log); \
+	  grep -h -E '^(PARASITICS|CLOCKS|FIGURE|FLAT)' $$log | sed "s|^|$$session |"; \
+	  grep -q '^FLAT PASS' $$log || { grep -q '^FLAT FAIL' $$log || tail -5 $$log; status=1; }; \
+	done; \
+	exit $$status
+
+clock-skew: flat-sessions
+	python3 tests/checks/clock_skew.py $(FLAT_LOGS)
+
+# TOPMETAL2 SPACING
+# The top's GDS, or its DEF's straps (CHECKS_TM2_LAYOUT=$(TOP_DIR)/place.def) before the GDS exists.
+CHECKS_TM2_LAYOUT ?= $(TOP_DIR)/final.gds
+
+tm2-spacing:
+	mkdir -p $(CHECKS_OUT)
+	timeout $(CHECKS_LIMIT) $(CHECKS_PYTHON) tests/checks/tm2_spacing.py $(CHECKS_TM2_LAYOUT) > $(CHECKS_OUT)/tm2_spacing.log 2>&1 \
+	  || (cat $(CHECKS_OUT)/tm2_spacing.log; exit 1)
+	cat $(CHECKS_OUT)/tm2_spacing.log
+
+# UTILIZATION
+utilization:
+	mkdir -p $(CHECKS_OUT)
+	status=0; \
+	python3 tests/checks/utilization.py prach_lane $(CHECKS_LANE_DEF) --lane-lef $(CHECKS_LANE_LEF) || status=1; \
+	python3 tests/checks/utilization.py shorebird_prach $(CHECKS_TOP_DEF) --lane-lef $(CHECKS_LANE_LEF) || status=1; \
+	exit $$status
