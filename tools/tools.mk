@@ -26,3 +26,8 @@ SIM_BUILD = verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style
 
 # sim_build TOP OBJDIR FILELIST: writes OBJDIR/TOP, and its log beside OBJDIR
 sim_build = $(SIM_BUILD) --top-module $(1) --Mdir $(2) -o $(1) -f $(3) > $(2).log 2>&1 || (tail -20 $(2).log; exit 1)
+
+# Four-state gate-level and RTL runs: the sky130 netlist bench and the unknown-output check.
+# Kit memory models report false hold violations on zero-delay netlists, hence -nospecify.
+GATE_SIM = poppy sim --timescale 1ns/1ps -nospecify --threads 1 --build-threads 1
+XCHECK_SIM = poppy sim --timescale 1ns/1ps -nospecify --threads 2 --build-threads 2
