@@ -82,7 +82,21 @@ module delay_line_sram #(
   assign out_data = read_pending ? captured : held;
 
 `ifndef SYNTHESIS
-  read_write_apart: assert property (@(posedge clk) adv |-> (read_addr != write_addr));
+  // The check waits for a reset held over three clock edges, because flops start unknown and
+  // the reset synchronizer alone can hold a reset for two.
+  logic [1:0] reset_edges = 2'd0;
+  logic       reset_seen;
+
+  always @(posedge clk) begin
+    if (!reset_seen) begin
+      reset_edges <= (rst_n === 1'b0) ? reset_edges + 2'd1 : 2'd0;
+    end
+  end
+
+  assign reset_seen = reset_edges == 2'd3;
+
+  read_write_apart: assert property (@(posedge clk) disable iff (!reset_seen || !rst_n)
+    adv |-> (read_addr != write_addr));
 `endif
 
 endmodule
