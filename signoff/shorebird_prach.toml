@@ -40,3 +40,7 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after global placement"
+
+# The die is about 10 mm2; the extra rules run on one core for over an hour at that size.
+[decks]
+extra_rules = false

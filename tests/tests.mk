@@ -159,6 +159,31 @@ early:
 	done; \
 	exit $$status
 
+# ROUTED LAYOUT
+# Unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies,
+# unrouted nets, router violations and negative slack, each failing unless signoff/pending
+# lists it. The deck, power and function checks are left to the whole run.
+LAYOUT_CHECKS := placement,macros,grid,routing,antenna,constrained,sdc,exceptions,slack
+
+layout-check:
+	status=0; \
+	for level in $(LEVELS); do \
+	  timeout $(SIGNOFF_LIMIT) signoff run signoff/$$level.toml --only $(LAYOUT_CHECKS) -j $(SIGNOFF_CORES) \
+	    --out $(BUILD)/layout_check/$$level || status=1; \
+	done; \
+	exit $$status
+
+# SKY130 REFERENCE AND UNKNOWN OUTPUTS
+sky130-bench: $(SKY130_DIR)/shorebird_prach/synth.v
+	GATE_SIM="$(GATE_SIM)" tests/sky130/run_netlist_bench.sh $< $(abspath $(BUILD))/sky130_bench
+
+sky130-map: $(SKY130_DIR)/shorebird_prach/synth.v $(SKY130_DIR)/prach_lane/synth.v $(TOP_DIR)/synth.v $(LANE_DIR)/synth.v
+	python3 tests/sky130/instance_map.py --ihp-top $(TOP_DIR)/synth.v --ihp-lane $(LANE_DIR)/synth.v \
+	  --sky130-top $(SKY130_DIR)/shorebird_prach/synth.v --sky130-lane $(SKY130_DIR)/prach_lane/synth.v
+
+xcheck:
+	XCHECK_SIM="$(XCHECK_SIM)" bash tests/xcheck/run_xcheck.sh $(abspath $(BUILD))/xcheck
+
 # FLOORPLAN AND SCAN TARGETS
 floorplan-check: tests/check_floorplan.py
 	mkdir -p $(CHECK_DIR)
@@ -176,7 +201,7 @@ floorplan-check: tests/check_floorplan.py
 # step, so that one run shows every failure. Each step's log and time are kept in CHECK_DIR.
 CI_MAKEFILE ?= $(firstword $(MAKEFILE_LIST))
 CI_CHECKS := model-check unit bench signoff-quick
-CI_LAYOUT := place-lane views-lane place-top floorplan-check early
+CI_LAYOUT := layout floorplan-check early layout-check eqcheck
 
 # ci_sequence STEPS
 ci_sequence = for step in $(1); do \

@@ -5,7 +5,7 @@
 # the width.
 source $flow_root/flow/lib/floorplan.tcl
 set margin $block_core_margin
-set cell_area [netlist_cell_area]
+set cell_area [expr {[netlist_cell_area] * $block_area_growth}]
 set stack_width [expr {max([lindex [master_size $block_line_master] 0], [lindex [master_size $block_profile_master] 0])}]
 set stack_column [expr {$block_stack_inset + $stack_width + $block_macro_halo}]
 set channel_rows 0.0

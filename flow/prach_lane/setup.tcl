@@ -11,6 +11,9 @@ proc block_extra_liberty {corner} { return {} }
 set block_height 1030.0
 set block_core_margin 4.0
 set block_utilization 0.66
+# The clock tree and the repairs add about 4% to the cell area after the scan swap
+# (1.017 to 1.056 mm2 in the routed lane), so the rows are sized for the final cells.
+set block_area_growth 1.04
 
 # SRAM STACK
 # Pin channels between the pin edges of each pair, from north to south. Every signal of a pair

@@ -9,7 +9,7 @@ set spine_north [expr {[$block dbuToMicrons [[$block getDieArea] dy]] - $lane_he
 set centre [expr {$lane_width + $lane_channel / 2}]
 
 set port_net [[$block findBTerm core_clk] getNet]
-set trunk [odb::dbInst_create $block $buffer_master clock_trunk]
+set trunk [odb::dbInst_create $block $buffer_master clock_trunk_buffer]
 set trunk_net [odb::dbNet_create $block clock_trunk]
 $trunk_net setSigType CLOCK
 set sinks [$port_net getITerms]

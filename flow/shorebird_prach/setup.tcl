@@ -56,8 +56,10 @@ set block_scan_sync_first {*.meta* *.stage1*}
 set block_scan_lanes prach_lane
 
 # PLACEMENT
+# The spine's rows are about half full, so a lower target density spreads the picker and the
+# lane hops; at 0.72 they packed into hot spots where global routing stayed one track over.
 set block_signal_layers Metal1-TopMetal1
-set block_density 0.72
+set block_density 0.60
 
 # CLOCK TREE AND REPAIR
 set block_setup_margin 0.25                          ;# on extracted wires, for sign-off's extraction
