@@ -66,6 +66,7 @@ foreach mterm [$lane_cell getMTerms] {
 }
 set span_west $pin_first
 set span_east [expr {$east_x + $lane_width - $pin_first}]
+set block [ord::get_db_block]
 set buffers [instances_of_master $block_buffer_master]
 if {[llength $buffers] != 4} {
   error "expected four spectrum buffer SRAMs, found [llength $buffers]"
@@ -81,6 +82,24 @@ set buffer_x [list $pair_west [expr {$pair_west + $buffer_width + $block_buffer_
 foreach buffer $buffers x $buffer_x {
   place_fixed $buffer [snap $x $block_gcell] $buffer_y R0
   puts "buffer [$buffer getName] at ([snap $x $block_gcell], $buffer_y)"
+}
+
+# Soft blockages keep a band of block_buffer_band beyond the halo free of placed cells under
+# each bank's pin edge and beside its sides. Without them the spine's logic packed against the
+# halo, and single gcells at the east bank's pin edge and south-west corner stayed one or two
+# tracks over in global routing. The global placer keeps out of a soft blockage; legalization
+# and repair may still use it.
+set band [$block micronsToDbu $block_buffer_band]
+set halo [$block micronsToDbu $block_macro_halo]
+foreach buffer $buffers {
+  set box [$buffer getBBox]
+  set x0 [expr {[$box xMin] - $halo - $band}]
+  set x1 [expr {[$box xMax] + $halo + $band}]
+  set y0 [expr {[$box yMin] - $halo - $band}]
+  foreach rect [list [list $x0 $y0 $x1 [$box yMin]] [list $x0 $y0 [$box xMin] [$box yMax]] [list [$box xMax] $y0 $x1 [$box yMax]]] {
+    set blockage [odb::dbBlockage_create $block {*}$rect]
+    $blockage setSoft
+  }
 }
 
 # KEEP-OUTS

@@ -25,6 +25,7 @@ set block_spine_strip 220.0                          ;# routing strip below the 
 # spine below them fan out to the lanes' pins over the spine's full height. Next to the span
 # the global route overflowed where the two met.
 set block_buffer_clearance 250.0
+set block_buffer_band 15.0                           ;# soft blockage beyond the halo
 set block_gcell 7.2                                  ;# global-routing grid
 
 # PINS
