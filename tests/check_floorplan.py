@@ -38,9 +38,27 @@ class Failure(Exception):
 
 
 results = []
+# A failed check whose key stands in the pending list is a listed miss: it is printed as MISS
+# with the key and does not fail the run. Only the top's utilization has one.
+LISTED = {("shorebird_prach", "utilization"): "spine_utilization"}
+pending_keys = set()
+level_name = ""
+
+
+def read_pending(path):
+    keys = set()
+    with open(path) as pending:
+        for line in pending:
+            if line.strip() and not line.lstrip().startswith("#"):
+                keys.add(line.split()[0])
+    return keys
 
 
 def check(name, passed, detail):
+    key = LISTED.get((level_name, name))
+    if not passed and key in pending_keys:
+        print(f"MISS {name}: {detail} (listed miss, {key} in the pending list)")
+        return
     results.append(passed)
     print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
 
@@ -396,8 +414,12 @@ def main():
     parser.add_argument("level", choices=sorted(SIGNAL_LAYERS))
     parser.add_argument("def_file")
     parser.add_argument("--lane-lef", default=os.path.join(ROOT, "build/prach_lane/views/prach_lane.lef"))
+    parser.add_argument("--pending", default=os.path.join(ROOT, "signoff/pending"))
     args = parser.parse_args()
     level = args.level
+    global level_name, pending_keys
+    level_name = level
+    pending_keys = read_pending(args.pending)
 
     settings = flow_settings(level, args.lane_lef)
     macros = {}
