@@ -28,7 +28,7 @@ proc placeable_utilization {} {
 proc report_stage_timing {stage {parasitics placement}} {
   set file $::flow_results/$stage.timing.rpt
   if {$parasitics eq "extracted"} {
-    extract_parasitics -ext_model_file $::kit_platform/rcx_patterns.rules
+    extract_for_timing $::flow_results/$stage.spef
   } else {
     estimate_parasitics -$parasitics
   }

@@ -26,7 +26,8 @@ source $flow_root/flow/lib/read_design.tcl
 
 # Routed wires are extracted, earlier ones estimated from the placement.
 if {$::env(FLOW_VIEW_STAGE) eq "final"} {
-  extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+  source $flow_root/flow/lib/stage.tcl
+  extract_for_timing $flow_results/views/${block_name}_$flow_corner.spef
 } else {
   estimate_parasitics -placement
 }
