@@ -29,17 +29,48 @@ lef = "build/prach_lane/views/prach_lane.lef"
 gds = "build/prach_lane/final.gds"
 lib = { slow = "build/prach_lane/views/prach_lane_slow.lib", typical = "build/prach_lane/views/prach_lane_typ.lib", fast = "build/prach_lane/views/prach_lane_fast.lib" }
 
+# Each lane releases core_rst_n through its own reset synchronizer, which the lane's sign-off
+# judges (prach_lane, check crossings); at the top the port runs straight to the lanes' pins.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_lane0.core_rst_n", "u_lane1.core_rst_n", "u_lane2.core_rst_n", "u_lane3.core_rst_n"]
+modes = ["func"]
+reason = "released by the reset synchronizer inside each lane, judged by the lane's own sign-off"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link.u_cdc.acknowledge", "u_link.u_cdc.need", "u_link.u_cdc.request", "u_link.u_status_cdc.acknowledge", "u_link.u_status_cdc.request"]
+reason = "request, acknowledge and need bits of the two four-phase handshakes, each through a two-flop synchronizer (rtl/cfg_cdc.sv, rtl/cfg_status_cdc.sv)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link.u_ring.held"]
+to = ["u_link.u_cdc.cfg_bytes"]
+reason = "the ring holds the configuration word from request to acknowledge; the core loads it only under take, which follows the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link.u_status_cdc.hold"]
+to = ["u_link.u_status_cdc.status_ring"]
+reason = "the core holds the status word from request to acknowledge; the ring loads it only under take, which follows the synchronized request"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous assertion, release through a reset synchronizer in each domain"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latch where a chain passes from core_clk flops to ring_clk flops; it passes data only while shifting"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_lane*/scan_in*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and chained after global placement"
+reason = "scan flops are swapped in after the floorplan and chained after global placement; the chains pass through the lanes' scan pins, which the RTL ties low"
 
 # The die is about 10 mm2; the extra rules run on one core for over an hour at that size.
 [decks]
