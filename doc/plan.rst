@@ -641,6 +641,20 @@ limit only if the lane's cell count comes down by about a third, mostly in the I
 placement runs are recorded in ``runs/lane_place_outline.rst``, ``runs/top_place_spine.rst``
 and ``runs/lane_route.rst``.
 
+The final outlines come from the cell areas of the routed lane (1.088 mm2 in the lane's whole
+sign-off run on the tree of commit 355fcfa, ``runs/signoff_prach_lane.txt``): the lane is sized
+for its repaired cells at 66% and is 2,220 x 1,030 um; the spine is 350 um high, set by the
+routing strip under the buffer SRAMs rather than by its cells (section Floorplan); the die is
+4,465 x 2,410 um (10.76 mm2). Both the die area and the spine's utilization are listed misses
+in ``signoff/pending``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 78f61e5. Both layouts and the sign-off runs that the README
+reports come from it. A later change under ``rtl/`` needs a reason from a report, a review case
+or a failing test, named in its commit message and in ``doc/design_review.rst``.
+
 Departures from the architecture plan
 -------------------------------------
 
