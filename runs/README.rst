@@ -19,7 +19,10 @@ top, 260 um spine                      global route    --         --     --     
 top, 350 um spine, H-tree taps         clock tree      -0.991     -227   +0.100     --        --     83% full
 top, 350 um spine, builder's tree      routed          +0.333     0      +0.100     0         0      0.621 mm2
 top, same, whole run (stopped)         sign-off        pass       0      pass       --        open   --
-top, 2,220 um lanes, density 0.72      global route    +0.486     0      -0.064     41        --     --
+top, 2,220 um lanes, density 0.72      global route    +0.486     0      -0.064     3 gcells  --     --
+top, same, density 0.60                global route    +0.513     0      -0.027     3 gcells  --     --
+top, same, hop fences (trial)          global route    +0.395     0      --         207       --     --
+top, same, soft bands at the banks     routed          +0.495     0      +0.100     0         0      --
 =====================================  ==============  =========  =====  =========  ========  =====  ==========
 
 The records beside this table give the paths, the causes and the fixes:

@@ -81,6 +81,58 @@ run time                   14 s        25 s        62 s (route)  39 s
 
 Signal wire is 2.33 m, none of it on TopMetal2. The GDS merge took 22 s.
 
+Wider lanes
+-----------
+
+With the lane at 2,220 x 1,030 um the die became 4,465 x 2,410 um, and the buffer banks moved
+with the lanes' pin span. Runs from ``make`` (eight threads) and from copies of the tree at four
+threads, on the same synthesized netlist; slack from the flow's own estimates as above.
+
+=============================================  ==========  ============  =========  ==========
+run                                            setup (gr)  congested     router     final setup
+                                                           gcells (gr)   violations
+=============================================  ==========  ============  =========  ==========
+density 0.72                                   +0.486 ns   3             --         --
+density 0.60                                   +0.513 ns   3             --         --
+hop fences, 50% full, 40 um margin (trial)     +0.395 ns   207           --         --
+hop fences, 80% full, no margin (trial)        --          1             --         --
+Metal1-Metal5 adjustment 0 (trial)             +0.526 ns   0             0          --
+soft bands beside the banks, 15 um             +0.454 ns   0             0          +0.495 ns
+=============================================  ==========  ============  =========  ==========
+
+At density 0.72 and 0.60 the same three gcells were over: two at the east bank's pin edge
+(one track over a capacity of one), and one at its south-west corner (18 tracks on 16). The
+router's message also carries the script's line number (41), which an earlier table took for
+the overflow; it was 3 gcells. Both capacities are after the 5% that the global route keeps
+back, and the router noted free tracks in all of them.
+
+Two causes were read from the routes. First, lane 1's hop registers for ``pdp_data`` stood up
+to 550 um east of the lane's pins, under bank 2, so their wires climbed over the bank on
+TopMetal1 through the bank's pin edge. Second, the spine's logic packed against the banks'
+halos, so the wires along the bank's west side had no room. Exclusive fences for the hops
+beside each lane's pins (the plan's "the top registers its side next to the lane") moved the
+pickers' wires instead: 962 nets crossed x = 1,500 um under bank 1, where the spine has about
+900 horizontal tracks, and 207 gcells overflowed. The fences were dropped. A soft placement
+blockage 15 um wide beyond the halo under and beside each bank (``block_buffer_band``) keeps
+the pin edges and corners clear; the global route then had no congested gcell with the 5%
+kept back, and detailed routing closed without a violation. Taking the 5% away also routed
+clean, but leaves less room for pin access, so the soft bands were kept.
+
+=========================  ==========  ==========  ============  ==============
+figure                     place       cts         global route  final (routed)
+=========================  ==========  ==========  ============  ==============
+worst setup slack          +0.536 ns   +0.480 ns   +0.454 ns     +0.495 ns
+total negative slack       0           0           0             0
+worst hold slack           -0.453 ns   +0.100 ns   +0.101 ns     +0.100 ns
+global-route overflow      --          --          0             --
+router violations          --          --          --            0
+utilization                44.6%       48.5%       49.9%         49.7%
+run time                   12 s        16 s        30 s (route)  18 s
+=========================  ==========  ==========  ============  ==============
+
+The lanes' hop registers stay where placement puts them: in the final layout each hop's cells
+reach 690 to 1,190 um from its lane's pin span (listed under Open).
+
 Open
 ----
 
@@ -91,5 +143,8 @@ Open
 - The trunk is not held to TopMetal1 in the channel; the router chose its layers.
 - The margin of 0.25 ns kept on extracted wires was reached at the lane (+0.156 ns) only in
   part, and the top was not run through sign-off's timing.
+- The hop registers are placed by their connections, up to 1,190 um from their lanes' pins,
+  against the plan's "the top registers its side next to the lane"; the hop paths still meet
+  timing in the flow. Fences for them overflowed the spine (section Wider lanes).
 - Not checked here: KLayout DRC, LVS and the stricter antenna deck on the top's GDS, IR drop,
   TM2.bR spacing, and flat timing through the lanes.
