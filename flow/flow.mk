@@ -4,7 +4,8 @@
 # inputs changes: its stamp lists their md5 sums and is rewritten only when a sum differs.
 
 # Scripts that each stage reads, besides the level's own setup.tcl and stage file.
-STAGE_COMMON := flow/lib/kit.tcl flow/lib/read_design.tcl flow/lib/stage.tcl flow/lib/report_timing.tcl
+STAGE_COMMON := flow/lib/kit.tcl flow/lib/read_design.tcl flow/lib/stage.tcl flow/lib/report_timing.tcl \
+  flow/lib/scale_spef.py
 floorplan_SCRIPTS := $(STAGE_COMMON) flow/lib/run_floorplan.tcl flow/lib/floorplan.tcl flow/lib/tracks.tcl \
   flow/lib/scan_swap.tcl flow/lib/power_grid.tcl
 place_SCRIPTS := $(STAGE_COMMON) flow/lib/run_place.tcl flow/lib/place.tcl flow/lib/scan_stitch.tcl flow/lib/floorplan.tcl

@@ -15,6 +15,9 @@ set kit_corners {
   fast {sg13g2_stdcell_fast_1p32V_m40C.lib fast_1p32V_m55C}
 }
 
+# Capacitance scale of each corner on the nominal extraction rules, as sign-off sets it.
+set kit_cap_scale {slow 1.12 typ 1.0 fast 0.88}
+
 proc kit_view {kind name} {
   set platform $::kit_platform/$kind/$name
   if {[file exists $platform]} {
