@@ -70,7 +70,9 @@ set block_hold_margin 0.1
 # ROUTING
 # Fill without decap cells, which break the kit's rule M1.b.
 set block_fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
-# Metal1 to Metal5 keep 5% of their global-routing capacity for pin access, and TopMetal1
-# half of it for the straps. At 15% and 10% single gcells at the lanes' pin spans stayed one
-# track over, and a trial detailed route of such a layout closed without a violation.
-set block_layer_adjustments {Metal1-Metal5 0.05 TopMetal1 0.5}
+# TopMetal1 keeps half of its global-routing capacity for the straps; Metal1 to Metal5 keep
+# none back. With 15%, 10% and then 5% kept, single gcells stayed one track over, mostly in a
+# TopMetal1 strap's column, where the via stacks down to Metal1 leave ten vertical tracks of
+# a gcell, and the router noted free tracks in all of them; the spine's cells have their pins on Metal1 and detailed
+# routing of such layouts closed without a violation (runs/top_route.rst).
+set block_layer_adjustments {Metal1-Metal5 0.0 TopMetal1 0.5}
