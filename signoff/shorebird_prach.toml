@@ -68,9 +68,9 @@ reason = "scan lockup latch where a chain passes from core_clk flops to ring_clk
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_lane*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and chained after global placement; the chains pass through the lanes' scan pins, which the RTL ties low"
+reason = "scan flops are swapped in after the floorplan and chained after global placement"
 
 # The die is about 10 mm2; the extra rules run on one core for over an hour at that size.
 [decks]

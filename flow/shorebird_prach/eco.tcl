@@ -1,2 +1,60 @@
 # ECO
 source $flow_root/flow/lib/routed_repair.tcl
+
+# The routed wires are extracted before the gates below leave nets without wires.
+extract_for_timing $flow_results/eco.spef
+
+# LANE SCAN INPUTS
+# The RTL ties the lanes' scan inputs low, and the stitch drives them from the spine's last
+# chain flops, which toggle in functional mode. Each is gated with the scan enable that the
+# lane itself receives, so that with scan_en low the lanes see the RTL's 0 (sign-off's
+# equivalence compares the lanes' inputs with scan_en held low) and the chains still shift.
+set block [ord::get_db_block]
+set gate_master [[ord::get_db] findMaster sg13g2_and2_1]
+set gates 0
+foreach lane [$block getInsts] {
+  if {[[$lane getMaster] getName] ne $block_hardened_master} {
+    continue
+  }
+  set enable [[$lane findITerm scan_en] getNet]
+  if {$enable eq "NULL"} {
+    error "[$lane getName] has no scan enable"
+  }
+  for {set chain 0} {$chain < $block_scan_chains} {incr chain} {
+    set pin [$lane findITerm "scan_in\[$chain\]"]
+    set data [$pin getNet]
+    if {$data eq "NULL"} {
+      error "[$lane getName] scan_in\[$chain\] is not stitched"
+    }
+    set gate [odb::dbInst_create $block $gate_master "[$lane getName]_scan_in_gate_$chain"]
+    set gated [odb::dbNet_create $block "[$lane getName]_scan_in_gated_$chain"]
+    $pin disconnect
+    $pin connect $gated
+    [$gate findITerm A] connect $data
+    [$gate findITerm B] connect $enable
+    [$gate findITerm X] connect $gated
+    lassign [$pin getAvgXY] found x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    incr gates
+  }
+}
+puts "lane scan inputs: $gates gates"
+
+# SLEW AND CAPACITANCE
+# On its own extraction sign-off read three constant-net pins 3% over the slew limit that the
+# flow read just under it, so design rules are repaired once more with 10% in hand, together
+# with the gates above, and the touched nets are routed again.
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -hold -hold_margin $block_hold_margin
+repair_shift_hold
+detailed_placement
+global_route -end_incremental
+filler_placement $block_fill_cells
+global_connect
+lassign [split $block_signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $flow_results/final_drc.rpt -bottom_routing_layer $bottom_layer \
+  -top_routing_layer $top_layer -verbose 1
+puts "lane scan inputs and slew: antenna violations [check_antennas -report_file $flow_results/final_antenna.rpt]"
