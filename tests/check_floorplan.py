@@ -330,6 +330,9 @@ def trace_chains(level, components, macros, nets, pin_names):
             return "through"
         if master == "prach_lane":
             return "lane"
+        # The top's ECO gates each lane scan input with scan enable on pin B.
+        if master.startswith("sg13g2_and2") and re.search(r"_scan_in_gate_\d+$", unescape(inst)):
+            return "gate"
         return "other"
 
     def through_output(inst):
@@ -337,7 +340,8 @@ def trace_chains(level, components, macros, nets, pin_names):
         outputs = [p for p, d in master["pins"].items() if d["direction"] == "OUTPUT"] if master else []
         return drives.get((inst, outputs[0])) if len(outputs) == 1 else None
 
-    # The chain elements that a net reaches, through buffers and inverters.
+    # The chain elements that a net reaches, through buffers, inverters and, on their data
+    # input, the gates in front of the lanes' scan inputs.
     def next_elements(net, current):
         found = []
         seen = set()
@@ -359,7 +363,7 @@ def trace_chains(level, components, macros, nets, pin_names):
                     found.append(("lockup", inst))
                 elif what == "lane" and pin.startswith("scan_in"):
                     found.append(("lane", (inst, pin)))
-                elif what == "through":
+                elif what == "through" or (what == "gate" and pin == "A"):
                     stack.append(through_output(inst))
         return found
 
