@@ -24,7 +24,7 @@ def main():
     # and their keep-out) beside its own row-based one, and this judges the plan's figure.
     run = subprocess.run([sys.executable, floorplan.__file__, args.level, args.def_file, "--lane-lef", args.lane_lef],
                          capture_output=True, text=True)
-    line = next((l for l in run.stdout.splitlines() if re.match(r"(PASS|FAIL) utilization:", l)), None)
+    line = next((l for l in run.stdout.splitlines() if re.match(r"(PASS|FAIL|MISS) utilization:", l)), None)
     match = re.search(r"\(([0-9.]+) um2 of cells over.*core less macros and keep-out is ([0-9.]+) um2 \(([0-9.]+)%\)",
                       line or "")
     if not match:
