@@ -3,15 +3,15 @@ prach_lane,bench_cycles,21038
 prach_lane,bench_occasion_cycles,1283
 prach_lane,bench_pass_cycles,1024
 prach_lane,bench_report_latency_cycles,1609
-prach_lane,cell_area_um2,1.08827e+06
+prach_lane,cell_area_um2,1.09922e+06
 prach_lane,core_area_um2,2.24856e+06
 prach_lane,die_area_um2,2.2866e+06
 prach_lane,excepted_endpoints,0
 prach_lane,exceptions,2
-prach_lane,hold_slack_ns,0.07702
+prach_lane,hold_slack_ns,0.103552
 prach_lane,period_ns,6.51
-prach_lane,power_mw,104.572
-prach_lane,setup_slack_ns,0.171053
+prach_lane,power_mw,104.866
+prach_lane,setup_slack_ns,0.251894
 prach_lane,synth_cells,57342
 prach_lane,timed_endpoints,36388
-prach_lane,wire_length_um,3.09775e+06
+prach_lane,wire_length_um,3.11561e+06

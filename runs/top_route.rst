@@ -133,6 +133,39 @@ run time                   12 s        16 s        30 s (route)  18 s
 The lanes' hop registers stay where placement puts them: in the final layout each hop's cells
 reach 690 to 1,190 um from its lane's pin span (listed under Open).
 
+Extraction and the final ECO
+----------------------------
+
+The top's first whole sign-off run on this layout failed electrical: 59 pins over the slew
+limit (constant and scan-enable nets behind single buffers, up to 3.65 ns against 2.507 ns) and
+``u_lane1/scan_out[6]`` at 432 fF against 300 fF. The flow had read none of it, because its
+extraction never reached the timer: ``report_net`` showed 0.000 wire capacitance on a 2 mm net
+(tools/README.rst). The flow now reads the extraction back through SPEF, scaled by 1.12 at the
+slow corner and 0.88 at the fast one as sign-off scales the kit's nominal rules, and the routed
+repair runs repair_design first. The lane was rebuilt the same way (its views too).
+
+With the new lane views one gcell in a TopMetal1 strap's column stayed one track over at 5%
+kept back; without the reserve the global route had no congested gcell.
+
+Sign-off's equivalence then found the 32 lane scan inputs driven by live chain flops where the
+RTL ties them low, and three constant-net pins 3% over the slew limit. The top's scripted ECO
+(``flow/shorebird_prach/eco.tcl``, on the routed database) gates each lane scan input with the
+lane's own scan enable and repairs design rules once more with 10% in hand. Sign-off with
+``--only`` structure, equiv, crossings, rtl, electrical, parasitics and slack then passed:
+setup +0.283 ns, hold +0.118 ns (``--out`` outside the tree, on commit 971442f).
+
+=========================  ==========  ==========  ============  ==============
+figure                     place       cts         global route  final (routed)
+=========================  ==========  ==========  ============  ==============
+worst setup slack          +0.583 ns   +0.353 ns   +0.316 ns     +0.253 ns
+worst hold slack           -0.448 ns   +0.100 ns   +0.100 ns     +0.120 ns
+global-route overflow      --          --          0             --
+router violations          --          --          --            0
+utilization                44.6%       48.0%       49.3%         52.3%
+=========================  ==========  ==========  ============  ==============
+
+The routed repair added 1,275 buffers for setup and 2,928 hold buffers on the extracted wires.
+
 Open
 ----
 
