@@ -642,7 +642,8 @@ placement runs are recorded in ``runs/lane_place_outline.rst``, ``runs/top_place
 and ``runs/lane_route.rst``.
 
 The final outlines come from the cell areas of the routed lane (1.088 mm2 in the lane's whole
-sign-off run on the tree of commit 355fcfa, ``runs/signoff_prach_lane.txt``): the lane is sized
+sign-off run on the tree of commit 355fcfa, and 1.099 mm2 after the extraction fix in the run
+on the tree of commit c80067b, ``runs/signoff_prach_lane.txt``): the lane is sized
 for its repaired cells at 66% and is 2,220 x 1,030 um; the spine is 350 um high, set by the
 routing strip under the buffer SRAMs rather than by its cells (section Floorplan); the die is
 4,465 x 2,410 um (10.76 mm2). Both the die area and the spine's utilization are listed misses
