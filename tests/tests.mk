@@ -16,7 +16,7 @@ comma := ,
 # pass_line LOG PATTERN: the log holds the pass line, else its end is shown
 pass_line = grep -q -E '$(2)' $(1) || (tail -15 $(1); echo "no '$(2)' in $(1)"; exit 1)
 
-.PHONY: model-check unit bench signoff-quick floorplan-check early ci
+.PHONY: model-check unit bench signoff signoff-quick floorplan-check early ci
 .PHONY: unit-picker unit-cfg-link unit-spec-path unit-ifft unit-zc unit-pdp-accum unit-lane
 
 # REFERENCE MODEL
@@ -136,6 +136,19 @@ $(BENCH_DIR)/%.pass: $(BENCH_DIR)/prach_tb $(wildcard tests/cases/*/stim.hex tes
 	  || (grep -E '^(ERROR|BENCH)' $(BENCH_DIR)/$*.log | head; echo "bench run $* failed"; exit 1)
 	touch $@
 
+# SIGN-OFF
+# Both levels from the current tree to GDS, each level's whole run (the lane first, since the
+# top's run reads the lane's report from its default folder), then the own layout checks.
+# Outside CI: the top's deck runs take over an hour.
+signoff:
+	$(MAKE) layout
+	status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) || status=1; \
+	done; \
+	$(MAKE) -k layout-checks || status=1; \
+	exit $$status
+
 # SIGN-OFF SUBSETS
 # The two levels run one after the other, each into a folder of its own so that the report of a
 # whole run stays where it is. Both levels run even when the first one fails.
@@ -144,7 +157,7 @@ LEVELS := prach_lane shorebird_prach
 signoff-quick:
 	status=0; \
 	for level in $(LEVELS); do \
-	  timeout $(SIGNOFF_LIMIT) signoff run signoff/$$level.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	  timeout $(SIGNOFF_LIMIT) signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	    --out $(BUILD)/quick/$$level || status=1; \
 	done; \
 	exit $$status
