@@ -23,14 +23,26 @@ top, 2,220 um lanes, density 0.72      global route    +0.486     0      -0.064 
 top, same, density 0.60                global route    +0.513     0      -0.027     3 gcells  --     --
 top, same, hop fences (trial)          global route    +0.395     0      --         207       --     --
 top, same, soft bands at the banks     routed          +0.495     0      +0.100     0         0      --
+top, same, whole run (stopped)         sign-off        pass       0      pass       --        --     --
+lane, wires read back (flow)           routed          +0.278     0      +0.114     0         0      1.099 mm2
+lane, same, whole run (stopped)        sign-off        -0.040     --     pass       --        --     --
+lane, capacitance scaled per corner    SIGNOFF PASS    +0.252     0      +0.104     --        0      1.099 mm2
+top, new lane views, 5% kept back      global route    +0.390     0      -0.081     1 gcell   --     --
+top, no reserve, ECO (--only run)      sign-off        +0.283     0      +0.118     0         --     --
+top, same, whole run                   SIGNOFF PASS    +0.283     0      +0.118     --        0      0.674 mm2
 =====================================  ==============  =========  =====  =========  ========  =====  ==========
 
 The records beside this table give the paths, the causes and the fixes:
 lane_place_outline.rst, top_place_spine.rst, sram_read_registers.rst, lane_route.rst,
-top_route.rst. signoff_prach_lane.txt holds the lane's whole-run verdict lines.
+top_route.rst. signoff_prach_lane.txt and signoff_shorebird_prach.txt hold the whole runs'
+verdict lines, signoff.csv their recorded figures, and own_checks.rst the project's own checks
+on the same layouts.
 
-The top's whole run (second last top row) found the trunk buffer and its net both named
-``clock_trunk``, which stopped the netlist reader in rtl, equiv, structure, crossings, gatesim
-and power; the buffer is now ``clock_trunk_buffer``. With the wider lanes the top's global route
-was one track over in 3 gcells at a placement density of 0.72; the density is now 0.60, and
-that run had not finished when this table was written.
+The top's first whole run found the trunk buffer and its net both named ``clock_trunk``, which
+stopped the netlist reader in rtl, equiv, structure, crossings, gatesim and power; the buffer is
+now ``clock_trunk_buffer``. With the wider lanes the top's global route was one track over in 3
+gcells at densities 0.72 and 0.60 (an earlier table gave 41, the script's line number in the
+router's message); soft bands beside the buffer banks cleared them (top_route.rst, section
+Wider lanes). The next whole run was stopped once it had shown the electrical failures that
+led to the extraction fix (top_route.rst, section Extraction and the final ECO); the lane's run
+after that fix missed setup by 0.040 ns on the nominal extraction and was stopped too.
