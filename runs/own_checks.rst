@@ -7,9 +7,9 @@ whole sign-off run passed it (runs/signoff_prach_lane.txt), the top after its EC
 checkout of commit e1ec5a6 rebuilt both final DEF files with the same MD5 sums
 (4f214303... for the lane, 1c7edc30... for the top) at the default eight threads.
 
-==========================  =====================================================  ======
-check                       result                                                 status
-==========================  =====================================================  ======
+==========================  ======================================================  ========
+check                       result                                                  status
+==========================  ======================================================  ========
 scan shift, lane            8 chains of 1,092 to 1,093 flops, 1,349 cycles          pass
                             shifted, every bit out after its chain's length
 scan shift, top             8 chains of 5,141 to 5,449 flops through the spine      pass
@@ -23,16 +23,15 @@ clock skew                  every clock reaches its registers at every level in 
 TopMetal2 spacing (TM2.bR)  120 TopMetal2 shapes on the top's GDS, widest 4.00 um,  pass
                             none wider than 5 um
 utilization, lane           66.8% of the placeable area, target 66 +/- 2            pass
-utilization, spine          50.6%, target 66 +/- 2                                  miss,
-                                                                                    listed
+utilization, spine          50.6%, target 66 +/- 2                                  miss
 four-state outputs (RTL)    31,121 core edges and 5,069 ring edges after reset,     pass
                             no control output unknown
 sky130 netlist bench        all twelve runs pass on the sky130 netlist of the top   pass
                             (four-state), synthesized again from the frozen RTL
-==========================  =====================================================  ======
+==========================  ======================================================  ========
 
 Flat timing reads both netlists with the flow's extraction of each level (the lane's once for
-each of the four copies). The spine's utilization is listed in signoff/pending as
+each of the four copies). The spine's utilization miss is listed in signoff/pending as
 ``spine_utilization``: its rows are sized by the routing strip under the buffer SRAMs rather
 than by its cells (runs/top_place_spine.rst).
 

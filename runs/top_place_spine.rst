@@ -39,7 +39,7 @@ top netlist        first            first            first            second
 lane abstract      1,500 x 1,000    1,500 x 1,000    2,150 x 1,000    2,150 x 1,000
 spine height       260 um           360 um           260 um           260 um
 placeable area     0.55 mm2         0.84 mm2         0.87 mm2         0.87 mm2
-utilization        100.3% (stopped) 69.5%            67.6%            67.1%
+utilization        100.3%, stopped  69.5%            67.6%            67.1%
 worst setup slack  --               +0.393 ns        +0.045 ns        +0.224 ns
 worst hold slack   --               -0.425 ns        -0.456 ns        -0.429 ns
 =================  ===============  ===============  ===============  ===============

@@ -88,17 +88,16 @@ With the lane at 2,220 x 1,030 um the die became 4,465 x 2,410 um, and the buffe
 with the lanes' pin span. Runs from ``make`` (eight threads) and from copies of the tree at four
 threads, on the same synthesized netlist; slack from the flow's own estimates as above.
 
-=============================================  ==========  ============  =========  ==========
-run                                            setup (gr)  congested     router     final setup
-                                                           gcells (gr)   violations
-=============================================  ==========  ============  =========  ==========
-density 0.72                                   +0.486 ns   3             --         --
-density 0.60                                   +0.513 ns   3             --         --
-hop fences, 50% full, 40 um margin (trial)     +0.395 ns   207           --         --
-hop fences, 80% full, no margin (trial)        --          1             --         --
-Metal1-Metal5 adjustment 0 (trial)             +0.526 ns   0             0          --
-soft bands beside the banks, 15 um             +0.454 ns   0             0          +0.495 ns
-=============================================  ==========  ============  =========  ==========
+=============================================  ==========  =========  ==========  ===========
+run                                            setup (gr)  over (gr)  router DRC  final setup
+=============================================  ==========  =========  ==========  ===========
+density 0.72                                   +0.486 ns   3          --          --
+density 0.60                                   +0.513 ns   3          --          --
+hop fences, 50% full, 40 um margin (trial)     +0.395 ns   207        --          --
+hop fences, 80% full, no margin (trial)        --          1          --          --
+Metal1-Metal5 adjustment 0 (trial)             +0.526 ns   0          0           --
+soft bands beside the banks, 15 um             +0.454 ns   0          0           +0.495 ns
+=============================================  ==========  =========  ==========  ===========
 
 At density 0.72 and 0.60 the same three gcells were over: two at the east bank's pin edge
 (one track over a capacity of one), and one at its south-west corner (18 tracks on 16). The
