@@ -19,7 +19,10 @@ EQCHECK_TOP = $(EQCHECK) --top shorebird_prach --clock core_clk --clock ring_clk
   --box prach_lane --box-tie scan_in:8 --boxes 4 \
   --netlist $(TOP_DIR)/$(EQCHECK_STAGE).v $(RTL_IHP)
 
-.PHONY: eqcheck eqcheck-lane eqcheck-top eqcheck-fault-lane eqcheck-fault-top
+.PHONY: equivalence eqcheck eqcheck-lane eqcheck-top eqcheck-fault-lane eqcheck-fault-top
+
+# The name that the rest of the repository uses.
+equivalence: eqcheck
 
 eqcheck: eqcheck-lane eqcheck-top
 
