@@ -31,3 +31,6 @@ sim_build = $(SIM_BUILD) --top-module $(1) --Mdir $(2) -o $(1) -f $(3) > $(2).lo
 # Kit memory models report false hold violations on zero-delay netlists, hence -nospecify.
 GATE_SIM = poppy sim --timescale 1ns/1ps -nospecify --threads 1 --build-threads 1
 XCHECK_SIM = poppy sim --timescale 1ns/1ps -nospecify --threads 2 --build-threads 2
+
+# The equivalence check's targets.
+include tools/eqcheck/eqcheck.mk
