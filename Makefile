@@ -13,6 +13,5 @@ RTL_SKY130 := $(RTL_COMMON) $(sort $(wildcard rtl/sky130/*.sv))
 
 include tools/tools.mk
 include flow/flow.mk
-include tools/eqcheck/eqcheck.mk
 -include tests/tests.mk
 -include tests/checks/checks.mk

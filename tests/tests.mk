@@ -214,7 +214,7 @@ floorplan-check: tests/check_floorplan.py
 # step, so that one run shows every failure. Each step's log and time are kept in CHECK_DIR.
 CI_MAKEFILE ?= $(firstword $(MAKEFILE_LIST))
 CI_CHECKS := model-check unit bench signoff-quick
-CI_LAYOUT := layout floorplan-check early layout-check eqcheck
+CI_LAYOUT := layout floorplan-check early layout-check equivalence
 
 # ci_sequence STEPS
 ci_sequence = for step in $(1); do \

@@ -40,7 +40,7 @@ checks ran on the layouts of commit 971442f, which both trees build unchanged
 Closed: RTL, bench (twelve runs, coverage above 99% of lines and branches at both levels,
 mutant bars met), both levels routed to GDS with no router violation, both levels signed off
 (SIGNOFF PASS at the lane and at the top), equivalence of both levels' netlists to the RTL
-(tools/eqcheck), the scan shift simulation through all chains, flat timing, skew, TopMetal2
+(tools/README.rst), the scan shift simulation through all chains, flat timing, skew, TopMetal2
 spacing and four-state output checks (tests/checks, tests/xcheck), the sky130 netlist bench and
 instance map. A clean checkout of commit e1ec5a6 rebuilt both layouts with the same DEF
 checksums at the default eight threads, and its `.ci/run` passed with an empty HOME in 2,877 s
