@@ -54,14 +54,9 @@ report_stage_timing groute global_routing
 # ANTENNAS AND FILL
 repair_antennas sg13g2_antennanp
 check_placement -verbose
-filler_placement $block_fill_cells
-global_connect
 
 # DETAILED ROUTE
-lassign [split $block_signal_layers -] bottom_layer top_layer
-detailed_route -output_drc $flow_results/route_drc.rpt -bottom_routing_layer $bottom_layer \
-  -top_routing_layer $top_layer -verbose 1
-set antenna_nets [check_antennas -report_file $flow_results/antenna.rpt]
+set antenna_nets [fill_and_route $flow_results/route_drc.rpt $flow_results/antenna.rpt]
 puts "detailed route: antenna violations $antenna_nets"
 
 save_stage route

@@ -8,6 +8,17 @@ proc save_stage {stage} {
   puts "saved $base.odb, $base.def and $base.v"
 }
 
+# Fills the rows, joins the supplies and routes in detail, writing the router's violations to
+# DRC_REPORT; returns the number of nets that check_antennas finds, reported in ANTENNA_REPORT.
+proc fill_and_route {drc_report antenna_report} {
+  filler_placement $::block_fill_cells
+  global_connect
+  lassign [split $::block_signal_layers -] bottom_layer top_layer
+  detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer -verbose 1
+  return [check_antennas -report_file $antenna_report]
+}
+
 # Extracts the routed wires and hands them to the timer through a SPEF file. With the layout
 # tool used here, extraction alone leaves the timer without wires (tools/README.rst), so every
 # "extracted" figure and repair read zero wire capacitance until this round trip was added.

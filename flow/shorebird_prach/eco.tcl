@@ -52,9 +52,5 @@ repair_timing -hold -hold_margin $block_hold_margin
 repair_shift_hold
 detailed_placement
 global_route -end_incremental
-filler_placement $block_fill_cells
-global_connect
-lassign [split $block_signal_layers -] bottom_layer top_layer
-detailed_route -output_drc $flow_results/final_drc.rpt -bottom_routing_layer $bottom_layer \
-  -top_routing_layer $top_layer -verbose 1
-puts "lane scan inputs and slew: antenna violations [check_antennas -report_file $flow_results/final_antenna.rpt]"
+set antenna_nets [fill_and_route $flow_results/final_drc.rpt $flow_results/final_antenna.rpt]
+puts "lane scan inputs and slew: antenna violations $antenna_nets"
