@@ -117,7 +117,9 @@ Scan
 There are eight chains, from ``scan_in[i]`` to ``scan_out[i]``. Chain i runs through the top's
 segment i and then through chain i of lanes 0, 1, 2 and 3. Chain 7 begins with the ``ring_clk``
 flops, followed by a lockup latch, so ``scan_in[7]`` is timed with ``ring_clk`` and every other
-scan port with ``core_clk``. ``test_mode`` bypasses the reset synchronizers, so the reset pins
+scan port with ``core_clk``. Each lane's scan inputs pass through an AND gate with the scan
+enable that the lane receives, so that in functional mode the lanes see the 0 that the RTL
+ties to them. ``test_mode`` bypasses the reset synchronizers, so the reset pins
 control every reset during test. Both test controls are static within a mode. Only ``func`` and
 ``shift`` are constrained.
 

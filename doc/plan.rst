@@ -341,7 +341,9 @@ flops' places. Each lane has eight chains on ``core_clk``. The top has eight cha
 i runs through the top's own segment i and then through lane chain i of lanes 0, 1, 2 and 3, so
 ``scan_in[i]`` and ``scan_out[i]`` of the top are the ends of one chain. The ring-domain flops
 lead chain 7, so ``scan_in[7]`` is timed with the ring interface. A lockup latch, open while the
-launching clock is low, sits wherever a chain passes from one clock tree to another. No chain
+launching clock is low, sits wherever a chain passes from one clock tree to another. At the top,
+each lane scan input is gated with the lane's scan enable (the routed top's ECO), so that in
+functional mode the lanes' scan inputs hold the RTL's 0. No chain
 ends on a synchronizer's first stage, because that flop would then drive a port or another
 clock's flop.
 
