@@ -39,3 +39,10 @@ Coverage and mutants are the sign-off command's own checks, in the whole runs: c
 passed at both levels (above 99% of lines and branches); mutants at the lane caught 29 of 30
 drawn from all logic and 18 of 20 from control, with one proved equivalent; the survivors are
 in runs/signoff_prach_lane.txt and tb/README.rst.
+
+A stricter antenna deck was run once on the top's GDS as a probe, not as a project check: the
+kit's ``antenna.drc`` edited so that a driver joined only through a higher metal does not count
+as a diode (the edit that the sign-off command's closing notes give; the edited deck is not kept
+in the repository). KLayout ran from 17:12 to 18:30 on the GDS of commit 971442f's top and wrote
+a report with 31 rule categories and no violation. Its exit status was not kept, so this is not
+claimed as a passed check.

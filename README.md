@@ -42,16 +42,16 @@ mutant bars met), both levels routed to GDS with no router violation, both level
 (SIGNOFF PASS at the lane and at the top), equivalence of both levels' netlists to the RTL
 (tools/README.rst), the scan shift simulation through all chains, flat timing, skew, TopMetal2
 spacing and four-state output checks (tests/checks, tests/xcheck), the sky130 netlist bench and
-instance map. A clean checkout of commit e1ec5a6 rebuilt both layouts with the same DEF
-checksums at the default eight threads, and its `.ci/run` passed with an empty HOME in 2,877 s
-(nine steps, beside two sign-off runs on the same machine).
+instance map. Clean checkouts of commits e1ec5a6 and 0cae419 rebuilt both layouts with the
+same DEF checksums at the default eight threads. `.ci/run` with an empty HOME passed all nine
+steps on e1ec5a6 (2,877 s, beside two sign-off runs) and on 8295286 (1,557 s).
 
 Open (signoff/pending, own checks): the die area against 7 mm2, the spine's utilization
 against 66%, and the second review's case SR-2 (no start-of-occasion marker). Not run: the
 density rules at either level (the sign-off runs note that density was not checked), the
 kit's extra DRC rules at the top (`[decks] extra_rules = false` in
 signoff/shorebird_prach.toml, since they take over an hour at this size), and the kit's
-stricter antenna deck on the top's GDS. Six mutants survive at the two levels (tb/README.rst).
+stricter antenna deck as a check (one probe run reported no violation, runs/own_checks.rst). Six mutants survive at the two levels (tb/README.rst).
 The plan's H-tree at the top is replaced by a trunk and the tree builder's tree, and the
 lanes' hop registers stand 690 to 1,190 um from their lanes' pins, against the plan's "next
 to the lane" (runs/top_route.rst).
