@@ -51,7 +51,7 @@ source /opt/signoff/sdc.tcl
 # SPECTRUM INTERFACE
 set spectrum_ns [expr {$shift ? 0.4 * $core_period : 2.9}]
 set core_arrival [at_mean_arrival core_clk]
-set spectrum_inputs [get_ports {spec_valid spec_data[*] spec_last}]
+set spectrum_inputs [get_ports {spec_valid spec_data[*] spec_last spec_first}]
 set_input_delay {*}$core_arrival -max $spectrum_ns $spectrum_inputs
 set_input_delay {*}$core_arrival -min 0.0 $spectrum_inputs
 set_output_delay {*}$core_arrival -max $spectrum_ns [get_ports spec_ready]

@@ -65,7 +65,7 @@ Pins
    * - Ports
      - Edge
      - Position
-   * - ``spec_valid``, ``spec_ready``, ``spec_data[63:0]``, ``spec_last``
+   * - ``spec_valid``, ``spec_ready``, ``spec_data[63:0]``, ``spec_last``, ``spec_first``
      - west
      - on the spine, 10 um inside its north and south edges
    * - ``rpt_valid``, ``rpt_ready``, ``rpt_data[63:0]``

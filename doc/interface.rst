@@ -53,6 +53,11 @@ Ports
      - 1
      - ``core_clk``
      - last beat (beat 511) of a spectrum
+   * - ``spec_first``
+     - in
+     - 1
+     - ``core_clk``
+     - first beat (beat 0) of an occasion's first spectrum
    * - ``rpt_valid``
      - out
      - 1
@@ -149,23 +154,33 @@ A spectrum is 1,024 bins sent as 512 beats. Bins are two's complement with I in 
 Bins 0 to 838 carry the 839 preamble subcarriers. Bins 839 to 1023 are multiplied by a zero root,
 so their content has no effect.
 
-The block frames spectra by counting accepted beats. The first beat accepted after a core reset is
-beat 0, and ``spec_last`` must be high on beat 511 and only there. The block handles a framing
-error as follows, and the next spectrum is then framed normally.
+The block frames spectra by counting accepted beats and groups them into occasions of
+``repetitions`` x ``antennas`` spectra. ``spec_first`` is high on beat 0 of the first spectrum of
+each occasion and only there, and ``spec_last`` is high on beat 511 of every spectrum and only
+there. An occasion is open from its first spectrum until its last spectrum has been received. The
+block handles a framing error as follows, and the next spectrum is then framed normally.
 
 * ``spec_last`` on beat n < 511 ends the spectrum. Beat n is used, bins 2n + 2 to 1023 are zero,
   and the next accepted beat is beat 0 of the next spectrum.
 * ``spec_last`` low on beat 511 ends the spectrum there as well. The block goes on accepting beats
-  and discards them up to and including the next beat with ``spec_last`` high. The beat after it
-  is beat 0 of the next spectrum.
+  and discards them up to and including the next beat with ``spec_last`` high, or up to the next
+  beat with ``spec_first`` high, which is kept as beat 0 of a spectrum.
+* ``spec_first`` on beat n > 0 ends the spectrum before that beat, and bins 2n to 1023 are zero.
+  The marked beat is not yet accepted and becomes beat 0 of the next spectrum.
+* ``spec_first`` on beat 0 while an occasion is open, so that the occasion lacks spectra,
+  completes that occasion with all-zero spectra. The marked beat is accepted only once the
+  occasion is complete, as beat 0 of the next occasion's first spectrum.
+* A beat 0 without ``spec_first`` while no occasion is open is discarded, and so is every further
+  beat until one with ``spec_first`` high. After a core reset no occasion is open, so the block
+  discards beats until the next marked beat.
 
-Either case sets the framing-error flag in the end-of-occasion reports of the occasion to which
-the spectrum belongs, and adds one to the framing-error count in the status bytes.
-
-Spectra are counted into occasions of ``repetitions`` x ``antennas`` spectra, starting with the
-first spectrum after the first configuration became current. The stream has no start-of-occasion
-marker, so a discarded spectrum (the second case above) shifts every later occasion boundary
-until the next core reset.
+Each spectrum that ends early, lacks ``spec_last`` or is completed with zeros sets the
+framing-error flag in the end-of-occasion reports of its occasion and adds one to the
+framing-error count in the status bytes. Each run of discarded beats before a marker adds one to
+the count and sets no flag, because no occasion holds those beats. A zero spectrum adds nothing to
+the profiles, so an occasion that was completed with zeros is reported over the spectra that it
+received. A lost marker or ``spec_last`` thus affects at most the occasion in which it occurs,
+and the next marker starts a correctly framed occasion.
 
 ``spec_ready`` is low while the core is in reset and after it, until a configuration has been
 transferred from the ring, its roots derived and the configuration made current. After that it
@@ -495,7 +510,7 @@ Status bytes
    * - R5, R6
      - detection reports [15:0], R5 low
    * - R7
-     - spectra with a framing error [7:0]
+     - framing errors [7:0]: spectra with one, and runs of discarded beats
    * - R8 to R10
      - cycles with the broadcast held [23:0], R8 low
    * - R11 to R15

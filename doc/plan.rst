@@ -31,6 +31,14 @@ behind it counts beats. An early ``spec_last`` makes the writer fill the rest of
 with zeros without taking beats, and beats after beat 511 are dropped up to and including the
 next ``spec_last``. Either case marks the spectrum with a framing error.
 
+``spec_first`` marks beat 0 of each occasion's first spectrum, so that a lost beat or reset never
+moves later occasion boundaries. The framing logic compares the marker with the pass control's
+open-occasion state, which is current whenever the buffer can take a beat. A marker inside a
+spectrum ends it with zeros, and a marker while the occasion still expects spectra makes the
+writer complete the occasion with zero spectra before it takes the marked beat. Beat 0 without a
+marker while no occasion is open is discarded, which after a core reset drops the rest of an
+interrupted occasion. The interface document gives the rules and their error counts.
+
 The spectrum buffer is four single-port 256x32 banks. Bin k is in bank k[1:0] at row k[9:2], so
 a beat writes one bank pair (banks 0 and 1 for an even beat, 2 and 3 for an odd one). The pass
 reader takes one bin a cycle and has priority. The writer writes a beat in any cycle in which

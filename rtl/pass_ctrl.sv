@@ -17,6 +17,7 @@ module pass_ctrl
   input  logic         next_ready,
   input  logic         release_done,
   input  logic         spectrum_error,
+  output logic         occasion_open,
   output logic         pass_start,
   output logic         pass_drain,
   output logic         pass_release,
@@ -209,6 +210,7 @@ module pass_ctrl
   // for their bins. Between occasions the decision waits until the reader is idle, and each of the
   // two drain frames owed after a final pass is sent only if the next spectrum has not begun.
   assign new_occasion = ~in_occasion;
+  assign occasion_open = in_occasion;
   assign boundary = ~in_occasion & ~second_pending;
   assign decide = boundary & reader_idle & desc_room;
   assign start_second = second_pending & command_free & desc_room;

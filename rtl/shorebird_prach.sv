@@ -6,6 +6,7 @@ module shorebird_prach (
   output logic        spec_ready,
   input  logic [63:0] spec_data,
   input  logic        spec_last,
+  input  logic        spec_first,
   output logic        rpt_valid,
   input  logic        rpt_ready,
   output logic [63:0] rpt_data,
@@ -31,6 +32,8 @@ module shorebird_prach (
   logic [63:0]  beat_data;
   logic [8:0]   beat_index;
   logic         beat_take;
+  logic         slot_free;
+  logic         occasion_open;
   logic         spectrum_error;
   logic         framing_pulse;
 
@@ -111,6 +114,9 @@ module shorebird_prach (
     .spec_ready     (spec_ready),
     .spec_data      (spec_data),
     .spec_last      (spec_last),
+    .spec_first     (spec_first),
+    .occasion_open  (occasion_open),
+    .slot_free      (slot_free),
     .beat_valid     (beat_valid),
     .beat_data      (beat_data),
     .beat_index     (beat_index),
@@ -127,6 +133,7 @@ module shorebird_prach (
     .beat_data    (beat_data),
     .beat_index   (beat_index),
     .beat_take    (beat_take),
+    .slot_free    (slot_free),
     .pass_start   (pass_start),
     .pass_drain   (pass_drain),
     .pass_release (pass_release),
@@ -156,6 +163,7 @@ module shorebird_prach (
     .next_ready     (next_ready),
     .release_done   (release_done),
     .spectrum_error (spectrum_error),
+    .occasion_open  (occasion_open),
     .pass_start     (pass_start),
     .pass_drain     (pass_drain),
     .pass_release   (pass_release),

@@ -7,6 +7,7 @@ module spec_buffer (
   input  logic [63:0] beat_data,
   input  logic [8:0]  beat_index,
   output logic        beat_take,
+  output logic        slot_free,     // the slot of the next beat may be written
   input  logic        pass_start,    // queue a pass, only while command_free
   input  logic        pass_drain,    // zero frame without buffer reads
   input  logic        pass_release,  // last pass over this spectrum
@@ -175,6 +176,7 @@ module spec_buffer (
   assign pair_busy = sram_read & (bin[1] == beat_index[0]);
   assign write_go = beat_valid & write_free & ~pair_busy;
   assign beat_take = write_go;
+  assign slot_free = write_free;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

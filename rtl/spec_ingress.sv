@@ -8,6 +8,9 @@ module spec_ingress (
   output logic        spec_ready,
   input  logic [63:0] spec_data,
   input  logic        spec_last,
+  input  logic        spec_first,
+  input  logic        occasion_open,   // the last spectrum started was not its occasion's final one
+  input  logic        slot_free,       // the buffer can take the next beat, so occasion_open is current
   output logic        beat_valid,
   output logic [63:0] beat_data,
   output logic [8:0]  beat_index,
@@ -30,8 +33,11 @@ module spec_ingress (
   logic [63:0] data1;
   logic        last0;
   logic        last1;
+  logic        first0;
+  logic        first1;
   logic [63:0] head_data;
   logic        head_last;
+  logic        head_first;
   logic        head_present;
 
   logic [8:0]  beat_count;
@@ -42,6 +48,13 @@ module spec_ingress (
   logic        early;
   logic        late;
   logic        drop_pop;
+  logic        drop_end;
+  logic        spectrum_start;
+  logic        marker_cut;
+  logic        zero_beat;
+  logic        unexpected;
+  logic        discard_pop;
+  logic        discarding;
 
   // SKID BUFFER
   assign accept = spec_valid & spec_ready;
@@ -65,19 +78,21 @@ module spec_ingress (
   always_ff @(posedge clock0) begin
     data0 <= spec_data;
     last0 <= spec_last;
+    first0 <= spec_first;
   end
 
   always_ff @(posedge clock1) begin
     data1 <= spec_data;
     last1 <= spec_last;
+    first1 <= spec_first;
   end
 
   assign head_present = count != 2'd0;
   assign head_data = read_pointer ? data1 : data0;
   assign head_last = read_pointer ? last1 : last0;
+  assign head_first = read_pointer ? first1 : first0;
 
-  assign drop_pop = drop & head_present;
-  assign pop = (beat_take & ~fill) | drop_pop;
+  assign pop = (beat_take & ~zero_beat) | drop_pop | discard_pop;
   assign count_next = count + {1'b0, accept} - {1'b0, pop};
 
   // Ready comes from a flop, so it may only be high when an entry is still free after any beat it lets in
@@ -96,13 +111,27 @@ module spec_ingress (
   end
 
   // FRAMING
-  assign beat_valid = fill | (~drop & head_present);
-  assign beat_data = fill ? 64'd0 : head_data;
+  // A marker away from beat 0, or at beat 0 of a spectrum that the open occasion still expects,
+  // is held at the head while zero beats complete the spectrum. The occasion is then completed
+  // with zero spectra, so a lost beat never shifts later spectra into the wrong occasion.
+  assign spectrum_start = beat_count == 9'd0;
+  assign marker_cut = ~fill & ~drop & head_present & head_first & (~spectrum_start | occasion_open);
+  assign zero_beat = fill | marker_cut;
+
+  // Beats that would start an occasion without its marker are discarded, also after a reset
+  assign unexpected = ~drop & head_present & ~head_first & spectrum_start & ~occasion_open;
+  assign discard_pop = unexpected & slot_free;
+
+  assign drop_pop = drop & head_present & ~head_first;
+  assign drop_end = drop & head_present & (head_first | head_last);
+
+  assign beat_valid = zero_beat | (~drop & head_present & ~unexpected);
+  assign beat_data = zero_beat ? 64'd0 : head_data;
   assign beat_index = beat_count;
 
   assign final_beat = beat_count == 9'd511;
-  assign early = ~fill & head_last & ~final_beat;
-  assign late = ~fill & ~head_last & final_beat;
+  assign early = ~zero_beat & head_last & ~final_beat;
+  assign late = ~zero_beat & ~head_last & final_beat;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -110,23 +139,29 @@ module spec_ingress (
       fill <= 1'b0;
       drop <= 1'b0;
       error <= 1'b0;
+      discarding <= 1'b0;
       spectrum_error <= 1'b0;
       framing_pulse <= 1'b0;
     end else begin
       framing_pulse <= 1'b0;
       if (beat_take) begin
         beat_count <= beat_count + 9'd1;
+        discarding <= 1'b0;
         if (final_beat) begin
           fill <= 1'b0;
           drop <= late;
           error <= 1'b0;
-          spectrum_error <= error | late;
-          framing_pulse <= error | late;
+          spectrum_error <= error | late | marker_cut;
+          framing_pulse <= error | late | marker_cut;
         end else begin
-          fill <= fill | early;
-          error <= error | early;
+          fill <= fill | early | marker_cut;
+          error <= error | early | marker_cut;
         end
-      end else if (drop_pop & head_last) begin
+      end else if (discard_pop) begin
+        // One framing error for each run of discarded beats
+        discarding <= 1'b1;
+        framing_pulse <= ~discarding;
+      end else if (drop_end) begin
         drop <= 1'b0;
       end
     end

@@ -33,7 +33,7 @@ source /opt/signoff/sdc.tcl
 
 # SPECTRUM AND REPORT INTERFACES
 set core_arrival [at_mean_arrival core_clk]
-set_input_delay {*}$core_arrival -max 2.9 [get_ports {spec_valid spec_data[*] spec_last}]
+set_input_delay {*}$core_arrival -max 2.9 [get_ports {spec_valid spec_data[*] spec_last spec_first}]
 set_output_delay {*}$core_arrival -max 2.9 [get_ports spec_ready]
 set_output_delay {*}$core_arrival -max 3.6 [get_ports {rpt_valid rpt_data[*]}]
 set_input_delay {*}$core_arrival -max 3.6 [get_ports rpt_ready]

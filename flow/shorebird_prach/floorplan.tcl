@@ -123,7 +123,7 @@ set block_grid [concat [list TopMetal1 $strap_width $strap_pitch $strap_offset $
 # Spectrum in on the west end of the spine, reports out on the east end, and the ring, clock,
 # reset and test ports on the north edge at the channel, which carries them down to the spine.
 set spine_pins [list [expr {$lane_height + 10}] [expr {$north_y - 10}]]
-set_io_pin_constraint -pin_names [get_ports {spec_valid spec_ready spec_data[*] spec_last}] \
+set_io_pin_constraint -pin_names [get_ports {spec_valid spec_ready spec_data[*] spec_last spec_first}] \
   -region left:[join $spine_pins -]
 set_io_pin_constraint -pin_names [get_ports {rpt_valid rpt_ready rpt_data[*]}] \
   -region right:[join $spine_pins -]

@@ -16,7 +16,7 @@ module scan_shift_tb;
   shorebird_prach dut (
     .core_clk(clk), .core_rst_n(1'b1), .ring_clk(clk), .ring_rst_n(1'b1),
     .scan_en(1'b1), .test_mode(1'b1), .scan_in(scan_in), .scan_out(scan_out),
-    .spec_valid(1'b0), .spec_data(64'd0), .spec_last(1'b0), .spec_ready(),
+    .spec_valid(1'b0), .spec_data(64'd0), .spec_last(1'b0), .spec_first(1'b0), .spec_ready(),
     .rpt_valid(), .rpt_ready(1'b0), .rpt_data(),
     .ring_in(8'd0), .ring_shift(1'b0), .ring_capture(1'b0), .ring_update(1'b0), .ring_out()
   );
