@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the block
 implementation specification and the plan. A second set of cases, found by
-reading the plan against the specification, followed later. Each row gives the
+reading the plan against the specification, followed later, and the start-of-occasion marker
+that answered case SR-2 was reviewed again in the same way. Each row gives the
 failing case, its severity, the fix now in the plan and the test or run that
 covers it. Test names are the bench's ``+test=`` runs (see ``tb/README.rst``)
 and the unit tests in ``tests/unit``.
@@ -185,8 +186,10 @@ Second review
      - After a core reset or a lost ``spec_last`` every later occasion mixes
        spectra of two occasions, since nothing marks an occasion's start.
      - high
-     - Open. The spectrum interface has no start-of-occasion marker.
-     - listed in ``signoff/pending``
+     - A start-of-occasion marker ``spec_first``. Unmarked beats are discarded while no
+       occasion is open, a marker inside a spectrum ends it, and a marker while the occasion
+       still expects spectra completes it with zero spectra and its framing flag.
+     - ``core_reset`` (the case as stated), ``framing``; ``unit-spec-path``
    * - SR-3
      - After power-up the core loads an all-zero configuration, whose root
        has no inverse.
@@ -211,3 +214,65 @@ Second review
        acknowledge, ignores updates meanwhile, and shows a busy flag, an
        ignored flag and the last accepted sequence number in its status.
      - ``config``; ring unit test
+
+Review of the start-of-occasion marker
+--------------------------------------
+
+The marker changed the spectrum interface after RTL freeze, so its rules and first RTL were
+reviewed against the specification, the plan and the interface document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - MR-1
+     - Occasions of two spectra sent cleanly: the framing logic took the pass control's
+       open-occasion state, which falls when the final pass is queued, before that
+       spectrum's beats arrive, so the final spectrum was discarded and the next
+       occasion's first spectrum took its place.
+     - high
+     - The framing logic counts the spectra written since the last marker against the
+       occasion's length, latched when its first pass starts.
+     - every multi-spectrum run; ``framing``; ``unit-spec-path``
+   * - MR-2
+     - A lost or extra marker shifts the block's occasion numbers against the host's
+       count, and the document claimed that only one occasion was affected.
+     - medium
+     - No change to the design. The interface document states what the host can and cannot
+       tell (R7 and the occasion count).
+     - documented
+   * - MR-3
+     - Completing a long occasion with zero spectra holds ``spec_ready`` low for up to
+       31 x 2,048 cycles in 8-root mode.
+     - medium
+     - No change to the design. The stall and its bound are stated in the interface
+       document. Closing the occasion with one final zero pass would need the pass control
+       to retag passes already queued.
+     - documented; listed as open in the README
+   * - MR-4
+     - A beat with both markers, or a marker on beat 511, met two rules with no order.
+     - low
+     - The marker's rules apply ahead of those for ``spec_last``.
+     - ``framing``
+   * - MR-5
+     - The framing-error count was not defined for zero spectra and for dropped beats
+       that end at a marker.
+     - low
+     - A table of events and their counts in the interface document.
+     - ``framing``, status check of every run
+   * - MR-6
+     - An occasion boundary begins when the final pass is queued, not when it starts.
+     - low
+     - The interface document's boundary is reworded.
+     - ``config``
+   * - MR-7
+     - Changing the occasion length while spectra stream damages one occasion that the host
+       cannot choose.
+     - low
+     - The interface document gives the procedure (pause, update, wait for R2).
+     - documented

@@ -157,16 +157,19 @@ so their content has no effect.
 The block frames spectra by counting accepted beats and groups them into occasions of
 ``repetitions`` x ``antennas`` spectra. ``spec_first`` is high on beat 0 of the first spectrum of
 each occasion and only there, and ``spec_last`` is high on beat 511 of every spectrum and only
-there. An occasion is open from its first spectrum until its last spectrum has been received. The
-block handles a framing error as follows, and the next spectrum is then framed normally.
+there. An occasion is open from its marked first beat until its last spectrum has been written.
+Its length is that of the configuration with which its first pass starts. The block handles a
+framing error as follows, and the next spectrum is then framed normally. Where a beat has
+``spec_first`` high, the rules for the marker apply ahead of those for ``spec_last``.
 
 * ``spec_last`` on beat n < 511 ends the spectrum. Beat n is used, bins 2n + 2 to 1023 are zero,
   and the next accepted beat is beat 0 of the next spectrum.
 * ``spec_last`` low on beat 511 ends the spectrum there as well. The block goes on accepting beats
   and discards them up to and including the next beat with ``spec_last`` high, or up to the next
   beat with ``spec_first`` high, which is kept as beat 0 of a spectrum.
-* ``spec_first`` on beat n > 0 ends the spectrum before that beat, and bins 2n to 1023 are zero.
-  The marked beat is not yet accepted and becomes beat 0 of the next spectrum.
+* ``spec_first`` on beat n > 0 (beat 511 included) ends the spectrum before that beat, and bins
+  2n to 1023 are zero. The marked beat is not yet accepted and becomes beat 0 of the next
+  spectrum.
 * ``spec_first`` on beat 0 while an occasion is open, so that the occasion lacks spectra,
   completes that occasion with all-zero spectra. The marked beat is accepted only once the
   occasion is complete, as beat 0 of the next occasion's first spectrum.
@@ -174,18 +177,49 @@ block handles a framing error as follows, and the next spectrum is then framed n
   beat until one with ``spec_first`` high. After a core reset no occasion is open, so the block
   discards beats until the next marked beat.
 
-Each spectrum that ends early, lacks ``spec_last`` or is completed with zeros sets the
-framing-error flag in the end-of-occasion reports of its occasion and adds one to the
-framing-error count in the status bytes. Each run of discarded beats before a marker adds one to
-the count and sets no flag, because no occasion holds those beats. A zero spectrum adds nothing to
-the profiles, so an occasion that was completed with zeros is reported over the spectra that it
-received. A lost marker or ``spec_last`` thus affects at most the occasion in which it occurs,
-and the next marker starts a correctly framed occasion.
+The framing-error count in the status bytes (R7) rises by one for each of the following, and the
+first three also set the framing-error flag in the end-of-occasion reports of the spectrum's
+occasion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - R7
+     - Flag
+   * - a spectrum that ends early (``spec_last`` or a marker before beat 511)
+     - +1
+     - yes
+   * - a spectrum without ``spec_last`` on beat 511 (the beats dropped after it add nothing more)
+     - +1
+     - yes
+   * - each all-zero spectrum that completes an occasion
+     - +1
+     - yes
+   * - each run of beats discarded because no occasion is open
+     - +1
+     - no
+
+A zero spectrum adds nothing to the profiles, so an occasion that was completed with zeros is
+reported over the spectra that it received. The next marker always starts a correctly framed
+occasion. The occasion numbers in the reports count the block's own occasions, so a discarded
+occasion leaves no number behind. The host can tell from R7 and from the occasion count (R3, R4)
+that spectra were discarded, but not which of its occasions they belonged to.
+
+Completing an occasion with zero spectra takes one pass a spectrum (two in 8-root mode), during
+which ``spec_ready`` is low once the marked beat and the one behind it are held. For an occasion
+of 32 spectra cut after its first, that is 31 x 2,048 cycles in 8-root mode.
+
+The length of an occasion is taken when its first pass starts, so the host changes
+``repetitions`` or ``antennas`` between occasions as follows: it stops the stream after an
+occasion's last spectrum, updates the configuration, and resumes once the status byte R2 shows
+the new sequence number. An occasion that is sent while the change is still on its way is
+framed with the old length.
 
 ``spec_ready`` is low while the core is in reset and after it, until a configuration has been
 transferred from the ring, its roots derived and the configuration made current. After that it
 falls only when the skid buffer is full, which happens when the buffer slot is full because the
-broadcast is behind or held. In 4-root mode the block sustains one beat every two cycles and in
+broadcast is behind or held, or while an occasion is completed with zero spectra. In 4-root mode the block sustains one beat every two cycles and in
 8-root mode one every four, and it takes beats at full rate while there is room.
 
 Report stream
@@ -533,8 +567,9 @@ An accepted update is committed in the core (``cfg_new``) 8 to 9 core cycles aft
 core then derives q for each of u0 to u3 serially, in q + 1 cycles a root (2 cycles for a value
 of 0 or 839 and up). The configuration becomes current at the first occasion boundary after the
 derivation, which ends 2 + the sum of those cycles after ``cfg_new``, at most 3,367 core cycles
-after the ``ring_clk`` edge. An occasion boundary lies between the start of the last pass of an
-occasion's final spectrum and the start of the next occasion's first pass. When no occasion is
+after the ``ring_clk`` edge. An occasion boundary begins when the last pass of an occasion's final
+spectrum is queued, which can be up to one pass (1,024 cycles) before that pass starts, and ends
+when the next occasion's first pass starts. When no occasion is
 running the configuration becomes current as soon as it is derived.
 
 The occasion in progress finishes with the configuration it started with. Every end-of-occasion

@@ -32,8 +32,11 @@ with zeros without taking beats, and beats after beat 511 are dropped up to and 
 next ``spec_last``. Either case marks the spectrum with a framing error.
 
 ``spec_first`` marks beat 0 of each occasion's first spectrum, so that a lost beat or reset never
-moves later occasion boundaries. The framing logic compares the marker with the pass control's
-open-occasion state, which is current whenever the buffer can take a beat. A marker inside a
+moves later occasion boundaries. The framing logic counts the spectra that it has written since
+the last marker and compares the count with the occasion's length, which the pass control
+latches when the occasion's first pass starts. The writer can take the beat 0 of a second
+spectrum only once the first one's pass has started, so the length is known whenever the
+framing logic decides on a beat 0. A marker inside a
 spectrum ends it with zeros, and a marker while the occasion still expects spectra makes the
 writer complete the occasion with zero spectra before it takes the marked beat. Beat 0 without a
 marker while no occasion is open is discarded, which after a core reset drops the rest of an
@@ -666,11 +669,15 @@ The RTL is frozen at commit 78f61e5. Both layouts and the sign-off runs that the
 reports come from it. A later change under ``rtl/`` needs a reason from a report, a review case
 or a failing test, named in its commit message and in ``doc/design_review.rst``.
 
+One such change followed. Commit 2af58ed adds the start-of-occasion marker ``spec_first`` to the
+top's ingress for review case SR-2 (section Ingress and spectrum buffer). The lane's RTL is
+unchanged, and its synthesized netlist is the same file as before.
+
 Departures from the architecture plan
 -------------------------------------
 
 The implementation departs from the architecture plan (Shorebird-PRACH architecture, section
-Data flow) in four places.
+Data flow) in five places.
 
 * The widened windows tile instead of overlapping with two trackers per stream. With overlapping
   windows a stronger user in the next window could hide a weaker one above the threshold. The
@@ -684,3 +691,6 @@ Data flow) in four places.
   configuration set, because with one-spectrum occasions three occasions are in flight before
   the oldest one finishes (section Passes and pass tags).
 * ``LANES`` = 2 is not built (section Sizing).
+* The spectrum stream has a fifth port, ``spec_first``, which marks the start of each occasion.
+  Without it a core reset or a lost ``spec_last`` made every later occasion mix spectra of two
+  (Design review, case SR-2).

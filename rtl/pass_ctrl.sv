@@ -17,7 +17,7 @@ module pass_ctrl
   input  logic         next_ready,
   input  logic         release_done,
   input  logic         spectrum_error,
-  output logic         occasion_open,
+  output logic [4:0]   occasion_last,  // last spectrum index of the newest occasion
   output logic         pass_start,
   output logic         pass_drain,
   output logic         pass_release,
@@ -210,7 +210,6 @@ module pass_ctrl
   // for their bins. Between occasions the decision waits until the reader is idle, and each of the
   // two drain frames owed after a final pass is sent only if the next spectrum has not begun.
   assign new_occasion = ~in_occasion;
-  assign occasion_open = in_occasion;
   assign boundary = ~in_occasion & ~second_pending;
   assign decide = boundary & reader_idle & desc_room;
   assign start_second = second_pending & command_free & desc_room;
@@ -294,6 +293,15 @@ module pass_ctrl
       end else if (start_drain) begin
         flush_frames <= flush_frames - 2'd1;
       end
+    end
+  end
+
+  // The writer may still be on an occasion whose final pass is queued when the next set is promoted
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      occasion_last <= 5'd0;
+    end else if (start_new) begin
+      occasion_last <= current_last;
     end
   end
 

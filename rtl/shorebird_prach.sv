@@ -33,7 +33,7 @@ module shorebird_prach (
   logic [8:0]   beat_index;
   logic         beat_take;
   logic         slot_free;
-  logic         occasion_open;
+  logic [4:0]   occasion_last;
   logic         spectrum_error;
   logic         framing_pulse;
 
@@ -115,7 +115,7 @@ module shorebird_prach (
     .spec_data      (spec_data),
     .spec_last      (spec_last),
     .spec_first     (spec_first),
-    .occasion_open  (occasion_open),
+    .occasion_last  (occasion_last),
     .slot_free      (slot_free),
     .beat_valid     (beat_valid),
     .beat_data      (beat_data),
@@ -163,7 +163,7 @@ module shorebird_prach (
     .next_ready     (next_ready),
     .release_done   (release_done),
     .spectrum_error (spectrum_error),
-    .occasion_open  (occasion_open),
+    .occasion_last  (occasion_last),
     .pass_start     (pass_start),
     .pass_drain     (pass_drain),
     .pass_release   (pass_release),

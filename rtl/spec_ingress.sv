@@ -9,8 +9,8 @@ module spec_ingress (
   input  logic [63:0] spec_data,
   input  logic        spec_last,
   input  logic        spec_first,
-  input  logic        occasion_open,   // the last spectrum started was not its occasion's final one
-  input  logic        slot_free,       // the buffer can take the next beat, so occasion_open is current
+  input  logic [4:0]  occasion_last,   // set when the occasion's first pass starts
+  input  logic        slot_free,       // the buffer can take the next beat
   output logic        beat_valid,
   output logic [63:0] beat_data,
   output logic [8:0]  beat_index,
@@ -55,6 +55,8 @@ module spec_ingress (
   logic        unexpected;
   logic        discard_pop;
   logic        discarding;
+  logic [5:0]  spectra_done;    // spectra written in the newest occasion, 63 before the first
+  logic        occasion_open;
 
   // SKID BUFFER
   assign accept = spec_valid & spec_ready;
@@ -114,7 +116,10 @@ module spec_ingress (
   // A marker away from beat 0, or at beat 0 of a spectrum that the open occasion still expects,
   // is held at the head while zero beats complete the spectrum. The occasion is then completed
   // with zero spectra, so a lost beat never shifts later spectra into the wrong occasion.
+  // A second spectrum's beat 0 is written only once the first one's pass has started, so
+  // occasion_last is that occasion's own whenever slot_free lets a beat 0 be taken or discarded.
   assign spectrum_start = beat_count == 9'd0;
+  assign occasion_open = spectra_done <= {1'b0, occasion_last};
   assign marker_cut = ~fill & ~drop & head_present & head_first & (~spectrum_start | occasion_open);
   assign zero_beat = fill | marker_cut;
 
@@ -140,6 +145,7 @@ module spec_ingress (
       drop <= 1'b0;
       error <= 1'b0;
       discarding <= 1'b0;
+      spectra_done <= 6'd63;
       spectrum_error <= 1'b0;
       framing_pulse <= 1'b0;
     end else begin
@@ -148,12 +154,16 @@ module spec_ingress (
         beat_count <= beat_count + 9'd1;
         discarding <= 1'b0;
         if (final_beat) begin
+          spectra_done <= spectra_done + 6'd1;
           fill <= 1'b0;
           drop <= late;
           error <= 1'b0;
           spectrum_error <= error | late | marker_cut;
           framing_pulse <= error | late | marker_cut;
         end else begin
+          if (spectrum_start & head_first & ~marker_cut) begin
+            spectra_done <= 6'd0;
+          end
           fill <= fill | early | marker_cut;
           error <= error | early | marker_cut;
         end
