@@ -132,39 +132,44 @@ class Case:
         self.block.both_reset()
         self.cycles += ns // 6 + 200
 
-    def beats(self, beats, last_at=None, pace=0, insert=None):
-        """Send beats; last_at marks spec_last; insert maps a beat index to a callable run
-        before that beat is sent."""
+    def beats(self, beats, last_at=None, pace=0, insert=None, first_at=None):
+        """Send beats; last_at marks spec_last and first_at spec_first; insert maps a beat
+        index to a callable run before that beat is sent."""
         for index, beat in enumerate(beats):
             if insert and index in insert:
                 insert[index]()
-            self.record(BEAT, beat, int(index == last_at))
-            self.block.beat(beat, index == last_at)
+            last = index == last_at
+            first = index == first_at
+            self.record(BEAT, beat, int(last) | (int(first) << 1))
+            self.block.beat(beat, last, first)
             if pace:
                 self.record(GAP, pace)
 
-    def spectrum(self, users, noise=300.0, scale_to=None, pace=0, insert=None, framing=None):
-        """One received spectrum; framing is None, ('early', beat), ('late', beat) or
-        'missing'."""
+    def spectrum(self, users, noise=300.0, scale_to=None, pace=0, insert=None, framing=None,
+                 first=False):
+        """One received spectrum; first marks beat 0 with spec_first; framing is None,
+        ('early', beat), ('late', beat) or 'missing'."""
         real, imag = spectra.received(users, noise, self.rng, scale_to)
         beats = spectra.pack(real, imag)
+        first_at = 0 if first else None
         if framing is None:
-            self.beats(beats, 511, pace, insert)
+            self.beats(beats, 511, pace, insert, first_at)
         elif framing == "missing":
-            self.beats(beats, None, pace, insert)
+            self.beats(beats, None, pace, insert, first_at)
         elif framing[0] == "early":
-            self.beats(beats[:framing[1] + 1], framing[1], pace, insert)
+            self.beats(beats[:framing[1] + 1], framing[1], pace, insert, first_at)
         else:
             extra = [int(x) for x in self.rng.integers(0, 1 << 63, framing[1] - 511)]
-            self.beats(beats + extra, framing[1], pace, insert)
+            self.beats(beats + extra, framing[1], pace, insert, first_at)
         self.cycles += 2 * PASS if self.mode8 else PASS
 
     def occasion(self, spectrum_users, expect, **options):
-        """Send an occasion of len(spectrum_users) spectra. expect lists the intended
-        (group, pair, window) detections."""
+        """Send an occasion of len(spectrum_users) spectra, the first one marked. expect lists
+        the intended (group, pair, window) detections."""
         for index, users in enumerate(spectrum_users):
             per_spectrum = {k: v[index] if isinstance(v, list) else v
                             for k, v in options.items()}
+            per_spectrum.setdefault("first", index == 0)
             self.spectrum(users, **per_spectrum)
         if not self.mode8:
             self.cycles += OCCASION_HOLD
@@ -199,7 +204,8 @@ class Case:
         return lines
 
     def write(self, root):
-        self.record(END)
+        # the end record carries the framing errors counted since the last core reset
+        self.record(END, self.block.framing_count)
         folder = os.path.join(root, "tests", "cases", self.name)
         os.makedirs(folder, exist_ok=True)
         with open(os.path.join(folder, "stim.hex"), "w") as f:
@@ -396,6 +402,48 @@ def case_framing():
             case.beats(spectra.pack(real, imag), 511)
     users, expect = users_for()
     case.occasion([users], expect)
+
+    # a marker at beat 200 cuts the spectrum before it, and the marked beat starts the next
+    # occasion; then an occasion without its marker is discarded as one run
+    users, expect = users_for()
+    real, imag = spectra.received(users, 300.0, rng)
+    case.beats(spectra.pack(real, imag)[:200], first_at=0)
+    case.intended[case.occasion_index] = {0: {(pair, v) for _, pair, v in expect}}
+    case.occasion_index += 1
+    users, expect = users_for()
+    case.occasion([users], expect)
+    unmarked, _ = users_for()
+    case.spectrum(unmarked)
+    users, expect = users_for()
+    case.occasion([users], expect)
+
+    # two-spectrum occasions: A0 loses spec_last, so A1 is dropped as its tail and B0's marker
+    # completes A with a zero spectrum; then E ends after one spectrum at F0's marker
+    case.change_within(ring.Config(seq=0x51, roots=ROOTS, ncs=ncs, guard=guard, factor=64,
+                                   rep=2, ant=1), SETTLE)
+    case.settle()
+    users, expect = users_for()
+    case.occasion([users, users], expect, framing=["missing", None])
+    for single in (False, False, True, False):
+        users, expect = users_for()
+        case.occasion([users] if single else [users, users], expect)
+
+    # the marker wins over spec_last: N0's marker on beat 511 of M1 cuts M1 there, and P0 is
+    # a single beat with both markers
+    users, expect = users_for()
+    case.spectrum(users, first=True)
+    real, imag = spectra.received(users, 300.0, rng)
+    case.beats(spectra.pack(real, imag)[:511])
+    case.intended[case.occasion_index] = {0: {(pair, v) for _, pair, v in expect}}
+    case.occasion_index += 1
+    users, expect = users_for()
+    case.occasion([users, users], expect)
+    users, expect = users_for()
+    real, imag = spectra.received(users, 300.0, rng)
+    case.beats(spectra.pack(real, imag)[:1], last_at=0, first_at=0)
+    case.spectrum(users)
+    case.intended[case.occasion_index] = {0: {(pair, v) for _, pair, v in expect}}
+    case.occasion_index += 1
     return case
 
 
@@ -492,7 +540,7 @@ def case_gaps():
     for index, gap in enumerate((1, 6, 100)):
         windows = spread(rng, 3, ncs)
         users = random_users(rng, ROOTS[index % 2], ncs, guard, windows)
-        case.spectrum(users, pace=1)
+        case.spectrum(users, pace=1, first=True)
         case.gap(gap)
         case.spectrum(users, pace=1)
         case.intended[case.occasion_index] = {0: {(index % 2, v) for v in windows}}
@@ -510,21 +558,24 @@ def case_core_reset():
     first = ring.Config(seq=0x80, roots=ROOTS, ncs=ncs, guard=guard, factor=64, rep=2, ant=1)
     second = ring.Config(seq=0x81, roots=ROOTS, ncs=26, guard=4, factor=64, rep=1, ant=1)
 
-    # the reset comes while the first occasion's second spectrum arrives, so no report is due
+    # the reset comes at beat 200 of the first occasion's second spectrum, so no report is due
     case.config(first)
     users = random_users(rng, ROOTS[0], ncs, guard, spread(rng, 3, ncs))
-    case.spectrum(users)
+    case.spectrum(users, first=True)
     real, imag = spectra.received(users, 300.0, rng)
-    case.beats(spectra.pack(real, imag)[:150])
+    second_spectrum = spectra.pack(real, imag)
+    case.beats(second_spectrum[:200])
     case.drop()
     case.core_reset(200)
 
-    # the first beat after the release is offered at once, the core takes it only once it
-    # holds the configuration again; occasion numbers start again at 0
-    windows = spread(rng, 3, ncs)
-    users = random_users(rng, ROOTS[1], ncs, guard, windows)
-    case.occasion([users, users], [(0, 1, v) for v in windows],
-                  insert=[{1: case.drop_end}, None])
+    # the source goes on with the rest of the spectrum, offered in the first cycle after the
+    # release; the core discards it as one run and takes the next marked beat once it holds
+    # the configuration again, and occasion numbers start again at 0
+    case.beats(second_spectrum[200:], 311, insert={1: case.drop_end})
+    for pair in range(2):
+        windows = spread(rng, 3, ncs)
+        users = random_users(rng, ROOTS[pair], ncs, guard, windows)
+        case.occasion([users, users], [(0, pair, v) for v in windows])
     case.config(second)
     case.status({1: second.seq})
     case.settle()
@@ -567,7 +618,7 @@ def case_both_reset():
     case.config(ring.Config(seq=0xA0, roots=ROOTS, ncs=ncs, guard=guard, factor=64,
                             rep=2, ant=1))
     users = random_users(rng, ROOTS[0], ncs, guard, spread(rng, 3, ncs))
-    case.spectrum(users)
+    case.spectrum(users, first=True)
     real, imag = spectra.received(users, 300.0, rng)
     case.beats(spectra.pack(real, imag)[:150])
     case.drop()

@@ -56,7 +56,8 @@ class Block:
     def _clear_ingress(self):
         self.beats = []
         self.dropping = False
-        self.spectrum_error = False
+        self.discarding = False
+        self.framing_count = 0
 
     # CONFIGURATION
     def update(self, config):
@@ -82,23 +83,44 @@ class Block:
         self.core_reset()
 
     # INGRESS
-    def beat(self, data, last):
+    def beat(self, data, last, first=False):
         if self.current is None and self.pending is None:
             raise RuntimeError("spectrum beat offered with no configuration loaded")
+
+        # beats after a missing spec_last are dropped up to spec_last, or up to a marker
         if self.dropping:
-            if last:
-                self.dropping = False
-            return
-        if self.occasion is None:
-            self._start_occasion()
+            if not first:
+                self.dropping = not last
+                return
+            self.dropping = False
+
+        # a marker inside a spectrum cuts it and starts the next one
+        if self.beats and first:
+            self._pad_spectrum()
+        if not self.beats:
+            if first:
+                self.discarding = False
+                while self.occasion is not None:
+                    self._pad_spectrum()
+                self._start_occasion()
+            elif self.occasion is None:
+                if not self.discarding:
+                    self.framing_count += 1
+                self.discarding = True
+                return
+
         self.beats.append(data)
         count = len(self.beats)
         if last and count < BEATS:
-            self.beats += [0] * (BEATS - count)
-            self._spectrum(error=True)
+            self._pad_spectrum()
         elif count == BEATS:
             self.dropping = not last
             self._spectrum(error=not last)
+
+    def _pad_spectrum(self):
+        """End the spectrum in progress, or an all-zero one, with a framing error."""
+        self.beats += [0] * (BEATS - len(self.beats))
+        self._spectrum(error=True)
 
     def _start_occasion(self):
         # the first pass of an occasion takes the newest configuration
@@ -114,6 +136,7 @@ class Block:
         occasion = self.occasion
         occasion.spectra.append(unpack_beats(beats))
         occasion.framing |= error
+        self.framing_count += int(error)
         if len(occasion.spectra) == occasion.config.spectra:
             self.occasion = None
             self.results.append((occasion, process(occasion)))

@@ -8,6 +8,7 @@ module prach_port_checks (
   input  logic        spec_ready,
   input  logic [63:0] spec_data,
   input  logic        spec_last,
+  input  logic        spec_first,
   input  logic        rpt_valid,
   input  logic        rpt_ready,
   input  logic [63:0] rpt_data,
@@ -18,7 +19,7 @@ module prach_port_checks (
   timeprecision 1ps;
 
   logic        spec_waiting = 1'b0;
-  logic [64:0] spec_held;
+  logic [65:0] spec_held;
   logic        rpt_waiting = 1'b0;
   logic [63:0] rpt_held;
 
@@ -49,8 +50,8 @@ module prach_port_checks (
       if (core_rst_n && spec_waiting) begin
         if (spec_valid !== 1'b1)
           report_error("spec_valid fell before the beat was accepted");
-        else if ({spec_last, spec_data} !== spec_held)
-          report_error("spec_data or spec_last changed while waiting for spec_ready");
+        else if ({spec_first, spec_last, spec_data} !== spec_held)
+          report_error("spec_data, spec_last or spec_first changed while waiting for spec_ready");
       end
 
       if (core_rst_n && rpt_waiting) begin
@@ -63,7 +64,7 @@ module prach_port_checks (
     end
 
     spec_waiting <= core_rst_n && spec_valid === 1'b1 && spec_ready !== 1'b1;
-    spec_held <= {spec_last, spec_data};
+    spec_held <= {spec_first, spec_last, spec_data};
     rpt_waiting <= core_rst_n && rpt_valid === 1'b1 && rpt_ready !== 1'b1;
     rpt_held <= rpt_data;
   end

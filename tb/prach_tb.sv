@@ -50,6 +50,7 @@ module prach_tb;
   logic        spec_ready;
   logic [63:0] spec_data = '0;
   logic        spec_last = 1'b0;
+  logic        spec_first = 1'b0;
   logic        rpt_valid;
   logic        rpt_ready = 1'b1;
   logic [63:0] rpt_data;
@@ -69,6 +70,7 @@ module prach_tb;
     .spec_ready   (spec_ready),
     .spec_data    (spec_data),
     .spec_last    (spec_last),
+    .spec_first   (spec_first),
     .rpt_valid    (rpt_valid),
     .rpt_ready    (rpt_ready),
     .rpt_data     (rpt_data),
@@ -100,6 +102,7 @@ module prach_tb;
     .spec_ready  (spec_ready),
     .spec_data   (spec_data),
     .spec_last   (spec_last),
+    .spec_first  (spec_first),
     .rpt_valid   (rpt_valid),
     .rpt_ready   (rpt_ready),
     .rpt_data    (rpt_data),
@@ -144,6 +147,7 @@ module prach_tb;
   int          group_end [EXPECTED_DEPTH];        // index of the group's end-of-occasion report
   int          group_count;
   int          stim_count;
+  logic [7:0]  framing_expected;                  // R7 at the end, from the end record
   bit          stim_holds_ready;
 
   // TIME AND PROGRESS
@@ -164,9 +168,6 @@ module prach_tb;
   int occasions_since_reset = 0;
   int detections_since_reset = 0;
   bit eoo_seen_since_reset = 1'b0;
-  int framing_since_reset = 0;
-  int frame_beat = 0;                              // beats of the current spectrum as the block frames it
-  bit frame_dropping = 1'b0;
   logic [5:0] last_eoo_occasion;
   logic [7:0] last_eoo_seq;
   bit   eoo_seen = 1'b0;
@@ -419,8 +420,10 @@ module prach_tb;
     stim_holds_ready = 1'b0;
     for (int i = 0; i < STIM_DEPTH && stim_count < 0; i++) begin
       case (stim[i][79:72])
-        OP_END:
+        OP_END: begin
           stim_count = i;
+          framing_expected = stim[i][7:0];
+        end
         OP_BEAT, OP_GAP, OP_CONFIG_LOW, OP_CONFIG_HIGH, OP_WAIT_REPORTS, OP_CORE_RESET,
         OP_RING_RESET, OP_BOTH_RESET, OP_DROP, OP_DROP_END, OP_IDLE, OP_STATUS_LOW, OP_STATUS_HIGH: ;
         OP_HOLD_READY:
@@ -480,7 +483,7 @@ module prach_tb;
   task automatic build_spectrum(input logic [5:0] occasion, input logic [7:0] seq, input logic [7:0] other_seq,
                                 input bit other);
     for (int beat = 0; beat < 512; beat++)
-      build_record(OP_BEAT, 8'(beat == 511), '0);
+      build_record(OP_BEAT, {6'd0, beat == 0, beat == 511}, '0);
     expected[build_expected] = {2'b10, occasion, 1'b0, 1'b0, seq, 4'b0000, 8'd0, 2'b00, 32'd0};
     if (other)
       expected_other[build_expected] = {2'b10, occasion, 1'b0, 1'b0, other_seq, 4'b0000, 8'd0, 2'b00, 32'd0};
@@ -533,20 +536,20 @@ module prach_tb;
   // the port and is offered in the first cycle after it.
   bit beat_preloaded = 1'b0;
 
-  task automatic send_beat(input logic [63:0] data, input logic last);
+  task automatic send_beat(input logic [63:0] data, input logic last, input logic first);
     if (beat_preloaded) begin
       beat_preloaded = 1'b0;
     end else begin
       @(negedge core_clk);
       spec_data = data;
       spec_last = last;
+      spec_first = first;
       spec_valid = 1'b1;
     end
     do
       @(posedge core_clk);
     while (!(core_rst_n === 1'b1 && spec_ready === 1'b1));
     last_progress = cycle;
-    count_framing(last);
 
     if (last) begin
       if (spectrum_count < SPECTRA_MAX) begin
@@ -558,25 +561,6 @@ module prach_tb;
                  source_paused ? " after a source pause" : "");
       spectrum_count++;
       source_paused = 1'b0;
-    end
-  endtask
-
-  // The beat count frames a spectrum and spec_last resynchronizes it. A spectrum with spec_last
-  // away from beat 511, or without it, is one framing error.
-  task automatic count_framing(input logic last);
-    if (frame_dropping) begin
-      if (last)
-        frame_dropping = 1'b0;
-    end else if (last) begin
-      if (frame_beat != 511)
-        framing_since_reset++;
-      frame_beat = 0;
-    end else if (frame_beat == 511) begin
-      framing_since_reset++;
-      frame_dropping = 1'b1;
-      frame_beat = 0;
-    end else begin
-      frame_beat++;
     end
   endtask
 
@@ -661,9 +645,9 @@ module prach_tb;
     if (occasions !== 16'(occasions_since_reset))
       fail($sformatf("status counts %0d occasions, %0d were reported since the last core reset",
                      occasions, occasions_since_reset));
-    if (status[7 * 8 +: 8] !== 8'(framing_since_reset))
-      fail($sformatf("status counts %0d framing errors, the beats sent since the last core reset hold %0d",
-                     status[7 * 8 +: 8], framing_since_reset));
+    if (status[7 * 8 +: 8] !== framing_expected)
+      fail($sformatf("status counts %0d framing errors, the model counts %0d since the last core reset",
+                     status[7 * 8 +: 8], framing_expected));
     if (detections !== 16'(detections_since_reset))
       fail($sformatf("status counts %0d detections, %0d were reported since the last core reset",
                      detections, detections_since_reset));
@@ -746,6 +730,7 @@ module prach_tb;
   task automatic offer_junk_beat();
     spec_data = {next_random(), next_random()};
     spec_last = next_random() % 2 == 1;
+    spec_first = next_random() % 2 == 1;
     spec_valid = 1'b1;
   endtask
 
@@ -759,6 +744,7 @@ module prach_tb;
     if (stim[next][79:72] == OP_BEAT) begin
       spec_data = stim[next][63:0];
       spec_last = stim[next][64];
+      spec_first = stim[next][65];
       spec_valid = 1'b1;
       beat_preloaded = 1'b1;
     end else begin
@@ -834,9 +820,6 @@ module prach_tb;
       occasions_since_reset = 0;
       detections_since_reset = 0;
       eoo_seen_since_reset = 1'b0;
-      framing_since_reset = 0;
-      frame_beat = 0;
-      frame_dropping = 1'b0;
     end
     if (ring)
       ring_release();
@@ -892,7 +875,7 @@ module prach_tb;
 
       case (op)
         OP_BEAT:
-          send_beat(data, argument[0]);
+          send_beat(data, argument[0], argument[1]);
         OP_GAP: begin
           source_stop();
           idle_cycles(data);

@@ -17,6 +17,9 @@ module spec_path_tb;
   logic         spec_ready;
   logic [63:0]  spec_data = 64'd0;
   logic         spec_last = 1'b0;
+  logic         spec_first = 1'b0;
+  logic [4:0]   occasion_last;
+  logic         slot_free;
   logic         beat_valid;
   logic [63:0]  beat_data;
   logic [8:0]   beat_index;
@@ -66,6 +69,9 @@ module spec_path_tb;
     .spec_ready     (spec_ready),
     .spec_data      (spec_data),
     .spec_last      (spec_last),
+    .spec_first     (spec_first),
+    .occasion_last  (occasion_last),
+    .slot_free      (slot_free),
     .beat_valid     (beat_valid),
     .beat_data      (beat_data),
     .beat_index     (beat_index),
@@ -82,6 +88,7 @@ module spec_path_tb;
     .beat_data    (beat_data),
     .beat_index   (beat_index),
     .beat_take    (beat_take),
+    .slot_free    (slot_free),
     .pass_start   (pass_start),
     .pass_drain   (pass_drain),
     .pass_release (pass_release),
@@ -110,6 +117,7 @@ module spec_path_tb;
     .next_ready     (next_ready),
     .release_done   (release_done),
     .spectrum_error (spectrum_error),
+    .occasion_last  (occasion_last),
     .pass_start     (pass_start),
     .pass_drain     (pass_drain),
     .pass_release   (pass_release),
@@ -156,7 +164,8 @@ module spec_path_tb;
   end
 
   // SOURCE MODEL
-  // The expected spectra follow the framing rules on the accepted beats.
+  // The expected spectra follow the framing rules on the accepted beats. A spectrum cut short,
+  // or completed with zeros, is written out in full here, in the order the block frames it.
   logic [31:0] expected_bins [int];
   bit          expected_error [int];
   longint      last_accept_cycle [int];
@@ -164,39 +173,68 @@ module spec_path_tb;
   int          model_spectrum = 0;
   int          model_beat = 0;
   bit          model_drop = 1'b0;
+  bit          model_discard = 1'b0;
+  int          model_size = 1;              // spectra per occasion of the newest configuration
+  int          model_left = 0;              // spectra the open occasion still expects
+  int          expected_pulses = 0;
   int          framing_pulses = 0;
+
+  task automatic model_end_spectrum(input bit error);
+    for (int k = 2 * model_beat; k < 1024; k++) begin
+      expected_bins[model_spectrum * 1024 + k] = 32'd0;
+    end
+    expected_error[model_spectrum] = error;
+    if (error) begin
+      expected_pulses++;
+    end
+    last_accept_cycle[model_spectrum] = cycle;
+    model_spectrum++;
+    model_beat = 0;
+    model_left--;
+  endtask
+
+  task automatic model_accept(input logic [63:0] data, input bit last, input bit first);
+    if (model_drop && !first) begin
+      model_drop = !last;
+      return;
+    end
+    model_drop = 1'b0;
+
+    // a marker cuts the spectrum in progress and completes the open occasion with zeros
+    if (first && model_beat > 0) begin
+      model_end_spectrum(1'b1);
+    end
+    if (model_beat == 0) begin
+      if (first) begin
+        model_discard = 1'b0;
+        while (model_left > 0) begin
+          model_end_spectrum(1'b1);
+        end
+        model_left = model_size;
+      end else if (model_left == 0) begin
+        if (!model_discard) begin
+          expected_pulses++;
+        end
+        model_discard = 1'b1;
+        return;
+      end
+      first_accept_cycle[model_spectrum] = cycle;
+    end
+
+    expected_bins[model_spectrum * 1024 + 2 * model_beat] = data[31:0];
+    expected_bins[model_spectrum * 1024 + 2 * model_beat + 1] = data[63:32];
+    model_beat++;
+    if (model_beat == 512) begin
+      model_drop = !last;
+      model_end_spectrum(!last);
+    end else if (last) begin
+      model_end_spectrum(1'b1);
+    end
+  endtask
 
   always @(posedge clk) begin
     if (spec_valid && spec_ready) begin
-      if (model_drop) begin
-        if (spec_last) begin
-          model_drop = 1'b0;
-        end
-      end else begin
-        expected_bins[model_spectrum * 1024 + 2 * model_beat] = spec_data[31:0];
-        expected_bins[model_spectrum * 1024 + 2 * model_beat + 1] = spec_data[63:32];
-        if (model_beat == 511) begin
-          expected_error[model_spectrum] |= !spec_last;
-          model_drop = !spec_last;
-          last_accept_cycle[model_spectrum] = cycle;
-          model_spectrum++;
-          model_beat = 0;
-        end else if (spec_last) begin
-          for (int k = 2 * model_beat + 2; k < 1024; k++) begin
-            expected_bins[model_spectrum * 1024 + k] = 32'd0;
-          end
-          expected_error[model_spectrum] = 1'b1;
-          last_accept_cycle[model_spectrum] = cycle;
-          model_spectrum++;
-          model_beat = 0;
-        end else begin
-          if (model_beat == 0) begin
-            expected_error[model_spectrum] = 1'b0;
-            first_accept_cycle[model_spectrum] = cycle;
-          end
-          model_beat++;
-        end
-      end
+      model_accept(spec_data, spec_last, spec_first);
     end
     if (framing_pulse) begin
       framing_pulses++;
@@ -320,6 +358,7 @@ module spec_path_tb;
     bytes[119:116] = 4'(ant);
     bytes[123:120] = 4'd3;
     bytes[127:124] = 4'd5;
+    model_size = rep * ant;
     @(negedge clk);
     while (!cfg_room) begin
       @(negedge clk);
@@ -330,15 +369,17 @@ module spec_path_tb;
     cfg_new = 1'b0;
   endtask
 
-  // Sends beats 0..beats-1 of a spectrum, with spec_last on beat last_at (none if negative)
+  // Sends beats 0..beats-1 of a spectrum, with spec_last on beat last_at (none if negative) and
+  // spec_first on beat 0 if first is set
   int sent_spectra = 0;
 
-  task automatic send(input int beats, input int last_at, input int gap);
+  task automatic send(input int beats, input int last_at, input int gap, input bit first);
     for (int i = 0; i < beats; i++) begin
       @(negedge clk);
       spec_valid = 1'b1;
       spec_data = {bin_value(sent_spectra, 2 * i + 1), bin_value(sent_spectra, 2 * i)};
       spec_last = i == last_at;
+      spec_first = first && i == 0;
       while (!spec_ready) begin
         @(negedge clk);
       end
@@ -348,6 +389,7 @@ module spec_path_tb;
       @(negedge clk);
       spec_valid = 1'b0;
       spec_last = 1'b0;
+      spec_first = 1'b0;
       repeat (gap - 1) @(negedge clk);
     end
   endtask
@@ -406,6 +448,10 @@ module spec_path_tb;
   int first_frame;
   int records_before;
   longint hold_start;
+  int pulses_before;
+  int spectrum_frames;
+  string marker_kinds;
+  logic [11:0] marker_flags = 12'b1010_0101_0101;    // A, C, G, I, M and P
 
   initial begin
     repeat (5) @(negedge clk);
@@ -418,10 +464,10 @@ module spec_path_tb;
     // FOUR ROOTS: cut-through, pass spacing, drain after the final spectrum
     configure(8'd1, 1'b0, 10'd1, 10'd2, 10'd0, 10'd0, 2, 2);
     first_frame = frame_tag.size();
-    send(512, 511, 0);
-    send(512, 511, 0);
-    send(512, 511, 0);
-    send(512, 511, 0);
+    send(512, 511, 0, 1);
+    send(512, 511, 0, 0);
+    send(512, 511, 0, 0);
+    send(512, 511, 0, 0);
     wait_idle();
     check_kinds("four-root occasion", first_frame, "SSSSDD");
     check_spacing("four-root pass spacing", first_frame, first_frame + 3, 1024);
@@ -444,10 +490,10 @@ module spec_path_tb;
 
     // GAPS INSIDE AN OCCASION: no drain until the final spectrum, hold on st_hold
     first_frame = frame_tag.size();
-    send(512, 511, 1);
-    send(512, 511, 6);
+    send(512, 511, 1, 1);
+    send(512, 511, 6, 0);
     fork
-      send(512, 511, 100);
+      send(512, 511, 100, 0);
       begin
         repeat (300) @(negedge clk);
         st_hold = 4'b0100;
@@ -457,7 +503,7 @@ module spec_path_tb;
       end
     join
     for (int s = 0; s < 5; s++) begin
-      send(512, 511, 0);
+      send(512, 511, 0, s == 1);
     end
     wait_idle();
     check_kinds("gaps of 1, 6 and 100 cycles, then the next occasion back to back", first_frame, "SSSSSSSSDD");
@@ -470,12 +516,12 @@ module spec_path_tb;
     // FRAMING: early, late and missing spec_last
     records_before = record_framing.size();
     first_frame = frame_tag.size();
-    send(301, 300, 20);
-    send(601, 600, 20);
-    send(512, -1, 20);
-    send(512, 511, 20);
+    send(301, 300, 20, 1);
+    send(601, 600, 20, 0);
+    send(512, -1, 20, 0);
+    send(512, 511, 20, 0);
     for (int s = 0; s < 5; s++) begin
-      send(512, 511, 0);
+      send(512, 511, 0, s == 1);
     end
     wait_idle();
     check_kinds("framing errors", first_frame, "SSSSSSSSDD");
@@ -485,8 +531,8 @@ module spec_path_tb;
     end else begin
       $display("PASS framing: flag set on the occasion with bad spectra only");
     end
-    if (framing_pulses != 3) begin
-      fail($sformatf("%0d framing pulses, expected 3", framing_pulses));
+    if (framing_pulses != 3 || expected_pulses != 3) begin
+      fail($sformatf("%0d framing pulses, the model counts %0d, expected 3", framing_pulses, expected_pulses));
     end
 
     // EIGHT ROOTS: two passes per spectrum
@@ -495,10 +541,10 @@ module spec_path_tb;
       @(negedge clk);
     end
     first_frame = frame_tag.size();
-    send(512, 511, 0);
-    send(512, 511, 0);
-    send(512, 511, 0);
-    send(512, 511, 0);
+    send(512, 511, 0, 1);
+    send(512, 511, 0, 0);
+    send(512, 511, 0, 1);
+    send(512, 511, 0, 0);
     wait_idle();
     check_kinds("eight-root occasions", first_frame, "STSTSTSTDD");
     check_spacing("eight-root pass spacing, first occasion", first_frame, first_frame + 3, 1024);
@@ -522,7 +568,7 @@ module spec_path_tb;
     fork
       begin
         for (int s = 0; s < 4; s++) begin
-          send(512, 511, 0);
+          send(512, 511, 0, 1);
         end
         @(negedge clk);
         spec_valid = 1'b0;
@@ -551,7 +597,7 @@ module spec_path_tb;
     fork
       begin
         for (int s = 0; s < 4; s++) begin
-          send(512, 511, 0);
+          send(512, 511, 0, s % 2 == 0);
         end
         @(negedge clk);
         spec_valid = 1'b0;
@@ -569,8 +615,70 @@ module spec_path_tb;
       $display("PASS configuration change: applied at the next occasion boundary");
     end
 
-    if (records_checked != 13) begin
-      fail($sformatf("%0d occasion records, expected 13", records_checked));
+    // MARKERS: two-spectrum occasions of the configuration in use
+    records_before = record_framing.size();
+    first_frame = frame_tag.size();
+    pulses_before = framing_pulses;
+    // spec_last lost on A0, A1 dropped up to its spec_last, B0's marker completes A with zeros
+    send(512, -1, 0, 1);
+    send(512, 511, 0, 0);
+    send(512, 511, 0, 1);
+    send(512, 511, 20, 0);
+    // spec_last lost on C0, D0's marker ends the drop and is kept
+    send(512, -1, 0, 1);
+    send(512, 511, 0, 1);
+    send(512, 511, 20, 0);
+    // a marker at beat 300 of G1 cuts it, and H0 starts
+    send(512, 511, 0, 1);
+    send(300, -1, 0, 0);
+    send(512, 511, 0, 1);
+    send(512, 511, 20, 0);
+    // a marker at beat 0 of J0 while I still expects a spectrum
+    send(512, 511, 0, 1);
+    send(512, 511, 0, 1);
+    send(512, 511, 20, 0);
+    // an occasion without its marker is discarded as one run, then L
+    send(512, 511, 0, 0);
+    send(512, 511, 0, 0);
+    send(512, 511, 0, 1);
+    send(512, 511, 0, 0);
+    // N0's marker on beat 511 of M1 cuts it there, and P0 is one beat with both markers
+    send(512, 511, 0, 1);
+    send(511, -1, 0, 0);
+    send(512, 511, 0, 1);
+    send(512, 511, 0, 0);
+    send(1, 0, 0, 1);
+    send(512, 511, 0, 0);
+    wait_idle();
+    marker_kinds = frame_kinds(first_frame);
+    spectrum_frames = 0;
+    foreach (marker_kinds[i]) begin
+      spectrum_frames += marker_kinds[i] == "S";
+    end
+    if (spectrum_frames != 24) begin
+      fail($sformatf("markers: frames %s, expected 24 spectrum frames", marker_kinds));
+    end else begin
+      $display("PASS markers: frames %s, bins of cut and zero spectra checked", marker_kinds);
+    end
+    if (record_framing.size() != records_before + 12) begin
+      fail($sformatf("markers: %0d occasion records, expected 12", record_framing.size() - records_before));
+    end else begin
+      for (int r = 0; r < 12; r++) begin
+        if (record_framing[records_before + r] != int'(marker_flags[r])) begin
+          fail($sformatf("markers: framing flag of occasion %0d is %0d", r, record_framing[records_before + r]));
+        end
+      end
+      $display("PASS markers: framing flag on A, C, G, I, M and P only");
+    end
+    if (framing_pulses - pulses_before != 9 || expected_pulses != framing_pulses) begin
+      fail($sformatf("markers: %0d framing pulses, expected 9 (model total %0d, block total %0d)",
+                     framing_pulses - pulses_before, expected_pulses, framing_pulses));
+    end else begin
+      $display("PASS markers: 9 framing pulses, one for the discarded run");
+    end
+
+    if (records_checked != 25) begin
+      fail($sformatf("%0d occasion records, expected 25", records_checked));
     end
     $display("%0d broadcast beats checked", beats_checked);
     if (errors == 0) begin
