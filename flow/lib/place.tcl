@@ -6,8 +6,26 @@ set_routing_layers -signal $block_signal_layers
 global_placement -density $block_density -skip_io
 source $flow_root/flow/lib/scan_stitch.tcl
 
-# Port buffers give every switching port a driver or load of its own.
+# Port buffers give every switching port a driver or load of its own. Where setup repair took
+# some out again, the block's setup keeps them from it.
 buffer_ports -inputs -outputs
+if {[info exists block_keep_port_buffers] && $block_keep_port_buffers} {
+  set port_buffers 0
+  foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach pin [$net getITerms] {
+      set cell [$pin getInst]
+      if {[string match sg13g2_buf_* [[$cell getMaster] getName]]} {
+        $cell setDoNotTouch 1
+        incr port_buffers
+      }
+    }
+  }
+  puts "port buffers kept: $port_buffers"
+}
 global_placement -timing_driven -routability_driven -density $block_density
 
 # SRAM READ REGISTERS

@@ -61,6 +61,7 @@ set block_scan_lanes prach_lane
 # lane hops; at 0.72 they packed into hot spots where global routing stayed one track over.
 set block_signal_layers Metal1-TopMetal1
 set block_density 0.60
+set block_keep_port_buffers 1                         ;# setup repair took ring_shift's and ring_update's out
 
 # CLOCK TREE AND REPAIR
 set block_setup_margin 0.25                          ;# on extracted wires, for sign-off's extraction
