@@ -117,6 +117,12 @@ class Case:
             raise RuntimeError(f"{self.name}: reports are due around a 0A or 0B")
         self.dropped = True
 
+    def lose_occasion(self):
+        """The last occasion's reports are lost to a core reset before they leave."""
+        self.block.results.pop()
+        self.occasion_index -= 1
+        self.intended.pop(self.occasion_index, None)
+
     def core_reset(self, ns=160):
         self.record(CORE_RESET, ns)
         self.block.core_reset()
@@ -235,6 +241,27 @@ def random_users(rng, root, ncs, guard, windows, amplitude=1000.0, doppler=1):
                           offset=User.doppler_offset(root, displacement),
                           amplitude=amplitude))
     return users
+
+
+def edge_spectrum(u, amplitude, reach=120):
+    """Bins near amplitude x root u whose product I c + Q s with root u is 8190 or 8191
+    modulo 16384 with bit 1 of I c clear, where such a bin lies within reach."""
+    cos, sin = zc.root(zc.inverse(u))
+    real = np.zeros(2 * spectra.BEATS, dtype=np.int64)
+    imag = np.zeros(2 * spectra.BEATS, dtype=np.int64)
+    steps = np.arange(-reach, reach + 1)
+    step_i, step_q = (a.ravel() for a in np.meshgrid(steps, steps, indexing="ij"))
+    order = np.argsort(step_i * step_i + step_q * step_q, kind="stable")
+    step_i, step_q = step_i[order], step_q[order]
+    for k in range(spectra.NZC):
+        c, s = int(cos[k]), int(sin[k])
+        i = round(amplitude * c / 16384) + step_i
+        q = round(amplitude * s / 16384) + step_q
+        edge = (((i * c) >> 1) & 1 == 0) & ((i * c + q * s + 8192) % 16384 >= 16382)
+        found = np.flatnonzero(edge)
+        pick = found[0] if found.size else 0
+        real[k], imag[k] = i[pick], q[pick]
+    return real, imag
 
 
 def spread(rng, count, ncs):
@@ -360,14 +387,16 @@ def case_backpressure():
     # back to 4-root mode while group 0's readout is stopped and group 1's waits; the source
     # waits first, so that the next occasion starts with its first beat
     case.wait_reports()
-    four = ring.Config(seq=0x42, rep=1, ant=1, factor=48, shift4=0, **base)
+    four = ring.Config(seq=0x42, rep=2, ant=1, factor=48, shift4=0, **base)
     users, expect = many_users(rng, ROOTS, ncs, guard, (9, 3))
     case.occasion([users], expect,
                   insert=[{16: lambda: case.change_within(four, 2 * PASS - 100)}])
     case.hold_ready(3000)
     case.set_mode8(False)
+    # two spectra, so a first-spectrum word that waited in a full write FIFO is read back for
+    # the second and shows in the noise floor
     light, expect = many_users(rng, ROOTS, ncs, guard, (3,))
-    case.occasion([light], expect)
+    case.occasion([light, light], expect)
     return case
 
 
@@ -479,6 +508,13 @@ def case_doppler():
     users = [User(1, 0, ncs, delay=2.0, offset=2), User(1, 1, ncs, delay=40.0, offset=-2),
              User(420, 0, ncs, delay=0.5), User(420, 1, ncs, delay=100.0)]
     case.occasion([users], [(0, 0, 0), (0, 0, 1), (0, 1, 0), (0, 1, 1)])
+
+    # lane 1's real products all sit just below a rounding step, so that their two low bits
+    # reach the noise floor
+    real, imag = edge_spectrum(839 - 1, 8000.0)
+    case.beats(spectra.pack(real, imag), 511)
+    case.cycles += PASS + OCCASION_HOLD
+    case.occasion_index += 1
     return case
 
 
@@ -531,6 +567,18 @@ def case_core_reset():
     windows = spread(rng, 3, 26)
     users = random_users(rng, ROOTS[0], 26, 4, windows)
     case.occasion([users], [(0, 0, v) for v in windows])
+
+    # a reset while the lanes accumulate the output of an occasion's final spectrum, so their
+    # stale pass tags must not start a readout before the next frame reaches them
+    case.settle()
+    users = random_users(rng, ROOTS[1], 26, 4, spread(rng, 2, 26))
+    case.occasion([users], [])
+    case.gap(500)
+    case.core_reset()
+    case.lose_occasion()
+    windows = spread(rng, 3, 26)
+    users = random_users(rng, ROOTS[1], 26, 4, windows)
+    case.occasion([users], [(0, 1, v) for v in windows])
     return case
 
 
