@@ -20,6 +20,8 @@ module prach_tb;
   localparam int BOUNDARY_SLACK = 64;       // occasion boundary and picker scan, a few cycles in the plan
   localparam real TRANSFER_STEP_NS = 6.5;    // reset placement in the generated transfer tests
   localparam int TRANSFER_STEPS = 48;        // resets in one generated transfer test, 312 ns
+  localparam int TRANSFER_SPECTRUM_EVERY = 5; // steps per spectrum in the generated transfer tests
+  localparam int SETTLE_CYCLES = 100;       // from a release or update to a status read that shows its outcome
 
   // RECORD CODES
   localparam logic [7:0] OP_END = 8'h00;
@@ -37,11 +39,13 @@ module prach_tb;
   localparam logic [7:0] OP_IDLE = 8'h0C;
   localparam logic [7:0] OP_STATUS_LOW = 8'h0D;
   localparam logic [7:0] OP_STATUS_HIGH = 8'h0E;
+  localparam logic [7:0] OP_STEP_STATUS = 8'h0F;
 
   localparam int RING_WRITE = 0;
   localparam int RING_CHECK = 1;
   localparam int RING_AFTER_RESET = 2;
   localparam int RING_FINAL = 3;
+  localparam int RING_STEP = 4;
 
   // DUT PORTS
   logic        core_clk = 1'b0;
@@ -165,6 +169,7 @@ module prach_tb;
   int group_now = 0;
   int group_matched = 0;
   int other_count = 0;                             // ends of occasion that matched their alternative
+  int kept_count = 0;                              // status reads that showed the configuration before
   int occasions_since_reset = 0;
   int detections_since_reset = 0;
   bit eoo_seen_since_reset = 1'b0;
@@ -425,7 +430,8 @@ module prach_tb;
           framing_expected = stim[i][7:0];
         end
         OP_BEAT, OP_GAP, OP_CONFIG_LOW, OP_CONFIG_HIGH, OP_WAIT_REPORTS, OP_CORE_RESET,
-        OP_RING_RESET, OP_BOTH_RESET, OP_DROP, OP_DROP_END, OP_IDLE, OP_STATUS_LOW, OP_STATUS_HIGH: ;
+        OP_RING_RESET, OP_BOTH_RESET, OP_DROP, OP_DROP_END, OP_IDLE, OP_STATUS_LOW, OP_STATUS_HIGH,
+        OP_STEP_STATUS: ;
         OP_HOLD_READY:
           stim_holds_ready = 1'b1;
         default: begin
@@ -464,8 +470,9 @@ module prach_tb;
   // TRANSFER TESTS
   // Generated here, because all-zero spectra give reports that need no model: no detection and
   // an end of occasion with a zero noise floor. Each step writes a configuration, resets at a
-  // later point of its transfer to the core, and sends one spectrum, whose first beat is offered
-  // in the first cycle after the reset.
+  // later point of its transfer to the core and reads the status over the ring, which must show
+  // the configuration in use and the flags and counters that the reset leaves. Every fifth step
+  // also sends one spectrum, whose first beat is offered in the first cycle after the reset.
   int build_stim;
   int build_expected;
 
@@ -491,11 +498,18 @@ module prach_tb;
     build_record(OP_WAIT_REPORTS, 8'h00, 64'(build_expected));
   endtask
 
+  // R0 and R1 as the ring shows them, and R2 with another value that may stand for it
+  task automatic build_step_status(input logic [7:0] flags, input logic [7:0] held_seq, input logic [7:0] seq,
+                                   input logic [7:0] other_seq, input bit other);
+    build_record(OP_STEP_STATUS, {7'd0, other}, {32'd0, held_seq, flags, other_seq, seq});
+  endtask
+
   task automatic build_transfer_case(input bit ring_side);
     logic [7:0] seq;
     logic [7:0] core_seq;
     logic [5:0] occasion;
     logic [7:0] op;
+    bit         spectrum;
 
     clear_case();
     build_stim = 0;
@@ -509,6 +523,14 @@ module prach_tb;
     for (int step = 0; step < TRANSFER_STEPS; step++) begin
       seq = 8'(2 + step);
       op = !ring_side ? OP_CORE_RESET : step % 2 == 0 ? OP_BOTH_RESET : OP_RING_RESET;
+      // Steps 2, 7 and so on alternate between the two resets of transfer_ring and end with the last
+      spectrum = step % TRANSFER_SPECTRUM_EVERY == 2;
+
+      // An occasion of one short spectrum has started when a core reset falls, so the occasion
+      // number after it shows the reset
+      if (spectrum && op != OP_RING_RESET)
+        build_record(OP_BEAT, 8'h03, '0);
+
       build_config(seq);
       build_record(op, 8'(1 + step), op == OP_RING_RESET ? 64'(RING_RESET_MIN_NS) : 64'(CORE_RESET_MIN_NS));
       if (op == OP_BOTH_RESET) begin
@@ -518,11 +540,16 @@ module prach_tb;
 
       // A ring reset alone may cut the transfer or come after it, so either configuration may serve
       if (op == OP_RING_RESET) begin
-        build_spectrum(occasion, seq, core_seq, 1'b1);
-        occasion++;
+        if (spectrum) begin
+          build_spectrum(occasion, seq, core_seq, 1'b1);
+          occasion++;
+        end
+        build_step_status(8'h00, 8'h00, seq, core_seq, 1'b1);
       end else begin
-        build_spectrum(6'd0, seq, 8'h00, 1'b0);
-        occasion = 6'd1;
+        if (spectrum)
+          build_spectrum(6'd0, seq, 8'h00, 1'b0);
+        occasion = spectrum ? 6'd1 : 6'd0;
+        build_step_status(8'h01, seq, seq, 8'h00, 1'b0);
       end
       core_seq = seq;
     end
@@ -633,6 +660,22 @@ module prach_tb;
                        status_text(status)));
   endtask
 
+  // After a transfer step: the flags and held word, the configuration in use, and counters that
+  // a core reset has cleared or that have counted only the reports since
+  task automatic check_step_status(input logic [127:0] status, input logic [127:0] want, input bit other);
+    logic [127:0] counts;
+    counts = '0;
+    counts[3 * 8 +: 16] = 16'(occasions_since_reset);
+    counts[5 * 8 +: 16] = 16'(detections_since_reset);
+    check_status(status, want, 16'h0003);
+    if (other && status[2 * 8 +: 8] !== want[2 * 8 +: 8])
+      kept_count++;
+    if (!(status[2 * 8 +: 8] === want[2 * 8 +: 8] || (other && status[2 * 8 +: 8] === want[3 * 8 +: 8])))
+      fail($sformatf("status seq in use is %0d, expected %0d%s;%s", status[2 * 8 +: 8], want[2 * 8 +: 8],
+                     other ? $sformatf(" or %0d", want[3 * 8 +: 8]) : "", status_text(status)));
+    check_status(status, counts, 16'hF8F8);
+  endtask
+
   task automatic check_final_status(input logic [127:0] status);
     logic [15:0] occasions;
     logic [15:0] detections;
@@ -680,6 +723,10 @@ module prach_tb;
           RING_CHECK: begin
             ring_read_status(status);
             check_status(status, bytes, mask);
+          end
+          RING_STEP: begin
+            ring_read_status(status);
+            check_step_status(status, bytes, mask[0]);
           end
           RING_AFTER_RESET: begin
             // The capture went high at the release; it must reach at least one edge
@@ -912,6 +959,15 @@ module prach_tb;
         end
         OP_STATUS_HIGH:
           ring_push(RING_CHECK, {data, status_low_expected}, {argument, status_low_mask});
+        OP_STEP_STATUS: begin
+          source_stop();
+          wait_ring_idle();
+          idle_cycles(SETTLE_CYCLES);
+          if (spec_ready !== 1'b1)
+            fail("spec_ready is low with no beat offered after the configuration was taken");
+          ring_push(RING_STEP, {96'd0, data[15:8], data[7:0], data[31:24], data[23:16]}, {15'd0, argument[0]});
+          wait_ring_idle();
+        end
         default:
           fail($sformatf("no known operation %h", op));
       endcase
@@ -1082,8 +1138,8 @@ module prach_tb;
     $display("INFO %0d reports received, %0d discarded, %0d checked", reports_total, reports_discarded,
              expected_count);
     if (test_name == "transfer_ring")
-      $display("INFO %0d of %0d ring resets came before the transfer completed", other_count,
-               TRANSFER_STEPS / 2);
+      $display("INFO %0d of %0d ring resets came before the transfer completed, %0d of the spectra show it",
+               kept_count, TRANSFER_STEPS / 2, other_count);
     $display("FIGURE cycles %0d", cycle - run_start_cycle);
     $display("BENCH PASS");
     $finish;
