@@ -30,11 +30,15 @@ lane, capacitance scaled per corner    SIGNOFF PASS    +0.252     0      +0.104 
 top, new lane views, 5% kept back      global route    +0.390     0      -0.081     1 gcell   --     --
 top, no reserve, ECO (--only run)      sign-off        +0.283     0      +0.118     0         --     --
 top, same, whole run                   SIGNOFF PASS    +0.283     0      +0.118     --        0      0.674 mm2
+top, marker, --only run                sign-off        +0.360     0      +0.116     --        --     --
+top, port buffers kept, --only run     sign-off        +0.166     0      +0.131     --        --     --
+lane, make signoff, clean checkout     SIGNOFF PASS    +0.252     0      +0.104     --        0      1.099 mm2
+top, same                              SIGNOFF PASS    +0.166     0      +0.131     --        0      0.672 mm2
 =====================================  ==============  =========  =====  =========  ========  =====  ==========
 
 The records beside this table give the paths, the causes and the fixes:
 lane_place_outline.rst, top_place_spine.rst, sram_read_registers.rst, lane_route.rst,
-top_route.rst. signoff_prach_lane.txt and signoff_shorebird_prach.txt hold the whole runs'
+top_route.rst, top_marker.rst. signoff_prach_lane.txt and signoff_shorebird_prach.txt hold the whole runs'
 verdict lines, signoff.csv their recorded figures, and own_checks.rst the project's own checks
 on the same layouts.
 

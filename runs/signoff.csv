@@ -19,16 +19,16 @@ shorebird_prach,bench_cycles,21038
 shorebird_prach,bench_occasion_cycles,1283
 shorebird_prach,bench_pass_cycles,1024
 shorebird_prach,bench_report_latency_cycles,1609
-shorebird_prach,cell_area_um2,674440
+shorebird_prach,cell_area_um2,672320
 shorebird_prach,core_area_um2,1.5021e+06
 shorebird_prach,die_area_um2,1.07606e+07
 shorebird_prach,excepted_endpoints,668
 shorebird_prach,exceptions,6
-shorebird_prach,hold_slack_ns,0.11802
+shorebird_prach,hold_slack_ns,0.131239
 shorebird_prach,max_delays_ns,46.51
 shorebird_prach,period_ns,6.51
-shorebird_prach,power_mw,441.029
-shorebird_prach,setup_slack_ns,0.282713
-shorebird_prach,synth_cells,19740
-shorebird_prach,timed_endpoints,28200
-shorebird_prach,wire_length_um,2.62059e+06
+shorebird_prach,power_mw,440.973
+shorebird_prach,setup_slack_ns,0.165539
+shorebird_prach,synth_cells,19881
+shorebird_prach,timed_endpoints,28280
+shorebird_prach,wire_length_um,2.58056e+06

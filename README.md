@@ -13,48 +13,63 @@ partition (`prach_lane`) placed four times, with 28 SRAMs. sky130 is a synthesiz
 ## Targets and results
 
 Figures come from the runs named in the last column; `signoff` is the project's sign-off
-command, and only its SIGNOFF PASS counts as signed off. The whole runs were made on the trees
-of commits c80067b (lane) and 40c46b0 (top, after the lane's run, reading its report); the own
-checks ran on the layouts of commit 971442f, which both trees build unchanged
-(runs/own_checks.rst).
+command, and only its SIGNOFF PASS counts as signed off. `make signoff` ran on a clean checkout
+of commit 3d1f55b: both levels rebuilt to GDS, the lane's whole run, the top's whole run and
+the own layout checks (runs/README.rst, runs/own_checks.rst). The checkout stood outside the
+project's folder, so the lock check found nothing to compare there; it passed on the same files
+in runs of its own and in CI. `make signoff` exits with an error on the listed spine
+utilization miss. runs/signoff.csv holds the top's figures from a second whole run on the same
+checkout with `--record` (SIGNOFF PASS). Later commits change documents and records only.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (DRC and LVS included; density not checked) | lane whole run (runs/signoff_prach_lane.txt) |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (DRC, LVS, levels and goals included; DRC without the kit's extra rules and without density, see below) | top whole run (runs/signoff_shorebird_prach.txt) |
-| core clock, slow corner with OCV | 6.51 ns | lane setup slack +0.252 ns, hold +0.104 ns; top +0.283 ns and +0.118 ns (the lanes by their views) | the whole runs above |
-| flat timing through the lanes | 6.51 ns | setup +0.406 ns, hold +0.114 ns (func mode, slow and fast corners) | own check `make flat-timing` |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (DRC and LVS included; density not checked) | lane whole run, `make signoff` (runs/signoff_prach_lane.txt) |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (DRC, LVS, levels, goals and record included; DRC without the kit's extra rules and without density, see below) | top whole run (runs/signoff_shorebird_prach.txt) |
+| core clock, slow corner with OCV | 6.51 ns | lane setup slack +0.252 ns, hold +0.104 ns; top +0.166 ns and +0.131 ns (the lanes by their views) | the whole runs above |
+| flat timing through the lanes | 6.51 ns | setup +0.294 ns, hold +0.114 ns (func mode, slow and fast corners) | own check `make flat-timing`, in `make signoff` |
 | four-root pass spacing | at most 1,024 cycles | 1,024 | sign-off bench check, +test=workload |
 | report latency | at most 2,800 cycles | 1,609 | sign-off bench check, +test=workload |
+| bench run time | under 40 s for all runs | 32.6 s (lane) and 31.2 s (top), sign-off's rtl_simulation_s | the whole runs above |
 | outline | 7 mm2 | 10.76 mm2 (lane 2,220 x 1,030 um, spine 350 um, die 4,465 x 2,410 um) | open, signoff/pending |
-| utilization | 66% | lane 66.8%, spine 50.6% of the placeable area | own check `make utilization` |
-| cells (plan 134,000) | | lane 57,342 synthesized (sign-off figure), top about 19,700; about 250,000 in all | lane whole run, synthesis log |
-| sky130 netlist on the bench | passes | all twelve runs pass (four-state) | tests/sky130/run_netlist_bench.sh |
+| utilization | 66% | lane 66.8%, spine 50.5% of the placeable area | own check `make utilization`, in `make signoff` |
+| cells (plan 134,000) | | lane 57,342 synthesized (sign-off figure), top 19,885; 249,277 in all | lane whole run, doc/instance_map.rst |
+| sky130 netlist on the bench | passes | all twelve runs pass (four-state) | `make sky130-bench` on commit 010c32d |
 | sky130-to-IHP map | every SRAM and clock cell | 28 SRAMs to 36 sky130 macros, 354 clock gates | doc/instance_map.rst |
 
-`LANES` = 1 (the sizing decision, doc/plan.rst, section Sizing). The RTL is frozen at commit
-78f61e5 (doc/plan.rst, section RTL freeze).
+`LANES` = 1 (the sizing decision, doc/plan.rst, section Sizing). The RTL was frozen at commit
+78f61e5; one change followed for the start-of-occasion marker (doc/plan.rst, section RTL
+freeze).
 
 ## Status
 
 Closed: RTL, bench (twelve runs, coverage above 99% of lines and branches at both levels,
-mutant bars met), both levels routed to GDS with no router violation, both levels signed off
-(SIGNOFF PASS at the lane and at the top), equivalence of both levels' netlists to the RTL
-(tools/README.rst), the scan shift simulation through all chains, flat timing, skew, TopMetal2
-spacing and four-state output checks (tests/checks, tests/xcheck), the sky130 netlist bench and
-instance map. Clean checkouts of commits e1ec5a6 and 0cae419 rebuilt both layouts with the
-same DEF checksums at the default eight threads. `.ci/run` with an empty HOME passed all nine
-steps on e1ec5a6 (2,877 s, beside two sign-off runs) and on 8295286 (1,557 s).
+mutant bars met), both levels routed to GDS with no router violation, both levels signed off,
+equivalence of both levels' netlists to the RTL (tools/README.rst), the scan shift simulation
+through all chains, flat timing, skew, TopMetal2 spacing and four-state output checks
+(tests/checks, tests/xcheck), the sky130 netlist bench and instance map. The second review's
+case SR-2 is fixed by the start-of-occasion marker `spec_first` (doc/interface.rst, section
+Spectrum stream), and the marker's own review is in doc/design_review.rst. The clean checkout
+rebuilt both final DEF files with the same MD5 sums as the working build (lane 4f214303, top
+7ae35871) at the default eight threads. `.ci/run` with an empty HOME passed all nine steps on
+a clean checkout of commit 010c32d in 1,811 s.
 
-Open (signoff/pending, own checks): the die area against 7 mm2, the spine's utilization
-against 66%, and the second review's case SR-2 (no start-of-occasion marker). Not run: the
-density rules at either level (the sign-off runs note that density was not checked), the
-kit's extra DRC rules at the top (`[decks] extra_rules = false` in
+Open (signoff/pending, own checks): the die area against 7 mm2 and the spine's utilization
+against 66%. Not run: the density rules at either level (the sign-off runs note that density
+was not checked), the kit's extra DRC rules at the top (`[decks] extra_rules = false` in
 signoff/shorebird_prach.toml, since they take over an hour at this size), and the kit's
-stricter antenna deck as a check (one probe run reported no violation, runs/own_checks.rst). Six mutants survive at the two levels (tb/README.rst).
-The plan's H-tree at the top is replaced by a trunk and the tree builder's tree, and the
-lanes' hop registers stand 690 to 1,190 um from their lanes' pins, against the plan's "next
-to the lane" (runs/top_route.rst).
+stricter antenna deck as a check (one probe run on an earlier layout reported no violation,
+runs/own_checks.rst). Weaknesses that stay listed:
+
+- Three mutants survive and change no port value, by the reasoning in tb/README.rst (lane 22
+  and 98, top 3). Top 3 shows that the second entry of the profile readout's request queue is
+  never used.
+- Completing an occasion with zero spectra after an early marker holds `spec_ready` low for up
+  to 31 x 2,048 cycles (design review, case MR-3).
+- The transfer runs check the occasion number's return to 0 at ten of their 48 reset points,
+  to keep the bench under 40 s (tb/README.rst).
+- The plan's H-tree at the top is replaced by a trunk and the tree builder's tree, and the
+  lanes' hop registers stand 690 to 1,190 um from their lanes' pins, against the plan's "next
+  to the lane" (runs/top_route.rst).
 
 ## Use
 
