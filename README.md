@@ -51,7 +51,7 @@ case SR-2 is fixed by the start-of-occasion marker `spec_first` (doc/interface.r
 Spectrum stream), and the marker's own review is in doc/design_review.rst. The clean checkout
 rebuilt both final DEF files with the same MD5 sums as the working build (lane 4f214303, top
 7ae35871) at the default eight threads. `.ci/run` with an empty HOME passed all nine steps on
-a clean checkout of commit 010c32d in 1,811 s.
+clean checkouts of commits 010c32d (1,811 s) and 2b9b2cc (1,741 s).
 
 Open (signoff/pending, own checks): the die area against 7 mm2 and the spine's utilization
 against 66%. Not run: the density rules at either level (the sign-off runs note that density
