@@ -59,3 +59,7 @@ max = 1024
 [[goal]]
 figure = "bench_report_latency_cycles"
 max = 2800
+
+[[goal]]
+figure = "die_area_um2"
+max = 7000000
