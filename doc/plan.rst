@@ -673,6 +673,14 @@ One such change followed. Commit 2af58ed adds the start-of-occasion marker ``spe
 top's ingress for review case SR-2 (section Ingress and spectrum buffer). The lane's RTL is
 unchanged, and its synthesized netlist is the same file as before.
 
+The die-area goal (the specification's 7 mm2) brought a second change. The twiddle multiplier
+registers only its exponent step, so that the coefficient table of stages 1 to 3 sees the
+constant low bits of the angle, reads a first-octant table (129 entries) that it folds to the
+full circle, and registers four whole products instead of eight partial ones. The arithmetic is
+unchanged: the generator checks the folded table against the full one at all 1,024 exponents,
+and the model and the IFFT's unit test are bit-exact as before. The lane's synthesized area fell
+from 880,891 to 769,216 um2 (``runs/area_recovery.rst``).
+
 Departures from the architecture plan
 -------------------------------------
 

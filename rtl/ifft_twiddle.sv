@@ -6,7 +6,7 @@ module ifft_twiddle #(
   input  logic               clk,
   input  logic               scan_en,
   input  logic               adv,
-  input  logic [INDEX_W-1:0] next_index,  // sample index mod L, one advance ahead of the angle register
+  input  logic [INDEX_W-1:0] next_index,  // sample index mod L, one advance ahead of the step register
   input  logic signed [15:0] in_re,
   input  logic signed [15:0] in_im,
   output logic signed [15:0] out_re,
@@ -18,24 +18,23 @@ module ifft_twiddle #(
   logic                      pipe_clk;
   logic [1:0]                quarter;
   logic [N3_W-1:0]           position;
-  logic [9:0]                exponent;
+  logic [INDEX_W-1:0]        exponent;
+  logic [INDEX_W-1:0]        step;        // exponent in units of this stage's smallest angle
   logic [9:0]                angle;
+  logic [1:0]                angle_quarter;
+  logic [7:0]                angle_rest;
+  logic                      upper_octant;
+  logic [7:0]                octant_index;
   logic signed [15:0]        rom_cos;
   logic signed [15:0]        rom_sin;
+  logic signed [15:0]        fold_cos;
+  logic signed [15:0]        fold_sin;
   logic signed [15:0]        w_re;
   logic signed [15:0]        w_im;
-  logic signed [7:0]         w_re_high;
-  logic signed [7:0]         w_im_high;
-  logic signed [8:0]         w_re_low;
-  logic signed [8:0]         w_im_low;
-  logic signed [23:0]        high_rr;     // products with the coefficients' upper bytes
-  logic signed [23:0]        high_ii;
-  logic signed [23:0]        high_ri;
-  logic signed [23:0]        high_ir;
-  logic signed [24:0]        low_rr;      // products with the coefficients' lower bytes
-  logic signed [24:0]        low_ii;
-  logic signed [24:0]        low_ri;
-  logic signed [24:0]        low_ir;
+  logic signed [30:0]        product_rr;
+  logic signed [30:0]        product_ii;
+  logic signed [30:0]        product_ri;
+  logic signed [30:0]        product_ir;
   logic signed [31:0]        sum_re;
   logic signed [31:0]        sum_im;
 
@@ -47,57 +46,79 @@ module ifft_twiddle #(
   );
 
   // ANGLE
-  // The exponent is position times bitrev2(quarter), scaled to the 1024-point circle
+  // The exponent is position times bitrev2(quarter), in steps of 4^STAGE on the 1024-point
+  // circle. Only the step is registered, so that the angle's low bits stay constant for the table.
   assign quarter  = next_index[INDEX_W-1:INDEX_W-2];
   assign position = next_index[N3_W-1:0];
 
   always_comb begin
     case (quarter)
-      2'd1:    exponent = 10'(position) << 1;
-      2'd2:    exponent = 10'(position);
-      2'd3:    exponent = (10'(position) << 1) + 10'(position);
-      default: exponent = 10'd0;
+      2'd1:    exponent = INDEX_W'(position) << 1;
+      2'd2:    exponent = INDEX_W'(position);
+      2'd3:    exponent = (INDEX_W'(position) << 1) + INDEX_W'(position);
+      default: exponent = '0;
     endcase
   end
 
   always_ff @(posedge pipe_clk) begin
-    angle <= exponent << (2 * STAGE);
+    step <= exponent;
   end
 
+  assign angle = 10'(step) << (2 * STAGE);
+
   // COEFFICIENT
+  // The table holds the first octant. The second octant reads its mirror with cosine and sine
+  // swapped, and each quarter turn rotates the pair by j.
+  assign angle_quarter = angle[9:8];
+  assign angle_rest    = angle[7:0];
+  assign upper_octant  = angle_rest > 8'd128;
+  assign octant_index  = upper_octant ? 8'(9'd256 - 9'(angle_rest)) : angle_rest;
+
   ifft_twiddle_rom u_rom (
-    .index     (angle),
+    .index     (octant_index),
     .cos_value (rom_cos),
     .sin_value (rom_sin)
   );
 
-  always_ff @(posedge pipe_clk) begin
-    w_re <= rom_cos;
-    w_im <= rom_sin;
+  always_comb begin
+    fold_cos = upper_octant ? rom_sin : rom_cos;
+    fold_sin = upper_octant ? rom_cos : rom_sin;
   end
 
-  // PARTIAL PRODUCTS
-  // Each 16x16 product is split over two stages as x*w = (x*w[15:8] << 8) + x*w[7:0]
-  assign w_re_high = w_re[15:8];
-  assign w_im_high = w_im[15:8];
-  assign w_re_low  = {1'b0, w_re[7:0]};
-  assign w_im_low  = {1'b0, w_im[7:0]};
-
   always_ff @(posedge pipe_clk) begin
-    high_rr <= in_re * w_re_high;
-    high_ii <= in_im * w_im_high;
-    high_ri <= in_re * w_im_high;
-    high_ir <= in_im * w_re_high;
-    low_rr  <= in_re * w_re_low;
-    low_ii  <= in_im * w_im_low;
-    low_ri  <= in_re * w_im_low;
-    low_ir  <= in_im * w_re_low;
+    case (angle_quarter)
+      2'd1: begin
+        w_re <= -fold_sin;
+        w_im <= fold_cos;
+      end
+      2'd2: begin
+        w_re <= -fold_cos;
+        w_im <= -fold_sin;
+      end
+      2'd3: begin
+        w_re <= fold_sin;
+        w_im <= -fold_cos;
+      end
+      default: begin
+        w_re <= fold_cos;
+        w_im <= fold_sin;
+      end
+    endcase
+  end
+
+  // PRODUCTS
+  // The coefficients lie within +-16384, so each product fits 31 bits.
+  always_ff @(posedge pipe_clk) begin
+    product_rr <= 31'(in_re * w_re);
+    product_ii <= 31'(in_im * w_im);
+    product_ri <= 31'(in_re * w_im);
+    product_ir <= 31'(in_im * w_re);
   end
 
   // SUMS
   always_ff @(posedge pipe_clk) begin
-    sum_re <= ((32'(high_rr) - 32'(high_ii)) <<< 8) + 32'(low_rr) - 32'(low_ii);
-    sum_im <= ((32'(high_ri) + 32'(high_ir)) <<< 8) + 32'(low_ri) + 32'(low_ir);
+    sum_re <= 32'(product_rr) - 32'(product_ii);
+    sum_im <= 32'(product_ri) + 32'(product_ir);
   end
 
   // ROUND AND SATURATE
