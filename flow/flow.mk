@@ -132,3 +132,13 @@ $(SKY130_DIR)/shorebird_prach/synth.v: $(RTL_SKY130) constraints/sky130/shorebir
 
 clean-flow:
 	rm -rf $(LANE_DIR) $(TOP_DIR) $(SKY130_DIR)
+
+# AREA BREAKDOWN
+# Cells, area, flops and clock gates of each level's synthesized netlist by unit, at the slow corner.
+.PHONY: area-breakdown
+AREA_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+area-breakdown: $(LANE_DIR)/synth.v $(TOP_DIR)/synth.v flow/lib/area_breakdown.py
+	mkdir -p $(BUILD)/area
+	python3 flow/lib/area_breakdown.py prach_lane $(LANE_DIR)/synth.v $(AREA_LIBERTY) > $(BUILD)/area/prach_lane.rst
+	python3 flow/lib/area_breakdown.py shorebird_prach $(TOP_DIR)/synth.v $(AREA_LIBERTY) > $(BUILD)/area/shorebird_prach.rst
+	cat $(BUILD)/area/prach_lane.rst $(BUILD)/area/shorebird_prach.rst

@@ -7,16 +7,15 @@ source $flow_root/flow/lib/floorplan.tcl
 set db [ord::get_db]
 lassign [master_size $lane_master] lane_width lane_height
 set block_width [expr {2 * $lane_width + $lane_channel}]
-set cell_area [netlist_cell_area]
+set cell_area [expr {[netlist_cell_area] * $block_area_growth}]
 lassign [master_size $block_buffer_master] buffer_width buffer_height
 set buffer_area [expr {4 * ($buffer_width + 2 * $block_macro_halo) * ($buffer_height + 2 * $block_macro_halo)}]
 set spine_rows [expr {($cell_area / $block_utilization + $buffer_area) / $block_width}]
 set spine_height [expr {10.0 * ceil(($spine_rows + 2 * $block_macro_halo) / 10.0)}]
 
-# Where the buffer SRAMs stand against the spine's north edge, every signal that runs along
-# the spine passes below them on Metal3 and Metal5, since the macros block the lower layers.
-# Strips of 121 and 170 um overflowed in global routing, so the strip is block_spine_strip
-# high wherever the cell area alone would leave it lower.
+# Every signal that runs along the spine past a buffer SRAM passes below it on Metal3 and
+# Metal5, since the macros block the lower layers, so the spine is never lower than the bank
+# and a strip of block_spine_strip below it.
 set strip_height [expr {$buffer_height + 2 * $block_macro_halo + $block_spine_strip}]
 set spine_height [expr {max($spine_height, 10.0 * ceil($strip_height / 10.0))}]
 set block_height [expr {2 * $lane_height + $spine_height}]
@@ -53,10 +52,10 @@ foreach lane $lanes {
 }
 
 # SPECTRUM BUFFER
-# The lanes' pins take the spine edges around the centre (from the westmost pin of the west
-# lanes to its mirror in the east lanes), so the four banks sit against the spine's north edge
-# in two pairs on either side of that span, pins facing south into the spine's logic, and
-# block_buffer_clearance away from it.
+# The four banks sit against the spine's north edge in two pairs, pins facing south into the
+# spine's logic. They stand either at the die's ends, where only the stream ports pass below
+# them, or on either side of the lanes' pin span (from the westmost pin of the west lanes to
+# its mirror in the east lanes), block_buffer_clearance away from it.
 set pin_first $lane_width
 set lane_cell [$db findMaster $lane_master]
 foreach mterm [$lane_cell getMTerms] {
@@ -75,8 +74,13 @@ set buffer_width [inst_width [lindex $buffers 0]]
 # The banks' corners go on the global router's 7.2 um grid: a gcell split between the pin
 # edge and the open spine kept one track over in global routing.
 set buffer_y [snap [expr {$north_y - $block_macro_halo - [inst_height [lindex $buffers 0]]}] $block_gcell]
-set pair_west [expr {$span_west - 2 * $buffer_width - $block_buffer_gap - $block_buffer_clearance}]
-set pair_east [expr {$span_east + $block_buffer_clearance}]
+if {$block_buffer_site eq "ends"} {
+  set pair_west [expr {$block_buffer_edge}]
+  set pair_east [expr {$block_width - $block_buffer_edge - 2 * $buffer_width - $block_buffer_gap}]
+} else {
+  set pair_west [expr {$span_west - 2 * $buffer_width - $block_buffer_gap - $block_buffer_clearance}]
+  set pair_east [expr {$span_east + $block_buffer_clearance}]
+}
 set buffer_x [list $pair_west [expr {$pair_west + $buffer_width + $block_buffer_gap}] \
   $pair_east [expr {$pair_east + $buffer_width + $block_buffer_gap}]]
 foreach buffer $buffers x $buffer_x {

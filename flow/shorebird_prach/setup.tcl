@@ -15,16 +15,21 @@ set lane_master prach_lane
 set block_hardened_master prach_lane
 set lane_channel 25.0
 set block_utilization 0.66
+# The clock tree, hold repair and the routed repair add about 22% to the spine's cells after
+# the scan swap (536,569 to 653,153 um2 in a routed trial), so the rows are sized for the final cells.
+set block_area_growth 1.22
 
 # SPECTRUM BUFFER
 set block_buffer_master RM_IHPSG13_1P_256x32_c2_bm_bist
 set block_macro_halo 5.0
 set block_buffer_gap 10.0                            ;# between neighbouring SRAMs
-set block_spine_strip 220.0                          ;# routing strip below the SRAMs
+set block_spine_strip 100.0                          ;# routing strip below the SRAMs
 # The pairs stand 250 um clear of the lanes' pin span, so that the wires that run along the
 # spine below them fan out to the lanes' pins over the spine's full height. Next to the span
 # the global route overflowed where the two met.
 set block_buffer_clearance 250.0
+set block_buffer_site ends                           ;# span: beside the lanes' pins; ends: at the die's edges
+set block_buffer_edge 40.0                           ;# from the die's edge, for the ends
 set block_buffer_band 15.0                           ;# soft blockage beyond the halo
 set block_gcell 7.2                                  ;# global-routing grid
 
