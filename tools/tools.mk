@@ -18,6 +18,10 @@ synth_run = $(SYNTH) --run-record $(dir $(5))synth.record.json $(SYNTH_SCRIPT) $
 # pnr_run SCRIPT LOG
 pnr_run = $(PNR) -log $(2) $(1) > $(2).out 2>&1 || (tail -20 $(2).out; exit 1)
 
+# STATIC TIMING
+# Flat netlists and timing models, outside the layout sessions.
+STA = sta -no_splash -exit
+
 # SIMULATION
 # The testbench and the unit benches build with Verilator, as sign-off runs them.
 SIM_THREADS ?= 4
