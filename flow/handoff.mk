@@ -1,0 +1,86 @@
+# HAND-OFF VIEWS
+# Everything is taken from each level's final database, or copied where the final stage or the
+# lane's views stage already wrote it. The lane's LEF and Liberty are the views that the top was
+# built and signed off with.
+HANDOFF_DIR := $(abspath $(BUILD)/handoff)
+HANDOFF_LANE := $(HANDOFF_DIR)/prach_lane
+HANDOFF_TOP := $(HANDOFF_DIR)/shorebird_prach
+HANDOFF_SCRIPTS := flow/lib/run_handoff.tcl flow/lib/kit.tcl flow/lib/read_design.tcl
+
+# handoff_views LEVEL
+handoff_views = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v _pwr.v _slow.spef _fast.spef \
+  _slow.lib _typ.lib _fast.lib _func.sdc _shift.sdc)
+
+# handoff_session LEVEL, DIR, STEP
+handoff_session = $(flow_env) FLOW_BLOCK=$(1) FLOW_RESULTS=$(2) HANDOFF_DIR=$(HANDOFF_DIR)/$(1) HANDOFF_STEP=$(3) \
+  $(call pnr_run,flow/lib/run_handoff.tcl,$(HANDOFF_DIR)/$(1)/$(3).log)
+
+.PHONY: handoff
+
+handoff: final-lane final-top $(call handoff_views,prach_lane) $(call handoff_views,shorebird_prach) \
+  $(HANDOFF_TOP)/gds_check.log
+
+# COPIES
+# The final stage's slow and fast SPEF are its nominal extraction of the final database, scaled
+# by scale_spef.py as sign-off scales its own.
+define handoff_copies
+$(HANDOFF_DIR)/$(1)/$(1).gds: $(2)/final.gds
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF_DIR)/$(1)/$(1).v: $(2)/final.v
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF_DIR)/$(1)/$(1)_%.spef: $(2)/final_%.spef
+	mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(eval $(call handoff_copies,prach_lane,$(LANE_DIR)))
+$(eval $(call handoff_copies,shorebird_prach,$(TOP_DIR)))
+
+$(HANDOFF_LANE)/prach_lane.lef: $(LANE_DIR)/views/prach_lane.lef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_LANE)/prach_lane_%.lib: $(LANE_DIR)/views/prach_lane_%.lib
+	mkdir -p $(@D)
+	cp $< $@
+
+# SDC, NETLIST WITH SUPPLIES AND THE TOP'S ABSTRACT
+# One session for each mode, since the SDC is evaluated once in a session.
+LANE_FINAL := $(LANE_DIR)/final.odb $(LANE_DIR)/final_slow.spef $(LANE_DIR)/final_fast.spef constraints/prach_lane.sdc \
+  flow/prach_lane/setup.tcl $(HANDOFF_SCRIPTS)
+TOP_FINAL := $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(TOP_DIR)/final_slow.spef $(TOP_DIR)/final_fast.spef \
+  constraints/shorebird_prach.sdc flow/shorebird_prach/setup.tcl $(LANE_VIEWS) $(HANDOFF_SCRIPTS)
+
+$(HANDOFF_LANE)/prach_lane_func.sdc $(HANDOFF_LANE)/prach_lane_pwr.v &: $(LANE_FINAL)
+	mkdir -p $(HANDOFF_LANE)
+	SIGNOFF_MODE=func $(call handoff_session,prach_lane,$(LANE_DIR),func)
+
+$(HANDOFF_LANE)/prach_lane_shift.sdc: $(LANE_FINAL)
+	mkdir -p $(HANDOFF_LANE)
+	SIGNOFF_MODE=shift $(call handoff_session,prach_lane,$(LANE_DIR),shift)
+
+$(HANDOFF_TOP)/shorebird_prach_func.sdc $(HANDOFF_TOP)/shorebird_prach_pwr.v $(HANDOFF_TOP)/shorebird_prach.lef &: $(TOP_FINAL)
+	mkdir -p $(HANDOFF_TOP)
+	SIGNOFF_MODE=func HANDOFF_LEF=$(HANDOFF_TOP)/shorebird_prach.lef $(call handoff_session,shorebird_prach,$(TOP_DIR),func)
+
+$(HANDOFF_TOP)/shorebird_prach_shift.sdc: $(TOP_FINAL)
+	mkdir -p $(HANDOFF_TOP)
+	SIGNOFF_MODE=shift $(call handoff_session,shorebird_prach,$(TOP_DIR),shift)
+
+# TOP LIBERTY
+# Each corner in a session of its own, in the functional mode.
+$(HANDOFF_TOP)/shorebird_prach_%.lib: $(TOP_FINAL)
+	mkdir -p $(HANDOFF_TOP)
+	SIGNOFF_MODE= $(call handoff_session,shorebird_prach,$(TOP_DIR),$*)
+
+# GDS CHECK
+# The top's GDS must hold the lane's layout as one cell placed four times, with every cell
+# and SRAM layout merged in, under a single top cell.
+$(HANDOFF_TOP)/gds_check.log: $(HANDOFF_TOP)/shorebird_prach.gds $(HANDOFF_LANE)/prach_lane.gds tests/checks/handoff_gds.py
+	$(PYTHON_EXE) tests/checks/handoff_gds.py $(HANDOFF_TOP)/shorebird_prach.gds --lane $(HANDOFF_LANE)/prach_lane.gds \
+	  > $@.new 2>&1 || (cat $@.new; exit 1)
+	mv $@.new $@
+	cat $@
