@@ -15,7 +15,7 @@ handoff_views = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v _pwr.v _slow.s
 handoff_session = $(flow_env) FLOW_BLOCK=$(1) FLOW_RESULTS=$(2) HANDOFF_DIR=$(HANDOFF_DIR)/$(1) HANDOFF_STEP=$(3) \
   $(call pnr_run,flow/lib/run_handoff.tcl,$(HANDOFF_DIR)/$(1)/$(3).log)
 
-.PHONY: handoff
+.PHONY: handoff handoff-liberty-check
 
 handoff: final-lane final-top $(call handoff_views,prach_lane) $(call handoff_views,shorebird_prach) \
   $(HANDOFF_TOP)/gds_check.log
@@ -84,3 +84,24 @@ $(HANDOFF_TOP)/gds_check.log: $(HANDOFF_TOP)/shorebird_prach.gds $(HANDOFF_LANE)
 	  > $@.new 2>&1 || (cat $@.new; exit 1)
 	mv $@.new $@
 	cat $@
+
+# TOP LIBERTY AGAINST FLAT TIMING
+# The top's Liberty in a wrapper and the flat netlists of the top and the four lanes with their
+# SPEF, at the slow and fast corners, timed with the same constraints in four sessions.
+LIBCHECK_DIR := $(HANDOFF_DIR)/liberty_check
+
+handoff-liberty-check: $(HANDOFF_TOP)/shorebird_prach_slow.lib $(HANDOFF_TOP)/shorebird_prach_fast.lib
+	mkdir -p $(LIBCHECK_DIR)
+	rm -f $(LIBCHECK_DIR)/*.log
+	for view in flat model; do \
+	  for corner in slow fast; do \
+	    SIGNOFF_MODE=func LIBCHECK_VIEW=$$view LIBCHECK_CORNER=$$corner LIBCHECK_OUT=$(LIBCHECK_DIR) \
+	      LIBCHECK_MODEL=$(HANDOFF_TOP)/shorebird_prach_$$corner.lib \
+	      LIBCHECK_TOP_NETLIST=$(TOP_DIR)/final.v LIBCHECK_LANE_NETLIST=$(LANE_DIR)/final.v \
+	      LIBCHECK_TOP_SPEF=$(TOP_DIR)/final_$$corner.spef LIBCHECK_LANE_SPEF=$(LANE_DIR)/final_$$corner.spef \
+	      $(STA) tests/checks/liberty_flat.tcl > $(LIBCHECK_DIR)/$${view}_$$corner.log 2>&1 & \
+	  done; \
+	done; \
+	wait
+	python3 tests/checks/liberty_compare.py $(LIBCHECK_DIR) > $(LIBCHECK_DIR)/compare.txt; \
+	  status=$$?; cat $(LIBCHECK_DIR)/compare.txt; exit $$status

@@ -1,0 +1,89 @@
+Top-level Liberty against flat timing
+=====================================
+
+The top's Liberty views are written by ``make handoff`` from the top's final database, with
+the lanes by their own Liberty views, in one session per corner and in the functional mode. We
+compared the slow and fast views with flat timing of the same ports, once, on the layouts
+whose final DEF files have the MD5 sums of the clean checkout of commit 3d1f55b (lane
+4f214303..., top 7ae35871...).
+
+``make handoff-liberty-check`` runs four sessions of the static timer
+(tests/checks/liberty_flat.tcl) and compares their figures (tests/checks/liberty_compare.py):
+
+- flat: the top's final netlist with the lane's final netlist in all four instances, each
+  level's final SPEF at the corner (capacitance scaled by 1.12 or 0.88);
+- model: the top's Liberty of the corner as one cell in a wrapper with the top's ports.
+
+Both read the committed SDC in the functional mode without its port delays and driving cells,
+propagate the clocks and set the uncertainty to zero. Each port then gets a zero delay against
+the clock of its Liberty arcs, so every figure belongs to the block alone:
+
+- at an input, setup is the period less the setup slack, and hold is the negative hold slack;
+- at an output, the latest clock to output is the period less the setup slack, and the earliest
+  is the hold slack.
+
+That gives 342 figures per corner on 89 inputs and 82 outputs. The check fails where a figure
+has a path in one view only, or where the model is kinder than flat by more than 50 ps (setup,
+hold or latest output lower, earliest output higher). It failed on all 342 figures with the
+slow and fast views swapped, and on a missing log.
+
+Results
+-------
+
+The check passed. Worst difference, model less flat, in ps, over the ports of each class:
+
+================  ======  =====  ====  =============  ===============
+ports             corner  setup  hold  latest output  earliest output
+================  ======  =====  ====  =============  ===============
+spectrum          slow        0     0             +8               -2
+reports           slow       -1    +1             +8               -2
+ring              slow       -1    +1             +4               +1
+test and reset    slow       +6    -3            +19              +10
+spectrum          fast        0     0             +3               -1
+reports           fast        0     0             +3               -1
+ring              fast        0     0             +2               -1
+test and reset    fast       +1    -1             +6               -3
+================  ======  =====  ====  =============  ===============
+
+Every figure counts from the clock's edge at the top's clock port. At the slow corner the
+spectrum and report inputs need a setup of -2.52 to -1.37 ns and a hold of 2.70 to 3.20 ns, and
+their outputs switch 4.93 to 5.67 ns after the edge, because their registers sit behind more
+than 3 ns of clock tree. The SDC's port budgets count instead from the registers' mean clock
+arrival, so at chip level the block's insertion delay (below) is balanced against the clock of
+its neighbours.
+
+The largest difference is the latest output of ``scan_out[4]`` at the slow corner, 6.350 ns in
+the model against 6.332 ns flat, on the pessimistic side. The model gives each
+output as its driver's delay table over the load, where flat timing sees the routed net; we
+did not trace the picoseconds further. The kindest model figure is the hold of ``core_rst_n``
+at the slow corner, 3 ps under flat.
+
+Clock insertion delay, in ns:
+
+======  ========  ===============  ===============
+corner  clock     flat (min, max)  model (min, max)
+======  ========  ===============  ===============
+slow    core_clk  3.325, 4.464     3.500, 4.251
+slow    ring_clk  1.192, 1.403     1.256, 1.337
+fast    core_clk  1.355, 1.760     1.427, 1.676
+fast    ring_clk  0.498, 0.580     0.524, 0.552
+======  ========  ===============  ===============
+
+Flat is the earliest and latest arrival at the registers of every level, lanes included, and
+the model gives its clock tree delays at zero clock slew. Every flat figure is the model's times
+0.95 (min) or 1.05 (max) to within 1 ps, so the model's tree delays are written without the
+SDC's 5% derates and agree once these are applied.
+
+Not compared
+------------
+
+- The shift mode, since the Liberty describes the functional mode only. There ``scan_en`` and
+  ``test_mode`` are held by case analysis and carry no arc.
+- The typical view, for which no corner of flat timing exists.
+- Other input slews and output loads than zero and the SDC's 10 fF.
+- Paths from a port to registers of the other clock. The router warns that the model leaves
+  out exceptions with ``-through`` or ``-to``, and the top's SDC bounds the clock crossings
+  with such exceptions.
+
+The four sessions took 343 s together at four threads (flat slow 294 s and 2.4 GB); the
+model sessions take about a second each.
