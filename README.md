@@ -89,6 +89,27 @@ named in tools/README.rst, with OpenROAD, Verilator, KLayout, Python 3 with nump
 SG13G2 and sky130 kits in $PDK_ROOT. CI runs `.ci/run`, which installs missing packages and
 calls `make ci`.
 
+## Views
+
+`make handoff` writes the hand-off views of both levels into build/handoff/prach_lane and
+build/handoff/shorebird_prach. It takes everything from each level's final database, and
+builds the final databases first where they are missing. The lane's LEF and Liberty are the
+views that the top was built and signed off with.
+
+| view | files | contents |
+|---|---|---|
+| layout | `LEVEL.gds` | the level's GDS, cells and SRAMs merged in, and the lane's layout placed four times at the top |
+| abstract | `LEVEL.lef` | pins with their layers, obstructions per layer, supply pins |
+| timing | `LEVEL_slow.lib`, `LEVEL_typ.lib`, `LEVEL_fast.lib` | port setup and hold, clock to output, clock insertion delay and pin capacitance, functional mode |
+| netlist | `LEVEL.v`, `LEVEL_pwr.v` | the final netlist, and a copy with supply connections for chip-level LVS |
+| parasitics | `LEVEL_slow.spef`, `LEVEL_fast.spef` | the final extraction with capacitance scaled by 1.12 and 0.88, as sign-off scales it |
+| constraints | `LEVEL_func.sdc`, `LEVEL_shift.sdc` | the committed SDC as evaluated in each mode on the final layout |
+
+Each Liberty corner is written in a session of its own, from the SDC without its
+`set_driving_cell` lines. `make handoff` also checks the top's GDS (tests/checks/handoff_gds.py).
+`make handoff-liberty-check` compares the top's Liberty with flat timing of the same ports
+(runs/handoff_liberty.rst).
+
 ## Contents
 
 rtl/ (IHP and sky130 wrappers in rtl/ihp, rtl/sky130), tb/, model/, tests/ (cases, unit tests,
