@@ -2,16 +2,88 @@ Shorebird-PRACH integration notes
 =================================
 
 Shorebird-PRACH is delivered as one hard macro, ``shorebird_prach``, for IHP SG13G2. It contains
-four instances of the hardened partition ``prach_lane`` and 28 SRAM macros. The ports and their
-behaviour are specified in the Shorebird-PRACH interface document, and the floorplan, clocking
-and budgets in the Shorebird-PRACH block plan. These notes cover what chip integration has to
-provide and what it receives.
+four instances of the hardened partition ``prach_lane`` and 28 SRAM macros, four in the top's
+spine and six in each lane. The ports and their behaviour are specified in the Shorebird-PRACH
+interface document, and the floorplan, the clocking and the derivation of the budgets in the
+Shorebird-PRACH block plan.
 
-The outline is not final. It was planned at 3,025 x 2,260 um (6.84 mm2), but the lane's cells
-do not fit the planned lane. Trial placement needs a die of about 4,325 x 2,260 um (9.8 mm2),
-which is over the specification's 7 mm2 (Shorebird-PRACH block plan, section Sizing). Until the
-lane is made smaller, the outline, the pin positions and the strap offsets follow from the lane
-width that the floorplan derives.
+Outline
+-------
+
+The lanes sit in two rows, lanes 0 and 1 in the north and lanes 2 and 3 in the south, with a
+25 um channel between the columns. The spine runs between the rows from the west edge to the
+east edge. A lane is 1,030 um high, which its SRAM stack sets, and its width follows from its
+cell area at the specification's 66% utilization. The spine is 350 um high, set by the routing
+strip under the spectrum buffer SRAMs. With a lane width of 2,220 um @@FINAL@@ the die is
+4,465 x 2,410 um (10.76 mm2) @@FINAL@@, which is over the specification's 7 mm2. The miss is
+open (section Open items).
+
+Coordinates below are in um from the die's lower-left corner.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 44 16 30
+
+   * - Edge
+     - Ports
+     - Layers
+     - Position
+   * - west
+     - ``spec_valid``, ``spec_ready``, ``spec_data[63:0]``, ``spec_last``, ``spec_first``
+     - Metal3, Metal5
+     - on the spine, 10 um inside its north and south edges (y = 1,040 to 1,370) @@FINAL@@
+   * - east
+     - ``rpt_valid``, ``rpt_ready``, ``rpt_data[63:0]``
+     - Metal3, Metal5
+     - as on the west edge
+   * - north
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in[7:0]``, ``ring_shift``, ``ring_capture``,
+       ``ring_update``, ``ring_out[7:0]``, ``core_clk``, ``core_rst_n``, ``scan_en``,
+       ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - Metal2, Metal4
+     - over the channel between lanes 0 and 1 (x = 2,221 to 2,244) @@FINAL@@
+   * - south
+     - none
+     -
+     -
+
+The exact pin shapes are in the LEF.
+
+``VDD`` and ``VSS`` are the block's TopMetal2 straps. They are 4 um wide and run east to west
+across the whole die, lanes included. One VDD and one VSS strap repeat every 40 um with 10 um
+between them, and each strap is a pin to which the chip grid connects. Below them the top's
+TopMetal1 straps and the lanes' TopMetal1 pins carry the supply into the lanes, so no lane has a
+supply connection of its own at the chip level.
+
+Keep-outs and routing over the block
+------------------------------------
+
+The block routes its signals on Metal1 to TopMetal1 and uses TopMetal2 for its supply straps. Its
+abstract blocks every layer that it uses over the whole outline, pins aside, so the outline is a
+keep-out for chip signals on all layers. Over the block TopMetal2 carries power only, and that
+power is the block's straps.
+
+The kit's TM2.bR rule asks for 5 um between TopMetal2 lines where one is wider than 5 um and they
+run side by side for over 50 um. Our straps are 4 um wide, so the rule does not apply among
+them, and our TM2.bR check found no TopMetal2 shape on the top's GDS wider than 4.00 um. A chip
+strap wider than 5 um that runs beside one of the block's straps, at the block's edge or across
+it, must still keep 5 um from it.
+
+Power
+-----
+
+The specification allows a static IR drop of 3% per rail. Since the drops of the levels add, we
+share it out as 1.0% in the top, from its TopMetal2 pins to the lanes' pins and its own cells,
+and 2.0% in each lane, from its TopMetal1 pins to its cells. Sign-off measures each level with
+ideal supplies at its pins and holds it to its share, and both levels passed. Any drop in the
+chip grid up to the TopMetal2 pins comes on top of the 3% and is the chip's to budget.
+
+Sign-off estimates 441 mW @@FINAL@@ for the whole block, lanes included, from the testbench's
+activity and without glitch power. The rows are filled with plain filler cells. Decap cells are
+left out because they break the kit's rule M1.b, so the block contains none.
 
 Clocks
 ------
@@ -32,68 +104,130 @@ Clocks
      - the host's ring controller
      - asynchronous to ``core_clk``, crossed inside the block
 
-The port budgets count from the mean arrival of ``core_clk`` at the block's registers. The
-spectrum interface takes 2.9 ns outside the block in each direction, the report interface 3.6 ns
-and the ring 16 ns. The chip's tree must deliver ``core_clk`` to the FFT block, the MAC scheduler
-and this block's pin balanced against the block's insertion delay.
+The port budgets count from the mean arrival of each clock at the block's registers, not from
+its pin. ``core_clk`` reaches the registers of the top and the lanes 3.325 to 4.464 ns @@FINAL@@
+after the pin at the slow corner and 1.355 to 1.760 ns @@FINAL@@ at the fast corner (flat
+timing with the 5% derates, runs/handoff_liberty.rst). The Liberty views give the same tree
+delays without the derates. The chip's tree must deliver ``core_clk`` to this block's pin early
+by the block's mean insertion delay, so that the mean arrival at the block's registers lines up
+with the clock of the FFT block and the MAC scheduler. Sign-off holds the registers on port
+paths close to that mean at each corner, and its clock check passed at both levels.
+``ring_clk`` drives a small separate tree, whose delays are in the Liberty views.
 
-In ``shift`` mode the tester drives both clocks at 40 ns (25 MHz).
+In ``shift`` mode the tester drives both clocks at 40 ns (25 MHz), as section Scan describes.
 
-Reset sequencing
-----------------
+Port budgets
+------------
 
-Both resets are active low, asserted asynchronously and released inside the block through a
-synchronizer. Both clocks must run while either reset is asserted and for two cycles of its own
-clock after its release, because the minimum lengths rely on the other domain's synchronizers.
-
-* Each reset is held low for its minimum length (Shorebird-PRACH interface, section Resets).
-* At power-up, assert both, release them in either order, then load a configuration through the
-  ring. ``spec_ready`` stays low until that configuration is current, so the FFT block can start
-  sending at any time.
-* A core reset alone clears the datapath and restores the last accepted configuration from the
-  ring by itself. Reports not yet transferred are lost, and occasion numbers start at 0 again.
-* A ring reset alone leaves the datapath running with its configuration, but invalidates the
-  ring's held configuration. The host must load a configuration again before a later core reset,
-  or the core will wait without one.
-
-Pins
-----
+Each budget is the time that the chip takes outside the block, counted from the mean arrival of
+the port's clock at the block's registers. An input must be stable at its pin no later than the
+budget after that arrival, and an output is stable at its pin by the period less the budget.
+The minimum delay is 0 on every port, so an input must not change before the arrival, and no
+output changes before it. The constraints assume inputs driven by ``sg13g2_buf_2`` and 10 fF
+on every output.
 
 .. list-table::
    :header-rows: 1
+   :widths: 44 10 14 16 16
 
    * - Ports
-     - Edge
-     - Position
-   * - ``spec_valid``, ``spec_ready``, ``spec_data[63:0]``, ``spec_last``, ``spec_first``
-     - west
-     - on the spine, 10 um inside its north and south edges
-   * - ``rpt_valid``, ``rpt_ready``, ``rpt_data[63:0]``
-     - east
-     - on the spine, as on the west edge
-   * - ``ring_*``, ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``,
-       ``scan_out[7:0]``
-     - north
-     - over the 25 um channel between the north lanes
+     - Direction
+     - Clock
+     - ``func`` (ns)
+     - ``shift`` (ns)
+   * - ``spec_valid``, ``spec_data``, ``spec_last``, ``spec_first``
+     - in
+     - ``core_clk``
+     - 2.9
+     - 16
+   * - ``spec_ready``
+     - out
+     - ``core_clk``
+     - 2.9
+     - 16
+   * - ``rpt_ready``
+     - in
+     - ``core_clk``
+     - 3.6
+     - 16
+   * - ``rpt_valid``, ``rpt_data``
+     - out
+     - ``core_clk``
+     - 3.6
+     - 16
+   * - ``core_rst_n``, ``scan_in[6:0]``
+     - in
+     - ``core_clk``
+     - 2.6
+     - 16
+   * - ``scan_out[7:0]``
+     - out
+     - ``core_clk``
+     - 2.6
+     - 16
+   * - ``ring_rst_n``, ``ring_in``, ``ring_shift``, ``ring_capture``, ``ring_update``,
+       ``scan_in[7]``
+     - in
+     - ``ring_clk``
+     - 16
+     - 16
+   * - ``ring_out``
+     - out
+     - ``ring_clk``
+     - 16
+     - 16
+   * - ``scan_en``, ``test_mode``
+     - in
+     - static
+     - held at 0
+     - held at 1
 
-Pins on the west and east edges are on Metal3 and Metal5, and pins on the north edge on Metal2
-and Metal4. The block uses every layer up to TopMetal1 for signals and TopMetal2 for its supply
-straps, so the chip routes no signals over it.
+The spectrum and report budgets are the specification's input and output delays, applied to
+both directions of each interface, and the ring's is the specification's 16 ns. The other ports
+get 40% of the period, and so does each port in ``shift``, where both clocks are 40 ns. The
+clock crossings between ``core_clk`` and ``ring_clk`` lie inside the block and are bounded by
+``set_max_delay`` exceptions, which the handed-off SDC keeps.
 
-Power
------
+Resets
+------
 
-The block's supply pins are its TopMetal2 straps (VDD and VSS, 4 um wide, 40 um pitch, 10 um
-apart), which cross the whole outline, lanes included. The chip grid connects to them. Below
-them the top's TopMetal1 straps and the lanes' TopMetal1 pins carry the supply into the lanes,
-and no lane has a supply connection of its own at the chip level.
+Both resets are active low. Each is asserted asynchronously and released through a two-flop
+synchronizer in its own domain, at the second rising edge of its clock after the pin rises.
+``core_rst_n`` must be low for at least 160 ns and ``ring_rst_n`` for at least 80 ns. When both
+are low together, each must meet its own minimum, and they may be released in either order.
+Both clocks must run while either reset is low, because the minimum lengths rely on the other
+domain's synchronizers, and each clock must run for two cycles after its own reset is released.
 
-The block meets the specification's 3% static IR drop per rail from its TopMetal2 pins down to
-every cell (1.0% in the top and 2.0% in a lane). Any drop in the chip grid up to those pins comes
-on top of it.
+* At power-up, assert both resets, release them, then load a configuration through the ring.
+  ``spec_ready`` stays low until that configuration is current, at most 3,367 core cycles after
+  the ``ring_clk`` edge that sampled ``ring_update``, so the FFT block can start sending at any
+  time.
+* Ring operations sampled at the two ``ring_clk`` edges of the release are dropped, and the first
+  one can be carried out at the third.
+* A core reset alone clears the datapath. Reports not yet transferred are lost, and occasion
+  numbers start at 0 again. Where the ring still holds a valid configuration, the core takes it
+  again by itself, and ``spec_ready`` rises once its roots are derived.
+* A ring reset alone leaves the datapath running with its configuration but invalidates the
+  configuration that the ring holds. The host must load a configuration again before a later
+  core reset, or the core will wait without one.
 
-The straps are under 5 um wide, so the kit's TM2.bR spacing rule does not apply to them. Chip
-straps placed next to them must still keep the rule where either line is 5 um or wider.
+What each reset clears and what the host sees is in the Shorebird-PRACH interface, section
+Resets.
+
+Streams
+-------
+
+The FFT block must drive ``spec_first`` high on beat 0 of the first spectrum of every occasion and
+only there, and ``spec_last`` high on beat 511 of every spectrum. The block counts an occasion's
+spectra from the marker, so a lost beat or a reset does not move later occasion boundaries. After
+a core reset the block discards beats until the next marked beat. The framing rules and their
+error counts are in the Shorebird-PRACH interface, section Spectrum stream.
+
+The block sustains one spectrum beat every two cycles in 4-root mode and one every four cycles in
+8-root mode. ``rpt_ready`` may be held low for any length of time. No report is dropped, and the
+back-pressure reaches ``spec_ready``. Note that an occasion that is completed with zero spectra
+after an early marker holds ``spec_ready`` low for up to 31 x 2,048 cycles in 8-root mode (design
+review, case MR-3).
 
 Scan
 ----
@@ -115,37 +249,157 @@ Scan
      - both 40 ns
 
 There are eight chains, from ``scan_in[i]`` to ``scan_out[i]``. Chain i runs through the top's
-segment i and then through chain i of lanes 0, 1, 2 and 3. Chain 7 begins with the ``ring_clk``
-flops, followed by a lockup latch, so ``scan_in[7]`` is timed with ``ring_clk`` and every other
-scan port with ``core_clk``. Each lane's scan inputs pass through an AND gate with the scan
-enable that the lane receives, so that in functional mode the lanes see the 0 that the RTL
-ties to them. ``test_mode`` bypasses the reset synchronizers, so the reset pins
-control every reset during test. Both test controls are static within a mode. Only ``func`` and
-``shift`` are constrained.
+segment i and then through chain i of lanes 0, 1, 2 and 3. A lane's chains hold 1,092 to 1,093
+flops @@FINAL@@, and the longest chain of the block, lanes included, holds 5,451 flops @@FINAL@@.
+Chain 7 begins with the ``ring_clk`` flops, followed by the block's one lockup latch, which is
+open while ``ring_clk`` is low. ``scan_in[7]`` is therefore timed with ``ring_clk`` and every other
+scan port with ``core_clk``.
+
+While shifting, the tester drives ``core_clk`` and ``ring_clk`` together from one 40 ns clock, as
+our scan shift simulation does, and holds both resets high. ``test_mode`` bypasses the reset
+synchronizers, so the reset pins reach every reset flop directly during test. ``scan_en`` is
+also the test enable of every clock gate, so every gated flop shifts. Each lane's scan inputs
+pass through an AND gate with the scan enable that the lane receives, so that in functional mode
+the lanes see the 0 that the RTL ties to them. Both test controls are static within a mode. Only
+``func`` and ``shift`` are constrained, and a capture mode was not timed.
 
 Hand-off views
 --------------
 
-Each level, ``shorebird_prach`` and ``prach_lane``, is handed off with the following views.
+``make handoff`` writes the views of both levels into ``build/handoff/shorebird_prach`` and
+``build/handoff/prach_lane``. It takes everything from each level's final database and builds
+the final databases first where they are missing. The chip needs the top's views. The top's
+netlist instantiates ``prach_lane``, so chip-level LVS and flat timing read the lane's netlist and
+SPEF as well. The lane's LEF and Liberty are the views with which the top was built and signed
+off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - the layout, with the cells and SRAMs merged in, and at the top the lane's layout placed
+       four times
+   * - ``LEVEL.lef``
+     - the abstract, with pins and their layers, obstructions per layer and the supply pins
+       (TopMetal2 at the top, TopMetal1 in the lane)
+   * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - timing models at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C, functional mode only, with
+       port setup and hold, clock to output, clock tree delays and pin capacitance
+   * - ``LEVEL.v``
+     - the final netlist, after scan insertion, as placed and routed
+   * - ``LEVEL_pwr.v``
+     - the same netlist with supply connections, for chip-level LVS
+   * - ``LEVEL_slow.spef``, ``LEVEL_fast.spef``
+     - the final extraction, with capacitance scaled by 1.12 and 0.88 as sign-off scales it
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the committed SDC as evaluated in each mode on the final layout, with the port delays
+       referred to the registers' mean clock arrival
+
+Each Liberty corner of the top is written in a session of its own from the SDC without its
+``set_driving_cell`` lines. ``make handoff`` also fails unless the top's GDS has one top cell,
+the lane's layout placed four times and every cell and SRAM layout merged in.
+
+We compared the top's slow and fast Liberty views with flat timing of the top and its four lanes
+under the same constraints (``make handoff-liberty-check``, runs/handoff_liberty.rst). The check
+takes setup and hold at the 89 inputs and the earliest and latest clock to output at the 82
+outputs, 342 figures per corner, each counted from the clock's edge at the block's pin. It fails
+where the model is kinder than flat timing by more than 50 ps or where a figure is missing from
+one view. It passed. The model stayed within 19 ps @@FINAL@@ of flat timing at every port, and
+where it was kinder, by at most 3 ps @@FINAL@@ (hold of ``core_rst_n`` at the slow corner). The
+check does not cover the ``shift`` mode, the typical view, input slews and output loads other
+than zero and 10 fF, or paths from a port to registers of the other clock. The model leaves out
+exceptions with ``-through`` or ``-to``, which the top's SDC uses to bound its clock crossings.
+
+Checks and results
+------------------
+
+The table gives what ran at each level in the whole sign-off runs of ``make signoff`` on a clean
+checkout of commit 3d1f55b @@FINAL@@.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Contents
-   * - GDS
-     - the layout, with the lanes and the SRAM macros merged in
-   * - LEF
-     - the abstract, with pins, obstructions and the TopMetal2 (top) or TopMetal1 (lane) supply
-       pins
-   * - Liberty
-     - one timing model per corner (slow 1.08 V 125 C, fast 1.32 V -40 C)
-   * - netlist
-     - the Verilog netlist after scan insertion, as placed and routed
-   * - SPEF
-     - the parasitics extracted from the routed layout
-   * - SDC
-     - one per mode, ``func`` and ``shift``
+   * - Check
+     - ``prach_lane``
+     - ``shorebird_prach``
+   * - whole sign-off run
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - DRC, the kit's main rules
+     - pass, with the SRAMs as black boxes
+     - pass, with the lanes and the SRAMs as black boxes
+   * - DRC, the kit's extra rules
+     - pass
+     - not run
+   * - DRC, the kit's density rules
+     - not run
+     - not run
+   * - LVS
+     - pass, with the SRAMs as black boxes
+     - pass, with the lanes and the SRAMs as black boxes
+   * - antennas
+     - pass
+     - pass
+   * - static IR drop
+     - within 2.0%
+     - within 1.0%
+   * - TopMetal2 spacing (TM2.bR), own check
+     - no TopMetal2
+     - pass
+
+The lanes in the top's GDS are the lane's GDS, which the lane's run checked, and the SRAMs are
+the kit's. The top's run leaves the kit's extra rules out (``decks`` in
+signoff/shorebird_prach.toml), because they run for over an hour on one core at this size. The
+extra rules are run once on the top's final GDS outside sign-off, and the result is recorded
+with the final runs. @@FINAL@@
+
+The block's GDS holds no metal fill. Metal fill and the density rules are left to the chip, since
+the density rules were run as a check at neither level.
+
+Both runs above came before the specification's die-area goal joined the limits. The top
+misses that goal, and our utilization check misses on the spine, so the block is not signed
+off.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 12 48
+
+   * - Item
+     - Figure
+     - Target
+     - Cause and listing
+   * - die area
+     - 10.76 mm2 @@FINAL@@
+     - 7 mm2
+     - The lane's cells take 1.10 mm2, and 66% utilization sets its outline
+       (``shorebird_prach:goals:die_area_um2`` in signoff/pending).
+   * - spine utilization
+     - 50.5% @@FINAL@@
+     - 66%
+     - The spine's height is set by the routing strip under the buffer SRAMs, since a 260 um
+       spine overflowed 1,062 gcells in global routing (``spine_utilization`` in
+       signoff/pending).
+   * - DRC density rules
+     - not run
+     -
+     - Left to the chip (section Checks and results).
+   * - DRC extra rules at the top
+     - not run in sign-off
+     -
+     - Run time (section Checks and results).
+   * - the kit's stricter antenna deck
+     - no violation in one probe run
+     -
+     - The probe ran on an earlier layout of the top and its exit status was not kept, so it is
+       not claimed as a pass (runs/own_checks.rst).
+
+The README lists the other weaknesses that stay.
 
 sky130 reference
 ----------------
