@@ -19,7 +19,32 @@ proc place_fixed {inst x y orient} {
   $inst setPlacementStatus FIRM
 }
 
-# Standard-cell area of the netlist in um2, every flop counted as the scan twin that replaces it.
+# Place of a flop in a shift-register line that the block stitches as scan segments, as
+# {line bit tap}, or empty. block_scan_segments holds patterns of the lines' register arrays,
+# whose flops are named ARRAY[tap][bit].
+proc segment_tap {inst} {
+  if {![info exists ::block_scan_segments]} {
+    return {}
+  }
+  set name [string map {\\ {}} [$inst getName]]
+  if {![regexp {^(.*)\[([0-9]+)\]\[([0-9]+)\](\$.*)?$} $name -> line tap bit]} {
+    return {}
+  }
+  foreach pattern $::block_scan_segments {
+    if {[string match $pattern $line]} {
+      return [list $line $bit $tap]
+    }
+  }
+  return {}
+}
+
+# Taps after the first of a segment line shift through D and stay plain flops.
+proc keeps_plain_flop {inst} {
+  set place [segment_tap $inst]
+  return [expr {[llength $place] && [lindex $place 2] > 0}]
+}
+
+# Standard-cell area of the netlist in um2, every flop that the scan swap replaces counted as its twin.
 proc netlist_cell_area {} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -29,7 +54,7 @@ proc netlist_cell_area {} {
     if {![$master isCore]} {
       continue
     }
-    if {[regexp {^sg13g2_dfrbp(q?)_([0-9]+)$} [$master getName] -> q_only size]} {
+    if {[regexp {^sg13g2_dfrbp(q?)_([0-9]+)$} [$master getName] -> q_only size] && ![keeps_plain_flop $inst]} {
       set master [$db findMaster sg13g2_sdfrbp${q_only}_$size]
     }
     set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]

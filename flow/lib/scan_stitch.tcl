@@ -2,8 +2,9 @@
 # Runs after a first global placement, so that each chain follows the flops' places. Expects
 # block_scan_chains, block_scan_clocks (clocks in chain order, the first one's flops spread over
 # every chain and each further clock's flops leading the last chain), block_scan_band (height of
-# the snake's bands), block_scan_sync_first (name patterns of synchronizer first stages) and
-# block_scan_lanes (lane master, or empty) from the block's setup.tcl.
+# the snake's bands), block_scan_sync_first (name patterns of synchronizer first stages),
+# block_scan_lanes (lane master, or empty) and optionally block_scan_segments from the block's
+# setup.tcl.
 source $flow_root/flow/lib/floorplan.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -95,18 +96,112 @@ foreach clock $block_scan_clocks {
   dict set domains $clock [snake_order $insts $block_scan_band]
 }
 
+# SEGMENTS
+# Each bit of a shift-register line in block_scan_segments enters its chain at the first tap,
+# a scan flop, and leaves it at the last; the plain taps between shift through D. Elsewhere
+# a flop is a segment of its own.
+set lines {}
+foreach inst [$block getInsts] {
+  set place [segment_tap $inst]
+  if {[llength $place]} {
+    lassign $place line bit tap
+    dict set lines [list $line $bit] $tap $inst
+  }
+}
+set segment_tails {}
+set segment_lengths {}
+dict for {line taps} $lines {
+  set depth [dict size $taps]
+  set previous ""
+  for {set tap 0} {$tap < $depth} {incr tap} {
+    if {![dict exists $taps $tap]} {
+      error "scan stitch: [join $line { bit }] has no tap $tap"
+    }
+    set inst [dict get $taps $tap]
+    set is_scan [string match sg13g2_sdf* [[$inst getMaster] getName]]
+    if {$is_scan != ($tap == 0)} {
+      error "scan stitch: [$inst getName] is [expr {$is_scan ? {} : {not }}]a scan flop"
+    }
+    if {$tap > 0 && [[$inst findITerm D] getNet] ne [[$previous findITerm Q] getNet]} {
+      error "scan stitch: [$inst getName] does not read [$previous getName]"
+    }
+    set previous $inst
+  }
+  if {$depth > 1} {
+    dict set segment_tails [dict get $taps 0] $previous
+    dict set segment_lengths [dict get $taps 0] $depth
+  }
+}
+
+proc segment_tail {flop} {
+  if {[dict exists $::segment_tails $flop]} {
+    return [dict get $::segment_tails $flop]
+  }
+  return $flop
+}
+
+proc segment_length {flop} {
+  if {[dict exists $::segment_lengths $flop]} {
+    return [dict get $::segment_lengths $flop]
+  }
+  return 1
+}
+
 # CHAINS
-# The first clock's flops are cut into equal runs of the snake. A chain never ends on a
-# synchronizer's first stage, which would then drive a port or another clock's flop: such a
-# flop trades places with the one before it.
+# The first clock's segments are cut into runs of the snake with equal flop counts. A segment
+# that would overrun a cut waits while the single flops after it fill the chain, and then opens
+# the next one; any still waiting at the snake's end go to the chain in which their middle
+# falls. A chain never ends on a synchronizer's first stage, which would then drive a port or
+# another clock's flop: such a flop trades places with the segment before it.
 set main_clock [lindex $block_scan_clocks 0]
 set main_flops [dict get $domains $main_clock]
-set count [llength $main_flops]
+set count 0
+foreach flop $main_flops {
+  incr count [segment_length $flop]
+}
+
+proc chain_end {chain} {
+  return [expr {($chain + 1) * $::count / $::block_scan_chains}]
+}
+
+set last_chain [expr {$block_scan_chains - 1}]
+set runs [lrepeat $block_scan_chains {}]
+set chain 0
+set position 0
+set waiting {}
+foreach flop $main_flops {
+  set length [segment_length $flop]
+  if {$chain < $last_chain && $length > 1 && $position + $length > [chain_end $chain]} {
+    lappend waiting $flop
+    continue
+  }
+  lset runs $chain end+1 $flop
+  incr position $length
+  while {$chain < $last_chain && $position >= [chain_end $chain]} {
+    incr chain
+    set ready $waiting
+    set waiting {}
+    foreach segment $ready {
+      if {$chain < $last_chain && $position + [segment_length $segment] > [chain_end $chain]} {
+        lappend waiting $segment
+      } else {
+        lset runs $chain end+1 $segment
+        incr position [segment_length $segment]
+      }
+    }
+  }
+}
+foreach flop $waiting {
+  set middle [expr {$position + ([segment_length $flop] - 1) / 2}]
+  while {$chain < $last_chain && $middle >= [chain_end $chain]} {
+    incr chain
+  }
+  lset runs $chain end+1 $flop
+  incr position [segment_length $flop]
+}
 set chains {}
-for {set chain 0} {$chain < $block_scan_chains} {incr chain} {
-  set first [expr {$chain * $count / $block_scan_chains}]
-  set last [expr {($chain + 1) * $count / $block_scan_chains - 1}]
-  lappend chains [list [list $main_clock [lrange $main_flops $first $last]]]
+foreach run $runs {
+  lappend chains [list [list $main_clock $run]]
 }
 foreach clock [lrange $block_scan_clocks 1 end] {
   set segment [list $clock [dict get $domains $clock]]
@@ -117,6 +212,7 @@ set tie_high [$db findMaster sg13g2_tiehi]
 set latch_master [$db findMaster sg13g2_dllrq_1]
 set latches 0
 set chain_lengths {}
+set segments 0
 
 for {set chain 0} {$chain < $block_scan_chains} {incr chain} {
   set port [$block findBTerm "scan_in\[$chain\]"]
@@ -154,9 +250,12 @@ for {set chain 0} {$chain < $block_scan_chains} {incr chain} {
     }
     foreach flop $flops {
       connect_input [$flop findITerm SCD] $net
-      set net [scan_output_net $flop]
-      set previous_flop $flop
-      incr length
+      set previous_flop [segment_tail $flop]
+      set net [scan_output_net $previous_flop]
+      incr length [segment_length $flop]
+      if {$previous_flop ne $flop} {
+        incr segments
+      }
     }
     set previous_clock $clock
   }
@@ -177,4 +276,8 @@ for {set chain 0} {$chain < $block_scan_chains} {incr chain} {
   $port connect $net
   lappend chain_lengths $length
 }
-puts "scan stitch: $block_scan_chains chains of [join $chain_lengths {, }] flops, $latches lockup latches"
+if {$segments != [dict size $segment_tails]} {
+  error "scan stitch: $segments of [dict size $segment_tails] shift-register segments on the chains"
+}
+puts "scan stitch: $block_scan_chains chains of [join $chain_lengths {, }] flops, $latches lockup latches,\
+  $segments shift-register segments"

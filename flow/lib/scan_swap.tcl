@@ -1,15 +1,23 @@
 # SCAN SWAP
 # The router has no scan insertion, so every flop is replaced here by its scan twin, with the
 # same pins and the scan enable on SCE. Until the chains are stitched each SCD reads the flop's
-# own output, which keeps the shift path timed and the flop's state in shift.
+# own output, which keeps the shift path timed and the flop's state in shift. The taps after
+# the first of the shift-register lines in block_scan_segments stay plain, because in shift
+# they already take the tap before them (flow/lib/floorplan.tcl, segment_tap).
+source $flow_root/flow/lib/floorplan.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable_net [[$block findBTerm scan_en] getNet]
 set swapped 0
+set kept 0
 
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![regexp {^sg13g2_dfrbp(q?)_([0-9]+)$} $master_name -> q_only size]} {
+    continue
+  }
+  if {[keeps_plain_flop $inst]} {
+    incr kept
     continue
   }
   set scan_master [$db findMaster sg13g2_sdfrbp${q_only}_$size]
@@ -48,4 +56,4 @@ foreach inst [$block getInsts] {
   }
   incr swapped
 }
-puts "scan swap: $swapped flops"
+puts "scan swap: $swapped flops, $kept shift-register taps kept plain"

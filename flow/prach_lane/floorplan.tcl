@@ -1,5 +1,5 @@
 # OUTLINE
-# The rows must hold the synthesized cells, each flop counted as its scan twin, at the
+# The rows must hold the synthesized cells, each swapped flop counted as its scan twin, at the
 # specification's utilization. The SRAM stack with its halo takes a column of the full core
 # height, except the rows in its three pin channels, and the logic area beside it grows with
 # the width.

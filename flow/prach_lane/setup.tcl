@@ -53,6 +53,8 @@ set block_scan_clocks core_clk
 set block_scan_band 40.0
 set block_scan_sync_first {*.meta* *.stage1*}
 set block_scan_lanes {}
+# Each bit of the IFFT's flop delay lines is one chain segment from its first tap to its last.
+set block_scan_segments {*.u_delay.g_flops.u_line.taps}
 
 # PLACEMENT
 set block_signal_layers Metal1-Metal5
