@@ -324,6 +324,8 @@ def trace_chains(level, components, macros, nets, pin_names):
         master = components[inst]["master"]
         if master.startswith("sg13g2_sdf"):
             return "flop"
+        if master.startswith("sg13g2_dfrbp"):
+            return "plain"
         if master.startswith("sg13g2_dllr") and unescape(inst).startswith("scan_lockup"):
             return "lockup"
         if re.match(r"sg13g2_(buf|inv|dlygate|dlyb)", master):
@@ -341,7 +343,8 @@ def trace_chains(level, components, macros, nets, pin_names):
         return drives.get((inst, outputs[0])) if len(outputs) == 1 else None
 
     # The chain elements that a net reaches, through buffers, inverters and, on their data
-    # input, the gates in front of the lanes' scan inputs.
+    # input, the gates in front of the lanes' scan inputs. A plain flop is reached on D, as a
+    # tap of a shift-register segment.
     def next_elements(net, current):
         found = []
         seen = set()
@@ -358,6 +361,8 @@ def trace_chains(level, components, macros, nets, pin_names):
                     continue
                 what = kind(inst)
                 if what == "flop" and pin == "SCD" and inst != current:
+                    found.append(("flop", inst))
+                elif what == "plain" and pin == "D" and inst != current:
                     found.append(("flop", inst))
                 elif what == "lockup" and pin == "D":
                     found.append(("lockup", inst))
@@ -408,7 +413,7 @@ def trace_chains(level, components, macros, nets, pin_names):
                 net = drives.get((lane, pin.replace("scan_in", "scan_out")))
                 last_flop = None
         chains.append(chain)
-    flops = [name for name in components if kind(name) == "flop"]
+    flops = [name for name in components if kind(name) in ("flop", "plain")]
     return chains, problems, flops, visited
 
 
@@ -609,13 +614,15 @@ def main():
             expected = [(f"u_lane{k}", f"scan_in[{chain['index']}]") for k in range(4)]
             if order != expected:
                 problems.append(f"chain {chain['index']} passes {order}")
+    # A plain flop passes only as a segment tap, on a chain.
     unchained = [f for f in flops if f not in on_chains]
+    taps = [f for f in flops if components[f]["master"].startswith("sg13g2_dfrbp") and f in on_chains]
     plain = [n for n, c in components.items() if re.match(r"sg13g2_(dfrbp|dfrbpq|sdfbbp|dllr)", c["master"])
-             and not unescape(n).startswith("scan_lockup")]
+             and not unescape(n).startswith("scan_lockup") and n not in on_chains]
     lengths = [c["flops"] for c in chains]
     check("scan chains", len(chains) == SCAN_CHAINS and not problems and not unchained and not plain,
-          f"{len(chains)} chains of {', '.join(map(str, lengths))} flops, {len(flops)} scan flops, "
-          f"{len(unchained)} off the chains, {len(plain)} flops without scan"
+          f"{len(chains)} chains of {', '.join(map(str, lengths))} flops, {len(flops)} flops of which {len(taps)} "
+          f"plain segment taps, {len(unchained)} off the chains, {len(plain)} flops without scan"
           + (f"; {'; '.join(problems[:3])}" if problems else ""))
 
     syncs = sync_instances()

@@ -30,7 +30,7 @@ def chain_lengths(level, def_file, lane_lef):
         if chain["end"] != f"scan_out[{chain['index']}]":
             raise floorplan.Failure(f"{def_file}: chain {chain['index']} ends at {chain['end']}")
     unchained = len(flops) - len(on_chains)
-    print(f"{level}: {len(flops)} scan flops, {unchained} off the chains, chains of "
+    print(f"{level}: {len(flops)} flops, {unchained} off the chains, chains of "
           f"{', '.join(str(c['flops']) for c in chains)}", file=sys.stderr)
     return chains
 
