@@ -10,8 +10,7 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $block_setup_margin
-repair_timing -hold -hold_margin $block_hold_margin
-repair_shift_hold
+repair_hold
 detailed_placement
 global_route -end_incremental
 set antenna_nets [fill_and_route $flow_results/final_drc.rpt $flow_results/final_antenna.rpt]

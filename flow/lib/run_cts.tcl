@@ -26,8 +26,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.0
-repair_timing -hold -hold_margin $block_hold_margin
-repair_shift_hold
+repair_hold
 detailed_placement
 check_placement -verbose
 

@@ -45,8 +45,7 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 0.0
-repair_timing -hold -hold_margin $block_hold_margin
-repair_shift_hold
+repair_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_file
 report_stage_timing groute global_routing

@@ -63,6 +63,7 @@ set block_density 0.70
 # CLOCK TREE AND REPAIR
 set block_setup_margin 0.25                          ;# on extracted wires, for sign-off's extraction
 set block_hold_margin 0.1
+set block_segment_hold_margin 0.03                   ;# delay-line taps, flow/lib/shift_hold.tcl
 
 # ROUTING
 # Fill without decap cells, which break the kit's rule M1.b.
