@@ -53,6 +53,8 @@ set block_scan_clocks core_clk
 set block_scan_band 40.0
 set block_scan_sync_first {*.meta* *.stage1*}
 set block_scan_lanes {}
+# Each bit of the IFFT's flop delay lines is one chain segment from its first tap to its last.
+set block_scan_segments {*.u_delay.g_flops.u_line.taps}
 
 # PLACEMENT
 set block_signal_layers Metal1-Metal5
@@ -61,6 +63,7 @@ set block_density 0.70
 # CLOCK TREE AND REPAIR
 set block_setup_margin 0.25                          ;# on extracted wires, for sign-off's extraction
 set block_hold_margin 0.1
+set block_segment_hold_margin 0.03                   ;# delay-line taps, flow/lib/shift_hold.tcl
 
 # ROUTING
 # Fill without decap cells, which break the kit's rule M1.b.
