@@ -347,7 +347,10 @@ There are two modes. In ``func`` both clocks run at their own rates with ``scan_
 ``test_mode`` low. In ``shift`` both clocks run at 40 ns (25 MHz) with ``scan_en`` and
 ``test_mode`` high. Both test controls are static within a mode.
 
-Every flop is a scan flop, and the chains are stitched after placement so that each follows the
+Every flop is a scan flop except the taps of the flop delay lines after their first. In shift
+a delay line's clock gate is open, so each bit of a line already shifts from tap to tap, and the
+line is stitched as one segment that enters at tap 0's scan input and leaves at its last tap
+(``runs/scan_segments.rst``). The chains are stitched after placement so that each follows the
 flops' places. Each lane has eight chains on ``core_clk``. The top has eight chains, and top chain
 i runs through the top's own segment i and then through lane chain i of lanes 0, 1, 2 and 3, so
 ``scan_in[i]`` and ``scan_out[i]`` of the top are the ends of one chain. The ring-domain flops
