@@ -4,7 +4,7 @@ source $flow_root/flow/lib/kit.tcl
 if {[info exists ::env(FLOW_TOOL_HOOKS)] && $::env(FLOW_TOOL_HOOKS) ne ""} {
   source $::env(FLOW_TOOL_HOOKS)
 }
-foreach name {tool_cts_options} {
+foreach name {tool_cts_options tool_final_opt_config} {
   if {![info exists $name]} {
     set $name {}
   }

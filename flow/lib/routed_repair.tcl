@@ -8,7 +8,10 @@
 extract_for_timing $flow_results/routed_repair.spef
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_wires
+if {$tool_final_opt_config ne ""} {
+  set_opt_config {*}$tool_final_opt_config
+}
 repair_timing -setup -setup_margin $block_setup_margin
 repair_hold
 detailed_placement

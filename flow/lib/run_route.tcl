@@ -43,7 +43,7 @@ if {$overflow_cells > 0} {
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_design
+repair_wires
 repair_timing -setup -setup_margin 0.0
 repair_hold
 detailed_placement

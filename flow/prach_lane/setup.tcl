@@ -61,6 +61,10 @@ set block_signal_layers Metal1-Metal5
 set block_density 0.70
 
 # CLOCK TREE AND REPAIR
+# Wires over 250 um get a buffer in every design repair. On the 1,960 um lane the repairs left
+# single gates driving 70 fF (about 400 um) into the stage-0 butterfly and the profile SRAMs'
+# data, 0.1 to 0.2 ns short at the final stage, where the repair found no step worth its area.
+set block_max_wire_length 250.0
 set block_setup_margin 0.25                          ;# on extracted wires, for sign-off's extraction
 set block_hold_margin 0.1
 set block_segment_hold_margin 0.03                   ;# delay-line taps, flow/lib/shift_hold.tcl
@@ -68,7 +72,8 @@ set block_segment_hold_margin 0.03                   ;# delay-line taps, flow/li
 # ROUTING
 # Fill without decap cells, which break the kit's rule M1.b.
 set block_fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
-# Metal1 to Metal5 keep 10% of their global-routing capacity for pin access. At 30% the
+# Metal1 to Metal5 keep 5% of their global-routing capacity for pin access. At 30% the
 # profile pair's pin channel overflowed, though its tracks were free, and at 15% the narrow
 # gaps between back-to-back SRAMs kept a track or two over. Detailed routing closed at both.
-set block_layer_adjustments {Metal1-Metal5 0.10}
+# At 10% the 1,960 um lane kept one gcell one track over at the profile pair's east corner.
+set block_layer_adjustments {Metal1-Metal5 0.05}
