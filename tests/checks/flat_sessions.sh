@@ -1,5 +1,5 @@
 #!/bin/sh
-# Usage: flat_sessions.sh OUT (writes OUT/MODE_CORNER.log)
+# Usage: flat_sessions.sh OUT (writes OUT/MODE_CORNER.log and OUT/lane_MODE_CORNER.log)
 # Needs FLAT_STA and FLAT_OPENROAD (commands), FLAT_IDEAL_CLOCKS, FLAT_TOP_NETLIST,
 # FLAT_LANE_NETLIST, FLAT_TOP_DEF, FLAT_LANE_DEF and FLAT_LANE_LEF; FLAT_TOP_SPEF_slow and the
 # like name SPEF files, and where they are empty each level's parasitics come from its DEF.
@@ -49,6 +49,23 @@ for corner in slow fast; do
   done
 done
 wait
-for log in "$out"/*_slow.log "$out"/*_fast.log; do
-  grep -q '^FLAT \(PASS\|FAIL\)' "$log" || echo "FAIL $(basename "$log" .log) ended without a verdict"
+
+# LANE ALONE
+# The lane's own clock insertion, with the same parasitics, after the flat sessions so that no
+# more than four sessions run at once.
+for corner in slow fast; do
+  eval lane_given=\$FLAT_LANE_SPEF_$corner
+  lane_spef=$(level_spef prach_lane "$FLAT_LANE_DEF" $corner "$lane_given")
+  for mode in func shift; do
+    SIGNOFF_MODE=$mode FLAT_CORNER=$corner FLAT_LANE_SPEF=$lane_spef \
+      $FLAT_STA "$here/lane_timing.tcl" > "$out/lane_${mode}_$corner.log" 2>&1 &
+  done
+done
+wait
+
+for mode in func shift; do
+  for corner in slow fast; do
+    grep -q '^FLAT \(PASS\|FAIL\)' "$out/${mode}_$corner.log" || echo "FAIL ${mode}_$corner ended without a verdict"
+    grep -q '^LANE DONE' "$out/lane_${mode}_$corner.log" || echo "FAIL lane_${mode}_$corner did not finish"
+  done
 done

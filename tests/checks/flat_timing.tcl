@@ -90,36 +90,53 @@ report_checks -path_delay min -group_path_count 5 -format end
 # The propagated arrival of each clock's rising edge at the clock pin of every edge-triggered
 # register, grouped by level: the top's own registers and each lane's. The tool's own latency
 # report gives the least and greatest of these too.
+source $flow_root/tests/checks/clock_latency.tcl
+set groups [list top *]
+foreach lane $lanes {
+  lappend groups $lane $lane/*
+}
 foreach clock [all_clocks] {
-  set name [get_name $clock]
-  set groups [dict create]
-  foreach pin [all_registers -clock $name -edge_triggered -clock_pins] {
-    set full [get_full_name $pin]
-    set group top
-    foreach lane $lanes {
-      if {[string match $lane/* $full]} {
-        set group $lane
-      }
-    }
-    # An ideal clock arrives at every register at once, whatever its unbuffered nets would take.
-    set arrival [expr {$propagated ? [get_property $pin arrival_max_rise] : 0.0}]
-    if {![string is double -strict $arrival]} {
-      error "flat_timing: no arrival of $name at $full"
-    }
-    dict lappend groups $group $arrival
-    dict lappend groups all $arrival
+  print_latency [get_name $clock] $groups $propagated
+}
+
+# The arrival at each lane's clock pin is read at the first cell inside the lane, since a
+# hierarchical pin has no arrival of its own.
+foreach lane $lanes {
+  print_entry core_clk $lane $lane/core_clk
+}
+
+# LANE PORT CLASSES
+# A class is a lane port's name up to its first underscore, with its direction. Each class gets
+# the worst setup and hold path through its pins in each lane.
+set classes [dict create]
+foreach pin [get_pins u_lane0/*] {
+  set port [lindex [split [get_full_name $pin] /] end]
+  if {$port eq "core_clk"} {
+    continue
   }
-  foreach group [concat top $lanes all] {
-    if {![dict exists $groups $group]} {
-      puts "LATENCY $name $group 0"
-      continue
+  set prefix [lindex [split $port _] 0]
+  dict lappend classes "$prefix [get_property $pin direction]" $port
+}
+foreach class [lsort [dict keys $classes]] {
+  foreach lane $lanes {
+    set pins {}
+    foreach port [dict get $classes $class] {
+      lappend pins [get_pins $lane/$port]
     }
-    set values [dict get $groups $group]
-    set low [tcl::mathfunc::min {*}$values]
-    set high [tcl::mathfunc::max {*}$values]
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    puts [format "LATENCY %s %s %d %.3f %.3f %.3f %.3f" $name $group [llength $values] $low $high $mean \
-      [expr {$high - $low}]]
+    foreach {kind delay} {setup max hold min} {
+      set paths [find_timing_paths -through $pins -path_delay $delay]
+      if {[llength $paths] == 0} {
+        puts "BOUNDARY $lane [join $class /] $kind [llength $pins] unconstrained"
+        continue
+      }
+      set path [lindex $paths 0]
+      set slack [get_property $path slack]
+      if {![string is double -strict $slack]} {
+        error "flat_timing: slack '$slack' through $lane [join $class /] is not a number"
+      }
+      puts [format "BOUNDARY %s %s %s %d %.3f %s %s" $lane [join $class /] $kind [llength $pins] $slack \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
   }
 }
 
