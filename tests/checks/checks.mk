@@ -12,11 +12,12 @@ CHECKS_TOP_DEF = $(TOP_DIR)/$(CHECKS_STAGE).def
 CHECKS_LANE_LEF = $(LANE_DIR)/views/prach_lane.lef
 CHECKS_PYTHON ?= $(PYTHON_EXE)
 CHECKS_OPENROAD ?= openroad -exit -no_splash -threads 1
+CHECKS_OPENROAD_PYTHON ?= openroad -python -exit -no_splash
 
 .PHONY: layout-checks scan-shift scan-shift-lane scan-shift-top flat-sessions flat-timing clock-skew tm2-spacing \
-  utilization
+  utilization boundary-report clock-tree-report
 
-layout-checks: scan-shift flat-timing clock-skew tm2-spacing utilization
+layout-checks: scan-shift flat-timing clock-skew boundary-report clock-tree-report tm2-spacing utilization
 
 # SCAN SHIFT
 # Both levels' netlists as laid out, with the kit's SRAM models and the cells' models from Liberty.
@@ -38,7 +39,8 @@ scan-shift-top:
 	  $(CHECKS_TOP_NETLIST) $(CHECKS_TOP_DEF) $(CHECKS_LANE_NETLIST) $(CHECKS_LANE_DEF)
 
 # FLAT TIMING AND CLOCK SKEW
-# Four sessions, func and shift at the slow and fast corners, whose logs both checks read. Each
+# Four sessions, func and shift at the slow and fast corners, whose logs both checks read, and
+# the lane's own sessions for its clock insertion. Each
 # level's parasitics come from its SPEF where CHECKS_TOP_SPEF_<corner> or CHECKS_LANE_SPEF_<corner>
 # names one, and otherwise from its DEF: extracted when routed, estimated from the placement
 # before that. Placed netlists have no clock tree, so their clocks stay ideal.
@@ -70,7 +72,30 @@ flat-timing: flat-sessions
 	exit $$status
 
 clock-skew: flat-sessions
-	python3 tests/checks/clock_skew.py $(FLAT_LOGS)
+	python3 tests/checks/clock_skew.py $(FLAT_DIR) $(LANE_DIR)/views
+
+# LANE BOUNDARY
+# Slack through the lanes' pins from the flat sessions, and where each pin's connection ends in
+# the top's routed DEF.
+boundary-report: flat-sessions
+	mkdir -p $(CHECKS_OUT)
+	timeout $(CHECKS_LIMIT) $(CHECKS_OPENROAD_PYTHON) tests/checks/boundary_hops.py $(CHECKS_TOP_DEF) \
+	  $(CHECKS_LANE_LEF) > $(CHECKS_OUT)/boundary_hops.log 2>&1 || (tail -5 $(CHECKS_OUT)/boundary_hops.log; exit 1)
+	python3 tests/checks/boundary_report.py $(FLAT_DIR) $(CHECKS_OUT)/boundary_hops.log
+
+# CLOCK TREE
+# Each level's routed DEF with the flow's parasitics of each corner, in four sessions at once.
+TREE_DIR := $(CHECKS_OUT)/tree
+tree_session = TREE_LEVEL=$(1) TREE_CORNER=$(2) TREE_DEF=$(3) TREE_SPEF=$(dir $(3))$(CHECKS_STAGE)_$(2).spef \
+  TREE_LANE_LEF=$(CHECKS_LANE_LEF) TREE_LANE_LIB=$(LANE_DIR)/views/prach_lane_$(2).lib \
+  timeout $(CHECKS_LIMIT) $(CHECKS_OPENROAD) tests/checks/clock_tree.tcl > $(TREE_DIR)/$(1)_$(2).log 2>&1
+
+clock-tree-report:
+	mkdir -p $(TREE_DIR)
+	rm -f $(TREE_DIR)/*.log
+	$(foreach corner,slow fast,$(call tree_session,prach_lane,$(corner),$(CHECKS_LANE_DEF)) & \
+	  $(call tree_session,shorebird_prach,$(corner),$(CHECKS_TOP_DEF)) & ) wait
+	python3 tests/checks/clock_tree.py $(TREE_DIR)
 
 # TOPMETAL2 SPACING
 # The top's GDS, or its DEF's straps (CHECKS_TM2_LAYOUT=$(TOP_DIR)/place.def) before the GDS exists.
