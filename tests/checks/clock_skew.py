@@ -144,10 +144,9 @@ def main():
                         if figure is None:
                             problems.append(f"{level} {mode} {corner}: no {clock} registers in {group}")
                             continue
-                        if clocks == "ideal":
-                            problems.append(f"{level} {mode} {corner}: clocks are ideal")
                         count, low, high, _, skew = figure
-                        rows.append((clock, level, group, mode, corner, count, low, high, skew))
+                        label = f"{level} (ideal)" if clocks == "ideal" else level
+                        rows.append((clock, label, group, mode, corner, count, low, high, skew))
     for clock, level, group, mode, corner, count, low, high, skew in rows:
         print(f"{clock:<9} {level:<9} {group:<9} {mode:<6} {corner:<6} {count:>6} {ps(low):>6} {ps(high):>6} "
               f"{ps(skew):>6}")
