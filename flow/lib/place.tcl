@@ -82,7 +82,7 @@ puts "moved $moved SRAM read registers to their pins"
 
 # REPAIR
 estimate_parasitics -placement
-repair_wires
+repair_design
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
 detailed_placement
 check_placement -verbose

@@ -8,7 +8,7 @@
 extract_for_timing $flow_results/routed_repair.spef
 remove_fillers
 global_route -start_incremental
-repair_wires
+repair_design
 if {$tool_final_opt_config ne ""} {
   set_opt_config {*}$tool_final_opt_config
 }

@@ -24,8 +24,8 @@ set_propagated_clock [all_clocks]
 # The SRAMs' data and address pins need up to 1.0 ns of hold (0.4 ns at the fast corner), and
 # the margin in hand covers part of the spread between these estimates and the routed layout.
 estimate_parasitics -placement
-repair_wires
-repair_timing -setup -setup_margin 0.0
+repair_design
+repair_timing -setup -setup_margin $block_early_setup_margin
 repair_hold
 detailed_placement
 check_placement -verbose

@@ -43,8 +43,8 @@ if {$overflow_cells > 0} {
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_wires
-repair_timing -setup -setup_margin 0.0
+repair_design
+repair_timing -setup -setup_margin $block_early_setup_margin
 repair_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_file

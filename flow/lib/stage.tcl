@@ -39,11 +39,3 @@ proc extract_for_timing {spef} {
     }
   }
 }
-
-# Design-rule repair, with the block's longest wire where it sets one.
-proc repair_wires {args} {
-  if {[info exists ::block_max_wire_length]} {
-    lappend args -max_wire_length $::block_max_wire_length
-  }
-  repair_design {*}$args
-}

@@ -61,10 +61,11 @@ set block_signal_layers Metal1-Metal5
 set block_density 0.70
 
 # CLOCK TREE AND REPAIR
-# Wires over 250 um get a buffer in every design repair. On the 1,960 um lane the repairs left
-# single gates driving 70 fF (about 400 um) into the stage-0 butterfly and the profile SRAMs'
-# data, 0.1 to 0.2 ns short at the final stage, where the repair found no step worth its area.
-set block_max_wire_length 250.0
+# Setup is repaired with a margin after the tree and on global routes too. On the 1,960 um
+# lane, paths at +0.25 ns on global routes lost up to 0.45 ns on extracted wires (single gates
+# driving about 70 fF into the stage-0 butterfly and the profile SRAMs' data), where the repair
+# on extracted wires found no step worth its area.
+set block_early_setup_margin 0.15
 set block_setup_margin 0.25                          ;# on extracted wires, for sign-off's extraction
 set block_hold_margin 0.1
 set block_segment_hold_margin 0.03                   ;# delay-line taps, flow/lib/shift_hold.tcl

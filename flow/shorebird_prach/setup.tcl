@@ -69,6 +69,7 @@ set block_density 0.60
 set block_keep_port_buffers 1                         ;# setup repair took ring_shift's and ring_update's out
 
 # CLOCK TREE AND REPAIR
+set block_early_setup_margin 0.0                     ;# after the tree and on global routes
 set block_setup_margin 0.25                          ;# on extracted wires, for sign-off's extraction
 set clock_tree_buffer sg13g2_buf_16                  ;# trunk at the channel's end
 set block_hold_margin 0.1
