@@ -144,7 +144,7 @@ signoff:
 	$(MAKE) layout
 	status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) || status=1; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) -k layout-checks || status=1; \
 	exit $$status
