@@ -424,12 +424,15 @@ and 3 are 25 um wide, the specification's largest plain channel, and carry only 
 ring, the test signals, the resets and the ``core_clk`` trunk) from the north pins to the spine.
 The die is two lane widths and the channel wide, and two lane heights and the spine high. The
 floorplan sets the lane's width from its synthesized cell area and the spine's height from the
-top's, both at 66%. The plan's outline was a 1,500 x 1,000 um lane and a 260 um spine, a die of
-3,025 x 2,260 um. Trial synthesis needs more (section Sizing).
+top's, both at 66% and both allowing for the growth that the tree and the repairs bring (4% in
+the lane, 22% in the spine). The plan's outline was a 1,500 x 1,000 um lane and a 260 um spine,
+a die of 3,025 x 2,260 um. Synthesis needs more (section Sizing).
 
 The spine carries the spectrum ingress at its west end, the four buffer SRAMs in two pairs against
-its north edge on either side of the lanes' pin span, the broadcast and lane hop registers and the
-peak picker near the centre, and the report egress at its east end. The spectrum pins are on the
+its north edge at the die's west and east ends, the broadcast and lane hop registers and the
+peak picker near the centre, and the report egress at its east end. With the banks at the ends
+only the stream ports pass below them, and the spine's height follows from its cells at 66%
+(``runs/area_recovery.rst``). The spectrum pins are on the
 west edge at the spine, the report pins on the east edge at the spine, and the ring, clock, reset
 and test pins on the north edge at the channel.
 
@@ -657,13 +660,27 @@ limit only if the lane's cell count comes down by about a third, mostly in the I
 placement runs are recorded in ``runs/lane_place_outline.rst``, ``runs/top_place_spine.rst``
 and ``runs/lane_route.rst``.
 
-The final outlines come from the cell areas of the routed lane (1.088 mm2 in the lane's whole
-sign-off run on the tree of commit 355fcfa, and 1.099 mm2 after the extraction fix in the run
-on the tree of commit c80067b, ``runs/signoff_prach_lane.txt``): the lane is sized
-for its repaired cells at 66% and is 2,220 x 1,030 um; the spine is 350 um high, set by the
-routing strip under the buffer SRAMs rather than by its cells (section Floorplan); the die is
-4,465 x 2,410 um (10.76 mm2). Both the die area and the spine's utilization are listed misses
-in ``signoff/pending``.
+Outline budget
+~~~~~~~~~~~~~~
+
+The die is two lane widths and the 25 um channel wide, and two lane heights (1,030 um, set by
+the SRAM stack) and the spine high. In a lane the stack takes a column of about 800 um (inset,
+the 784 um profile macros and their keep-out), which holds 0.57 mm2 of SRAMs and about
+0.15 mm2 of rows in the three pin channels. Every further micron of lane width adds 1,022 um2
+of rows. The spine's rows must hold the top's cells beside the four buffer SRAMs, which take
+0.22 mm2 with their keep-outs.
+
+After the area recovery (``runs/area_recovery.rst``) the routed lane holds 0.924 mm2 of cells
+and the spine 0.665 mm2. At 66% this gives lanes of 1,960 x 1,030 um (66.9%), a spine of
+320 um (64.0%) and a die of 3,945 x 2,380 um (9.39 mm2), from ``make layout`` on commit
+da681bd (``make utilization``). Both levels sit at the utilization target, so the floorplan
+alone can give back only the spine's last two points, about 0.04 mm2.
+
+At the specification's 7 mm2 the die would be about 2,970 x 2,360 um with a 300 um spine,
+so each lane would be about 1,470 um wide with 0.83 mm2 of rows, room for 0.55 mm2 of cells,
+and the spine would have room for 0.42 mm2. That is 41% less cell area than today in the
+lanes and 37% less in the spine. The lanes' stack columns alone take 3.3 mm2 of the 7 mm2,
+with 2.3 mm2 of SRAMs in them. The die-area goal is a listed miss in ``signoff/pending``.
 
 RTL freeze
 ----------
@@ -683,6 +700,11 @@ full circle, and registers four whole products instead of eight partial ones. Th
 unchanged: the generator checks the folded table against the full one at all 1,024 exponents,
 and the model and the IFFT's unit test are bit-exact as before. The lane's synthesized area fell
 from 880,891 to 769,216 um2 (``runs/area_recovery.rst``).
+
+The RTL is frozen again at commit bcf7ee0, the twiddle change, which is the last change under
+``rtl/``. The outlines derived from it at 66% are lanes of 1,960 x 1,030 um, a spine of 320 um
+and a die of 3,945 x 2,380 um (9.39 mm2), and the release's layouts and sign-off runs come from
+them (section Outline budget).
 
 Departures from the architecture plan
 -------------------------------------

@@ -34,6 +34,17 @@ top, marker, --only run                sign-off        +0.360     0      +0.116 
 top, port buffers kept, --only run     sign-off        +0.166     0      +0.131     --        --     --
 lane, make signoff, clean checkout     SIGNOFF PASS    +0.252     0      +0.104     --        0      1.099 mm2
 top, same                              SIGNOFF PASS    +0.166     0      +0.131     --        0      0.672 mm2
+lane, twiddle change, 2,040 um         routed          -0.063     -0.09  +0.100     0         0      0.984 mm2
+lane, scan segments alone, 2,130 um    routed          -0.111     -0.23  +0.052     0         0      1.037 mm2
+top, 270 um spine, banks at span       routed          +0.174     0      +0.092     0         0      74.0% full
+top, 270 um spine, banks at ends       routed          +0.371     0      +0.097     0         0      74.0% full
+lane, both, 1,960 um, 10% kept back    global route    --         --     --         1 gcell   --     --
+lane, same, 5% kept back               routed          -0.196     -0.65  +0.052     0         0      --
+lane, same, 250 um wire limit (trial)  routed          -1.320     -59    +0.053     0         0      --
+lane, same, 0.25 ns early margin       routed          -0.283     -0.38  +0.053     0         0      --
+lane, same, 0.15 ns early margin       routed          +0.052     0      +0.052     0         0      0.924 mm2
+lane, same, --only timing              sign-off        +0.097     --     +0.044     --        --     --
+top, 320 um spine, banks at ends       routed          +0.245     0      +0.131     0         0      0.665 mm2
 =====================================  ==============  =========  =====  =========  ========  =====  ==========
 
 The records beside this table give the paths, the causes and the fixes:

@@ -193,7 +193,7 @@ def main():
                 return (number, label)
         return (len(UNITS[level]), label)
 
-    header = ["unit", "cells", "area um2", "share", "flops", "clock gates", "SRAMs"]
+    header = ["unit", "cells", "area um2", "share", "flops", "clock gates", "macros"]
     table = []
     for label in sorted(rows, key=position):
         row = rows[label]

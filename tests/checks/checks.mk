@@ -114,3 +114,17 @@ utilization:
 	python3 tests/checks/utilization.py prach_lane $(CHECKS_LANE_DEF) --lane-lef $(CHECKS_LANE_LEF) || status=1; \
 	python3 tests/checks/utilization.py shorebird_prach $(CHECKS_TOP_DEF) --lane-lef $(CHECKS_LANE_LEF) || status=1; \
 	exit $$status
+
+# KIT DRC WITH ITS EXTRA RULES
+# Outside CI and sign-off: the kit's whole deck, extra rules included and density left to the
+# chip, on the top's GDS. It takes over an hour, mostly in the extra rules, which run on one core.
+# Every violation is listed in summary.txt, and any violation or a missing report fails.
+.PHONY: drc-extra
+DRC_EXTRA_GDS ?= $(TOP_DIR)/final.gds
+DRC_EXTRA_PARTS ?= 4
+drc-extra:
+	rm -rf $(CHECKS_OUT)/drc_extra && mkdir -p $(CHECKS_OUT)/drc_extra
+	cd $(CHECKS_OUT)/drc_extra && $(CHECKS_PYTHON) $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py \
+	  --path=$(abspath $(DRC_EXTRA_GDS)) --topcell=shorebird_prach --mp=$(DRC_EXTRA_PARTS) --no_density \
+	  --run_dir=$(abspath $(CHECKS_OUT)/drc_extra) > run.log 2>&1
+	$(CHECKS_PYTHON) tests/checks/drc_summary.py $(CHECKS_OUT)/drc_extra | tee $(CHECKS_OUT)/drc_extra/summary.txt
