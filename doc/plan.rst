@@ -308,11 +308,49 @@ through a ``sync_2ff``, and the configuration and status words, which are held s
 request to acknowledge. The constraints bound each crossing word to one core period,
 without clock latency, so its skew stays below a synchronizer's delay.
 
-``core_clk`` has one tree. It enters at the north pins, runs down the channel between lanes 0
-and 1 on TopMetal1 to an H-tree at the spine's centre, and drives the spine's registers and the
-four lane clock pins. The top's tree is balanced against the insertion delay in the lane's timing
-view. ``ring_clk`` drives a small tree for the ring logic, which sits at the spine's centre at
-the channel's end. Leaves take at most eight sinks.
+``core_clk`` has one tree. It enters at the north pins and runs down the channel between lanes
+0 and 1 to a trunk buffer at the spine's north edge, next to the lanes' clock pins. From there
+the tree builder grows one tree over the spine and balances the spine's registers against the
+lanes' insertion delay, which the lane's timing view gives as its clock tree path. The H-tree
+at the spine's centre that was planned first had its taps balanced one by one, the lanes then
+ran 2.4 ns behind the spine's registers and hold repair filled the spine to 83%, so it was
+dropped. On the release layouts (``make clock-tree-report``, ``runs/clock_boundary.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Levels
+     - Cells
+     - Sinks
+     - Insertion, slow (skew)
+     - Insertion, fast (skew)
+   * - lane ``core_clk``
+     - 22
+     - 370 buffers, 2,243 inverters, 67 clock gates
+     - 8,442 flops, 10 SRAMs
+     - 1.89 to 2.49 ns (596 ps)
+     - 0.79 to 1.00 ns (205 ps)
+   * - top ``core_clk``
+     - 27
+     - 3,107 buffers, 86 clock gates
+     - 6,198 flops, 4 SRAMs, 4 lane pins
+     - 3.43 to 4.34 ns (908 ps)
+     - 1.39 to 1.70 ns (313 ps)
+   * - top ``ring_clk``
+     - 9
+     - 78 buffers
+     - 305 registers
+     - 1.62 to 1.82 ns (205 ps)
+     - 0.64 to 0.72 ns (84 ps)
+
+The skews count the SRAMs' internal clock delay. The lane pins are reached eight buffer levels
+from the port, at about 1.57 ns at the slow corner, and the spine's registers hang from levels
+25 to 27. In flat timing all 40,010 ``core_clk`` registers clock within 575 ps of each other at
+the slow corner, and each lane's latest register about 0.2 ns before the spine's latest
+(``make clock-skew``). The lane's view gives about 0.16 ns less insertion than the lane alone
+measures, which the top's flat timing covers. ``ring_clk`` drives its own tree for the ring
+logic at the spine's centre. Leaves take at most eight sinks.
 
 Resets
 ------
@@ -526,9 +564,13 @@ Timing is signed off at the slow corner (1.08 V, 125 C) with 5% OCV (late derate
      - none
    * - lane ports
      - 60% of the period (3.9 ns) outside the lane, 40% (2.6 ns) inside
-     - every lane port is registered next to its pin, and the top registers its side next to the
-       lane, so each spine hop is flop to flop. The top's share covers clock to output and up
-       to 400 um of buffered spine wire (about 1.5 ns).
+     - every lane port is registered next to its pin, so each spine hop is flop to flop. The
+       top's share was meant for clock to output and up to 400 um of spine wire, with the top's
+       registers next to the lane. In the routed top only the broadcast registers are (within
+       136 um); the configuration, status and profile registers stand up to 1,275, 688 and
+       463 um away. The budget rests on flat timing, which keeps at least 2.8 ns of setup
+       slack on every data path through a lane pin at the slow corner (``make
+       boundary-report``, ``runs/clock_boundary.rst``).
    * - other ports, and every port in ``shift``
      - 40% of the period
      - none

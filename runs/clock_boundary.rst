@@ -1,12 +1,11 @@
 Clock trees and lane boundary
 =============================
 
-We ran the new clock and boundary figures once on copies of both routed levels. Their final DEF
-files have the MD5 sums of the layouts in runs/own_checks.rst (lane 4f214303..., top
-7ae35871...), so they predate the top floorplan of commit 83eb3cf, and every figure below
-belongs to those layouts. The commands were ``make flat-sessions``, then ``make -o flat-sessions
-clock-skew``, ``make -o flat-sessions boundary-report`` and ``make clock-tree-report``, all with
-``THREADS=4``. No layout stage ran.
+We ran the clock and boundary figures on the release layouts of commit da681bd (lane DEF
+2698fe92..., top DEF 64fd6d3e..., the same files that a clean checkout of the commit rebuilt),
+with ``make -k layout-checks boundary-report clock-tree-report THREADS=4``. No layout stage ran.
+A first run of the same scripts on the earlier layouts (lane 4f214303..., top 7ae35871...) took
+these times:
 
 =====================  ==========================================================  =========
 step                   what ran                                                    time
@@ -31,51 +30,46 @@ the trees are the same.
 =========  ==========================  =======  ===========  ====  ===========  ====
 clock      registers                   count    slow         skew  fast         skew
 =========  ==========================  =======  ===========  ====  ===========  ====
-core_clk   lane alone                  8,752    2,208-2,621  413   971-1,151    180
-core_clk   top flat, spine             6,202    4,450-4,687  236   1,900-2,004  104
-core_clk   top flat, ``u_lane0``       8,752    3,999-4,411  413   1,754-1,934  180
-core_clk   top flat, ``u_lane2``       8,752    4,047-4,459  413   1,783-1,963  180
-core_clk   top flat, all               41,210   3,999-4,687  688   1,754-2,004  250
-ring_clk   top flat, spine             304      1,661-1,737  77    739-787      48
+core_clk   lane alone                  8,452    2,091-2,445  354   944-1,098    155
+core_clk   top flat, spine             6,202    3,927-4,217  291   1,698-1,815  117
+core_clk   top flat, ``u_lane0``       8,452    3,654-4,007  354   1,635-1,790  155
+core_clk   top flat, ``u_lane2``       8,452    3,643-3,997  354   1,627-1,782  155
+core_clk   top flat, all               40,010   3,643-4,217  575   1,618-1,815  197
+ring_clk   top flat, spine             304      1,752-1,773  22    792-801      10
 =========  ==========================  =======  ===========  ====  ===========  ====
 
 Lanes 1 and 3 lie within 10 ps of lanes 0 and 2. At the lane pins (func, slow corner) the top's
-tree delivers the clock at 1,787 to 1,843 ps. The lane's view gives 2,101 to 2,531 ps of
-insertion at that slew, while the lane alone measures 2,208 to 2,621 ps, about 100 ps more (110
-to 155 ps more at the fast corner). The lane's latest register then clocks 223 to 279 ps before
-the spine's latest one (40 to 71 ps at the fast corner).
+tree delivers the clock at 1,564 to 1,585 ps. The lane's view gives 1,912 to 2,301 ps of
+insertion at that slew, while the lane alone measures 2,091 to 2,445 ps, about 160 ps more
+(140 to 180 ps at the fast corner). The lane's latest register then clocks 187 to 208 ps before
+the spine's latest one (19 to 40 ps at the fast corner), which the top's tree accepts as skew.
 
 Lane boundary
 -------------
 
 Worst slack through the pins of each lane port class in the functional mode, in ns (lane in
-parentheses), and the Manhattan distance from each lane pin to its farthest register in the
-top (to its farthest end where it reaches none), least and greatest over all four lanes.
+parentheses), and the Manhattan distance and routed wire from each lane pin to its farthest
+register in the top (to its farthest end where it reaches none), over all four lanes.
 
-=================  ====  ==========  ==========  ==========  ==========  ===========
-class              pins  setup slow  setup fast  hold slow   hold fast   distance um
-=================  ====  ==========  ==========  ==========  ==========  ===========
-broadcast in       50    3.598 (0)   5.229 (0)   1.267 (1)   0.446 (1)   12-114
-configuration in   10    2.514 (1)   4.746 (1)   1.617 (0)   0.590 (0)   583-1,685
-profile in         1     3.635 (0)   5.233 (0)   1.445 (1)   0.516 (1)   136-387
-profile out        66    3.639 (2)   5.181 (2)   0.876 (2)   0.349 (2)   15-562
-status out         1     3.420 (1)   5.112 (1)   0.970 (2)   0.390 (2)   155-903
-reset in           1     1.245 (1)   2.653 (3)   1.276 (2)   0.504 (2)   1,312-1,675
-scan out           8     1.027 (3)   2.582 (3)   1.528 (3)   0.653 (3)   209-1,575
-scan in, test in   10    none        none        none        none        12-1,710
-=================  ====  ==========  ==========  ==========  ==========  ===========
+=================  ====  ==========  ==========  ==========  ==========  ===========  ===========
+class              pins  setup slow  setup fast  hold slow   hold fast   distance um  wire um
+=================  ====  ==========  ==========  ==========  ==========  ===========  ===========
+broadcast in       50    3.971 (2)   5.384 (2)   1.082 (2)   0.375 (2)   12-136       21-170
+configuration in   10    2.872 (1)   4.931 (1)   1.660 (0)   0.603 (0)   632-1,275    651-1,385
+profile in         1     3.743 (0)   5.276 (0)   1.610 (2)   0.570 (2)   151-281      156-299
+profile out        66    3.954 (2)   5.305 (0)   0.901 (2)   0.361 (2)   15-463       37-502
+status out         1     4.207 (0)   5.361 (0)   1.013 (1)   0.414 (1)   41-688       53-702
+reset in           1     1.238 (2)   2.664 (2)   1.189 (0)   0.452 (0)   1,283-1,615  1,363-1,772
+scan out           8     1.123 (3)   2.630 (3)   1.604 (3)   0.642 (3)   263-1,601    268-1,606
+scan in, test in   10    none        none        none        none        10-1,714     8-3,665
+=================  ====  ==========  ==========  ==========  ==========  ===========  ===========
 
-The routed wire from pin to register is at most 31 um longer than the distance for the
-broadcast, configuration, profile and status pins (134, 1,703, 418, 572 and 914 um at most).
-The reset, test and scan pins reach the top's ports and the scan gates, with up to 3,674 um of
-wire. ``pdp_head`` has no load in the top. The scan and test pins have no constrained path in
-the functional mode. In shift every setup slack exceeds 17 ns and the hold figures are those
-above.
-
-In these layouts the broadcast registers sit within 114 um of the lane pins, as the port budget
-assumes, but the configuration registers stand up to 1,685 um away, the status register up to
-903 um and the profile registers up to 562 um. Every boundary path still keeps at least 2.5 ns
-of setup slack at the slow corner.
+``pdp_head`` has no load in the top. The scan and test pins have no constrained path in the
+functional mode; in shift every setup slack exceeds 16 ns and the hold figures are those above.
+The broadcast registers sit within 136 um of the lane pins, as the port budget assumes, but the
+configuration registers stand up to 1,275 um away, the status register up to 688 um and the
+profile registers up to 463 um. Every data path through a lane pin still keeps at least 2.8 ns
+of setup slack at the slow corner, and the reset and scan paths at least 1.1 ns.
 
 Clock trees
 -----------
@@ -86,29 +80,29 @@ lanes' insertion from their views.
 ==============  ======  =================================  ===========  ===========  =====  ===========  =====
 tree            levels  cells                              sinks        slow ps      skew   fast ps      skew
 ==============  ======  =================================  ===========  ===========  =====  ===========  =====
-lane core_clk   23      388 buffers, 2,435 inverters, 67   8,742 flops  2,032-2,684  653    831-1,060    229
+lane core_clk   22      370 buffers, 2,243 inverters, 67   8,442 flops  1,889-2,485  596    791-996      205
                         clock gates                        10 SRAMs
-top core_clk    28      3,086 buffers, 86 clock gates      6,198 flops  3,815-4,888  1,073  1,512-1,885  373
+top core_clk    27      3,107 buffers, 86 clock gates      6,198 flops  3,433-4,341  908    1,388-1,702  313
                                                            4 SRAMs
                                                            4 lanes
-top ring_clk    8       75 buffers                         305          1,556-1,805  249    606-699      93
+top ring_clk    9       78 buffers                         305          1,618-1,823  205    639-723      84
                                                            registers
 ==============  ======  =================================  ===========  ===========  =====  ===========  =====
 
 At the top, ``core_clk`` passes eight buffers from the port (the port buffer, the trunk buffer
-and the tree builder's first levels) before it reaches the four lane pins, and up to 20 more
-before the spine's registers, which hang from cells at levels 26 to 28. The deep part delays
-the spine's registers to meet the lanes' insertion. The lane's tree starts with four inverters,
-and most of its 2,435 inverters drive the registers at its last levels.
+and the tree builder's first levels) before it reaches the four lane pins, and up to 19 more
+before the spine's registers, most of which hang from cells at levels 25 and 26. The deep part
+delays the spine's registers to meet the lanes' insertion. The lane's tree starts with four
+inverters, and most of its 2,243 inverters drive the registers at its last four levels. The
+skews in this table count the SRAMs' internal clock delay, which the registers' figures above
+leave out.
 
 Not checked
 -----------
 
-- The final layouts of the current floorplan (commit 83eb3cf) were not run. The scripts read the
-  build folder's final files by their usual names and will run on them unchanged.
 - The flat sessions read each level's nominal extraction at both corners, while the views and
   the tree report use the SPEF scaled for the corner. We did not find why the view's insertion
-  is about 100 ps under the lane's own at the slow corner as well, where the scaling would work
+  is about 160 ps under the lane's own at the slow corner as well, where the scaling would work
   the other way.
 - The tree report skips an antenna diode on the ``ring_clk`` port net. It does not give wire
   lengths per level, because the layout tool's Tcl interface returns no number for a net's
