@@ -3,9 +3,10 @@ Top-level Liberty against flat timing
 
 The top's Liberty views are written by ``make handoff`` from the top's final database, with
 the lanes by their own Liberty views, in one session per corner and in the functional mode. We
-compared the slow and fast views with flat timing of the same ports, once, on the layouts
-whose final DEF files have the MD5 sums of the clean checkout of commit 3d1f55b (lane
-4f214303..., top 7ae35871...).
+compared the slow and fast views with flat timing of the same ports on the release layouts of
+commit da681bd (lane DEF 2698fe92..., top DEF 64fd6d3e..., as a clean checkout of the commit
+rebuilt them), in 313 s with four threads. A first run on the earlier layouts of commit 3d1f55b
+had passed with differences of up to 19 ps.
 
 ``make handoff-liberty-check`` runs four sessions of the static timer
 (tests/checks/liberty_flat.tcl) and compares their figures (tests/checks/liberty_compare.py):
@@ -35,38 +36,38 @@ The check passed. Worst difference, model less flat, in ps, over the ports of ea
 ================  ======  =====  ====  =============  ===============
 ports             corner  setup  hold  latest output  earliest output
 ================  ======  =====  ====  =============  ===============
-spectrum          slow        0     0             +8               -2
-reports           slow       -1    +1             +8               -2
-ring              slow       -1    +1             +4               +1
-test and reset    slow       +6    -3            +19              +10
-spectrum          fast        0     0             +3               -1
+spectrum          slow       -1    +1             +7               -1
+reports           slow        0    +1             +7               -2
+ring              slow        0     0             +4               +1
+test and reset    slow       -1    +1            +14               +4
+spectrum          fast        0     0             +3                0
 reports           fast        0     0             +3               -1
-ring              fast        0     0             +2               -1
-test and reset    fast       +1    -1             +6               -3
+ring              fast       +1     0             -1                0
+test and reset    fast        0     0             +5               +1
 ================  ======  =====  ====  =============  ===============
 
 Every figure counts from the clock's edge at the top's clock port. At the slow corner the
-spectrum and report inputs need a setup of -2.52 to -1.37 ns and a hold of 2.70 to 3.20 ns, and
-their outputs switch 4.93 to 5.67 ns after the edge, because their registers sit behind more
-than 3 ns of clock tree. The SDC's port budgets count instead from the registers' mean clock
+spectrum and report inputs need a setup of down to -2.03 ns and a hold of up to 2.67 ns, and
+their outputs switch up to 5.07 ns after the edge, because their registers sit behind about
+3 ns of clock tree. The SDC's port budgets count instead from the registers' mean clock
 arrival, so at chip level the block's insertion delay (below) is balanced against the clock of
 its neighbours.
 
-The largest difference is the latest output of ``scan_out[4]`` at the slow corner, 6.350 ns in
-the model against 6.332 ns flat, on the pessimistic side. The model gives each
-output as its driver's delay table over the load, where flat timing sees the routed net; we
-did not trace the picoseconds further. The kindest model figure is the hold of ``core_rst_n``
-at the slow corner, 3 ps under flat.
+The largest difference is the latest output of ``scan_out[0]`` at the slow corner, 6.118 ns in
+the model against 6.104 ns flat, on the pessimistic side. The model gives each output as its
+driver's delay table over the load, where flat timing sees the routed net; we did not trace the
+picoseconds further. The kindest model figures are 2 ps under flat (earliest outputs of the
+report data at the slow corner).
 
 Clock insertion delay, in ns:
 
 ======  ========  ===============  ===============
 corner  clock     flat (min, max)  model (min, max)
 ======  ========  ===============  ===============
-slow    core_clk  3.325, 4.464     3.500, 4.251
-slow    ring_clk  1.192, 1.403     1.256, 1.337
-fast    core_clk  1.355, 1.760     1.427, 1.676
-fast    ring_clk  0.498, 0.580     0.524, 0.552
+slow    core_clk  2.936, 3.900     3.092, 3.714
+slow    ring_clk  1.202, 1.351     1.254, 1.287
+fast    core_clk  1.230, 1.572     1.295, 1.497
+fast    ring_clk  0.515, 0.580     0.536, 0.552
 ======  ========  ===============  ===============
 
 Flat is the earliest and latest arrival at the registers of every level, lanes included, and
