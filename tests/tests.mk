@@ -198,12 +198,15 @@ xcheck:
 	XCHECK_SIM="$(XCHECK_SIM)" bash tests/xcheck/run_xcheck.sh $(abspath $(BUILD))/xcheck
 
 # FLOORPLAN AND SCAN TARGETS
+# The outlines are sized for the routed cells at 66%, so the check reads the routed layouts;
+# FLOORPLAN_STAGE=place judges a placement.
+FLOORPLAN_STAGE ?= final
 floorplan-check: tests/check_floorplan.py
 	mkdir -p $(CHECK_DIR)
 	status=0; \
 	for level in $(LEVELS); do \
 	  log=$(CHECK_DIR)/floorplan_$$level.log; \
-	  timeout $(RUN_LIMIT) python3 tests/check_floorplan.py $$level $(BUILD)/$$level/place.def \
+	  timeout $(RUN_LIMIT) python3 tests/check_floorplan.py $$level $(BUILD)/$$level/$(FLOORPLAN_STAGE).def \
 	    --lane-lef $(BUILD)/prach_lane/views/prach_lane.lef > $$log 2>&1 || status=1; \
 	  cat $$log; \
 	done; \
