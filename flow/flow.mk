@@ -14,7 +14,7 @@ cts_SCRIPTS := $(STAGE_COMMON) flow/lib/run_cts.tcl flow/lib/report_scan_enable.
 route_SCRIPTS := $(STAGE_COMMON) flow/lib/run_route.tcl flow/lib/floorplan.tcl flow/lib/block_antennas.tcl \
   flow/lib/shift_hold.tcl
 final_SCRIPTS := $(STAGE_COMMON) flow/lib/run_final.tcl flow/lib/routed_repair.tcl flow/lib/shift_hold.tcl $(PNR_HOOKS) \
-  flow/lib/floorplan.tcl
+  flow/lib/floorplan.tcl flow/lib/metal1_near_macros.py
 views_SCRIPTS := $(STAGE_COMMON) flow/lib/run_views.tcl
 floorplan_OWN := floorplan.tcl
 cts_OWN := clock.tcl
