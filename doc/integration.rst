@@ -13,9 +13,10 @@ Outline
 The lanes sit in two rows, lanes 0 and 1 in the north and lanes 2 and 3 in the south, with a
 25 um channel between the columns. The spine runs between the rows from the west edge to the
 east edge. A lane is 1,030 um high, which its SRAM stack sets, and its width follows from its
-cell area at the specification's 66% utilization. The spine is 350 um high, set by the routing
-strip under the spectrum buffer SRAMs. With a lane width of 2,220 um @@FINAL@@ the die is
-4,465 x 2,410 um (10.76 mm2) @@FINAL@@, which is over the specification's 7 mm2. The miss is
+cell area at the specification's 66% utilization. The spine's height follows from the top's
+cell area at 66% beside the four spectrum buffer SRAMs, which stand at the die's west and east
+ends. With lanes of 1,960 um and a 320 um spine the die is 3,945 x 2,380 um (9.39 mm2), which
+is over the specification's 7 mm2. The miss is
 open (section Open items).
 
 Coordinates below are in um from the die's lower-left corner.
@@ -34,7 +35,7 @@ Pins
    * - west
      - ``spec_valid``, ``spec_ready``, ``spec_data[63:0]``, ``spec_last``, ``spec_first``
      - Metal3, Metal5
-     - on the spine, 10 um inside its north and south edges (y = 1,040 to 1,370) @@FINAL@@
+     - on the spine, 10 um inside its north and south edges (y = 1,040 to 1,340)
    * - east
      - ``rpt_valid``, ``rpt_ready``, ``rpt_data[63:0]``
      - Metal3, Metal5
@@ -44,7 +45,7 @@ Pins
        ``ring_update``, ``ring_out[7:0]``, ``core_clk``, ``core_rst_n``, ``scan_en``,
        ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - Metal2, Metal4
-     - over the channel between lanes 0 and 1 (x = 2,221 to 2,244) @@FINAL@@
+     - over the channel between lanes 0 and 1 (x = 1,961 to 1,984)
    * - south
      - none
      -
@@ -105,8 +106,8 @@ Clocks
      - asynchronous to ``core_clk``, crossed inside the block
 
 The port budgets count from the mean arrival of each clock at the block's registers, not from
-its pin. ``core_clk`` reaches the registers of the top and the lanes 3.325 to 4.464 ns @@FINAL@@
-after the pin at the slow corner and 1.355 to 1.760 ns @@FINAL@@ at the fast corner (flat
+its pin. ``core_clk`` reaches the registers of the top and the lanes 2.936 to 3.900 ns
+after the pin at the slow corner and 1.230 to 1.572 ns at the fast corner (flat
 timing with the 5% derates, runs/handoff_liberty.rst). The Liberty views give the same tree
 delays without the derates. The chip's tree must deliver ``core_clk`` to this block's pin early
 by the block's mean insertion delay, so that the mean arrival at the block's registers lines up
@@ -249,8 +250,8 @@ Scan
      - both 40 ns
 
 There are eight chains, from ``scan_in[i]`` to ``scan_out[i]``. Chain i runs through the top's
-segment i and then through chain i of lanes 0, 1, 2 and 3. A lane's chains hold 1,092 to 1,093
-flops @@FINAL@@, and the longest chain of the block, lanes included, holds 5,451 flops @@FINAL@@.
+segment i and then through chain i of lanes 0, 1, 2 and 3. A lane's chains hold 1,055 to 1,056
+flops, and the longest chain of the block, lanes included, holds 5,303 flops.
 Chain 7 begins with the ``ring_clk`` flops, followed by the block's one lockup latch, which is
 open while ``ring_clk`` is low. ``scan_in[7]`` is therefore timed with ``ring_clk`` and every other
 scan port with ``core_clk``.
@@ -307,8 +308,8 @@ under the same constraints (``make handoff-liberty-check``, runs/handoff_liberty
 takes setup and hold at the 89 inputs and the earliest and latest clock to output at the 82
 outputs, 342 figures per corner, each counted from the clock's edge at the block's pin. It fails
 where the model is kinder than flat timing by more than 50 ps or where a figure is missing from
-one view. It passed. The model stayed within 19 ps @@FINAL@@ of flat timing at every port, and
-where it was kinder, by at most 3 ps @@FINAL@@ (hold of ``core_rst_n`` at the slow corner). The
+one view. It passed. The model stayed within 14 ps of flat timing at every port, and
+where it was kinder, by at most 2 ps (earliest report outputs at the slow corner). The
 check does not cover the ``shift`` mode, the typical view, input slews and output loads other
 than zero and 10 fF, or paths from a port to registers of the other clock. The model leaves out
 exceptions with ``-through`` or ``-to``, which the top's SDC uses to bound its clock crossings.
@@ -375,16 +376,10 @@ Open items
      - Target
      - Cause and listing
    * - die area
-     - 10.76 mm2 @@FINAL@@
+     - 9.39 mm2
      - 7 mm2
-     - The lane's cells take 1.10 mm2, and 66% utilization sets its outline
-       (``shorebird_prach:goals:die_area_um2`` in signoff/pending).
-   * - spine utilization
-     - 50.5% @@FINAL@@
-     - 66%
-     - The spine's height is set by the routing strip under the buffer SRAMs, since a 260 um
-       spine overflowed 1,062 gcells in global routing (``spine_utilization`` in
-       signoff/pending).
+     - The lanes' cells take 0.92 mm2 each and the spine's 0.67 mm2, and 66% utilization sets
+       the outlines (``shorebird_prach:goals:die_area_um2`` in signoff/pending).
    * - DRC density rules
      - not run
      -

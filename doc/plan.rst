@@ -713,9 +713,9 @@ of rows. The spine's rows must hold the top's cells beside the four buffer SRAMs
 0.22 mm2 with their keep-outs.
 
 After the area recovery (``runs/area_recovery.rst``) the routed lane holds 0.924 mm2 of cells
-and the spine 0.665 mm2. At 66% this gives lanes of 1,960 x 1,030 um (66.9%), a spine of
-320 um (64.0%) and a die of 3,945 x 2,380 um (9.39 mm2), from ``make layout`` on commit
-da681bd (``make utilization``). Both levels sit at the utilization target, so the floorplan
+and the spine 0.670 mm2. At 66% this gives lanes of 1,960 x 1,030 um (66.9%), a spine of
+320 um (64.5%) and a die of 3,945 x 2,380 um (9.39 mm2), from ``make layout`` on commit
+9b46655 (``make utilization``). Both levels sit at the utilization target, so the floorplan
 alone can give back only the spine's last two points, about 0.04 mm2.
 
 At the specification's 7 mm2 the die would be about 2,970 x 2,360 um with a 300 um spine,

@@ -45,6 +45,9 @@ lane, same, 0.25 ns early margin       routed          -0.283     -0.38  +0.053 
 lane, same, 0.15 ns early margin       routed          +0.052     0      +0.052     0         0      0.924 mm2
 lane, same, --only timing              sign-off        +0.097     --     +0.044     --        --     --
 top, 320 um spine, banks at ends       routed          +0.245     0      +0.131     0         0      0.665 mm2
+lane, clean checkout da681bd           SIGNOFF FAIL    +0.097     0      +0.044     --        1      0.924 mm2
+lane, M1.e ECO                         routed          +0.052     0      +0.052     0         0      0.924 mm2
+top, on the ECO lane's views           routed          +0.153     0      +0.123     0         0      0.670 mm2
 =====================================  ==============  =========  =====  =========  ========  =====  ==========
 
 The records beside this table give the paths, the causes and the fixes:

@@ -16,24 +16,24 @@ unit of most of its loads, from the outputs back to the inputs. The full tables 
 netlists are in ``runs/area_breakdown.rst``. The lane before the attempts (netlist of commit
 df7178e), with the stages summed:
 
-===========================================  ======  ========  ======  =====
-unit                                         cells   area um2  share   flops
-===========================================  ======  ========  ======  =====
-flop delay lines (64 to 1 words)             5,587   213,504   24.2%   4,064
-SRAM delay lines' control                    1,300   30,849    3.5%    452
-butterflies (10)                             3,421   44,070    5.0%    320
-twiddle coefficient tables (4)               11,158  102,969   11.7%   168
-twiddle partial products (4)                 17,576  198,622   22.5%   784
-twiddle sums and rounding (4)                3,254   43,162    4.9%    280
-IFFT sequencing                              614     11,278    1.3%    143
-root generator and quarter-wave table        2,621   28,704    3.3%    134
-conjugate multiply                           4,849   53,854    6.1%    198
-magnitude squared and accumulation           4,007   70,888    8.0%    817
-profile write FIFO                           844     35,491    4.0%    690
-profile readout                              1,197   28,021    3.2%    426
-tag FIFO, reset, port registers and control  914     19,479    2.2%    266
-total                                        57,342  880,891   100%    8,742
-===========================================  ======  ========  ======  =====
+===========================================  ======  ========  =====  =====
+unit                                         cells   area um2  share  flops
+===========================================  ======  ========  =====  =====
+flop delay lines (64 to 1 words)             5,587   213,504   24.2%  4,064
+SRAM delay lines' control                    1,300   30,849    3.5%   452
+butterflies (10)                             3,421   44,070    5.0%   320
+twiddle coefficient tables (4)               11,158  102,969   11.7%  168
+twiddle partial products (4)                 17,576  198,622   22.5%  784
+twiddle sums and rounding (4)                3,254   43,162    4.9%   280
+IFFT sequencing                              614     11,278    1.3%   143
+root generator and quarter-wave table        2,621   28,704    3.3%   134
+conjugate multiply                           4,849   53,854    6.1%   198
+magnitude squared and accumulation           4,007   70,888    8.0%   817
+profile write FIFO                           844     35,491    4.0%   690
+profile readout                              1,197   28,021    3.2%   426
+tag FIFO, reset, port registers and control  914     19,479    2.2%   266
+total                                        57,342  880,891   100%   8,742
+===========================================  ======  ========  =====  =====
 
 Scan adds 14.5 um2 to each flop (``sg13g2_dfrbpq_1`` 48.99 um2, ``sg13g2_sdfrbpq_1``
 63.50 um2), so after the swap flops are more than half of the lane's cells. Read as a designer
@@ -66,18 +66,18 @@ and stops on any difference. The four whole products are registered at 31 bits, 
 coefficients lie within +-16384. The arithmetic is bit-exact with the earlier RTL and the
 model: the IFFT and lane unit tests and the full bench pass unchanged.
 
-=====================================  ==============  ==============
-lane                                   before          attempt 1
-=====================================  ==============  ==============
-synthesized cells                      57,342          46,025
-synthesized area                       880,891 um2     769,216 um2
-flops                                  8,742           8,442
-coefficient tables (4)                 102,969 um2     21,676 um2
-products, sums and rounding (4)        241,784 um2     211,132 um2
-outline width at 66%                   2,220 um        2,040 um
-placement: setup WNS, utilization      +0.343 ns, 64.5%  +0.323 ns, 64.5%
-routed cell area, utilization          1,048,300 um2 (est.)  983,980 um2, 67.3%
-=====================================  ==============  ==============
+=================================  ====================  ==================
+lane                               before                attempt 1
+=================================  ====================  ==================
+synthesized cells                  57,342                46,025
+synthesized area                   880,891 um2           769,216 um2
+flops                              8,742                 8,442
+coefficient tables (4)             102,969 um2           21,676 um2
+products, sums and rounding (4)    241,784 um2           211,132 um2
+outline width at 66%               2,220 um              2,040 um
+placement: setup WNS, utilization  +0.343 ns, 64.5%      +0.323 ns, 64.5%
+routed cell area, utilization      1,099,218 um2, 66.8%  983,980 um2, 67.3%
+=================================  ====================  ==================
 
 The "before" column is the working build of commit df7178e; the attempt-1 column is
 ``make final-lane`` on commit bcf7ee0 (8 threads). The routed lane of attempt 1 ended at
@@ -100,17 +100,17 @@ gave back about 40% of the saving. The taps' D nets are now repaired to 0.03 ns 
 repair of everything else to 0.1 ns. Measured alone on the earlier RTL (``runs/scan_segments.rst``,
 commit 44b7936 against the same tree with the change):
 
-=====================================  ==============  ==============
-lane, earlier RTL                      all scan        segments
-=====================================  ==============  ==============
-scan flops / plain flops               8,742 / 0       4,902 / 3,840
-outline width at 66%                   2,220 um        2,130 um
-cell area after placement              1,048,183 um2   986,790 um2
-cell area at final                     1,099,218 um2   1,036,964 um2
-utilization at final                   66.8%           66.7%
-hold at final (fast)                   +0.108 ns       +0.052 ns
-chain lengths                          1,092 to 1,093  1,092 to 1,093
-=====================================  ==============  ==============
+=========================  ==============  ==============
+lane, earlier RTL          all scan        segments
+=========================  ==============  ==============
+scan flops / plain flops   8,742 / 0       4,902 / 3,840
+outline width at 66%       2,220 um        2,130 um
+cell area after placement  1,048,183 um2   986,790 um2
+cell area at final         1,099,218 um2   1,036,964 um2
+utilization at final       66.8%           66.7%
+hold at final (fast)       +0.108 ns       +0.052 ns
+chain lengths              1,092 to 1,093  1,092 to 1,093
+=========================  ==============  ==============
 
 Attempt 3: the spine's height
 -----------------------------
@@ -120,16 +120,16 @@ wires along the spine (at 260 um global routing overflowed 1,062 gcells below ba
 With attempt 1's narrower lanes the top was routed again in two trials, both with the spine
 set by the cell area (270 um) and a strip of 100 um:
 
-=============================  ===============  ===============  ===============
-top                            before (350 um)  banks at span    banks at ends
-=============================  ===============  ===============  ===============
-die                            4,465 x 2,410    4,105 x 2,330    4,105 x 2,330
-placement setup WNS            +0.429 ns        +0.344 ns        +0.438 ns
-global-route setup WNS         +0.301 ns        +0.174 ns        +0.371 ns
-congested gcells               0                0                0
-detailed-route violations      0                0                0
-spine utilization (routed)     50.5%            74.0%            74.0%
-=============================  ===============  ===============  ===============
+==========================  ===============  =============  =============
+top                         before (350 um)  banks at span  banks at ends
+==========================  ===============  =============  =============
+die                         4,465 x 2,410    4,105 x 2,330  4,105 x 2,330
+placement setup WNS         +0.429 ns        +0.344 ns      +0.438 ns
+global-route setup WNS      +0.301 ns        +0.174 ns      +0.371 ns
+congested gcells            0                0              0
+detailed-route violations   0                0              0
+spine utilization (routed)  50.5%            74.0%          74.0%
+==========================  ===============  =============  =============
 
 Routing no longer sets the spine's height. With the banks at the die's ends only the stream
 ports pass below them, and setup at global route is 0.2 ns better than with the banks beside
@@ -155,22 +155,27 @@ showed two problems, both fixed in the flow:
   0.25 ns ended at -0.283 ns in the same trial, so the flow's figure swings by about 0.3 ns
   between such runs.
 
-=====================================  =================  =================
-                                       before (df7178e)   after (da681bd)
-=====================================  =================  =================
-lane synthesized cells                 57,342             46,025
-lane synthesized area                  880,891 um2        769,216 um2
-lane flops (scan / plain)              8,742 / 0          4,602 / 3,840
-lane routed cell area, utilization     1,099,218 um2, 66.8%  924,332 um2, 66.9%
-lane outline                           2,220 x 1,030 um   1,960 x 1,030 um
-spine routed cell area, utilization    672,320 um2, 50.5%   665,426 um2, 64.0%
-spine height                           350 um             320 um
-die                                    4,465 x 2,410 um   3,945 x 2,380 um
-die area                               10.76 mm2          9.39 mm2
-=====================================  =================  =================
+=========================  ================  ================
+                           before (df7178e)  after (9b46655)
+=========================  ================  ================
+lane synthesized cells     57,342            46,025
+lane synthesized area      880,891 um2       769,216 um2
+lane flops (scan / plain)  8,742 / 0         4,602 / 3,840
+lane routed cell area      1,099,218 um2     924,332 um2
+lane utilization           66.8%             66.9%
+lane outline               2,220 x 1,030 um  1,960 x 1,030 um
+spine routed cell area     672,320 um2       670,121 um2
+spine utilization          50.5%             64.5%
+spine height               350 um            320 um
+die                        4,465 x 2,410 um  3,945 x 2,380 um
+die area                   10.76 mm2         9.39 mm2
+=========================  ================  ================
 
-The "after" column is ``make layout`` on commit da681bd (8 threads) with ``make utilization``;
-a clean checkout of the same commit rebuilt the same lane DEF. The die is 1.37 mm2 (12.7%)
+The "after" column is ``make layout`` on commit 9b46655 (12 threads) with ``make utilization``.
+A clean checkout of the earlier commit da681bd had rebuilt the same DEFs, and its whole lane
+run failed drc on one M1.e marker: a read-data jog 0.18 um above an SRAM's Metal1 edge. The
+lane's final stage now routes such nets again (commit 9b46655), which changed one net and the
+lane's Liberty in the fifth decimal, and the top was laid out again on it. The die is 1.37 mm2 (12.7%)
 smaller and still 2.39 mm2 over the specification's 7 mm2, which stays listed in
 ``signoff/pending``. At today's cell areas both levels are at the 66% target, so the outline
 can only shrink further with less cell area (doc/plan.rst, section Outline budget): about 41%
