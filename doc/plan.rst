@@ -332,22 +332,22 @@ dropped. On the release layouts (``make clock-tree-report``, ``runs/clock_bounda
      - 1.89 to 2.49 ns (596 ps)
      - 0.79 to 1.00 ns (205 ps)
    * - top ``core_clk``
-     - 27
-     - 3,107 buffers, 86 clock gates
+     - 26
+     - 3,069 buffers, 86 clock gates
      - 6,198 flops, 4 SRAMs, 4 lane pins
-     - 3.43 to 4.34 ns (908 ps)
-     - 1.39 to 1.70 ns (313 ps)
+     - 3.40 to 4.31 ns (905 ps)
+     - 1.38 to 1.68 ns (307 ps)
    * - top ``ring_clk``
-     - 9
-     - 78 buffers
+     - 8
+     - 61 buffers
      - 305 registers
-     - 1.62 to 1.82 ns (205 ps)
-     - 0.64 to 0.72 ns (84 ps)
+     - 1.58 to 1.76 ns (189 ps)
+     - 0.62 to 0.69 ns (75 ps)
 
 The skews count the SRAMs' internal clock delay. The lane pins are reached eight buffer levels
-from the port, at about 1.57 ns at the slow corner, and the spine's registers hang from levels
-25 to 27. In flat timing all 40,010 ``core_clk`` registers clock within 575 ps of each other at
-the slow corner, and each lane's latest register about 0.2 ns before the spine's latest
+from the port, at about 1.56 ns at the slow corner, and the spine's registers hang from levels
+24 to 26. In flat timing all 40,010 ``core_clk`` registers clock within 564 ps of each other at
+the slow corner, and each lane's latest register 0.14 to 0.19 ns before the spine's latest
 (``make clock-skew``). The lane's view gives about 0.16 ns less insertion than the lane alone
 measures, which the top's flat timing covers. ``ring_clk`` drives its own tree for the ring
 logic at the spine's centre. Leaves take at most eight sinks.
@@ -567,8 +567,8 @@ Timing is signed off at the slow corner (1.08 V, 125 C) with 5% OCV (late derate
      - every lane port is registered next to its pin, so each spine hop is flop to flop. The
        top's share was meant for clock to output and up to 400 um of spine wire, with the top's
        registers next to the lane. In the routed top only the broadcast registers are (within
-       136 um); the configuration, status and profile registers stand up to 1,275, 688 and
-       463 um away. The budget rests on flat timing, which keeps at least 2.8 ns of setup
+       135 um); the configuration, status and profile registers stand up to 1,275, 706 and
+       466 um away. The budget rests on flat timing, which keeps at least 2.6 ns of setup
        slack on every data path through a lane pin at the slow corner (``make
        boundary-report``, ``runs/clock_boundary.rst``).
    * - other ports, and every port in ``shift``

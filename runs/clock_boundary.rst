@@ -1,9 +1,9 @@
 Clock trees and lane boundary
 =============================
 
-We ran the clock and boundary figures on the release layouts of commit da681bd (lane DEF
-2698fe92..., top DEF 64fd6d3e..., the same files that a clean checkout of the commit rebuilt),
-with ``make -k layout-checks boundary-report clock-tree-report THREADS=4``. No layout stage ran.
+We ran the clock and boundary figures on the release layouts of commit 9b46655 (lane DEF
+a87762f3..., top DEF f56e15f1..., the same files that a clean checkout of the commit rebuilt),
+with ``make -k layout-checks THREADS=4``. No layout stage ran.
 A first run of the same scripts on the earlier layouts (lane 4f214303..., top 7ae35871...) took
 these times:
 
@@ -31,18 +31,18 @@ the trees are the same.
 clock      registers                   count    slow         skew  fast         skew
 =========  ==========================  =======  ===========  ====  ===========  ====
 core_clk   lane alone                  8,452    2,091-2,445  354   944-1,098    155
-core_clk   top flat, spine             6,202    3,927-4,217  291   1,698-1,815  117
-core_clk   top flat, ``u_lane0``       8,452    3,654-4,007  354   1,635-1,790  155
-core_clk   top flat, ``u_lane2``       8,452    3,643-3,997  354   1,627-1,782  155
-core_clk   top flat, all               40,010   3,643-4,217  575   1,618-1,815  197
-ring_clk   top flat, spine             304      1,752-1,773  22    792-801      10
+core_clk   top flat, spine             6,202    3,955-4,171  215   1,698-1,801  104
+core_clk   top flat, ``u_lane0``       8,452    3,659-4,013  354   1,614-1,769  155
+core_clk   top flat, ``u_lane2``       8,452    3,613-3,967  354   1,608-1,763  155
+core_clk   top flat, all               40,010   3,606-4,171  564   1,608-1,801  194
+ring_clk   top flat, spine             304      1,705-1,718  14    766-778      12
 =========  ==========================  =======  ===========  ====  ===========  ====
 
 Lanes 1 and 3 lie within 10 ps of lanes 0 and 2. At the lane pins (func, slow corner) the top's
-tree delivers the clock at 1,564 to 1,585 ps. The lane's view gives 1,912 to 2,301 ps of
+tree delivers the clock at 1,538 to 1,582 ps. The lane's view gives 1,912 to 2,301 ps of
 insertion at that slew, while the lane alone measures 2,091 to 2,445 ps, about 160 ps more
-(140 to 180 ps at the fast corner). The lane's latest register then clocks 187 to 208 ps before
-the spine's latest one (19 to 40 ps at the fast corner), which the top's tree accepts as skew.
+(140 to 180 ps at the fast corner). The lane's latest register then clocks 144 to 188 ps before
+the spine's latest one (27 to 32 ps at the fast corner), which the top's tree accepts as skew.
 
 Lane boundary
 -------------
@@ -54,22 +54,22 @@ register in the top (to its farthest end where it reaches none), over all four l
 =================  ====  ==========  ==========  ==========  ==========  ===========  ===========
 class              pins  setup slow  setup fast  hold slow   hold fast   distance um  wire um
 =================  ====  ==========  ==========  ==========  ==========  ===========  ===========
-broadcast in       50    3.971 (2)   5.384 (2)   1.082 (2)   0.375 (2)   12-136       21-170
-configuration in   10    2.872 (1)   4.931 (1)   1.660 (0)   0.603 (0)   632-1,275    651-1,385
-profile in         1     3.743 (0)   5.276 (0)   1.610 (2)   0.570 (2)   151-281      156-299
-profile out        66    3.954 (2)   5.305 (0)   0.901 (2)   0.361 (2)   15-463       37-502
-status out         1     4.207 (0)   5.361 (0)   1.013 (1)   0.414 (1)   41-688       53-702
-reset in           1     1.238 (2)   2.664 (2)   1.189 (0)   0.452 (0)   1,283-1,615  1,363-1,772
-scan out           8     1.123 (3)   2.630 (3)   1.604 (3)   0.642 (3)   263-1,601    268-1,606
-scan in, test in   10    none        none        none        none        10-1,714     8-3,665
+broadcast in       50    3.945 (3)   5.419 (3)   1.116 (2)   0.366 (2)   11-135       18-173
+configuration in   10    2.685 (1)   4.885 (1)   1.704 (0)   0.614 (0)   630-1,275    640-1,730
+profile in         1     3.680 (0)   5.258 (0)   1.557 (2)   0.542 (2)   131-280      134-291
+profile out        66    3.892 (0)   5.269 (0)   0.878 (1)   0.375 (1)   18-466       37-492
+status out         1     4.175 (0)   5.362 (0)   1.061 (3)   0.457 (3)   76-706       87-714
+reset in           1     1.271 (2)   2.714 (2)   1.103 (0)   0.403 (0)   1,283-1,615  1,324-1,652
+scan out           8     1.338 (3)   2.700 (3)   1.544 (3)   0.650 (3)   269-1,601    274-1,605
+scan in, test in   10    none        none        none        none        12-1,714     11-3,373
 =================  ====  ==========  ==========  ==========  ==========  ===========  ===========
 
 ``pdp_head`` has no load in the top. The scan and test pins have no constrained path in the
 functional mode; in shift every setup slack exceeds 16 ns and the hold figures are those above.
-The broadcast registers sit within 136 um of the lane pins, as the port budget assumes, but the
-configuration registers stand up to 1,275 um away, the status register up to 688 um and the
-profile registers up to 463 um. Every data path through a lane pin still keeps at least 2.8 ns
-of setup slack at the slow corner, and the reset and scan paths at least 1.1 ns.
+The broadcast registers sit within 135 um of the lane pins, as the port budget assumes, but the
+configuration registers stand up to 1,275 um away, the status register up to 706 um and the
+profile registers up to 466 um. Every data path through a lane pin still keeps at least 2.6 ns
+of setup slack at the slow corner, and the reset and scan paths at least 1.2 ns.
 
 Clock trees
 -----------
@@ -82,16 +82,16 @@ tree            levels  cells                              sinks        slow ps 
 ==============  ======  =================================  ===========  ===========  =====  ===========  =====
 lane core_clk   22      370 buffers, 2,243 inverters, 67   8,442 flops  1,889-2,485  596    791-996      205
                         clock gates                        10 SRAMs
-top core_clk    27      3,107 buffers, 86 clock gates      6,198 flops  3,433-4,341  908    1,388-1,702  313
+top core_clk    26      3,069 buffers, 86 clock gates      6,198 flops  3,399-4,305  905    1,376-1,683  307
                                                            4 SRAMs
                                                            4 lanes
-top ring_clk    9       78 buffers                         305          1,618-1,823  205    639-723      84
+top ring_clk    8       61 buffers                         305          1,575-1,764  189    617-692      75
                                                            registers
 ==============  ======  =================================  ===========  ===========  =====  ===========  =====
 
 At the top, ``core_clk`` passes eight buffers from the port (the port buffer, the trunk buffer
-and the tree builder's first levels) before it reaches the four lane pins, and up to 19 more
-before the spine's registers, most of which hang from cells at levels 25 and 26. The deep part
+and the tree builder's first levels) before it reaches the four lane pins, and up to 18 more
+before the spine's registers, most of which hang from cells at levels 24 and 25. The deep part
 delays the spine's registers to meet the lanes' insertion. The lane's tree starts with four
 inverters, and most of its 2,243 inverters drive the registers at its last four levels. The
 skews in this table count the SRAMs' internal clock delay, which the registers' figures above
