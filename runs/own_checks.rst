@@ -2,29 +2,32 @@ Own checks on the final layouts
 ===============================
 
 The project's own checks (tests/checks, tests/xcheck, tests/sky130; each described and seen to
-fail in its folder's README). The layout checks ran inside ``make signoff`` on a clean checkout of
-commit 3d1f55b, on the layouts that its whole sign-off runs passed; that checkout rebuilt both
-final DEF files with the same MD5 sums as the working build (4f214303... for the lane,
-7ae35871... for the top) at the default eight threads. The four-state check and the sky130
-netlist bench ran on commit 010c32d, whose RTL and bench are those of 3d1f55b.
+fail in its folder's README). The layout checks ran with ``make -k layout-checks THREADS=4`` on
+the layouts of commit 9b46655 (lane DEF a87762f3..., top DEF f56e15f1...), which a clean
+checkout of the commit rebuilt with the same MD5 sums. The four-state check and the sky130
+netlist bench ran on commit 9b46655's RTL (the RTL of commit bcf7ee0).
 
 ==========================  ======================================================  ========
 check                       result                                                  status
 ==========================  ======================================================  ========
-scan shift, lane            8 chains of 1,092 to 1,093 flops, 1,349 cycles          pass
-                            shifted, every bit out after its chain's length
-scan shift, top             8 chains through the spine and lanes 0 to 3, 5,707      pass
-                            cycles shifted
-flat timing, func, slow     setup +0.294 ns, hold +0.236 ns; lane boundary          pass
-                            paths setup +1.027 ns, hold +0.876 ns
-flat timing, func, fast     setup +2.003 ns, hold +0.114 ns                         pass
-flat timing, shift          setup +17.628 ns (slow), hold +0.114 ns (fast)          pass
+scan shift, lane            8 chains of 1,055 to 1,056 flops (3,840 of them plain   pass
+                            delay-line taps in segments), 1,312 cycles shifted,
+                            every bit out after its chain's length
+scan shift, top             8 chains through the spine and lanes 0 to 3, the        pass
+                            longest 5,303 flops, 5,559 cycles shifted
+flat timing, func, slow     setup +0.352 ns, hold +0.189 ns; lane boundary          pass
+                            paths setup +1.271 ns, hold +0.878 ns
+flat timing, func, fast     setup +1.890 ns, hold +0.044 ns                         pass
+flat timing, shift          setup +16.583 ns (slow), hold +0.044 ns (fast)          pass
 clock skew                  every clock reaches its registers at every level in     pass
-                            the four sessions
-TopMetal2 spacing (TM2.bR)  120 TopMetal2 shapes on the top's GDS, widest 4.00 um,  pass
-                            none wider than 5 um
-utilization, lane           66.8% of the placeable area, target 66 +/- 2            pass
-utilization, spine          50.5%, target 66 +/- 2                                  miss
+                            eight sessions; figures in runs/clock_boundary.rst
+lane boundary, clock trees  every figure read (runs/clock_boundary.rst)             pass
+TopMetal2 spacing (TM2.bR)  no TopMetal2 line wider than 5 um has a neighbour       pass
+                            within 5 um
+utilization, lane           66.9% of the placeable area, target 66 +/- 2            pass
+utilization, spine          64.5%, target 66 +/- 2                                  pass
+floorplan, lane             every item but the pin reach: bc_data[0] ends 0.1 um    listed
+                            beyond 400 um from the die-centre corner                miss
 four-state outputs (RTL)    48,589 core edges and 7,912 ring edges after reset,     pass
                             no control output unknown
 sky130 netlist bench        all twelve runs pass on the sky130 netlist of the top   pass
@@ -32,13 +35,12 @@ sky130 netlist bench        all twelve runs pass on the sky130 netlist of the to
 ==========================  ======================================================  ========
 
 Flat timing reads both netlists with the flow's extraction of each level (the lane's once for
-each of the four copies). The spine's utilization miss is listed in signoff/pending as
-``spine_utilization``: its rows are sized by the routing strip under the buffer SRAMs rather
-than by its cells (runs/top_place_spine.rst).
+each of the four copies). The lane's pin-reach miss is listed in signoff/pending as
+``lane_pin_reach``: the flow's pin region starts exactly 400 um from the corner, where the pin
+is centred.
 
 Coverage and mutants are the sign-off command's own checks, in the whole runs: both passed at
-both levels. The survivors (lane 22 and 98, top 2, which is the earlier top 3) are in
-runs/signoff_prach_lane.txt, runs/signoff_shorebird_prach.txt and tb/README.rst.
+both levels. The survivors (lane 22 and 98, top 2 and 8) are in tb/README.rst.
 
 A stricter antenna deck was run once on the top's GDS as a probe, not as a project check: the
 kit's ``antenna.drc`` edited so that a driver joined only through a higher metal does not count
