@@ -106,8 +106,8 @@ Clocks
      - asynchronous to ``core_clk``, crossed inside the block
 
 The port budgets count from the mean arrival of each clock at the block's registers, not from
-its pin. ``core_clk`` reaches the registers of the top and the lanes 2.936 to 3.900 ns
-after the pin at the slow corner and 1.230 to 1.572 ns at the fast corner (flat
+its pin. ``core_clk`` reaches the registers of the top and the lanes 2.940 to 3.903 ns
+after the pin at the slow corner and 1.230 to 1.566 ns at the fast corner (flat
 timing with the 5% derates, runs/handoff_liberty.rst). The Liberty views give the same tree
 delays without the derates. The chip's tree must deliver ``core_clk`` to this block's pin early
 by the block's mean insertion delay, so that the mean arrival at the block's registers lines up
@@ -309,7 +309,7 @@ takes setup and hold at the 89 inputs and the earliest and latest clock to outpu
 outputs, 342 figures per corner, each counted from the clock's edge at the block's pin. It fails
 where the model is kinder than flat timing by more than 50 ps or where a figure is missing from
 one view. It passed. The model stayed within 14 ps of flat timing at every port, and
-where it was kinder, by at most 2 ps (earliest report outputs at the slow corner). The
+where it was kinder, by at most 2 ps (hold of ``core_rst_n`` at the slow corner). The
 check does not cover the ``shift`` mode, the typical view, input slews and output loads other
 than zero and 10 fF, or paths from a port to registers of the other clock. The model leaves out
 exceptions with ``-through`` or ``-to``, which the top's SDC uses to bound its clock crossings.

@@ -4,8 +4,8 @@ Top-level Liberty against flat timing
 The top's Liberty views are written by ``make handoff`` from the top's final database, with
 the lanes by their own Liberty views, in one session per corner and in the functional mode. We
 compared the slow and fast views with flat timing of the same ports on the release layouts of
-commit da681bd (lane DEF 2698fe92..., top DEF 64fd6d3e..., as a clean checkout of the commit
-rebuilt them), in 313 s with four threads. A first run on the earlier layouts of commit 3d1f55b
+commit 9b46655 (lane DEF a87762f3..., top DEF f56e15f1..., as a clean checkout of the commit
+rebuilt them), in 262 s with four threads. A first run on the earlier layouts of commit 3d1f55b
 had passed with differences of up to 19 ps.
 
 ``make handoff-liberty-check`` runs four sessions of the static timer
@@ -37,37 +37,37 @@ The check passed. Worst difference, model less flat, in ps, over the ports of ea
 ports             corner  setup  hold  latest output  earliest output
 ================  ======  =====  ====  =============  ===============
 spectrum          slow       -1    +1             +7               -1
-reports           slow        0    +1             +7               -2
-ring              slow        0     0             +4               +1
-test and reset    slow       -1    +1            +14               +4
-spectrum          fast        0     0             +3                0
+reports           slow        0     0             +7               -2
+ring              slow       +2     0             +4               -1
+test and reset    slow       +2    -2            +14               +4
+spectrum          fast        0     0             +2               -1
 reports           fast        0     0             +3               -1
-ring              fast       +1     0             -1                0
-test and reset    fast        0     0             +5               +1
+ring              fast        0     0             -1               -1
+test and reset    fast       +1    -1             +5               -1
 ================  ======  =====  ====  =============  ===============
 
 Every figure counts from the clock's edge at the top's clock port. At the slow corner the
-spectrum and report inputs need a setup of down to -2.03 ns and a hold of up to 2.67 ns, and
-their outputs switch up to 5.07 ns after the edge, because their registers sit behind about
+spectrum and report inputs need a setup of down to -2.14 ns and a hold of up to 2.73 ns, and
+their outputs switch up to 5.15 ns after the edge, because their registers sit behind about
 3 ns of clock tree. The SDC's port budgets count instead from the registers' mean clock
 arrival, so at chip level the block's insertion delay (below) is balanced against the clock of
 its neighbours.
 
-The largest difference is the latest output of ``scan_out[0]`` at the slow corner, 6.118 ns in
-the model against 6.104 ns flat, on the pessimistic side. The model gives each output as its
+The largest difference is the latest output of ``scan_out[0]`` at the slow corner, 5.976 ns in
+the model against 5.962 ns flat, on the pessimistic side. The model gives each output as its
 driver's delay table over the load, where flat timing sees the routed net; we did not trace the
-picoseconds further. The kindest model figures are 2 ps under flat (earliest outputs of the
-report data at the slow corner).
+picoseconds further. The kindest model figure is the hold of ``core_rst_n`` at the slow corner,
+2 ps under flat.
 
 Clock insertion delay, in ns:
 
 ======  ========  ===============  ===============
 corner  clock     flat (min, max)  model (min, max)
 ======  ========  ===============  ===============
-slow    core_clk  2.936, 3.900     3.092, 3.714
-slow    ring_clk  1.202, 1.351     1.254, 1.287
-fast    core_clk  1.230, 1.572     1.295, 1.497
-fast    ring_clk  0.515, 0.580     0.536, 0.552
+slow    core_clk  2.940, 3.903     3.095, 3.718
+slow    ring_clk  1.109, 1.240     1.167, 1.190
+fast    core_clk  1.230, 1.566     1.294, 1.491
+fast    ring_clk  0.476, 0.534     0.501, 0.510
 ======  ========  ===============  ===============
 
 Flat is the earliest and latest arrival at the registers of every level, lanes included, and
