@@ -82,7 +82,7 @@ and 2.0% in each lane, from its TopMetal1 pins to its cells. Sign-off measures e
 ideal supplies at its pins and holds it to its share, and both levels passed. Any drop in the
 chip grid up to the TopMetal2 pins comes on top of the 3% and is the chip's to budget.
 
-Sign-off estimates 441 mW @@FINAL@@ for the whole block, lanes included, from the testbench's
+Sign-off estimates 433 mW for the whole block, lanes included, from the testbench's
 activity and without glitch power. The rows are filled with plain filler cells. Decap cells are
 left out because they break the kit's rule M1.b, so the block contains none.
 
@@ -318,7 +318,7 @@ Checks and results
 ------------------
 
 The table gives what ran at each level in the whole sign-off runs of ``make signoff`` on a clean
-checkout of commit 3d1f55b @@FINAL@@.
+checkout of commit 9b46655 (runs/release.rst).
 
 .. list-table::
    :header-rows: 1
@@ -328,7 +328,7 @@ checkout of commit 3d1f55b @@FINAL@@.
      - ``shorebird_prach``
    * - whole sign-off run
      - SIGNOFF PASS
-     - SIGNOFF PASS
+     - SIGNOFF FAIL (electrical, two scan-enable slews; die-area goal open)
    * - DRC, the kit's main rules
      - pass, with the SRAMs as black boxes
      - pass, with the lanes and the SRAMs as black boxes
@@ -354,14 +354,16 @@ checkout of commit 3d1f55b @@FINAL@@.
 The lanes in the top's GDS are the lane's GDS, which the lane's run checked, and the SRAMs are
 the kit's. The top's run leaves the kit's extra rules out (``decks`` in
 signoff/shorebird_prach.toml), because they run for over an hour on one core at this size. The
-extra rules are run once on the top's final GDS outside sign-off, and the result is recorded
-with the final runs. @@FINAL@@
+extra rules were started once on the top's GDS outside sign-off (``make drc-extra``), on the
+layout before the lane's M1.e ECO. Its result so far is in runs/release.rst: it had not
+finished when this release was made, so it gives no verdict.
 
 The block's GDS holds no metal fill. Metal fill and the density rules are left to the chip, since
 the density rules were run as a check at neither level.
 
-Both runs above came before the specification's die-area goal joined the limits. The top
-misses that goal, and our utilization check misses on the spine, so the block is not signed
+The top's run fails electrical on the scan-enable slew of two capture flops of the buffer banks
+at the die's east end (2.624 and 2.612 ns against 2.507 ns at the slow corner) and misses the
+specification's die-area goal. Both are listed in signoff/pending, and the block is not signed
 off.
 
 Open items
@@ -375,6 +377,11 @@ Open items
      - Figure
      - Target
      - Cause and listing
+   * - scan-enable slew at the top
+     - 2.624 ns
+     - 2.507 ns
+     - Two capture flops of the buffer banks at the die's east end
+       (``shorebird_prach:electrical:slew/*`` in signoff/pending).
    * - die area
      - 9.39 mm2
      - 7 mm2

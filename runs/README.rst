@@ -48,11 +48,14 @@ top, 320 um spine, banks at ends       routed          +0.245     0      +0.131 
 lane, clean checkout da681bd           SIGNOFF FAIL    +0.097     0      +0.044     --        1      0.924 mm2
 lane, M1.e ECO                         routed          +0.052     0      +0.052     0         0      0.924 mm2
 top, on the ECO lane's views           routed          +0.153     0      +0.123     0         0      0.670 mm2
+lane, make signoff, clean 9b46655      SIGNOFF PASS    +0.097     0      +0.044     --        0      0.924 mm2
+top, same                              SIGNOFF FAIL    +0.051     0      +0.121     --        0      0.670 mm2
 =====================================  ==============  =========  =====  =========  ========  =====  ==========
 
 The records beside this table give the paths, the causes and the fixes:
 lane_place_outline.rst, top_place_spine.rst, sram_read_registers.rst, lane_route.rst,
-top_route.rst, top_marker.rst. signoff_prach_lane.txt and signoff_shorebird_prach.txt hold the whole runs'
+top_route.rst, top_marker.rst, area_recovery.rst, scan_segments.rst, clock_boundary.rst,
+handoff_liberty.rst and release.rst. signoff_prach_lane.txt and signoff_shorebird_prach.txt hold the whole runs'
 verdict lines, signoff.csv their recorded figures, and own_checks.rst the project's own checks
 on the same layouts.
 

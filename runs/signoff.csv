@@ -3,32 +3,32 @@ prach_lane,bench_cycles,21038
 prach_lane,bench_occasion_cycles,1283
 prach_lane,bench_pass_cycles,1024
 prach_lane,bench_report_latency_cycles,1609
-prach_lane,cell_area_um2,1.09922e+06
-prach_lane,core_area_um2,2.24856e+06
-prach_lane,die_area_um2,2.2866e+06
+prach_lane,cell_area_um2,924332
+prach_lane,core_area_um2,1.98451e+06
+prach_lane,die_area_um2,2.0188e+06
 prach_lane,excepted_endpoints,0
 prach_lane,exceptions,2
-prach_lane,hold_slack_ns,0.103552
+prach_lane,hold_slack_ns,0.04402
 prach_lane,period_ns,6.51
-prach_lane,power_mw,104.866
-prach_lane,setup_slack_ns,0.251894
-prach_lane,synth_cells,57342
-prach_lane,timed_endpoints,36388
-prach_lane,wire_length_um,3.11561e+06
+prach_lane,power_mw,102.866
+prach_lane,setup_slack_ns,0.09742
+prach_lane,synth_cells,46025
+prach_lane,timed_endpoints,27532
+prach_lane,wire_length_um,2.28831e+06
 shorebird_prach,bench_cycles,21038
 shorebird_prach,bench_occasion_cycles,1283
 shorebird_prach,bench_pass_cycles,1024
 shorebird_prach,bench_report_latency_cycles,1609
-shorebird_prach,cell_area_um2,672320
-shorebird_prach,core_area_um2,1.5021e+06
-shorebird_prach,die_area_um2,1.07606e+07
+shorebird_prach,cell_area_um2,670121
+shorebird_prach,core_area_um2,1.20777e+06
+shorebird_prach,die_area_um2,9.3891e+06
 shorebird_prach,excepted_endpoints,668
 shorebird_prach,exceptions,6
-shorebird_prach,hold_slack_ns,0.131239
+shorebird_prach,hold_slack_ns,0.120608
 shorebird_prach,max_delays_ns,46.51
 shorebird_prach,period_ns,6.51
-shorebird_prach,power_mw,440.973
-shorebird_prach,setup_slack_ns,0.165539
+shorebird_prach,power_mw,433.193
+shorebird_prach,setup_slack_ns,0.050594
 shorebird_prach,synth_cells,19881
 shorebird_prach,timed_endpoints,28280
-shorebird_prach,wire_length_um,2.58056e+06
+shorebird_prach,wire_length_um,2.52341e+06

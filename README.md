@@ -12,64 +12,77 @@ partition (`prach_lane`) placed four times, with 28 SRAMs. sky130 is a synthesiz
 
 ## Targets and results
 
-Figures come from the runs named in the last column; `signoff` is the project's sign-off
-command, and only its SIGNOFF PASS counts as signed off. `make signoff` ran on a clean checkout
-of commit 3d1f55b: both levels rebuilt to GDS, the lane's whole run, the top's whole run and
-the own layout checks (runs/README.rst, runs/own_checks.rst). The checkout stood outside the
-project's folder, so the lock check found nothing to compare there; it passed on the same files
-in runs of its own and in CI. `make signoff` exits with an error on the listed spine
-utilization miss. runs/signoff.csv holds the top's figures from a second whole run on the same
-checkout with `--record` (SIGNOFF PASS). Later commits change documents and records only.
+Figures come from the runs named in the last column. `signoff` is the project's sign-off
+command, and only its SIGNOFF PASS counts as signed off. The release runs are those of
+`make signoff` on a clean checkout of commit 9b46655 (runs/release.rst); later commits change
+documents, records and checks only.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (DRC and LVS included; density not checked) | lane whole run, `make signoff` (runs/signoff_prach_lane.txt) |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (DRC, LVS, levels, goals and record included; DRC without the kit's extra rules and without density, see below) | top whole run (runs/signoff_shorebird_prach.txt) |
-| core clock, slow corner with OCV | 6.51 ns | lane setup slack +0.252 ns, hold +0.104 ns; top +0.166 ns and +0.131 ns (the lanes by their views) | the whole runs above |
-| flat timing through the lanes | 6.51 ns | setup +0.294 ns, hold +0.114 ns (func mode, slow and fast corners) | own check `make flat-timing`, in `make signoff` |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (DRC and LVS included; density not checked) | lane whole run, `make signoff` (runs/signoff_prach_lane.txt) |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass (DRC, LVS, levels included; DRC without the kit's extra rules and density), electrical fails on two scan-enable pins 5% over the slew limit, and the die-area goal is open | top whole run, `make signoff` (runs/signoff_shorebird_prach.txt) |
+| die area | at most 7 mm2 | 9.39 mm2: die 3,945 x 2,380 um, lanes 1,960 x 1,030 um, spine 320 um | open, signoff/pending; top whole run, goal die_area_um2 |
+| core clock, slow corner with OCV | 6.51 ns | lane setup slack +0.097 ns, hold +0.044 ns; top +0.051 ns and +0.121 ns (the lanes by their views) | the whole runs above |
+| flat timing through the lanes | 6.51 ns | setup +0.352 ns, hold +0.044 ns (func mode, slow and fast corners); lane boundary paths setup +1.271 ns, hold +0.366 ns | own check `make flat-timing`, in `make signoff` |
+| utilization | 66% | lane 66.9%, spine 64.5% of the placeable area | own check `make utilization`, in `make signoff` |
 | four-root pass spacing | at most 1,024 cycles | 1,024 | sign-off bench check, +test=workload |
 | report latency | at most 2,800 cycles | 1,609 | sign-off bench check, +test=workload |
-| bench run time | under 40 s for all runs | 32.6 s (lane) and 31.2 s (top), sign-off's rtl_simulation_s | the whole runs above |
-| outline | 7 mm2 | 10.76 mm2 (lane 2,220 x 1,030 um, spine 350 um, die 4,465 x 2,410 um) | open, signoff/pending |
-| utilization | 66% | lane 66.8%, spine 50.5% of the placeable area | own check `make utilization`, in `make signoff` |
-| cells (plan 134,000) | | lane 57,342 synthesized (sign-off figure), top 19,885; 249,277 in all | lane whole run, doc/instance_map.rst |
-| sky130 netlist on the bench | passes | all twelve runs pass (four-state) | `make sky130-bench` on commit 010c32d |
-| sky130-to-IHP map | every SRAM and clock cell | 28 SRAMs to 36 sky130 macros, 354 clock gates | doc/instance_map.rst |
+| bench run time | under 40 s for all runs | 26.9 s (lane) and 33.4 s (top), sign-off's rtl_simulation_s | the whole runs above |
+| power | | 433.2 mW for the block, each lane 102.9 mW | the whole runs above |
+| cells (plan 134,000) | | lane 46,025 synthesized, top 19,881; 203,981 in all | runs/area_breakdown.rst, doc/instance_map.rst |
+| sky130 netlist on the bench | passes | all twelve runs pass (four-state) | `make sky130-bench` on commit bcf7ee0's RTL |
+| sky130-to-IHP map | every SRAM and clock cell | 28 SRAMs to 36 sky130 macros, 354 clock gates | doc/instance_map.rst, `make sky130-map` |
 
-`LANES` = 1 (the sizing decision, doc/plan.rst, section Sizing). The RTL was frozen at commit
-78f61e5; one change followed for the start-of-occasion marker (doc/plan.rst, section RTL
-freeze).
+`LANES` = 1 (the sizing decision, doc/plan.rst, section Sizing). The RTL is frozen at commit
+bcf7ee0 (doc/plan.rst, section RTL freeze).
 
-## Status
+## Release 1.0
 
-Closed: RTL, bench (twelve runs, coverage above 99% of lines and branches at both levels,
-mutant bars met), both levels routed to GDS with no router violation, both levels signed off,
-equivalence of both levels' netlists to the RTL (tools/README.rst), the scan shift simulation
-through all chains, flat timing, skew, TopMetal2 spacing and four-state output checks
-(tests/checks, tests/xcheck), the sky130 netlist bench and instance map. The second review's
-case SR-2 is fixed by the start-of-occasion marker `spec_first` (doc/interface.rst, section
-Spectrum stream), and the marker's own review is in doc/design_review.rst. The clean checkout
-rebuilt both final DEF files with the same MD5 sums as the working build (lane 4f214303, top
-7ae35871) at the default eight threads. `.ci/run` with an empty HOME passed all nine steps on
-clean checkouts of commits 010c32d (1,811 s) and 2b9b2cc (1,741 s).
+Release 1.0 is the commit that adds runs/release.rst. Its layouts and sign-off runs come from
+commit 9b46655, whose RTL, constraints, flow and sign-off configuration it keeps unchanged.
 
-Open (signoff/pending, own checks): the die area against 7 mm2 and the spine's utilization
-against 66%. Not run: the density rules at either level (the sign-off runs note that density
-was not checked), the kit's extra DRC rules at the top (`[decks] extra_rules = false` in
-signoff/shorebird_prach.toml, since they take over an hour at this size), and the kit's
-stricter antenna deck as a check (one probe run on an earlier layout reported no violation,
-runs/own_checks.rst). Weaknesses that stay listed:
+Signed off: the lane, `prach_lane` (SIGNOFF PASS, 29 checks). The top's whole run fails
+electrical on two pins (the scan enable of two capture flops of the buffer banks at the die's
+east end, 2.624 and 2.612 ns against the slew limit of 2.507 ns at the slow corner) and leaves
+the die-area goal open; every other check passes. The block is not signed off.
 
-- Three mutants survive and change no port value, by the reasoning in tb/README.rst (lane 22
-  and 98, top 3). Top 3 shows that the second entry of the profile readout's request queue is
-  never used.
+Open (signoff/pending): the two scan-enable slews at the top, and the die area, 9.39 mm2
+against the specification's 7 mm2. The lanes hold
+0.92 mm2 of routed cells each and the spine 0.67 mm2, both at the 66% target; the area recovery
+took the die from 10.76 mm2 and the outline needs about 41% less cell area in the lanes to reach
+7 mm2 (runs/area_recovery.rst, doc/plan.rst, section Outline budget).
+
+Release runs (runs/release.rst): `make signoff` on a clean checkout of 9b46655 with
+`SIGNOFF_FLAGS=--record`, `make handoff` on the same checkout (every view of both levels, 69 s),
+`make handoff-liberty-check`, `make -k layout-checks`, `make sky130-bench sky130-map` and
+`make xcheck`, all passing. `.ci/run` with an empty HOME passed all nine steps on a clean
+checkout of commit 2e5602d in 2,192 s, with two sign-off jobs running beside it. Not run:
+`signoff run --release` at either level; the command refuses it together with `--record`, and
+the release's time left no second whole run of each level after the recorded one.
+
+Not run: the density rules at either level (metal fill is left to the chip), and the kit's
+stricter antenna deck as a check (one probe on an earlier layout, runs/own_checks.rst).
+`make drc-extra` (the kit's deck with its extra rules, density left out) was started once on the
+top's GDS before the lane's M1.e ECO and had not finished when this release was made, so it
+gives no verdict. The groups it had finished found the lane's M1.e marker (fixed since) and
+8,704 `metal1_pin_Offgrid` markers on Metal1 pin shapes, 512 of them in the kit's
+RM_IHPSG13_1P_256x32 layout and 8,192 inside the lanes' outlines, not yet traced
+(runs/release.rst).
+
+Weaknesses that stay listed:
+
+- Four mutants survive and change no port value, by the reasoning in tb/README.rst (lane 22
+  and 98, top 2 and 8). Top 2 shows that the second entry of the profile readout's request
+  queue is never used.
 - Completing an occasion with zero spectra after an early marker holds `spec_ready` low for up
   to 31 x 2,048 cycles (design review, case MR-3).
 - The transfer runs check the occasion number's return to 0 at ten of their 48 reset points,
   to keep the bench under 40 s (tb/README.rst).
-- The plan's H-tree at the top is replaced by a trunk and the tree builder's tree, and the
-  lanes' hop registers stand 690 to 1,190 um from their lanes' pins, against the plan's "next
-  to the lane" (runs/top_route.rst).
+- The lane's final stage swings by about 0.3 ns of setup between runs that differ only in the
+  early repair margin (runs/area_recovery.rst), and the delay lines' taps are repaired for hold
+  to 0.03 ns only (runs/scan_segments.rst).
+- The top's configuration, status and profile hop registers stand up to 1,275 um from the lane
+  pins; the port budget rests on flat timing, not on their place (runs/clock_boundary.rst).
 
 ## Use
 
@@ -78,23 +91,29 @@ runs/own_checks.rst). Weaknesses that stay listed:
                       # (bench, coverage, mutants), layout through routing, floorplan, early
                       # and routed-layout checks, equivalence
     make signoff      # outside CI: both levels to GDS, whole runs lane then top, own checks
-    make layout-checks  # scan shift, flat timing, skew, TopMetal2 spacing, utilization
-    signoff run signoff/prach_lane.toml; signoff run signoff/shorebird_prach.toml
+                      # (SIGNOFF_FLAGS=--record or --release are passed on)
+    make layout-checks  # scan shift, flat timing, skew, lane boundary, clock trees,
+                        # TopMetal2 spacing, utilization
+    make handoff      # the hand-off views of both levels (below)
+    make area-breakdown # cell area by unit of both levels' synthesized netlists
+    make sky130-bench sky130-map  # the sky130 reference netlist on the bench, and the instance map
+    make drc-extra    # outside CI: the kit's DRC with its extra rules on the top's GDS (over an hour)
 
 The top's whole run reads the lane's passing report from build/signoff/prach_lane, so the
 lane's whole run goes first.
 
 Needed tools: the `signoff` command, and the synthesis, layout, simulation and equivalence tools
-named in tools/README.rst, with OpenROAD, Verilator, KLayout, Python 3 with numpy, and the IHP
-SG13G2 and sky130 kits in $PDK_ROOT. CI runs `.ci/run`, which installs missing packages and
-calls `make ci`.
+named in tools/README.rst, with OpenROAD, OpenSTA, Verilator, KLayout, Python 3 with numpy, and
+the IHP SG13G2 and sky130 kits in $PDK_ROOT. CI runs `.ci/run`, which installs missing packages
+and calls `make ci`.
 
 ## Views
 
 `make handoff` writes the hand-off views of both levels into build/handoff/prach_lane and
 build/handoff/shorebird_prach. It takes everything from each level's final database, and
 builds the final databases first where they are missing. The lane's LEF and Liberty are the
-views that the top was built and signed off with.
+views that the top was built and signed off with. On a clean checkout of commit 9b46655 it
+built every view of both levels in 69 s after the layouts, and its GDS check passed.
 
 | view | files | contents |
 |---|---|---|
@@ -107,8 +126,9 @@ views that the top was built and signed off with.
 
 Each Liberty corner is written in a session of its own, from the SDC without its
 `set_driving_cell` lines. `make handoff` also checks the top's GDS (tests/checks/handoff_gds.py).
-`make handoff-liberty-check` compares the top's Liberty with flat timing of the same ports
-(runs/handoff_liberty.rst).
+`make handoff-liberty-check` compares the top's Liberty with flat timing of the same ports: on
+the release layouts every figure was within 14 ps (runs/handoff_liberty.rst). doc/integration.rst
+holds the integration notes.
 
 ## Contents
 
