@@ -1,4 +1,45 @@
 # ECO
+# VIA RESISTANCE
+# The platform's RC settings give every via 2 ohms, where the kit's technology LEF gives its
+# cuts 20 ohms (Via1 to Via4), 4.0 (TopVia1) and 2.2 (TopVia2). Sign-off's extraction takes
+# the LEF's values: on a 2.7 mm scan-enable net to the east banks it read 4,000 ohms where the
+# flow read 1,460, and a slew of 2.62 ns at the far pins where the flow read 0.68, so the
+# limit was missed by 5% behind a repair with 10% in hand; the flow's setup slack was 0.10 ns
+# above sign-off's. The repair on extracted wires and the ECO extract with the LEF's values,
+# so that they see the slews and delays that sign-off sees.
+proc use_lef_cut_resistance {lef} {
+  set tech [ord::get_db_tech]
+  set source [open $lef]
+  set layer ""
+  set type ""
+  set count 0
+  while {[gets $source line] >= 0} {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+      set type ""
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> ended] && $ended eq $layer} {
+      set layer ""
+      set type ""
+    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+(\S+)\s*;} $line -> kind]} {
+      set type $kind
+    } elseif {$type eq "CUT" && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+      set cut [$tech findLayer $layer]
+      if {$cut eq "NULL"} {
+        close $source
+        error "the technology LEF's cut layer $layer is not in the database"
+      }
+      $cut setResistance $ohms
+      puts "via resistance: $layer $ohms ohm"
+      incr count
+    }
+  }
+  close $source
+  if {$count == 0} {
+    error "no cut resistance found in $lef"
+  }
+}
+use_lef_cut_resistance $kit_tech_lef
+
 source $flow_root/flow/lib/routed_repair.tcl
 
 # The routed wires are extracted before the gates below leave nets without wires.
