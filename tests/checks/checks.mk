@@ -118,7 +118,8 @@ utilization:
 # KIT DRC WITH ITS EXTRA RULES
 # Outside CI and sign-off: the kit's whole deck, extra rules included and density left to the
 # chip, on the top's GDS. It takes over an hour, mostly in the extra rules, which run on one core.
-# Every violation is listed in summary.txt, and any violation or a missing report fails.
+# Every violation is listed in summary.txt, and any violation or a missing report fails;
+# trace.txt says which markers lie inside the outline of a kit SRAM and which do not.
 .PHONY: drc-extra
 DRC_EXTRA_GDS ?= $(TOP_DIR)/final.gds
 DRC_EXTRA_PARTS ?= 4
@@ -127,4 +128,10 @@ drc-extra:
 	cd $(CHECKS_OUT)/drc_extra && $(CHECKS_PYTHON) $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py \
 	  --path=$(abspath $(DRC_EXTRA_GDS)) --topcell=shorebird_prach --mp=$(DRC_EXTRA_PARTS) --no_density \
 	  --run_dir=$(abspath $(CHECKS_OUT)/drc_extra) > run.log 2>&1
-	$(CHECKS_PYTHON) tests/checks/drc_summary.py $(CHECKS_OUT)/drc_extra | tee $(CHECKS_OUT)/drc_extra/summary.txt
+	status=0; \
+	$(CHECKS_PYTHON) tests/checks/drc_summary.py $(CHECKS_OUT)/drc_extra > $(CHECKS_OUT)/drc_extra/summary.txt || status=1; \
+	cat $(CHECKS_OUT)/drc_extra/summary.txt; \
+	$(CHECKS_PYTHON) tests/checks/drc_trace.py $(CHECKS_OUT)/drc_extra $(abspath $(DRC_EXTRA_GDS)) \
+	  > $(CHECKS_OUT)/drc_extra/trace.txt || status=1; \
+	cat $(CHECKS_OUT)/drc_extra/trace.txt; \
+	exit $$status
