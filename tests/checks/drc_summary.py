@@ -7,29 +7,43 @@ import xml.etree.ElementTree as ElementTree
 from collections import Counter
 
 
-def main():
-    run_dir = sys.argv[1]
+class ReportError(Exception):
+    pass
+
+
+def report_items(run_dir):
+    """Every report database below RUN_DIR as (path, items); a missing, unreadable or empty-handed
+    report raises ReportError."""
     reports = sorted(glob.glob(os.path.join(run_dir, "**", "*.lyrdb"), recursive=True))
     if not reports:
-        print(f"DRC FAIL: no report database in {run_dir}")
-        return 1
-    counts = Counter()
+        raise ReportError(f"no report database in {run_dir}")
     for report in reports:
         try:
             root = ElementTree.parse(report).getroot()
         except ElementTree.ParseError as error:
-            print(f"DRC FAIL: {report} is not readable ({error})")
-            return 1
+            raise ReportError(f"{report} is not readable ({error})")
         items = root.find("items")
         if items is None:
-            print(f"DRC FAIL: {report} has no items section")
-            return 1
-        for item in items.findall("item"):
-            counts[item.findtext("category", "?").strip("'")] += 1
+            raise ReportError(f"{report} has no items section")
+        yield report, items.findall("item")
+
+
+def main():
+    run_dir = sys.argv[1]
+    counts = Counter()
+    reports = 0
+    try:
+        for _, items in report_items(run_dir):
+            reports += 1
+            for item in items:
+                counts[item.findtext("category", "?").strip("'")] += 1
+    except ReportError as error:
+        print(f"DRC FAIL: {error}")
+        return 1
     for rule, count in sorted(counts.items()):
         print(f"{rule:30} {count}")
     total = sum(counts.values())
-    print(f"DRC {'PASS' if total == 0 else 'FAIL'}: {total} violations in {len(reports)} report(s)")
+    print(f"DRC {'PASS' if total == 0 else 'FAIL'}: {total} violations in {reports} report(s)")
     return 0 if total == 0 else 1
 
 

@@ -9,14 +9,15 @@ an outline may still come from the project's wires at the outline's edge (M1.e d
 Exits 1 when a marker lies outside every matched cell, when a report or the GDS can't be
 read, or when a marker's place can't be parsed.
 """
-import glob
 import os
 import re
 import sys
-import xml.etree.ElementTree as ElementTree
 from collections import Counter
 
 import klayout.db as db
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from drc_summary import ReportError, report_items  # noqa: E402
 
 NUMBER_PAIR = re.compile(r"(-?\d+(?:\.\d+)?),(-?\d+(?:\.\d+)?)")
 
@@ -61,10 +62,6 @@ def main():
         return 2
     run_dir, gds = sys.argv[1], sys.argv[2]
     pattern = re.compile(sys.argv[3] if len(sys.argv) == 4 else r"RM_IHPSG13_.*")
-    reports = sorted(glob.glob(os.path.join(run_dir, "**", "*.lyrdb"), recursive=True))
-    if not reports:
-        print(f"TRACE FAIL: no report database in {run_dir}")
-        return 1
     layout = db.Layout()
     try:
         layout.read(gds)
@@ -75,40 +72,36 @@ def main():
     memo = {}
     places = Counter()
     failures = 0
-    for report in reports:
-        try:
-            root = ElementTree.parse(report).getroot()
-        except ElementTree.ParseError as error:
-            print(f"TRACE FAIL: {report} is not readable ({error})")
-            return 1
-        items = root.find("items")
-        if items is None:
-            print(f"TRACE FAIL: {report} has no items section")
-            return 1
-        for item in items.findall("item"):
-            rule = item.findtext("category", "?").strip("'")
-            cell_name = item.findtext("cell", "").strip("'")
-            if pattern.fullmatch(cell_name):
-                places[(rule, f"in {cell_name}")] += 1
-                continue
-            cell = layout.cell(cell_name)
-            if cell is None:
-                print(f"TRACE FAIL: {report}: cell {cell_name!r} is not in {gds}")
-                return 1
-            if cell_name not in boxes_of:
-                boxes_of[cell_name] = macro_boxes(layout, cell, pattern, memo)
-            values = item.find("values")
-            centre = marker_centre(values[0].text if values is not None and len(values) else "")
-            if centre is None:
-                print(f"TRACE FAIL: {report}: a {rule} marker in {cell_name} has no readable place")
-                return 1
-            point = db.DPoint(*centre)
-            owners = [name for name, box in boxes_of[cell_name] if box.contains(point)]
-            if owners:
-                places[(rule, f"in {owners[0]}")] += 1
-            else:
-                places[(rule, f"outside, in {cell_name}")] += 1
-                failures += 1
+
+    def place_of(report, item):
+        rule = item.findtext("category", "?").strip("'")
+        cell_name = item.findtext("cell", "").strip("'")
+        if pattern.fullmatch(cell_name):
+            return rule, f"in {cell_name}", True
+        cell = layout.cell(cell_name)
+        if cell is None:
+            raise ReportError(f"{report}: cell {cell_name!r} is not in {gds}")
+        if cell_name not in boxes_of:
+            boxes_of[cell_name] = macro_boxes(layout, cell, pattern, memo)
+        values = item.find("values")
+        centre = marker_centre(values[0].text if values is not None and len(values) else "")
+        if centre is None:
+            raise ReportError(f"{report}: a {rule} marker in {cell_name} has no readable place")
+        point = db.DPoint(*centre)
+        owners = [name for name, box in boxes_of[cell_name] if box.contains(point)]
+        if owners:
+            return rule, f"in {owners[0]}", True
+        return rule, f"outside, in {cell_name}", False
+
+    try:
+        for report, items in report_items(run_dir):
+            for item in items:
+                rule, place, inside = place_of(report, item)
+                places[(rule, place)] += 1
+                failures += 0 if inside else 1
+    except ReportError as error:
+        print(f"TRACE FAIL: {error}")
+        return 1
     for (rule, place), count in sorted(places.items()):
         print(f"{rule:30} {count:7}  {place}")
     total = sum(places.values())
