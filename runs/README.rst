@@ -50,6 +50,12 @@ lane, M1.e ECO                         routed          +0.052     0      +0.052 
 top, on the ECO lane's views           routed          +0.153     0      +0.123     0         0      0.670 mm2
 lane, make signoff, clean 9b46655      SIGNOFF PASS    +0.097     0      +0.044     --        0      0.924 mm2
 top, same                              SIGNOFF FAIL    +0.051     0      +0.121     --        0      0.670 mm2
+top, LEF via resistance in ECO only    routed          +0.004     0      +0.121     0         0      0.671 mm2
+top, same in the final repair too      routed          +0.169     0      +0.121     0         0      0.671 mm2
+top, same, --only timing               sign-off        +0.252     --     +0.121     --        --     --
+lane, pin region 1 um in (trial)       routed          -0.198     -0.20  +0.054     0         0      0.919 mm2
+lane, make signoff, clean 052eef8      SIGNOFF PASS    +0.097     0      +0.044     --        0      0.924 mm2
+top, same                              SIGNOFF OPEN    +0.252     0      +0.121     --        0      0.671 mm2
 =====================================  ==============  =========  =====  =========  ========  =====  ==========
 
 The records beside this table give the paths, the causes and the fixes:
@@ -67,3 +73,15 @@ router's message); soft bands beside the buffer banks cleared them (top_route.rs
 Wider lanes). The next whole run was stopped once it had shown the electrical failures that
 led to the extraction fix (top_route.rst, section Extraction and the final ECO); the lane's run
 after that fix missed setup by 0.040 ns on the nominal extraction and was stopped too.
+
+The top's whole run of 9b46655 failed electrical on two scan-enable pins of the east banks'
+capture flops, 2.624 and 2.612 ns against 2.507 ns at the slow corner. Their net ran 2.7 mm from
+one buffer, and sign-off read 4,000 ohms on it where the flow read 1,460: the platform's RC
+settings give every via 2 ohms, where the technology LEF and sign-off's extraction give Via1
+to Via4 20 ohms, TopVia1 4.0 and TopVia2 2.2. With the LEF's values in the top's ECO only, its
+slew repair fixed the net but the final setup fell to +0.004 ns; with them in the repair on
+extracted wires as well, the flow read +0.169 ns and sign-off +0.252 ns (the flow had read
+0.10 ns more than sign-off before). The lane keeps the platform's values: its flow reads less
+slack than sign-off (+0.052 against +0.097 ns), and its layout is unchanged. A lane layout with
+its pin region 1 um further in, to close the pin-reach miss, missed setup by 0.198 ns at one
+IFFT register in the flow, so the signed-off lane stays.

@@ -3,7 +3,12 @@ Clock trees and lane boundary
 
 We ran the clock and boundary figures on the release layouts of commit 9b46655 (lane DEF
 a87762f3..., top DEF f56e15f1..., the same files that a clean checkout of the commit rebuilt),
-with ``make -k layout-checks THREADS=4``. No layout stage ran.
+with ``make -k layout-checks THREADS=4``. No layout stage ran. The tables below keep those
+figures. On the release layouts of commit 052eef8, whose lane is the same file and whose top
+differs in its final repair only, the same checks passed again in ``make signoff`` on a clean
+checkout. No slack or arrival below moved by more than 22 ps (the slow-corner hold through the
+status pin, 1.061 to 1.039 ns; the profile outputs 0.878 to 0.859 ns), and the scan pins' wires
+by up to 10 um (scan out 269 to 260 um at the nearest, scan in 3,373 to 3,363 um at the longest).
 A first run of the same scripts on the earlier layouts (lane 4f214303..., top 7ae35871...) took
 these times:
 

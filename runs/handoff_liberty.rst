@@ -4,9 +4,10 @@ Top-level Liberty against flat timing
 The top's Liberty views are written by ``make handoff`` from the top's final database, with
 the lanes by their own Liberty views, in one session per corner and in the functional mode. We
 compared the slow and fast views with flat timing of the same ports on the release layouts of
-commit 9b46655 (lane DEF a87762f3..., top DEF f56e15f1..., as a clean checkout of the commit
-rebuilt them), in 262 s with four threads. A first run on the earlier layouts of commit 3d1f55b
-had passed with differences of up to 19 ps.
+commit 052eef8 (lane DEF a87762f3..., top DEF 2146deac..., as a clean checkout of the commit
+rebuilt them); ``make handoff handoff-liberty-check`` took 4 min 38 s at four threads. Earlier
+runs on the layouts of commits 3d1f55b and 9b46655 had passed with differences of up to 19 and
+14 ps.
 
 ``make handoff-liberty-check`` runs four sessions of the static timer
 (tests/checks/liberty_flat.tcl) and compares their figures (tests/checks/liberty_compare.py):
@@ -31,49 +32,51 @@ slow and fast views swapped, and on a missing log.
 Results
 -------
 
-The check passed. Worst difference, model less flat, in ps, over the ports of each class:
+The check passed. Worst difference, model less flat, in ps, over the ports of each class
+(build/handoff/liberty_check/compare.txt of that run):
 
 ================  ======  =====  ====  =============  ===============
 ports             corner  setup  hold  latest output  earliest output
 ================  ======  =====  ====  =============  ===============
-spectrum          slow       -1    +1             +7               -1
-reports           slow        0     0             +7               -2
-ring              slow       +2     0             +4               -1
-test and reset    slow       +2    -2            +14               +4
-spectrum          fast        0     0             +2               -1
+spectrum          slow       -1    +1             +6               -2
+reports           slow        0    +1             +7               -2
+ring              slow       +1    -1             +5               +1
+test and reset    slow       +2    -2            +13               +3
+spectrum          fast        0     0             +3               -1
 reports           fast        0     0             +3               -1
-ring              fast        0     0             -1               -1
-test and reset    fast       +1    -1             +5               -1
+ring              fast       -1     0             -1               -1
+test and reset    fast        0     0             +5               -1
 ================  ======  =====  ====  =============  ===============
 
 Every figure counts from the clock's edge at the top's clock port. At the slow corner the
-spectrum and report inputs need a setup of down to -2.14 ns and a hold of up to 2.73 ns, and
-their outputs switch up to 5.15 ns after the edge, because their registers sit behind about
+spectrum and report inputs need a setup of down to -2.28 ns and a hold of up to 2.80 ns, and
+their outputs switch up to 5.21 ns after the edge, because their registers sit behind about
 3 ns of clock tree. The SDC's port budgets count instead from the registers' mean clock
 arrival, so at chip level the block's insertion delay (below) is balanced against the clock of
 its neighbours.
 
-The largest difference is the latest output of ``scan_out[0]`` at the slow corner, 5.976 ns in
-the model against 5.962 ns flat, on the pessimistic side. The model gives each output as its
+The largest difference is the latest output of ``scan_out[0]`` at the slow corner, 6.022 ns in
+the model against 6.009 ns flat, on the pessimistic side. The model gives each output as its
 driver's delay table over the load, where flat timing sees the routed net; we did not trace the
-picoseconds further. The kindest model figure is the hold of ``core_rst_n`` at the slow corner,
-2 ps under flat.
+picoseconds further. The kindest model figures are the earliest output of ``scan_out[0]`` at the
+slow corner, 3 ps later than flat, and the hold of ``core_rst_n`` there, 2 ps under flat.
 
 Clock insertion delay, in ns:
 
 ======  ========  ===============  ===============
 corner  clock     flat (min, max)  model (min, max)
 ======  ========  ===============  ===============
-slow    core_clk  2.940, 3.903     3.095, 3.718
-slow    ring_clk  1.109, 1.240     1.167, 1.190
-fast    core_clk  1.230, 1.566     1.294, 1.491
-fast    ring_clk  0.476, 0.534     0.501, 0.510
+slow    core_clk  2.977, 3.950     3.135, 3.763
+slow    ring_clk  1.159, 1.296     1.220, 1.243
+fast    core_clk  1.261, 1.637     1.328, 1.559
+fast    ring_clk  0.522, 0.590     0.550, 0.563
 ======  ========  ===============  ===============
 
 Flat is the earliest and latest arrival at the registers of every level, lanes included, and
 the model gives its clock tree delays at zero clock slew. Every flat figure is the model's times
-0.95 (min) or 1.05 (max) to within 1 ps, so the model's tree delays are written without the
-SDC's 5% derates and agree once these are applied.
+0.95 (min) or 1.05 (max) to within 1 ps, but for the latest ``ring_clk`` arrival at the slow
+corner (1.296 ns flat, 1.305 ns from the model), so the model's tree delays are written without
+the SDC's 5% derates and agree once these are applied.
 
 Not compared
 ------------
@@ -85,6 +88,3 @@ Not compared
 - Paths from a port to registers of the other clock. The router warns that the model leaves
   out exceptions with ``-through`` or ``-to``, and the top's SDC bounds the clock crossings
   with such exceptions.
-
-The four sessions took 343 s together at four threads (flat slow 294 s and 2.4 GB); the
-model sessions take about a second each.

@@ -2,10 +2,10 @@ Own checks on the final layouts
 ===============================
 
 The project's own checks (tests/checks, tests/xcheck, tests/sky130; each described and seen to
-fail in its folder's README). The layout checks ran with ``make -k layout-checks THREADS=4`` on
-the layouts of commit 9b46655 (lane DEF a87762f3..., top DEF f56e15f1...), which a clean
-checkout of the commit rebuilt with the same MD5 sums. The four-state check and the sky130
-netlist bench ran on commit 9b46655's RTL (the RTL of commit bcf7ee0).
+fail in its folder's README). The layout checks ran as part of ``make signoff`` on a clean
+checkout of commit 052eef8 (lane DEF a87762f3..., top DEF 2146deac..., the working build's MD5
+sums); ``make floorplan-check``, ``make xcheck`` and ``make sky130-bench sky130-map`` ran on the
+same checkout. The RTL is that of commit bcf7ee0.
 
 ==========================  ======================================================  ========
 check                       result                                                  status
@@ -16,16 +16,16 @@ scan shift, lane            8 chains of 1,055 to 1,056 flops (3,840 of them plai
 scan shift, top             8 chains through the spine and lanes 0 to 3, the        pass
                             longest 5,303 flops, 5,559 cycles shifted
 flat timing, func, slow     setup +0.352 ns, hold +0.189 ns; lane boundary          pass
-                            paths setup +1.271 ns, hold +0.878 ns
-flat timing, func, fast     setup +1.890 ns, hold +0.044 ns                         pass
-flat timing, shift          setup +16.583 ns (slow), hold +0.044 ns (fast)          pass
+                            paths setup +1.268 ns, hold +0.859 ns
+flat timing, func, fast     setup +1.893 ns, hold +0.044 ns                         pass
+flat timing, shift          setup +16.585 ns (slow), hold +0.044 ns (fast)          pass
 clock skew                  every clock reaches its registers at every level in     pass
                             eight sessions; figures in runs/clock_boundary.rst
 lane boundary, clock trees  every figure read (runs/clock_boundary.rst)             pass
 TopMetal2 spacing (TM2.bR)  no TopMetal2 line wider than 5 um has a neighbour       pass
                             within 5 um
 utilization, lane           66.9% of the placeable area, target 66 +/- 2            pass
-utilization, spine          64.5%, target 66 +/- 2                                  pass
+utilization, spine          64.6%, target 66 +/- 2                                  pass
 floorplan, lane             every item but the pin reach: bc_data[0] ends 0.1 um    listed
                             beyond 400 um from the die-centre corner                miss
 four-state outputs (RTL)    48,589 core edges and 7,912 ring edges after reset,     pass

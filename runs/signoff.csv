@@ -19,16 +19,16 @@ shorebird_prach,bench_cycles,21038
 shorebird_prach,bench_occasion_cycles,1283
 shorebird_prach,bench_pass_cycles,1024
 shorebird_prach,bench_report_latency_cycles,1609
-shorebird_prach,cell_area_um2,670121
+shorebird_prach,cell_area_um2,671491
 shorebird_prach,core_area_um2,1.20777e+06
 shorebird_prach,die_area_um2,9.3891e+06
 shorebird_prach,excepted_endpoints,668
 shorebird_prach,exceptions,6
-shorebird_prach,hold_slack_ns,0.120608
+shorebird_prach,hold_slack_ns,0.120607
 shorebird_prach,max_delays_ns,46.51
 shorebird_prach,period_ns,6.51
-shorebird_prach,power_mw,433.193
-shorebird_prach,setup_slack_ns,0.050594
+shorebird_prach,power_mw,433.178
+shorebird_prach,setup_slack_ns,0.251799
 shorebird_prach,synth_cells,19881
 shorebird_prach,timed_endpoints,28280
-shorebird_prach,wire_length_um,2.52341e+06
+shorebird_prach,wire_length_um,2.52394e+06
