@@ -82,7 +82,7 @@ and 2.0% in each lane, from its TopMetal1 pins to its cells. Sign-off measures e
 ideal supplies at its pins and holds it to its share, and both levels passed. Any drop in the
 chip grid up to the TopMetal2 pins comes on top of the 3% and is the chip's to budget.
 
-Sign-off estimates 433 mW for the whole block, lanes included, from the testbench's
+Sign-off estimates 433 mW (433.2 mW in the release run) for the whole block, lanes included, from the testbench's
 activity and without glitch power. The rows are filled with plain filler cells. Decap cells are
 left out because they break the kit's rule M1.b, so the block contains none.
 
@@ -308,8 +308,9 @@ under the same constraints (``make handoff-liberty-check``, runs/handoff_liberty
 takes setup and hold at the 89 inputs and the earliest and latest clock to output at the 82
 outputs, 342 figures per corner, each counted from the clock's edge at the block's pin. It fails
 where the model is kinder than flat timing by more than 50 ps or where a figure is missing from
-one view. It passed. The model stayed within 14 ps of flat timing at every port, and
-where it was kinder, by at most 2 ps (hold of ``core_rst_n`` at the slow corner). The
+one view. On the release layouts it passed. The model stayed within 13 ps of flat timing at
+every port, and where it was kinder, by at most 3 ps (the earliest output of ``scan_out[0]`` at
+the slow corner). The
 check does not cover the ``shift`` mode, the typical view, input slews and output loads other
 than zero and 10 fF, or paths from a port to registers of the other clock. The model leaves out
 exceptions with ``-through`` or ``-to``, which the top's SDC uses to bound its clock crossings.
@@ -318,7 +319,7 @@ Checks and results
 ------------------
 
 The table gives what ran at each level in the whole sign-off runs of ``make signoff`` on a clean
-checkout of commit 9b46655 (runs/release.rst).
+checkout of commit 052eef8 (runs/release.rst).
 
 .. list-table::
    :header-rows: 1
@@ -328,13 +329,13 @@ checkout of commit 9b46655 (runs/release.rst).
      - ``shorebird_prach``
    * - whole sign-off run
      - SIGNOFF PASS
-     - SIGNOFF FAIL (electrical, two scan-enable slews; die-area goal open)
+     - SIGNOFF OPEN (every check passes; the die-area goal is open)
    * - DRC, the kit's main rules
      - pass, with the SRAMs as black boxes
      - pass, with the lanes and the SRAMs as black boxes
    * - DRC, the kit's extra rules
-     - pass
-     - not run
+     - pass in the recorded run
+     - main tables: only the kit SRAMs' own off-grid pin shapes; extra rules not finished
    * - DRC, the kit's density rules
      - not run
      - not run
@@ -353,18 +354,18 @@ checkout of commit 9b46655 (runs/release.rst).
 
 The lanes in the top's GDS are the lane's GDS, which the lane's run checked, and the SRAMs are
 the kit's. The top's run leaves the kit's extra rules out (``decks`` in
-signoff/shorebird_prach.toml), because they run for over an hour on one core at this size. The
-extra rules were started once on the top's GDS outside sign-off (``make drc-extra``), on the
-layout before the lane's M1.e ECO. Its result so far is in runs/release.rst: it had not
-finished when this release was made, so it gives no verdict.
+signoff/shorebird_prach.toml), because they run for hours on a few cores at this size, and the
+command leaves them out of a release run of over 10,000 cells. They ran once on the top's final
+GDS outside sign-off (``make drc-extra``). The main deck's tables found only 8,704
+``metal1_pin_Offgrid`` markers, all inside the kit's SRAM layouts, whose Metal1 pin shapes lie
+off the 5 nm grid. The extra rules had not finished after 4.3 hours when this release was
+made, so they give no verdict at the top (runs/release.rst).
 
 The block's GDS holds no metal fill. Metal fill and the density rules are left to the chip, since
 the density rules were run as a check at neither level.
 
-The top's run fails electrical on the scan-enable slew of two capture flops of the buffer banks
-at the die's east end (2.624 and 2.612 ns against 2.507 ns at the slow corner) and misses the
-specification's die-area goal. Both are listed in signoff/pending, and the block is not signed
-off.
+The top misses the specification's die-area goal, which signoff/pending lists, so the block is
+not signed off.
 
 Open items
 ----------
@@ -377,24 +378,24 @@ Open items
      - Figure
      - Target
      - Cause and listing
-   * - scan-enable slew at the top
-     - 2.624 ns
-     - 2.507 ns
-     - Two capture flops of the buffer banks at the die's east end
-       (``shorebird_prach:electrical:slew/*`` in signoff/pending).
    * - die area
      - 9.39 mm2
      - 7 mm2
      - The lanes' cells take 0.92 mm2 each and the spine's 0.67 mm2, and 66% utilization sets
        the outlines (``shorebird_prach:goals:die_area_um2`` in signoff/pending).
+   * - lane pin reach (own floorplan check)
+     - 400.1 um
+     - 400 um
+     - ``bc_data[0]`` ends 0.1 um beyond the project's pin reach from the die-centre corner
+       (``lane_pin_reach`` in signoff/pending); a lane layout that moved it missed setup.
    * - DRC density rules
      - not run
      -
      - Left to the chip (section Checks and results).
    * - DRC extra rules at the top
-     - not run in sign-off
+     - not finished after 4.3 h
      -
-     - Run time (section Checks and results).
+     - Run outside sign-off (section Checks and results).
    * - the kit's stricter antenna deck
      - no violation in one probe run
      -

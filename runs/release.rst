@@ -1,77 +1,112 @@
 Release 1.0 runs
 ================
 
-Release 1.0 takes its layouts and sign-off runs from commit 9b46655, whose RTL is that of
-commit bcf7ee0. Later commits change documents, records and checks only.
+Release 1.0 takes its layouts and sign-off runs from commit 052eef8, whose RTL is that of
+commit bcf7ee0. Against commit 9b46655, whose runs an earlier release record gave, it changes
+the top's final repair (the technology LEF's via resistance, runs/README.rst), the marker trace
+of ``make drc-extra`` and the pending list. The lane's layout is the same file. Later commits
+change documents, records and checks only.
 
 Runs
 ----
 
-================================  ===========================================  =====================
-run                               what ran                                     result
-================================  ===========================================  =====================
-``make signoff`` on a clean       both levels to GDS, the lane's and the       lane PASS, top FAIL
-checkout of 9b46655               top's whole runs with ``--record``, the
-(``SIGNOFF_FLAGS=--record``,      own layout checks
-12 threads)
-``make handoff``, same checkout   every view of both levels, top GDS check     PASS, 69 s
-``make -k layout-checks``         scan shift, flat timing, skew, boundary,     all pass
-                                  trees, TM2.bR, utilization on the same DEFs
-``make handoff-liberty-check``    the top's Liberty against flat timing        within 14 ps, PASS
-``make sky130-bench sky130-map``  sky130 netlist of both levels, bench, map     12 of 12 runs pass
-``make xcheck``                   four-state outputs after reset (RTL)         pass
-``make drc-extra``                the kit's deck with its extra rules on the   not finished
-                                  top's GDS
-================================  ===========================================  =====================
+All on one clean checkout of 052eef8 (build folder under /var/cache), one after the other
+unless the table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - run
+     - what ran
+     - result
+   * - ``make signoff SIGNOFF_FLAGS=--record THREADS=12``
+     - both levels to GDS (12 threads), the lane's and the top's whole runs with ``--record`` (``-j 4``), the own layout checks; 116 min 44 s
+     - lane PASS, top OPEN (goals: die area), own checks pass; 16 and 17 figures recorded
+   * - ``make handoff handoff-liberty-check``
+     - every view of both levels, the top's GDS check, the top's Liberty against flat timing (beside the lane's whole run)
+     - PASS, 4 min 38 s, within 13 ps
+   * - ``make sky130-bench sky130-map``
+     - sky130 netlists of both levels, the full bench on the top's, the instance map (beside the lane's whole run)
+     - 12 of 12 runs pass; map equal to the committed file
+   * - ``make floorplan-check xcheck``
+     - floorplan and scan targets on the final DEFs; four-state outputs after reset
+     - lane: pin reach is the listed miss; top pass; xcheck pass
+   * - ``signoff run signoff/prach_lane.toml -j 4 --release``
+     - the lane's whole run with the release bars; record compared
+     - SIGNOFF PASS, 30 checks, 37 min
+   * - ``signoff run signoff/shorebird_prach.toml -j 4 --release``
+     - the top's whole run with the release bars (CI beside it)
+     - SIGNOFF FAIL on goals (die area), 30 checks pass, 42 min
+   * - ``make drc-extra DRC_EXTRA_PARTS=3``, working build
+     - the kit's deck with its extra rules, density left out, on the top's final GDS (beside all the above)
+     - 37 tables: 8,704 markers, all in kit SRAMs; extra rules not finished in 4.3 h
 
 The clean checkout rebuilt both final DEFs with the MD5 sums of the working build (lane
-a87762f3..., top f56e15f1...). The sky130 bench, the instance map and the four-state check ran
-on the working tree at commits between bcf7ee0 and 9b46655, all with the release's RTL.
+a87762f3..., top 2146deac...). The two top GDS files have the same size and differ in 2,478
+bytes, all inside the date fields of the library's and the 413 cells' header records, so
+``make drc-extra`` ran on the working build's GDS while the clean checkout was being signed off.
 
-Lane: SIGNOFF PASS, 29 checks (DRC with the kit's extra rules, LVS, equivalence, gate
-simulation, mutants, coverage, IR drop), setup +0.097 ns, hold +0.044 ns, 102.9 mW, rtl
-simulation 26.9 s (runs/signoff_prach_lane.txt).
+Lane: SIGNOFF PASS, 29 checks in the recorded run and 30 in the release run (its record check
+passed 18 items against runs/signoff.csv), setup +0.097 ns, hold +0.044 ns, 102.9 mW, rtl
+simulation 23.7 s in the release run (runs/signoff_prach_lane.txt). The recorded run ran the
+kit's extra DRC rules on the lane and passed; the release run left them out ("this is a release
+of over 10,000 cells") and passed the main rules.
 
-Top: SIGNOFF FAIL. 28 checks pass, DRC without the kit's extra rules, LVS and levels among them,
-with setup +0.051 ns, hold +0.121 ns and 433.2 mW. The goal on the die area is open (9.39 mm2
-against 7 mm2), and electrical fails on two pins at the slow corner in both modes:
+Top: SIGNOFF OPEN in the recorded run. All 29 checks pass, DRC without the kit's extra rules,
+LVS, electrical and levels among them, with setup +0.252 ns, hold +0.121 ns and 433.2 mW. The
+goal on the die area is open (9.39 mm2 against 7 mm2):
 
 .. code-block:: text
 
-   FAIL  electrical   17 of 19 items passed, 464 s
-         fail slew/func/slow_1p08V_125C: 2 pins over; worst u_buffer.g_bank[3].captured[28]$_DFF_P_/SCE
-         2.624 ns (at most 2.507), u_buffer.g_bank[2].captured[28]$_DFF_P_/SCE 2.612 ns (at most 2.507)
+   OPEN  goals        2 of 3 items passed, 0 s
+         fail die_area_um2: 9.3891e+06 (at most 7e+06) [open: die 3,945 x 2,380 um ...]
+   SIGNOFF OPEN shorebird_prach (not signed off): 29 passed; open: goals; not applicable:
+   frozen, rebuilt, faults, record
 
-These are the scan-enable pins of two capture flops of the buffer banks, which now stand at the
-die's east end, the far end of the scan-enable tree. The top's final repair keeps 10% in hand
-against the flow's extraction, and sign-off's scaled extraction read them 5% over. Both items
-are listed in signoff/pending until the top's next layout repairs them.
+The top's release run passed the same 29 checks and the record (19 items, figures within 2% of
+runs/signoff.csv), and failed the goals: a release run reads the pending die area as a failure.
+rtl simulation took 30.1 s in it (21.1 s in the recorded run).
 
-``make drc-extra`` started at 02:43 on the top's GDS of commit da681bd, whose lanes predate the
-M1.e ECO. When this release was made its main deck had finished 36 groups and its extra rules
-were still running, so it has no verdict. Markers so far: one M1.e in the lane cell (the one
-that commit 9b46655 fixes) and 8,704 ``metal1_pin_Offgrid`` on Metal1 pin shapes, 512 in the
-kit's RM_IHPSG13_1P_256x32 layout and 8,192 at the top inside the lanes' outlines, not yet
-traced.
+.. code-block:: text
+
+   FAIL  goals        2 of 3 items passed, 0 s
+         fail die_area_um2: 9.3891e+06 (at most 7e+06) [open: die 3,945 x 2,380 um ...]
+   SIGNOFF FAIL shorebird_prach (not signed off): 30 passed; failed: goals; not applicable:
+   frozen, rebuilt, faults
+
+Extra DRC rules
+---------------
+
+``make drc-extra`` runs the kit's ``run_drc.py`` on the top's final GDS with density left out,
+in three parts. Its 37 tables of the main deck finished in under 2.5 hours and found 8,704
+``metal1_pin_Offgrid`` markers and nothing else; ``drc_trace.py`` placed every one inside a kit
+SRAM's outline, 512 in the four RM_IHPSG13_1P_256x32 at the top and 8,192 in the lanes'
+RM_IHPSG13_1P_256x64 (the kit's own SRAM layouts hold Metal1 pin shapes off the 5 nm grid: 385
+in RM_IHPSG13_1P_256x32 and 667 in RM_IHPSG13_1P_256x64, read from the kit's GDS). The extra rules, the
+kit's ``sg13g2_maximal`` deck, run as one KLayout process, which used one core and about 7 GB
+and had written no result after 4.3 hours, when this release was made. They give no verdict
+at the top. Sign-off ran them on the lane in its recorded whole run, which passed.
 
 Not run
 -------
 
-- ``signoff run --release`` at either level. The command refuses ``--release`` together with
-  ``--record`` and compares a release run's figures with the record, so a release run needs a
-  whole run of its own after the recorded one, about 100 minutes for both levels, which this
-  release's time did not leave. A first lane run with ``--release`` on the working build, started
-  before the record was written, was stopped at lvs (every check up to there passed) when two
-  whole runs side by side ran the machine out of memory.
 - The density rules at either level (metal fill is left to the chip) and the kit's stricter
   antenna deck as a check.
+- CI on the release commit itself. ``.ci/run`` with an empty HOME passed all nine steps on a
+  clean checkout of commit ba366be, whose code, constraints and flow are the release's, in
+  1,646 s, beside the top's release run and the extra DRC rules.
 
 Earlier attempts
 ----------------
 
-``make signoff`` on a clean checkout of commit da681bd failed the lane's drc on one M1.e
-marker, a read-data jog 0.18 um above the stage-1 BF-I SRAM's Metal1 edge over 4.5 um; every
-other lane check passed (setup +0.097 ns, hold +0.044 ns, 102.9 mW). Commit 9b46655 routes such
-nets again in the lane's final stage. The top's run on that checkout was stopped, and a second
-clean run of 9b46655 lost its lane run to the machine's memory while a lane ``--release`` run
-and the kit's extra DRC ran beside it; both were run again one level at a time.
+``make signoff`` on a clean checkout of commit 9b46655 (the earlier release record) passed the
+lane with the same figures and failed the top's electrical check on two scan-enable pins of the
+east banks' capture flops, 2.624 and 2.612 ns against 2.507 ns at the slow corner, with setup
++0.051 ns. Sign-off read 4,000 ohms on their 2.7 mm net where the flow read 1,460, since the
+platform's RC settings give every via 2 ohms and the technology LEF, which sign-off follows,
+20 ohms; commit 6b5340a gives the top's final repair the LEF's values. ``make drc-extra`` on the
+top of commit da681bd ran its 37 tables in about three hours (one M1.e, since fixed, and the same
+8,704 ``metal1_pin_Offgrid`` markers in the kit's SRAMs) and was stopped in its extra rules
+when that session ended. A lane ``--release`` run beside two other runs had lost its routing
+check to the machine's memory; this release ran the whole runs one at a time.

@@ -14,60 +14,64 @@ partition (`prach_lane`) placed four times, with 28 SRAMs. sky130 is a synthesiz
 
 Figures come from the runs named in the last column. `signoff` is the project's sign-off
 command, and only its SIGNOFF PASS counts as signed off. The release runs are those of
-`make signoff` on a clean checkout of commit 9b46655 (runs/release.rst); later commits change
-documents, records and checks only.
+`make signoff` on a clean checkout of commit 052eef8 and the runs after it on that checkout
+(runs/release.rst); later commits change documents, records and checks only.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (DRC and LVS included; density not checked) | lane whole run, `make signoff` (runs/signoff_prach_lane.txt) |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass (DRC, LVS, levels included; DRC without the kit's extra rules and density), electrical fails on two scan-enable pins 5% over the slew limit, and the die-area goal is open | top whole run, `make signoff` (runs/signoff_shorebird_prach.txt) |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass (DRC, LVS, electrical, levels included; DRC without the kit's extra rules and density), and the die-area goal is open | top whole run, `make signoff` (runs/signoff_shorebird_prach.txt) |
 | die area | at most 7 mm2 | 9.39 mm2: die 3,945 x 2,380 um, lanes 1,960 x 1,030 um, spine 320 um | open, signoff/pending; top whole run, goal die_area_um2 |
-| core clock, slow corner with OCV | 6.51 ns | lane setup slack +0.097 ns, hold +0.044 ns; top +0.051 ns and +0.121 ns (the lanes by their views) | the whole runs above |
-| flat timing through the lanes | 6.51 ns | setup +0.352 ns, hold +0.044 ns (func mode, slow and fast corners); lane boundary paths setup +1.271 ns, hold +0.366 ns | own check `make flat-timing`, in `make signoff` |
-| utilization | 66% | lane 66.9%, spine 64.5% of the placeable area | own check `make utilization`, in `make signoff` |
+| core clock, slow corner with OCV | 6.51 ns | lane setup slack +0.097 ns, hold +0.044 ns; top +0.252 ns and +0.121 ns (the lanes by their views) | the whole runs above |
+| flat timing through the lanes | 6.51 ns | setup +0.352 ns, hold +0.044 ns (func mode, slow and fast corners); lane boundary paths setup +1.268 ns, hold +0.366 ns | own check `make flat-timing`, in `make signoff` |
+| utilization | 66% | lane 66.9%, spine 64.6% of the placeable area | own check `make utilization`, in `make signoff` |
 | four-root pass spacing | at most 1,024 cycles | 1,024 | sign-off bench check, +test=workload |
 | report latency | at most 2,800 cycles | 1,609 | sign-off bench check, +test=workload |
-| bench run time | under 40 s for all runs | 26.9 s (lane) and 33.4 s (top), sign-off's rtl_simulation_s | the whole runs above |
+| bench run time | under 40 s for all runs | 23.7 s (lane) and 30.1 s (top), sign-off's rtl_simulation_s | the release runs (runs/release.rst) |
 | power | | 433.2 mW for the block, each lane 102.9 mW | the whole runs above |
 | cells (plan 134,000) | | lane 46,025 synthesized, top 19,881; 203,981 in all | runs/area_breakdown.rst, doc/instance_map.rst |
-| sky130 netlist on the bench | passes | all twelve runs pass (four-state) | `make sky130-bench` on commit bcf7ee0's RTL |
-| sky130-to-IHP map | every SRAM and clock cell | 28 SRAMs to 36 sky130 macros, 354 clock gates | doc/instance_map.rst, `make sky130-map` |
+| sky130 netlist on the bench | passes | all twelve runs pass (four-state) | `make sky130-bench` on the clean checkout of 052eef8 |
+| sky130-to-IHP map | every SRAM and clock cell | 28 SRAMs to 36 sky130 macros, 354 clock gates | doc/instance_map.rst, `make sky130-map` on the same checkout |
 
 `LANES` = 1 (the sizing decision, doc/plan.rst, section Sizing). The RTL is frozen at commit
 bcf7ee0 (doc/plan.rst, section RTL freeze).
 
 ## Release 1.0
 
-Release 1.0 is the commit that adds runs/release.rst. Its layouts and sign-off runs come from
-commit 9b46655, whose RTL, constraints, flow and sign-off configuration it keeps unchanged.
+Release 1.0 is the commit that records the release runs of commit 052eef8 in runs/release.rst.
+Its RTL, constraints, flow and sign-off configuration are those of 052eef8. An earlier commit
+that called itself release 1.0 (787c5df, layouts of 9b46655) is superseded: its top failed
+electrical.
 
-Signed off: the lane, `prach_lane` (SIGNOFF PASS, 29 checks). The top's whole run fails
-electrical on two pins (the scan enable of two capture flops of the buffer banks at the die's
-east end, 2.624 and 2.612 ns against the slew limit of 2.507 ns at the slow corner) and leaves
-the die-area goal open; every other check passes. The block is not signed off.
+Signed off: the lane, `prach_lane` (SIGNOFF PASS, 29 checks). The top's whole run passes every
+check but the goals, where the die area stays open, so its verdict is SIGNOFF OPEN and the block
+is not signed off.
 
-Open (signoff/pending): the two scan-enable slews at the top, and the die area, 9.39 mm2
-against the specification's 7 mm2. The lanes hold
-0.92 mm2 of routed cells each and the spine 0.67 mm2, both at the 66% target; the area recovery
-took the die from 10.76 mm2 and the outline needs about 41% less cell area in the lanes to reach
-7 mm2 (runs/area_recovery.rst, doc/plan.rst, section Outline budget).
+Open (signoff/pending): the die area, 9.39 mm2 against the specification's 7 mm2. The lanes
+hold 0.92 mm2 of routed cells each and the spine 0.67 mm2, both at the 66% target; the area
+recovery took the die from 10.76 mm2 and the outline needs about 41% less cell area in the lanes
+to reach 7 mm2 (runs/area_recovery.rst, doc/plan.rst, section Outline budget). Also listed
+there: the lane's pin `bc_data[0]` ends 0.1 um beyond the project's 400 um pin reach (own
+floorplan check); a lane layout that moved it missed setup, so the signed-off lane stays.
 
-Release runs (runs/release.rst): `make signoff` on a clean checkout of 9b46655 with
-`SIGNOFF_FLAGS=--record`, `make handoff` on the same checkout (every view of both levels, 69 s),
-`make handoff-liberty-check`, `make -k layout-checks`, `make sky130-bench sky130-map` and
-`make xcheck`, all passing. `.ci/run` with an empty HOME passed all nine steps on a clean
-checkout of commit 2e5602d in 2,192 s, with two sign-off jobs running beside it. Not run:
-`signoff run --release` at either level; the command refuses it together with `--record`, and
-the release's time left no second whole run of each level after the recorded one.
+Release runs (runs/release.rst), on one clean checkout of 052eef8: `make signoff` with
+`SIGNOFF_FLAGS=--record` (both levels rebuilt with the working build's DEFs, lane PASS, top
+OPEN, own layout checks pass), `make handoff handoff-liberty-check` (every view, Liberty within
+13 ps of flat timing), `make sky130-bench sky130-map` (12 of 12 runs pass, map unchanged),
+`make floorplan-check xcheck`, then `signoff run --release` at each level: the lane SIGNOFF
+PASS (30 checks, the record compared), the top SIGNOFF FAIL on the goals alone, since a release
+run counts the open die area as a failure (30 checks pass). `.ci/run` with an empty HOME passed
+all nine steps on a clean checkout of commit ba366be in 1,646 s.
+
+`make drc-extra` ran the kit's deck on the top's final GDS outside sign-off. Its 37 tables
+finished: 8,704 `metal1_pin_Offgrid` markers, every one inside a kit SRAM's outline (the kit's
+own SRAM layouts have Metal1 pin shapes off the 5 nm grid), and nothing else. The extra
+rules themselves (the kit's `sg13g2_maximal` deck, one KLayout process of about 7 GB) had run for
+4.3 hours without a result when this release was made, so they give no verdict at the top;
+they passed on the lane in its recorded whole run (runs/release.rst).
 
 Not run: the density rules at either level (metal fill is left to the chip), and the kit's
 stricter antenna deck as a check (one probe on an earlier layout, runs/own_checks.rst).
-`make drc-extra` (the kit's deck with its extra rules, density left out) was started once on the
-top's GDS before the lane's M1.e ECO and had not finished when this release was made, so it
-gives no verdict. The groups it had finished found the lane's M1.e marker (fixed since) and
-8,704 `metal1_pin_Offgrid` markers on Metal1 pin shapes, 512 of them in the kit's
-RM_IHPSG13_1P_256x32 layout and 8,192 inside the lanes' outlines, not yet traced
-(runs/release.rst).
 
 Weaknesses that stay listed:
 
@@ -79,8 +83,13 @@ Weaknesses that stay listed:
 - The transfer runs check the occasion number's return to 0 at ten of their 48 reset points,
   to keep the bench under 40 s (tb/README.rst).
 - The lane's final stage swings by about 0.3 ns of setup between runs that differ only in the
-  early repair margin (runs/area_recovery.rst), and the delay lines' taps are repaired for hold
-  to 0.03 ns only (runs/scan_segments.rst).
+  early repair margin (runs/area_recovery.rst) or in where its pin region starts (-0.198 ns,
+  runs/README.rst), and the delay lines' taps are repaired for hold to 0.03 ns only
+  (runs/scan_segments.rst).
+- The lane's flow extracts with the platform's via resistance of 2 ohms, a tenth of the
+  technology LEF's, which sign-off uses; its flow reads less setup slack than sign-off
+  (+0.052 against +0.097 ns), but its views and hand-off SPEF carry the lower via resistance.
+  The top's final repair uses the LEF's values (runs/README.rst).
 - The top's configuration, status and profile hop registers stand up to 1,275 um from the lane
   pins; the port budget rests on flat timing, not on their place (runs/clock_boundary.rst).
 
@@ -112,8 +121,9 @@ and calls `make ci`.
 `make handoff` writes the hand-off views of both levels into build/handoff/prach_lane and
 build/handoff/shorebird_prach. It takes everything from each level's final database, and
 builds the final databases first where they are missing. The lane's LEF and Liberty are the
-views that the top was built and signed off with. On a clean checkout of commit 9b46655 it
-built every view of both levels in 69 s after the layouts, and its GDS check passed.
+views that the top was built and signed off with. On the clean checkout of commit 052eef8,
+`make handoff handoff-liberty-check` built every view of both levels, passed the GDS check, and
+compared the top's Liberty with flat timing in 4 min 38 s.
 
 | view | files | contents |
 |---|---|---|
@@ -127,7 +137,7 @@ built every view of both levels in 69 s after the layouts, and its GDS check pas
 Each Liberty corner is written in a session of its own, from the SDC without its
 `set_driving_cell` lines. `make handoff` also checks the top's GDS (tests/checks/handoff_gds.py).
 `make handoff-liberty-check` compares the top's Liberty with flat timing of the same ports: on
-the release layouts every figure was within 14 ps (runs/handoff_liberty.rst). doc/integration.rst
+the release layouts every figure was within 13 ps (runs/handoff_liberty.rst). doc/integration.rst
 holds the integration notes.
 
 ## Contents
