@@ -78,6 +78,35 @@ $(LANE_VIEWS) &: $(LANE_DIR)/stamps/views.md5
 	    $(call pnr_run,flow/lib/run_views.tcl,$(LANE_DIR)/views_$$corner.log) || exit 1; \
 	done
 
+# LANE VIEWS WITH THE LEF'S VIA RESISTANCE
+# The lane's views and SPEF from the same final database, extracted with the technology LEF's
+# cut resistance, which sign-off uses, into a folder of their own. The release's views above
+# stay as they are, because the top's stamps list them.
+views_lef_SCRIPTS := $(STAGE_COMMON) flow/lib/run_views_lef.tcl flow/lib/cut_resistance.tcl
+via_timing_SCRIPTS := $(STAGE_COMMON) flow/lib/run_via_timing.tcl flow/lib/cut_resistance.tcl
+LANE_VIEWS_LEF_DIR := $(LANE_DIR)/views_lef
+LANE_VIEWS_LEF := $(LANE_VIEWS_LEF_DIR)/prach_lane.lef \
+  $(foreach corner,slow typ fast,$(LANE_VIEWS_LEF_DIR)/prach_lane_$(corner).lib) \
+  $(foreach corner,slow fast,$(LANE_VIEWS_LEF_DIR)/prach_lane_$(corner).spef)
+
+.PHONY: views-lane-lef timing-lane-lef
+views-lane-lef: $(LANE_VIEWS_LEF)
+timing-lane-lef: $(LANE_VIEWS_LEF_DIR)/timing.rpt
+
+$(eval $(call stamp_rule,$(LANE_DIR)/stamps/views_lef.md5,$(LANE_DIR)/final.odb constraints/prach_lane.sdc $(call stage_scripts,prach_lane,views_lef)))
+$(LANE_VIEWS_LEF) &: $(LANE_DIR)/stamps/views_lef.md5
+	mkdir -p $(LANE_VIEWS_LEF_DIR)
+	for corner in slow typ fast; do \
+	  $(flow_env) FLOW_BLOCK=prach_lane FLOW_RESULTS=$(LANE_DIR) FLOW_CORNER=$$corner \
+	    $(call pnr_run,flow/lib/run_views_lef.tcl,$(LANE_VIEWS_LEF_DIR)/views_$$corner.log) || exit 1; \
+	done
+
+$(eval $(call stamp_rule,$(LANE_DIR)/stamps/via_timing.md5,$(LANE_DIR)/final.odb constraints/prach_lane.sdc $(call stage_scripts,prach_lane,via_timing)))
+$(LANE_VIEWS_LEF_DIR)/timing.rpt: $(LANE_DIR)/stamps/via_timing.md5
+	mkdir -p $(LANE_VIEWS_LEF_DIR)
+	$(flow_env) FLOW_BLOCK=prach_lane FLOW_RESULTS=$(LANE_DIR) \
+	  $(call pnr_run,flow/lib/run_via_timing.tcl,$(LANE_VIEWS_LEF_DIR)/timing.log)
+
 # TOP
 # The lanes are black boxes in the top's synthesis and abstracts in its layout.
 synth-top: $(TOP_DIR)/synth.v
