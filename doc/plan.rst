@@ -653,12 +653,17 @@ Sizing
 
 ``LANES`` (a localparam in ``prach_pkg``) is the number of bins a lane takes a cycle. It is 1,
 the smallest value of its range. ``LANES`` = 2 would turn the IFFT into two 512-point pipelines
-with a final radix-2 stage and double the flop delay lines to 8,128 bits, and the lane is
-already over its area at 1, so it was not built and the RTL supports only ``LANES`` = 1.
+with a final radix-2 stage and double the flop delay lines to 8,128 bits. The die is already
+over the specification's area at 1 (section Outline budget), so 2 was not built and the RTL
+supports only ``LANES`` = 1.
 
-The first synthesis ran at the IHP slow corner with registers kept as written and before the
-scan swap. The cell counts below are standard cells only, without the SRAMs and, at the top,
-without the lanes.
+The release's netlists are synthesized at the IHP slow corner with registers kept as written
+and before the scan swap. The cell counts below are standard cells only, without the SRAMs and,
+at the top, without the lanes. The synthesized figures are those of ``make area-breakdown``
+(``runs/area_breakdown.rst``), which gives the same tables on the netlists of the release's
+clean checkout of commit 052eef8, and the release's whole runs recorded the same cell counts
+(``synth_cells`` in ``runs/signoff.csv``). The routed cell areas are the ``cell_area_um2`` of
+those whole runs.
 
 .. list-table::
    :header-rows: 1
@@ -667,40 +672,46 @@ without the lanes.
      - Planned cells
      - Synthesized cells
      - Planned cell area
-     - Cell area
+     - Synthesized cell area
+     - Routed cell area
      - Flops
      - Clock gates
      - SRAMs
    * - ``prach_lane``
      - 28,000
-     - 53,838
+     - 46,025
      - 0.55 mm2
-     - 0.851 mm2
-     - 8,742
+     - 0.769 mm2
+     - 0.924 mm2
+     - 8,442
      - 67
      - 6
    * - ``shorebird_prach`` (spine)
      - 22,000
-     - 19,730
+     - 19,881
      - 0.34 mm2
-     - 0.441 mm2
-     - 6,488
+     - 0.442 mm2
+     - 0.671 mm2
+     - 6,502
      - 86
      - 4
 
-The whole design is about 235,000 cells (four lanes and the spine). The lane is nearly twice
-its estimate, and 70% of its cells are in the IFFT.
+The whole design is 203,981 cells (four lanes and the spine), against the plan's 134,000. The
+lane has 1.6 times its estimated cells and 1.4 times its estimated area. The IFFT holds 69% of
+the lane's cells and area (31,636 cells, 0.533 mm2, ``runs/area_breakdown.rst``), and its flop
+delay lines alone take 0.212 mm2 with their 4,064 flops. The scan swap leaves 3,840 of the
+lane's flops plain, the taps of those lines after their first (``runs/scan_segments.rst``). The
+spine has fewer cells than planned but more area, and over half of it is in the hop registers,
+the pair trackers and the report FIFO. From synthesis to the routed layout the lane's cell area
+grows by 20% and the spine's by 52%, through the scan swap, the clock trees and the repairs.
 
-The lane does not fit its planned outline. After the scan swap its cells take about 0.98 mm2,
-and a 1,500 x 1,000 um lane has 0.85 mm2 of rows once the SRAMs and their keep-outs are cut out,
-so placement stopped at 115% utilization. A lane of 2,150 x 1,000 um placed at 66%. With such
-lanes the spine holds the top at 260 um, and the die becomes about 4,325 x 2,260 um (9.8 mm2),
-over the specification's 7 mm2. This is open. The floorplan now sets the lane's width from the
-synthesized cell area at 66%, and with the profile pair's pin channel widened to 100 um the
-lane is 2,110 x 1,030 um and the die about 4,245 x 2,360 um (10.0 mm2). The outline can meet the
-limit only if the lane's cell count comes down by about a third, mostly in the IFFT. The
-placement runs are recorded in ``runs/lane_place_outline.rst``, ``runs/top_place_spine.rst``
-and ``runs/lane_route.rst``.
+The lane does not fit the plan's outline. The first netlist of the lane filled the
+1,500 x 1,000 um outline to 115% and placement stopped (``runs/lane_place_outline.rst``). Even
+the release lane's 0.924 mm2 of routed cells need 1.40 mm2 of rows at 66%, where that outline
+has 0.85 mm2. Before the area recovery the die was 4,465 x 2,410 um (10.76 mm2), and the
+twiddle change, the delay lines' scan segments and the spine's banks at the die's ends brought
+it to 3,945 x 2,380 um (9.39 mm2, ``runs/area_recovery.rst``). That is still over the
+specification's 7 mm2 and stays open.
 
 Outline budget
 ~~~~~~~~~~~~~~
@@ -712,11 +723,13 @@ the 784 um profile macros and their keep-out), which holds 0.57 mm2 of SRAMs and
 of rows. The spine's rows must hold the top's cells beside the four buffer SRAMs, which take
 0.22 mm2 with their keep-outs.
 
-After the area recovery (``runs/area_recovery.rst``) the routed lane holds 0.924 mm2 of cells
-and the spine 0.670 mm2. At 66% this gives lanes of 1,960 x 1,030 um (66.9%), a spine of
-320 um (64.5%) and a die of 3,945 x 2,380 um (9.39 mm2), from ``make layout`` on commit
-9b46655 (``make utilization``). Both levels sit at the utilization target, so the floorplan
-alone can give back only the spine's last two points, about 0.04 mm2.
+On the release layouts the routed lane holds 0.924 mm2 of cells and the spine 0.671 mm2
+(``cell_area_um2`` of the whole runs in ``make signoff`` on the clean checkout of commit
+052eef8, ``runs/signoff.csv``). At 66% this gives lanes of 1,960 x 1,030 um (66.9%), a spine of
+320 um (64.6%) and a die of 3,945 x 2,380 um (9.39 mm2). The utilizations are those of ``make
+utilization`` in the same ``make signoff`` (``runs/own_checks.rst``), and the die is the top's
+``die_area_um2`` in its whole run. Both levels sit at the utilization target, so the floorplan
+alone can give back only the spine's last 1.4 points, about 0.02 mm2.
 
 At the specification's 7 mm2 the die would be about 2,970 x 2,360 um with a 300 um spine,
 so each lane would be about 1,470 um wide with 0.83 mm2 of rows, room for 0.55 mm2 of cells,
