@@ -170,9 +170,9 @@ framing error as follows, and the next spectrum is then framed normally. Where a
 * ``spec_first`` on beat n > 0 (beat 511 included) ends the spectrum before that beat, and bins
   2n to 1023 are zero. The marked beat is not yet accepted and becomes beat 0 of the next
   spectrum.
-* ``spec_first`` on beat 0 while an occasion is open, so that the occasion lacks spectra,
-  completes that occasion with all-zero spectra. The marked beat is accepted only once the
-  occasion is complete, as beat 0 of the next occasion's first spectrum.
+* ``spec_first`` on beat 0 while an occasion is open, so that the occasion lacks spectra, ends
+  that occasion with one all-zero spectrum in place of the first missing one. The marked beat is
+  accepted once that spectrum is written, as beat 0 of the next occasion's first spectrum.
 * A beat 0 without ``spec_first`` while no occasion is open is discarded, and so is every further
   beat until one with ``spec_first`` high. After a core reset no occasion is open, so the block
   discards beats until the next marked beat.
@@ -193,22 +193,47 @@ occasion.
    * - a spectrum without ``spec_last`` on beat 511 (the beats dropped after it add nothing more)
      - +1
      - yes
-   * - each all-zero spectrum that completes an occasion
+   * - the all-zero spectrum that ends an occasion early
      - +1
      - yes
    * - each run of beats discarded because no occasion is open
      - +1
      - no
 
-A zero spectrum adds nothing to the profiles, so an occasion that was completed with zeros is
-reported over the spectra that it received. The next marker always starts a correctly framed
+A zero spectrum adds nothing to the profiles, so an occasion that was ended with a zero spectrum
+is reported over the spectra that it received, with the same reports as if every missing
+spectrum had been zero. The next marker always starts a correctly framed
 occasion. The occasion numbers in the reports count the block's own occasions, so a discarded
 occasion leaves no number behind. The host can tell from R7 and from the occasion count (R3, R4)
 that spectra were discarded, but not which of its occasions they belonged to.
 
-Completing an occasion with zero spectra takes one pass a spectrum (two in 8-root mode), during
-which ``spec_ready`` is low once the marked beat and the one behind it are held. For an occasion
-of 32 spectra cut after its first, that is 31 x 2,048 cycles in 8-root mode.
+Ending an occasion early costs the source at most one spectrum's time, whatever the number of
+missing spectra: the zero spectrum is written behind the passes over the spectrum before it,
+and the marked beat follows it. The hold of ``spec_ready`` is counted from the cycle in which
+the marked beat is accepted to the cycle in which the second beat after it is accepted, with
+the source offering beats back to back. It is at most 1,040 cycles in 4-root mode and 3,088 in
+8-root mode while the broadcast is not held (``st_hold`` low). These are one spectrum's time
+(1,024 cycles, or 2,048 in 8-root mode) and 16 cycles of pipeline, and in 8-root mode up to
+1,024 cycles more for the second pass over the spectrum before the marker, which any beat 0 can
+wait for in an 8-root stream. A marker on a beat n > 0 first ends its own spectrum with zeros,
+which adds two cycles a missing beat (four in 8-root mode).
+
+The two releases differ in these cases only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Release 1.0
+     - Release 1.1
+   * - marker on beat 0 with k spectra missing
+     - k all-zero spectra, R7 +k, ``spec_ready`` low for about k spectra's time
+     - one all-zero spectrum, R7 +1, ``spec_ready`` low for at most one spectrum's time
+   * - reports of that occasion
+     - over the spectra received, framing-error flag set
+     - the same
+
+With one spectrum missing both releases behave alike.
 
 The length of an occasion is taken when its first pass starts, so the host changes
 ``repetitions`` or ``antennas`` between occasions as follows: it stops the stream after an
@@ -219,7 +244,7 @@ framed with the old length.
 ``spec_ready`` is low while the core is in reset and after it, until a configuration has been
 transferred from the ring, its roots derived and the configuration made current. After that it
 falls only when the skid buffer is full, which happens when the buffer slot is full because the
-broadcast is behind or held, or while an occasion is completed with zero spectra. In 4-root mode the block sustains one beat every two cycles and in
+broadcast is behind or held, or while an occasion is ended with a zero spectrum. In 4-root mode the block sustains one beat every two cycles and in
 8-root mode one every four, and it takes beats at full rate while there is room.
 
 Report stream
