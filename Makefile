@@ -2,6 +2,8 @@ BUILD ?= build
 LANE_DIR := $(abspath $(BUILD)/prach_lane)
 TOP_DIR := $(abspath $(BUILD)/shorebird_prach)
 SKY130_DIR := $(abspath $(BUILD)/sky130)
+ECO_DIR := $(abspath $(BUILD)/eco)
+ECO_TREE := $(ECO_DIR)/tree
 
 # RTL
 # The package goes first, then the generated tables, the common units and the kit's wrappers.
@@ -13,6 +15,7 @@ RTL_SKY130 := $(RTL_COMMON) $(sort $(wildcard rtl/sky130/*.sv))
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/eco.mk
 include flow/handoff.mk
 -include tests/tests.mk
 -include tests/checks/checks.mk

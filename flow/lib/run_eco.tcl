@@ -1,0 +1,73 @@
+# FUNCTIONAL ECO
+# Starts from the released top's final database and changes only the cones that the patched
+# RTL changed (flow/lib/eco_cones.py). Other cells keep their places, and the router draws
+# only the nets whose pins changed.
+set flow_root $::env(FLOW_ROOT)
+set flow_results $::env(FLOW_RESULTS)
+set flow_corners {slow fast}
+set flow_tree_built 1
+source $flow_root/flow/$::env(FLOW_BLOCK)/setup.tcl
+set flow_input_db $::env(ECO_START)
+source $flow_root/flow/lib/read_design.tcl
+source $flow_root/flow/lib/stage.tcl
+source $flow_root/flow/lib/report_timing.tcl
+source $flow_root/flow/lib/shift_hold.tcl
+source $flow_root/flow/lib/cut_resistance.tcl
+source $flow_root/flow/lib/eco_apply.tcl
+use_lef_cut_resistance $kit_tech_lef
+
+# START
+extract_for_timing $flow_results/start.spef
+report_stage_timing eco_start extracted
+
+# PATCH
+set dead_before [eco_dead_cells]
+remove_fillers
+global_route -start_incremental
+eco_apply $::env(ECO_PATCH)
+set removed [eco_remove_dead $dead_before]
+set report [open $flow_results/removed.txt w]
+puts $report [join [lsort $removed] "\n"]
+close $report
+puts "eco: [llength $::eco_new_cells] cells added, [llength $removed] removed"
+
+# The release's cells stay locked through legalisation, repair and routing, since the router
+# otherwise shifts cells beside the pins that it reaches.
+set held [eco_hold_start_cells $::eco_new_cells]
+puts "eco: [llength $held] cells held"
+eco_seed_locations
+detailed_placement
+set unrouted [eco_unroute $::eco_touched]
+puts "eco: $unrouted nets unrouted"
+global_route -end_incremental
+set antenna_nets [fill_and_route $flow_results/patch_drc.rpt $flow_results/patch_antenna.rpt]
+puts "eco patch routed: antenna violations $antenna_nets"
+save_stage patch
+
+# REPAIR ON EXTRACTED WIRES
+# Only buffers are added and new cells sized, since the release's cells are locked. The
+# release's own paths ended 0.169 ns clear of setup in this extraction, so the setup margin
+# below, under that, reaches only paths that the patch made; with the release's 0.25 ns the repair
+# buffered 2,162 old paths. Hold is repaired without padding, which took 187 buffers on
+# old paths that already met it.
+set eco_setup_margin 0.15
+set eco_hold_margin 0.0
+extract_for_timing $flow_results/patch.spef
+report_stage_timing patch extracted
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+repair_shift_hold $eco_hold_margin
+detailed_placement
+global_route -end_incremental
+set antenna_nets [fill_and_route $flow_results/final_drc.rpt $flow_results/final_antenna.rpt]
+puts "eco repair routed: antenna violations $antenna_nets"
+eco_release $held
+
+global_connect
+check_placement -verbose
+save_stage final
+extract_for_timing $flow_results/final.spef
+report_stage_timing final extracted
