@@ -41,3 +41,19 @@ eqcheck-fault-lane: $(call eqcheck_input,$(LANE_DIR))
 
 eqcheck-fault-top: $(call eqcheck_input,$(TOP_DIR))
 	$(EQCHECK_TOP) --work $(EQCHECK_ROOT)/shorebird_prach_fault --invert-output spec_ready
+
+# FUNCTIONAL ECO
+# The ECO's final netlist against the patched RTL in the copy of the tree.
+EQCHECK_ECO = $(EQCHECK) --top shorebird_prach --clock core_clk --clock ring_clk --blackbox prach_lane \
+  --box prach_lane --box-tie scan_in:8 --boxes 4 \
+  --netlist $(ECO_DIR)/final.v $(addprefix $(ECO_TREE)/,$(RTL_IHP))
+
+.PHONY: equivalence-eco eqcheck-eco eqcheck-fault-eco
+
+equivalence-eco: eqcheck-eco
+
+eqcheck-eco: $(ECO_DIR)/final.odb
+	$(EQCHECK_ECO) --work $(EQCHECK_ROOT)/eco
+
+eqcheck-fault-eco: $(ECO_DIR)/final.odb
+	$(EQCHECK_ECO) --work $(EQCHECK_ROOT)/eco_fault --invert-output spec_ready
