@@ -250,10 +250,13 @@ reviewed against the specification, the plan and the interface document.
      - Completing a long occasion with zero spectra holds ``spec_ready`` low for up to
        31 x 2,048 cycles in 8-root mode.
      - medium
-     - No change to the design. The stall and its bound are stated in the interface
-       document. Closing the occasion with one final zero pass would need the pass control
-       to retag passes already queued.
-     - documented; listed as open in the README
+     - Release 1.0 documented the stall. Release 1.1 (ECO, ``eco/rtl.patch``) writes one
+       zero spectrum and ends the occasion with it; the pass control retags the passes
+       already queued over it as final and turns a pass queued for the next spectrum into a
+       zero frame. The hold is now at most one spectrum's time (interface document, section
+       on framing). Reviewed as below.
+     - ``framing`` (seven early-marker scenarios, holds of 1,028 and 3,078 cycles against
+       bounds of 1,040 and 3,088), ``unit-spec-path``
    * - MR-4
      - A beat with both markers, or a marker on beat 511, met two rules with no order.
      - low
@@ -276,3 +279,68 @@ reviewed against the specification, the plan and the interface document.
      - low
      - The interface document gives the procedure (pause, update, wait for R2).
      - documented
+
+Review of the short-occasion completion
+---------------------------------------
+
+The release 1.1 change to the pass control was reviewed against the specification, the plan,
+the interface document and release 1.0's RTL by a reviewer who had no part in it. The cases
+were worked through the RTL and run on a bench of the ingress, the spectrum buffer and the pass
+control, which swept the source's gap one cycle at a time in both modes over occasions of 3, 4
+and 8 spectra, with and without the lanes holding the broadcast (about 15,000 occasions; the
+bench caught two deliberately broken copies of the pass control). No functional fault was
+found: every queued pass is retagged, none starts in the cut cycle, the lanes never see a tag
+change inside a frame, and records, flags and R7 follow the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ER-1
+     - 4-root mode, a pass for the next spectrum already queued when the marker arrives: the
+       zero frame that replaces it runs its full 1,024 cycles although the next occasion's
+       first spectrum is waiting, so that occasion's first pass starts up to about 1,000
+       cycles later than otherwise. For a next occasion of one spectrum the report latency
+       is estimated at about 3,140 cycles, against 2,800 without contention.
+     - low
+     - No change. The interface document states the delay after an early end. Cancelling the
+       queued pass outright would need the reader to drop a command it has taken.
+     - documented; listed as open in the README
+   * - ER-2
+     - ``verilator -Wall`` reported the unread bits of the retag's tag fields.
+     - low
+     - Marked as unread in the RTL.
+     - lint
+   * - ER-3
+     - The README, the integration notes and the plan still described release 1.0's
+       completion with one zero spectrum per missing spectrum.
+     - low
+     - Updated with release 1.1.
+     - documented
+
+The bench written for release 1.1 also found a case that release 1.0 has as well:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ER-4
+     - An occasion ends and the next occasion's first spectrum follows back to back, then the
+       source pauses before that occasion's second spectrum. The drain frames that push the
+       ended occasion's last IFFT outputs out of the lanes are sent only between occasions,
+       so its reports wait for the source: none came within 50,000 cycles, on release 1.0
+       and on release 1.1. Every early marker leads into this start.
+     - medium
+     - Open. Release 1.1 does not change it.
+     - a reproduction outside the bench; listed as open in the README
+

@@ -226,9 +226,10 @@ error counts are in the Shorebird-PRACH interface, section Spectrum stream.
 
 The block sustains one spectrum beat every two cycles in 4-root mode and one every four cycles in
 8-root mode. ``rpt_ready`` may be held low for any length of time. No report is dropped, and the
-back-pressure reaches ``spec_ready``. Note that an occasion that is completed with zero spectra
-after an early marker holds ``spec_ready`` low for up to 31 x 2,048 cycles in 8-root mode (design
-review, case MR-3).
+back-pressure reaches ``spec_ready``. From release 1.1 an occasion that an early marker ends is
+completed with one zero spectrum, which holds ``spec_ready`` low for at most one spectrum's time
+(at most 1,040 cycles in 4-root mode and 3,088 in 8-root mode, design review, case MR-3); release
+1.0 completed it with one zero spectrum per missing spectrum, up to 31 x 2,048 cycles.
 
 Scan
 ----

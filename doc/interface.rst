@@ -216,7 +216,10 @@ the source offering beats back to back. It is at most 1,040 cycles in 4-root mod
 (1,024 cycles, or 2,048 in 8-root mode) and 16 cycles of pipeline, and in 8-root mode up to
 1,024 cycles more for the second pass over the spectrum before the marker, which any beat 0 can
 wait for in an 8-root stream. A marker on a beat n > 0 first ends its own spectrum with zeros,
-which adds two cycles a missing beat (four in 8-root mode).
+which adds two cycles a missing beat (four in 8-root mode). In 4-root mode a pass that was
+already queued for the next spectrum when the marker arrived runs as a zero frame of 1,024
+cycles, so the next occasion's first pass, and with it its reports, can come up to 1,024 cycles
+later than after a complete occasion.
 
 The two releases differ in these cases only:
 

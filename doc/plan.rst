@@ -38,7 +38,8 @@ latches when the occasion's first pass starts. The writer can take the beat 0 of
 spectrum only once the first one's pass has started, so the length is known whenever the
 framing logic decides on a beat 0. A marker inside a
 spectrum ends it with zeros, and a marker while the occasion still expects spectra makes the
-writer complete the occasion with zero spectra before it takes the marked beat. Beat 0 without a
+writer end the occasion with one zero spectrum before it takes the marked beat (release 1.1;
+release 1.0 wrote one zero spectrum per missing spectrum). Beat 0 without a
 marker while no occasion is open is discarded, which after a core reset drops the rest of an
 interrupted occasion. The interface document gives the rules and their error counts.
 
