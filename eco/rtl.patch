@@ -138,12 +138,14 @@ diff -ruN a/rtl/pass_ctrl.sv b/rtl/pass_ctrl.sv
        end
      end
    end
-@@ -332,14 +383,33 @@
+@@ -332,14 +383,35 @@
  
      logic [15:0] tag;
      logic [39:0] q;
 +    logic [4:0]  index;
-+    pass_tag_t   fields;
++    /* verilator lint_off UNUSEDSIGNAL */
++    pass_tag_t   fields;                 // only the occasion and the drain bit are read
++    /* verilator lint_on UNUSEDSIGNAL */
  
      always_ff @(posedge desc_clock[e]) begin
        tag <= start_tag;
@@ -172,7 +174,7 @@ diff -ruN a/rtl/pass_ctrl.sv b/rtl/pass_ctrl.sv
    end
  
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -360,7 +430,19 @@
+@@ -360,7 +432,19 @@
    assign out_pop = bc_push;
    assign bc_sop = out_sop;
    assign bc_data = out_data;
@@ -193,7 +195,7 @@ diff -ruN a/rtl/pass_ctrl.sv b/rtl/pass_ctrl.sv
    assign bc_q = desc_q[desc_read];
  
    // OCCASION RECORDS
-@@ -414,6 +496,7 @@
+@@ -414,6 +498,7 @@
    always @(posedge clk) begin
      if (reset_seen && rst_n) begin
        record_overflow: assert (~record_push | (record_count != 2'(RECORDS)));

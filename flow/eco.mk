@@ -3,14 +3,14 @@
 # copy of the tree, whose RTL is synthesized again; the changed cones go into the top's final
 # database by a script, and the bench runs in the copy.
 ECO_TREE_BUILD := $(ECO_DIR)/tree_build
-ECO_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch)
+ECO_PATCHES := eco/rtl.patch eco/bench.patch eco/instance_map.patch
 ECO_TREE_INPUTS := $(ECO_PATCHES) $(RTL_IHP) $(RTL_SKY130) designs/shorebird_prach.json $(wildcard tb/*.sv) \
   $(wildcard model/*.py) $(wildcard tests/cases/*/*.hex) tests/tests.mk
 ECO_SCRIPTS := $(STAGE_COMMON) flow/lib/run_eco.tcl flow/lib/eco_apply.tcl flow/lib/cut_resistance.tcl \
   flow/lib/shift_hold.tcl flow/lib/floorplan.tcl flow/shorebird_prach/setup.tcl $(PNR_HOOKS)
 ECO_LANE_VIEWS := $(LANE_VIEWS_LEF_DIR)
 
-.PHONY: eco eco-tree eco-bench eco-synth eco-patch eco-design
+.PHONY: eco eco-tree eco-bench eco-sky130 eco-synth eco-patch eco-design
 
 eco: $(ECO_DIR)/final.gds $(ECO_DIR)/final.png $(ECO_DIR)/shorebird_prach.json
 
@@ -28,6 +28,13 @@ eco-tree: $(ECO_TREE)/.patched
 # The patched bench on the patched RTL, in the copy.
 eco-bench: $(ECO_TREE)/.patched
 	$(MAKE) -C $(ECO_TREE) BUILD=$(ECO_TREE_BUILD) bench
+
+# The sky130 reference netlist of the patched RTL on the patched bench, and its instance map,
+# which must equal the one that eco/instance_map.patch gives.
+eco-sky130: $(ECO_TREE)/.patched
+	cp $(ECO_TREE)/doc/instance_map.rst $(ECO_DIR)/instance_map.patched.rst
+	$(MAKE) -C $(ECO_TREE) BUILD=$(ECO_DIR)/sky130_build sky130-bench sky130-map
+	cmp $(ECO_TREE)/doc/instance_map.rst $(ECO_DIR)/instance_map.patched.rst
 
 # SYNTHESIS OF THE PATCHED RTL
 # The same script and constraints as the release's top, with the copy's files in the release's order.

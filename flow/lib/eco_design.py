@@ -29,8 +29,7 @@ bench["plusargs"] = [f"{run} +cases={moved('tests/cases')}" for run in bench["pl
 for key in ("spec", "model"):
     if design.get(key):
         design[key] = moved(design[key])
-design["flow"]["config"] = moved(design["flow"]["config"])
-design["flow"]["sdc"] = [moved(path) for path in design["flow"]["sdc"]]
+# The flow's settings and constraints are the release's own, which the patches leave alone.
 with open(out, "w") as handle:
     json.dump(design, handle, indent=2)
     handle.write("\n")
