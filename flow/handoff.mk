@@ -1,7 +1,7 @@
 # HAND-OFF VIEWS
-# Everything is taken from each level's final database, or copied where the final stage or the
-# lane's views stage already wrote it. The lane's LEF and Liberty are the views that the top was
-# built and signed off with.
+# The lane's from its final database, the top's from the ECO's, or copied where those stages
+# already wrote them. The lane's SPEF and Liberty are those extracted with the technology LEF's
+# via resistance, which the ECO's top was repaired and signed off with.
 HANDOFF_DIR := $(abspath $(BUILD)/handoff)
 HANDOFF_LANE := $(HANDOFF_DIR)/prach_lane
 HANDOFF_TOP := $(HANDOFF_DIR)/shorebird_prach
@@ -17,7 +17,7 @@ handoff_session = $(flow_env) FLOW_BLOCK=$(1) FLOW_RESULTS=$(2) HANDOFF_DIR=$(HA
 
 .PHONY: handoff handoff-liberty-check
 
-handoff: final-lane final-top $(call handoff_views,prach_lane) $(call handoff_views,shorebird_prach) \
+handoff: final-lane eco $(call handoff_views,prach_lane) $(call handoff_views,shorebird_prach) \
   $(HANDOFF_TOP)/gds_check.log
 
 # COPIES
@@ -32,49 +32,51 @@ $(HANDOFF_DIR)/$(1)/$(1).v: $(2)/final.v
 	mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/$(1)_%.spef: $(2)/final_%.spef
+$(HANDOFF_DIR)/$(1)/$(1)_%.spef: $(3)%.spef
 	mkdir -p $$(@D)
 	cp $$< $$@
 endef
-$(eval $(call handoff_copies,prach_lane,$(LANE_DIR)))
-$(eval $(call handoff_copies,shorebird_prach,$(TOP_DIR)))
+$(eval $(call handoff_copies,prach_lane,$(LANE_DIR),$(LANE_VIEWS_LEF_DIR)/prach_lane_))
+$(eval $(call handoff_copies,shorebird_prach,$(ECO_DIR),$(ECO_DIR)/final_))
 
-$(HANDOFF_LANE)/prach_lane.lef: $(LANE_DIR)/views/prach_lane.lef
+$(HANDOFF_LANE)/prach_lane.lef: $(LANE_VIEWS_LEF_DIR)/prach_lane.lef
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_LANE)/prach_lane_%.lib: $(LANE_DIR)/views/prach_lane_%.lib
+$(HANDOFF_LANE)/prach_lane_%.lib: $(LANE_VIEWS_LEF_DIR)/prach_lane_%.lib
 	mkdir -p $(@D)
 	cp $< $@
 
 # SDC, NETLIST WITH SUPPLIES AND THE TOP'S ABSTRACT
 # One session for each mode, since the SDC is evaluated once in a session.
-LANE_FINAL := $(LANE_DIR)/final.odb $(LANE_DIR)/final_slow.spef $(LANE_DIR)/final_fast.spef constraints/prach_lane.sdc \
+LANE_FINAL := $(LANE_DIR)/final.odb $(LANE_VIEWS_LEF) constraints/prach_lane.sdc \
   flow/prach_lane/setup.tcl $(HANDOFF_SCRIPTS)
-TOP_FINAL := $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(TOP_DIR)/final_slow.spef $(TOP_DIR)/final_fast.spef \
-  constraints/shorebird_prach.sdc flow/shorebird_prach/setup.tcl $(LANE_VIEWS) $(HANDOFF_SCRIPTS)
+TOP_FINAL := $(ECO_DIR)/final.odb $(LANE_VIEWS_LEF) constraints/shorebird_prach.sdc flow/shorebird_prach/setup.tcl \
+  $(HANDOFF_SCRIPTS)
+lane_handoff_session = HANDOFF_SPEF=$(LANE_VIEWS_LEF_DIR)/prach_lane $(call handoff_session,prach_lane,$(LANE_DIR),$(1))
+top_handoff_session = FLOW_LANE_VIEWS=$(LANE_VIEWS_LEF_DIR) $(call handoff_session,shorebird_prach,$(ECO_DIR),$(1))
 
 $(HANDOFF_LANE)/prach_lane_func.sdc $(HANDOFF_LANE)/prach_lane_pwr.v &: $(LANE_FINAL)
 	mkdir -p $(HANDOFF_LANE)
-	SIGNOFF_MODE=func $(call handoff_session,prach_lane,$(LANE_DIR),func)
+	SIGNOFF_MODE=func $(call lane_handoff_session,func)
 
 $(HANDOFF_LANE)/prach_lane_shift.sdc: $(LANE_FINAL)
 	mkdir -p $(HANDOFF_LANE)
-	SIGNOFF_MODE=shift $(call handoff_session,prach_lane,$(LANE_DIR),shift)
+	SIGNOFF_MODE=shift $(call lane_handoff_session,shift)
 
 $(HANDOFF_TOP)/shorebird_prach_func.sdc $(HANDOFF_TOP)/shorebird_prach_pwr.v $(HANDOFF_TOP)/shorebird_prach.lef &: $(TOP_FINAL)
 	mkdir -p $(HANDOFF_TOP)
-	SIGNOFF_MODE=func HANDOFF_LEF=$(HANDOFF_TOP)/shorebird_prach.lef $(call handoff_session,shorebird_prach,$(TOP_DIR),func)
+	SIGNOFF_MODE=func HANDOFF_LEF=$(HANDOFF_TOP)/shorebird_prach.lef $(call top_handoff_session,func)
 
 $(HANDOFF_TOP)/shorebird_prach_shift.sdc: $(TOP_FINAL)
 	mkdir -p $(HANDOFF_TOP)
-	SIGNOFF_MODE=shift $(call handoff_session,shorebird_prach,$(TOP_DIR),shift)
+	SIGNOFF_MODE=shift $(call top_handoff_session,shift)
 
 # TOP LIBERTY
 # Each corner in a session of its own, in the functional mode.
 $(HANDOFF_TOP)/shorebird_prach_%.lib: $(TOP_FINAL)
 	mkdir -p $(HANDOFF_TOP)
-	SIGNOFF_MODE= $(call handoff_session,shorebird_prach,$(TOP_DIR),$*)
+	SIGNOFF_MODE= $(call top_handoff_session,$*)
 
 # GDS CHECK
 # The top's GDS must hold the lane's layout as one cell placed four times, with every cell
@@ -97,8 +99,8 @@ handoff-liberty-check: $(HANDOFF_TOP)/shorebird_prach_slow.lib $(HANDOFF_TOP)/sh
 	  for corner in slow fast; do \
 	    SIGNOFF_MODE=func LIBCHECK_VIEW=$$view LIBCHECK_CORNER=$$corner LIBCHECK_OUT=$(LIBCHECK_DIR) \
 	      LIBCHECK_MODEL=$(HANDOFF_TOP)/shorebird_prach_$$corner.lib \
-	      LIBCHECK_TOP_NETLIST=$(TOP_DIR)/final.v LIBCHECK_LANE_NETLIST=$(LANE_DIR)/final.v \
-	      LIBCHECK_TOP_SPEF=$(TOP_DIR)/final_$$corner.spef LIBCHECK_LANE_SPEF=$(LANE_DIR)/final_$$corner.spef \
+	      LIBCHECK_TOP_NETLIST=$(ECO_DIR)/final.v LIBCHECK_LANE_NETLIST=$(LANE_DIR)/final.v \
+	      LIBCHECK_TOP_SPEF=$(ECO_DIR)/final_$$corner.spef LIBCHECK_LANE_SPEF=$(LANE_VIEWS_LEF_DIR)/prach_lane_$$corner.spef \
 	      $(STA) tests/checks/liberty_flat.tcl > $(LIBCHECK_DIR)/$${view}_$$corner.log 2>&1 & \
 	  done; \
 	done; \

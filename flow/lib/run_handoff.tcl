@@ -11,8 +11,13 @@ source $flow_root/flow/lib/kit.tcl
 file mkdir $handoff_dir
 
 # The final stage wrote the nominal extraction of this database and its copies scaled as
-# sign-off scales the slow and fast corners; typical is the nominal one.
+# sign-off scales the slow and fast corners; typical is the nominal one. HANDOFF_SPEF names
+# other files of that kind, as a path without the corner's suffix.
 set corner_spef {slow final_slow.spef typ final.spef fast final_fast.spef}
+if {[info exists ::env(HANDOFF_SPEF)] && $::env(HANDOFF_SPEF) ne ""} {
+  set base $::env(HANDOFF_SPEF)
+  set corner_spef [list slow ${base}_slow.spef typ $base.spef fast ${base}_fast.spef]
+}
 
 # LIBERTY
 # One corner per session, from the SDC without its set_driving_cell lines, as for the lane's views.
@@ -32,7 +37,7 @@ if {$step in {slow typ fast}} {
   set flow_input_db $flow_results/final.odb
   set flow_tree_built 1
   source $flow_root/flow/lib/read_design.tcl
-  read_spef $flow_results/[dict get $corner_spef $step]
+  read_spef [file join $flow_results [dict get $corner_spef $step]]
   report_parasitic_annotation -report_unannotated
   write_timing_model -library_name ${block_name}_$step $handoff_dir/${block_name}_$step.lib
   exit
@@ -60,7 +65,7 @@ read_db $flow_results/final.odb
 # The wires are read before the SDC, as sign-off does, so that the port budgets count from
 # the registers' mean clock arrival on the extracted layout at both corners.
 foreach corner {slow fast} {
-  read_spef -corner $corner $flow_results/[dict get $corner_spef $corner]
+  read_spef -corner $corner [file join $flow_results [dict get $corner_spef $corner]]
 }
 
 # CONSTRAINTS
