@@ -127,23 +127,29 @@ utilization:
 	python3 tests/checks/utilization.py shorebird_prach $(CHECKS_TOP_DEF) --lane-lef $(CHECKS_LANE_LEF) || status=1; \
 	exit $$status
 
-# KIT DRC WITH ITS EXTRA RULES
-# Outside CI and sign-off: the kit's whole deck, extra rules included and density left to the
-# chip, on the top's GDS. It takes over an hour, mostly in the extra rules, which run on one core.
-# Every violation is listed in summary.txt, and any violation or a missing report fails;
-# trace.txt says which markers lie inside the outline of a kit SRAM and which do not.
+# KIT DRC EXTRA RULES
+# Outside CI and sign-off, which runs the kit's main deck: the kit's extra-rule deck
+# (sg13g2_maximal) on DRC_EXTRA_GDS, such as the ECO's build/eco/final.gds. The kit's runner
+# starts that deck as one KLayout process, which gave no result at the top in 4.9 hours, so
+# drc_extra.sh runs it in parts of rule families, DRC_EXTRA_JOBS at a time, each part with
+# only the layers that its rules need. Every violation is listed in summary.txt, and any
+# violation, a failed or timed-out part or a missing report fails. trace.txt says which
+# markers lie inside the outline of a kit SRAM and which do not.
 .PHONY: drc-extra
 DRC_EXTRA_GDS ?= $(TOP_DIR)/final.gds
-DRC_EXTRA_PARTS ?= 4
+DRC_EXTRA_JOBS ?= 6
+DRC_EXTRA_LIMIT ?= 14400
+DRC_EXTRA_DIR := $(CHECKS_OUT)/drc_extra
 drc-extra:
-	rm -rf $(CHECKS_OUT)/drc_extra && mkdir -p $(CHECKS_OUT)/drc_extra
-	cd $(CHECKS_OUT)/drc_extra && $(CHECKS_PYTHON) $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py \
-	  --path=$(abspath $(DRC_EXTRA_GDS)) --topcell=shorebird_prach --mp=$(DRC_EXTRA_PARTS) --no_density \
-	  --run_dir=$(abspath $(CHECKS_OUT)/drc_extra) > run.log 2>&1
+	rm -rf $(DRC_EXTRA_DIR) && mkdir -p $(DRC_EXTRA_DIR)
 	status=0; \
-	$(CHECKS_PYTHON) tests/checks/drc_summary.py $(CHECKS_OUT)/drc_extra > $(CHECKS_OUT)/drc_extra/summary.txt || status=1; \
-	cat $(CHECKS_OUT)/drc_extra/summary.txt; \
-	$(CHECKS_PYTHON) tests/checks/drc_trace.py $(CHECKS_OUT)/drc_extra $(abspath $(DRC_EXTRA_GDS)) \
-	  > $(CHECKS_OUT)/drc_extra/trace.txt || status=1; \
-	cat $(CHECKS_OUT)/drc_extra/trace.txt; \
+	DRC_PYTHON=$(CHECKS_PYTHON) bash tests/checks/drc_extra.sh $(abspath $(DRC_EXTRA_DIR)) $(abspath $(DRC_EXTRA_GDS)) \
+	  shorebird_prach $(DRC_EXTRA_JOBS) $(DRC_EXTRA_LIMIT) > $(DRC_EXTRA_DIR)/parts.txt || status=1; \
+	cat $(DRC_EXTRA_DIR)/parts.txt; \
+	$(CHECKS_PYTHON) tests/checks/drc_summary.py $(DRC_EXTRA_DIR) --decks $(DRC_EXTRA_DIR)/decks \
+	  > $(DRC_EXTRA_DIR)/summary.txt || status=1; \
+	cat $(DRC_EXTRA_DIR)/summary.txt; \
+	$(CHECKS_PYTHON) tests/checks/drc_trace.py $(DRC_EXTRA_DIR) $(abspath $(DRC_EXTRA_GDS)) \
+	  > $(DRC_EXTRA_DIR)/trace.txt || status=1; \
+	cat $(DRC_EXTRA_DIR)/trace.txt; \
 	exit $$status
