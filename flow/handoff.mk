@@ -11,8 +11,8 @@ HANDOFF_SCRIPTS := flow/lib/run_handoff.tcl flow/lib/kit.tcl flow/lib/read_desig
 handoff_views = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v _pwr.v _slow.spef _fast.spef \
   _slow.lib _typ.lib _fast.lib _func.sdc _shift.sdc)
 
-# handoff_session LEVEL, DIR, STEP
-handoff_session = $(flow_env) FLOW_BLOCK=$(1) FLOW_RESULTS=$(2) HANDOFF_DIR=$(HANDOFF_DIR)/$(1) HANDOFF_STEP=$(3) \
+# handoff_session LEVEL, DIR, STEP[, SETTINGS]: SETTINGS come after the flow's and replace them
+handoff_session = $(flow_env) $(4) FLOW_BLOCK=$(1) FLOW_RESULTS=$(2) HANDOFF_DIR=$(HANDOFF_DIR)/$(1) HANDOFF_STEP=$(3) \
   $(call pnr_run,flow/lib/run_handoff.tcl,$(HANDOFF_DIR)/$(1)/$(3).log)
 
 .PHONY: handoff handoff-liberty-check
@@ -54,7 +54,7 @@ LANE_FINAL := $(LANE_DIR)/final.odb $(LANE_VIEWS_LEF) constraints/prach_lane.sdc
 TOP_FINAL := $(ECO_DIR)/final.odb $(LANE_VIEWS_LEF) constraints/shorebird_prach.sdc flow/shorebird_prach/setup.tcl \
   $(HANDOFF_SCRIPTS)
 lane_handoff_session = HANDOFF_SPEF=$(LANE_VIEWS_LEF_DIR)/prach_lane $(call handoff_session,prach_lane,$(LANE_DIR),$(1))
-top_handoff_session = FLOW_LANE_VIEWS=$(LANE_VIEWS_LEF_DIR) $(call handoff_session,shorebird_prach,$(ECO_DIR),$(1))
+top_handoff_session = $(call handoff_session,shorebird_prach,$(ECO_DIR),$(1),FLOW_LANE_VIEWS=$(LANE_VIEWS_LEF_DIR))
 
 $(HANDOFF_LANE)/prach_lane_func.sdc $(HANDOFF_LANE)/prach_lane_pwr.v &: $(LANE_FINAL)
 	mkdir -p $(HANDOFF_LANE)
