@@ -2,7 +2,9 @@
 # The platform's RC settings give Via1 to Via4 2 ohms, TopVia1 0.4 and TopVia2 0.22, where the
 # technology LEF, and with it sign-off's extraction, gives 20, 4.0 and 2.2. Called after the
 # platform's settings are read, and before extraction, so that the flow extracts what
-# sign-off extracts.
+# sign-off extracts. The release 1.0 top's final stage keeps its own copy of this procedure
+# (flow/shorebird_prach/eco.tcl), since its stamp lists that file and release 1.0 must rebuild
+# unchanged.
 proc use_lef_cut_resistance {lef} {
   set tech [ord::get_db_tech]
   set source [open $lef]

@@ -1,7 +1,8 @@
 # BLOCK VIEWS WITH THE LEF'S CUT RESISTANCE
 # The steps of run_views.tcl on the final database, with the technology LEF's via resistance
 # set before extraction, into views_lef/. One corner per session (FLOW_CORNER), and the SDC
-# without its set_driving_cell lines, as there.
+# without its set_driving_cell lines, as there. run_views.tcl stays as it is, because the
+# release 1.0 top's stamps list the views that it writes.
 set flow_root $::env(FLOW_ROOT)
 set flow_results $::env(FLOW_RESULTS)
 set flow_corner $::env(FLOW_CORNER)
