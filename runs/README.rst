@@ -56,12 +56,20 @@ top, same, --only timing               sign-off        +0.252     --     +0.121 
 lane, pin region 1 um in (trial)       routed          -0.198     -0.20  +0.054     0         0      0.919 mm2
 lane, make signoff, clean 052eef8      SIGNOFF PASS    +0.097     0      +0.044     --        0      0.924 mm2
 top, same                              SIGNOFF OPEN    +0.252     0      +0.121     --        0      0.671 mm2
+lane views, LEF via resistance (flow)  views           +0.010     0      +0.044     --        --     --
+top ECO, patch routed (flow)           routed          -0.475     -1.66  +0.121     0         0      67.9% full
+top ECO, repaired (flow)               routed          +0.128     0      +0.121     0         0      67.9% full
+top ECO, sign-off subset               sign-off        +0.238     0      +0.120     --        --     --
+lane, make signoff, release 1.1        SIGNOFF PASS    +0.097     0      +0.044     --        0      0.924 mm2
+top ECO, same                          SIGNOFF OPEN    +0.238     0      +0.120     --        0      0.676 mm2
+top (release 1.0 layout), same         SIGNOFF OPEN    +0.252     0      +0.121     --        0      0.671 mm2
 =====================================  ==============  =========  =====  =========  ========  =====  ==========
 
 The records beside this table give the paths, the causes and the fixes:
 lane_place_outline.rst, top_place_spine.rst, sram_read_registers.rst, lane_route.rst,
 top_route.rst, top_marker.rst, area_recovery.rst, scan_segments.rst, clock_boundary.rst,
-handoff_liberty.rst and release.rst. signoff_prach_lane.txt and signoff_shorebird_prach.txt hold the whole runs'
+handoff_liberty.rst and release.rst; for release 1.1 lane_views_via_resistance.rst,
+eco_short_occasion.rst, drc_extra.rst and release_1_1.rst. signoff_prach_lane.txt and signoff_shorebird_prach.txt hold the whole runs'
 verdict lines, signoff.csv their recorded figures, and own_checks.rst the project's own checks
 on the same layouts.
 

@@ -32,3 +32,22 @@ shorebird_prach,setup_slack_ns,0.251799
 shorebird_prach,synth_cells,19881
 shorebird_prach,timed_endpoints,28280
 shorebird_prach,wire_length_um,2.52394e+06
+shorebird_prach_eco,bench_cycles,21038
+shorebird_prach_eco,bench_occasion_cycles,1283
+shorebird_prach_eco,bench_pass_cycles,1024
+shorebird_prach_eco,bench_report_latency_cycles,1609
+shorebird_prach_eco,bench_short_occasion_hold_4root_cycles,1028
+shorebird_prach_eco,bench_short_occasion_hold_8root_cycles,3078
+shorebird_prach_eco,cell_area_um2,675550
+shorebird_prach_eco,core_area_um2,1.20777e+06
+shorebird_prach_eco,die_area_um2,9.3891e+06
+shorebird_prach_eco,excepted_endpoints,668
+shorebird_prach_eco,exceptions,6
+shorebird_prach_eco,hold_slack_ns,0.120449
+shorebird_prach_eco,max_delays_ns,46.51
+shorebird_prach_eco,period_ns,6.51
+shorebird_prach_eco,power_mw,433.381
+shorebird_prach_eco,setup_slack_ns,0.237646
+shorebird_prach_eco,synth_cells,19994
+shorebird_prach_eco,timed_endpoints,28368
+shorebird_prach_eco,wire_length_um,2.56357e+06
