@@ -263,17 +263,21 @@ synchronizers, so the reset pins reach every reset flop directly during test. ``
 also the test enable of every clock gate, so every gated flop shifts. Each lane's scan inputs
 pass through an AND gate with the scan enable that the lane receives, so that in functional mode
 the lanes see the 0 that the RTL ties to them. Both test controls are static within a mode. Only
-``func`` and ``shift`` are constrained, and a capture mode was not timed.
+``func`` and ``shift`` are constrained, and a capture mode was not timed. The 27 registers that
+release 1.1's ECO added to the ingress and the pass control are plain flip-flops outside the
+scan chains.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels into ``build/handoff/shorebird_prach`` and
-``build/handoff/prach_lane``. It takes everything from each level's final database and builds
-the final databases first where they are missing. The chip needs the top's views. The top's
-netlist instantiates ``prach_lane``, so chip-level LVS and flat timing read the lane's netlist and
-SPEF as well. The lane's LEF and Liberty are the views with which the top was built and signed
-off.
+``build/handoff/prach_lane``. From release 1.1 the top's views come from the ECO's final
+database (``make eco``) and the lane's from its final database, and the lane's SPEF and Liberty
+are those extracted with the technology LEF's via resistance (runs/lane_views_via_resistance.rst),
+with which the ECO's top was repaired and signed off. The release 1.0 top was built with the
+lane's first views (build/prach_lane/views), which ``make`` still uses so that it rebuilds
+unchanged. The chip needs the top's views. The top's netlist instantiates ``prach_lane``, so
+chip-level LVS and flat timing read the lane's netlist and SPEF as well.
 
 .. list-table::
    :header-rows: 1
@@ -319,48 +323,60 @@ exceptions with ``-through`` or ``-to``, which the top's SDC uses to bound its c
 Checks and results
 ------------------
 
-The table gives what ran at each level in the whole sign-off runs of ``make signoff`` on a clean
-checkout of commit 052eef8 (runs/release.rst).
+The table gives what ran at each level in the whole sign-off runs of ``make signoff`` on clean
+checkouts of commit 052eef8 (release 1.0, runs/release.rst) and of commit 025d802 (release 1.1,
+runs/release_1_1.rst), which gave the lane and the release 1.0 top the same verdicts.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - ``prach_lane``
-     - ``shorebird_prach``
+     - ``shorebird_prach`` (1.0)
+     - ``shorebird_prach_eco`` (1.1)
    * - whole sign-off run
      - SIGNOFF PASS
      - SIGNOFF OPEN (every check passes; the die-area goal is open)
+     - SIGNOFF OPEN (every check passes, frozen included; the die-area goal is open)
    * - DRC, the kit's main rules
      - pass, with the SRAMs as black boxes
      - pass, with the lanes and the SRAMs as black boxes
+     - pass, with the lanes and the SRAMs as black boxes
    * - DRC, the kit's extra rules
      - pass in the recorded run
-     - main tables: only the kit SRAMs' own off-grid pin shapes; extra rules not finished
+     - one marker inside a kit SRAM layout (split run, after the release)
+     - one marker inside a kit SRAM layout (split run)
    * - DRC, the kit's density rules
+     - not run
      - not run
      - not run
    * - LVS
      - pass, with the SRAMs as black boxes
      - pass, with the lanes and the SRAMs as black boxes
+     - pass, with the lanes and the SRAMs as black boxes
    * - antennas
+     - pass
      - pass
      - pass
    * - static IR drop
      - within 2.0%
      - within 1.0%
+     - 0.04% (0.46 mV)
    * - TopMetal2 spacing (TM2.bR), own check
      - no TopMetal2
+     - pass
      - pass
 
 The lanes in the top's GDS are the lane's GDS, which the lane's run checked, and the SRAMs are
 the kit's. The top's run leaves the kit's extra rules out (``decks`` in
 signoff/shorebird_prach.toml), because they run for hours on a few cores at this size, and the
-command leaves them out of a release run of over 10,000 cells. They ran once on the top's final
-GDS outside sign-off (``make drc-extra``). The main deck's tables found only 8,704
+command leaves them out of a release run of over 10,000 cells. For release 1.0 they ran once on
+the top's final GDS outside sign-off. The main deck's tables found only 8,704
 ``metal1_pin_Offgrid`` markers, all inside the kit's SRAM layouts, whose Metal1 pin shapes lie
-off the 5 nm grid. The extra rules had not finished after 4.3 hours when this release was
-made, so they give no verdict at the top (runs/release.rst).
+off the 5 nm grid, and the extra rules had not finished after 4.3 hours (runs/release.rst). For
+release 1.1 ``make drc-extra`` runs the extra rules in ten parts, six at a time (41 minutes).
+On the ECO's top GDS, and on release 1.0's, they found one marker (M2.c1) inside the row decoder
+of the kit's two-port SRAM layout and nothing else (runs/drc_extra.rst), so the target fails.
 
 The block's GDS holds no metal fill. Metal fill and the density rules are left to the chip, since
 the density rules were run as a check at neither level.
@@ -394,9 +410,10 @@ Open items
      -
      - Left to the chip (section Checks and results).
    * - DRC extra rules at the top
-     - not finished after 4.3 h
-     -
-     - Run outside sign-off (section Checks and results).
+     - one M2.c1 marker
+     - none
+     - Inside the kit's two-port SRAM layout (``RM_IHPSG13_2P_ROWDEC6``), on the release 1.0 and
+       the ECO's top GDS; ``make drc-extra`` fails (section Checks and results).
    * - the kit's stricter antenna deck
      - no violation in one probe run
      -
