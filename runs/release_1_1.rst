@@ -23,6 +23,9 @@ Runs
    * - ``signoff run signoff/shorebird_prach.toml -j 8 --record``, same checkout, after it
      - the release 1.0 top's whole run
      - SIGNOFF OPEN (29 checks pass, goals: die area), setup +0.252 ns, hold +0.121 ns; 19 min 39 s
+   * - ``signoff run signoff/shorebird_prach_eco.toml -j 12 --release``, same checkout
+     - the ECO's whole run with the release bars; record compared
+     - SIGNOFF FAIL on goals (die area) alone, 31 checks pass; 19 min 49 s
    * - ``.ci/run`` with an empty HOME, clean checkout of 7a3a22a
      - the eleven CI steps, the patched bench and the ECO's equivalence included
      - 11 of 11 pass, 1,692 s

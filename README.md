@@ -88,9 +88,13 @@ that the ECO's ran first, and ran after it on the same checkout: SIGNOFF OPEN, 2
 as in release 1.0. `.ci/run` with an empty HOME passed all eleven steps on a clean checkout of
 7a3a22a in 1,692 s. `make handoff handoff-liberty-check` (top's Liberty within 10 ps of flat
 timing) and `make eco-sky130` (12 of 12 runs, map equal) passed on the working build.
+`signoff run signoff/shorebird_prach_eco.toml --release` on the same clean checkout gave SIGNOFF
+FAIL on the goals alone, since a release run counts the open die area as a failure (31 checks
+pass, the record compared).
 
 Not run: the density rules at either level (metal fill is left to the chip), the kit's stricter
-antenna deck as a check, and `signoff run --release` at release 1.1.
+antenna deck as a check, and release runs of the lane and the release 1.0 top at release 1.1
+(their layouts are release 1.0's).
 
 Weaknesses that stay listed:
 
