@@ -1,15 +1,5 @@
 #!/usr/bin/env python3
-"""Functional ECO patch: the fan-in cones that changed between two synthesized netlists.
-
-usage: eco_cones.py OLD.v NEW.v LIBERTY LEF [LEF ...] --out PATCH [--report REPORT]
-
-Every endpoint (an input pin of a register, clock gate, macro or partition, or an output port)
-of the new netlist is simulated on the same random values at the sources (register and macro
-outputs, input ports) in both netlists. Endpoints whose values differ, and those of new
-registers, get their new cone copied into the layout. The patch names layout objects by the
-names that synthesis and layout share: registers by their base name, macros, partitions and
-ports by their own.
-"""
+"""Usage: eco_cones.py OLD.v NEW.v LIBERTY LEF [LEF ...] --out PATCH [--report REPORT]"""
 import argparse
 import hashlib
 import random
@@ -306,7 +296,6 @@ def reference_register(design, register, pin):
         other = base_name(other_instance)
         if other_instance == instance or other_pin != pin or other not in design.known_registers:
             continue
-        shared = len(re.match(r"^(.*?)[^.]*$", register).group(1))
         prefix = 0
         while prefix < min(len(other), len(register)) and other[prefix] == register[prefix]:
             prefix += 1
@@ -316,6 +305,10 @@ def reference_register(design, register, pin):
     return sorted(candidates)[0][1]
 
 
+# CHANGED ENDPOINTS
+# Every endpoint of the new netlist is simulated on the same random values at the sources in
+# both netlists. Endpoints whose values differ, and those of new registers, get their new cone
+# copied; the equivalence checks afterwards prove the result.
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("old")
@@ -358,10 +351,8 @@ def main():
     copied = []
     seen = set()
     for key in changed:
-        if key[0] == "register" and key[1] in added:
-            master, pins = new.netlist.instances[new.registers[key[1]]]
-            if key[2] in ("CLK", "RESET_B"):
-                continue
+        if key[0] == "register" and key[1] in added and key[2] in ("CLK", "RESET_B"):
+            continue
         for instance in cone(new, new_endpoints[key]):
             if instance not in seen:
                 seen.add(instance)

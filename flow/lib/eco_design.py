@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the design description of the patched copy with paths from the project's root.
-
-usage: eco_design.py TREE_JSON PREFIX OUT_JSON
-"""
+"""Usage: eco_design.py TREE_JSON PREFIX OUT_JSON"""
 import json
 import sys
 

@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the [frozen] exceptions of the ECO's sign-off configuration from the ECO's own lists.
-
-usage: eco_except.py CONFIG REMOVED CONES
-
-The lines between the two marker comments of CONFIG are replaced: the cells that the patch left
-without a load and that the ECO removed (REMOVED), and the registers that the patch added
-(CONES), which are new sinks of the clock tree.
-"""
+"""Usage: eco_except.py CONFIG REMOVED CONES (rewrites the ECO exceptions of CONFIG)"""
 import re
 import sys
 
