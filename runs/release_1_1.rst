@@ -5,7 +5,8 @@ Release 1.1 adds the ECO of the short-occasion completion (runs/eco_short_occasi
 layouts of release 1.0, the lane's views with the technology LEF's via resistance
 (runs/lane_views_via_resistance.rst) and the split run of the kit's extra DRC rules
 (runs/drc_extra.rst). The sign-off runs come from one clean checkout of commit 025d802; later
-commits change the hand-off's lane settings, documents, records and comments in two scripts.
+commits change the hand-off's lane settings, documents, records, and comments and headers of
+five scripts whose outputs stay the same.
 
 Runs
 ----

@@ -16,8 +16,8 @@ Release 1.1 is a functional ECO on release 1.0's top (section Release 1.1).
 Figures come from the runs named in the last column. `signoff` is the project's sign-off
 command, and only its SIGNOFF PASS counts as signed off. The release 1.1 runs are those of
 `make signoff` on a clean checkout of commit 025d802 and the runs after it (runs/release_1_1.rst);
-later commits change the hand-off's lane settings, comments in two scripts, documents and
-records. The top is release 1.1's ECO
+later commits change the hand-off's lane settings, comments and headers of five scripts
+(outputs unchanged), documents and records. The top is release 1.1's ECO
 (`shorebird_prach_eco`); release 1.0's top figures are in the section Release 1.0.
 
 | target | specification | measured | run |
