@@ -30,6 +30,9 @@ Runs
    * - ``.ci/run`` with an empty HOME, clean checkout of 7a3a22a
      - the eleven CI steps, the patched bench and the ECO's equivalence included
      - 11 of 11 pass, 1,692 s
+   * - ``.ci/run`` with an empty HOME, clean checkout of d277353
+     - the same, after the release runs' records
+     - 11 of 11 pass, 1,121 s
    * - ``make handoff handoff-liberty-check``, working build (ECO DEF equal to the clean one)
      - every view of the lane and the ECO's top, the GDS check, the top's Liberty against flat timing
      - pass, within 10 ps; 5 min 28 s

@@ -85,8 +85,8 @@ checkout of 025d802 rebuilt release 1.0's DEFs with their recorded checksums and
 with the working build's, gave the lane SIGNOFF PASS and the ECO SIGNOFF OPEN, and passed the
 own layout checks at both tops in 114 min. The top's whole run in it was stopped at its start so
 that the ECO's ran first, and ran after it on the same checkout: SIGNOFF OPEN, 29 checks pass,
-as in release 1.0. `.ci/run` with an empty HOME passed all eleven steps on a clean checkout of
-7a3a22a in 1,692 s. `make handoff handoff-liberty-check` (top's Liberty within 10 ps of flat
+as in release 1.0. `.ci/run` with an empty HOME passed all eleven steps on clean checkouts of
+7a3a22a (1,692 s) and d277353 (1,121 s). `make handoff handoff-liberty-check` (top's Liberty within 10 ps of flat
 timing) and `make eco-sky130` (12 of 12 runs, map equal) passed on the working build.
 `signoff run signoff/shorebird_prach_eco.toml --release` on the same clean checkout gave SIGNOFF
 FAIL on the goals alone, since a release run counts the open die area as a failure (31 checks
