@@ -221,7 +221,7 @@ already queued for the next spectrum when the marker arrived runs as a zero fram
 cycles, so the next occasion's first pass, and with it its reports, can come up to 1,024 cycles
 later than after a complete occasion.
 
-The two releases differ in these cases only:
+The releases differ in these cases only:
 
 .. list-table::
    :header-rows: 1
@@ -229,14 +229,23 @@ The two releases differ in these cases only:
    * - Event
      - Release 1.0
      - Release 1.1
+     - Release 1.2
    * - marker on beat 0 with k spectra missing
      - k all-zero spectra, R7 +k, ``spec_ready`` low for about k spectra's time
      - one all-zero spectrum, R7 +1, ``spec_ready`` low for at most one spectrum's time
+     - as release 1.1
    * - reports of that occasion
      - over the spectra received, framing-error flag set
      - the same
+     - the same
+   * - the source pauses after an occasion's last beat
+     - the occasion's reports can wait for the source
+     - the same
+     - the reports leave within the bounds of section Report latency
 
-With one spectrum missing both releases behave alike.
+With one spectrum missing releases 1.0 and 1.1 behave alike. Every report and every status count
+is the same in the three releases. Release 1.2 changes only which frames follow an occasion's
+final pass, and so the cycle in which reports leave.
 
 The length of an occasion is taken when its first pass starts, so the host changes
 ``repetitions`` or ``antennas`` between occasions as follows: it stops the stream after an
@@ -340,6 +349,91 @@ Every occasion gives one end-of-occasion report per group, so one in 4-root mode
 
 The detection count saturates at 255. A group holds at most 2 x 64 windows, so it is never
 reached.
+
+Report latency
+~~~~~~~~~~~~~~
+
+A frame's last IFFT outputs are formed during the next frame and the first 32 bins of the one
+after it (plan, section Lane timing). The pass controller therefore owes two frames to an
+occasion after its final pass (the final spectrum's second pass in 8-root mode). Each owed frame
+is decided once the reader is idle, and is either a pass over the next spectrum or a drain frame
+of 1,024 zero bins, which is never cut short.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Owed frame
+     - The next spectrum's pass starts when
+     - A drain frame starts when the next spectrum
+   * - first
+     - 32 of its beats are written; the pass is guarded
+     - has not begun, or has fewer than 32 beats 128 cycles after the decision became due
+   * - second
+     - 32 of its beats are written
+     - has fewer than 32 beats 256 cycles after the decision became due, or has not begun
+       when the first owed frame was a drain frame
+
+The decision waits while neither holds. In 8-root mode a spectrum's second pass follows its
+first at once, so it is the second owed frame when the first was a pass. The rules hold inside
+an occasion too, so when the next occasion's first pass was the first owed frame, its second
+spectrum is the second. After an early marker in 4-root mode, a pass that was turned into a zero
+frame is the first owed frame. Passes that nothing is owed to are queued as before, and their
+reads wait for the source.
+
+A guarded pass that has waited 640 cycles in all for bins that the source has not yet sent is
+cut. The rest of its frame is sent as zero bins at once, so the ended occasion's outputs leave,
+and the spectrum stays in the buffer. The pass is then repeated from bin 0 with the same tag as
+the second owed frame, and in 8-root mode the second pass follows the repeat. The cut pass is
+always the first pass of an occasion, whose outputs overwrite the profile, so the repeat
+replaces what the cut pass accumulated. Where the cut pass was also the occasion's final pass in
+its group, the lanes read out its profile, and the picker drops that readout (plan, section
+Peak picker and reports). A cut changes no report and no status count. A new configuration does
+not become current while a guarded pass is queued or running or its repeat is due.
+
+With ``rpt_ready`` high and the broadcast not held (``st_hold`` low), whatever the source does
+after the occasion's last beat, the occasion's last report is accepted at most 2,620 cycles
+after the final pass's last read, in both modes. That is 2 cycles and a wait of up to 128 for
+the first decision, 1,024 reads and up to 640 cycles of waits in the guarded pass, 2 + 256
+cycles for the second decision, 32 bins of the second owed frame, and 536 cycles for the last
+word's write, the readout of 513 beats, the picker, the report FIFO, the egress and the spine's
+registers. The latency from an occasion's last beat adds the reads of its passes that follow
+that beat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Bound (cycles)
+     - Counted from
+   * - 4-root mode, normal end
+     - 2,636
+     - the final spectrum's last beat accepted, with the spectrum written alongside its pass
+   * - 8-root mode, normal end
+     - 3,660 (with the second pass)
+     - the same
+   * - 4-root mode, early marker
+     - 4,702
+     - the marked beat accepted at the port
+   * - 8-root mode, early marker
+     - 5,726
+     - the marked beat accepted at the port
+
+A spectrum written alongside its pass has at most 16 reads left after its last beat. After an
+early marker the occasion's final spectrum is the zero spectrum, which is written behind the
+last pass over the spectrum before the marker. When the marked beat is accepted at the port,
+those passes and the zero spectrum's own still have to run, at most two passes in 4-root mode
+and three in 8-root mode, which add 1,024 cycles a pass and 34 for a decision. A marker on a beat
+n > 0 first fills its own spectrum with zeros, which adds two cycles a missing beat (four in
+8-root mode). The specification's limit is 2,800 cycles for a four-root pass at one lane without
+contention.
+
+A final pass can also wait for a frame owed to an earlier occasion: a drain frame, or a cut pass
+whose source resumed while it ran. The final spectrum is then complete before its pass starts,
+and the bounds above grow by up to 1,058 cycles, to 3,694 cycles in 4-root mode. This is
+contention between occasions, as is report back-pressure or a held broadcast, which delay the
+reports by the time they last. A spectrum sent at full rate is written alongside its own pass,
+about 15 reads remain after its last beat, and the first owed frame waits about 25 cycles for
+the next spectrum's first 32 beats, so the 4-root latency is then about 1,640 cycles.
 
 Arithmetic
 ----------
@@ -704,9 +798,15 @@ Where requests meet
      - The next occasion's first pass waits, and the buffer and then ``spec_ready`` hold the
        spectrum.
    * - a drain frame and the next spectrum
-     - Up to two drain frames follow an occasion's final spectrum. Each is sent only when the
-       next spectrum's bin 0 is not yet written when its decision is taken, and is never cut
-       short, so the next spectrum may wait up to 1,024 cycles.
+     - Up to two drain frames follow an occasion's final spectrum, by the rules of section
+       Report latency. A drain frame is never cut short, so the next spectrum may wait up to
+       1,024 cycles for it.
+   * - a guarded pass and a source pause
+     - After 640 cycles of waiting for bins the pass is cut and later repeated (section Report
+       latency). The occasion's reports are the same as without the pause.
+   * - a guarded pass or its repeat and a configuration update
+     - The new configuration becomes current only after the guarded pass has run or its repeat
+       has started.
    * - two windows closing in one cycle (lower and upper stream)
      - The lower one is tested first and the upper one in the next cycle, and the picker takes
        no beat meanwhile. The report order within a group is free.

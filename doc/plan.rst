@@ -80,12 +80,40 @@ flight before the oldest one finishes. A queue of two entries deadlocked there, 
 third occasion waited for a record and the oldest waited for the third occasion's frame.
 
 Within an occasion the IFFT waits for the next spectrum. After an occasion's final spectrum the
-controller owes two drain frames of 1,024 zero bins, which push the last outputs out. Each one is
-sent only if the next spectrum's bin 0 is not yet in the buffer when its decision is taken, and
-a drain frame is never cut short. Two are needed because the last word of a frame is formed
-1,056 advances after the frame's last bin, so one drain frame of 1,024 bins leaves the last 16
-words unformed. A drain frame carries the tag of the occasion's final spectrum, with drain set to
-1 and pass, first and final set to 0.
+controller owes two frames, which push the last outputs out. Two are needed because the last
+word of a frame is formed 1,056 advances after the frame's last bin, so one frame of 1,024 bins
+leaves the last 16 words unformed. Release 1.0 sent a drain frame of 1,024 zero bins as an owed
+frame only if the next spectrum's bin 0 was not yet in the buffer, so a spectrum that began and
+then paused held the ended occasion's reports (design review, ER-4). Since release 1.2 an owed
+frame runs over a spectrum with 32 beats written, so that the second one delivers the 32 bins
+that the last words need without waiting, and the first one is a guarded pass. The first
+decision waits up to 128 cycles for a begun spectrum to reach 32 beats, and the second up to
+256, also for a spectrum not yet begun when the first owed frame was a pass, so that a short
+pause between two spectra puts no drain frame in front of the later one. Otherwise a drain frame
+is sent (interface document, section Report latency). A drain frame is never cut short, and
+carries the tag of the occasion's final spectrum, with drain set to 1 and pass, first and final
+set to 0.
+
+A guarded pass reads its spectrum as it is written, as every pass does, so a spectrum sent at
+full rate costs no extra time. The buffer counts the cycles in which the guarded pass waits for
+a bin that is not written. At 640 it cuts the pass: the rest of the frame is read as zeros
+without waiting, the slot is not released, and the controller repeats the pass from bin 0 with
+the same tag and roots, as the second owed frame. In 8-root mode the second pass is held until
+the guarded first pass has run or its repeat has started, so the passes keep their order. The
+guarded pass is always the first pass of an occasion, whose accumulation writes the profile
+without reading it, so the repeat overwrites every word that the cut pass wrote. A configuration
+is not made current while a guarded pass is queued or running or its repeat is due, so the
+repeat has the roots and the mode of the cut pass. Where the cut pass was also the last pass of
+its group in the occasion, the lanes read out its profile as usual, so the controller marks the
+occasion's record, and the picker takes that group-0 readout and drops it (section Peak picker
+and reports). The lanes are unchanged.
+
+The limits of 128, 640 and 256 cycles share out the specification's 2,800 cycles. With the 2 +
+2 cycles of the two decisions, the guarded pass's 1,024 reads, the 32 bins of the second owed
+frame and 536 cycles for the readout and the report, the last report leaves at most 2,620 cycles
+after the final pass's last read, and 2,636 after the last beat of a final spectrum written
+alongside its pass. A guarded pass over a spectrum written at one beat every three cycles waits
+about 512 cycles, which the 640 cover.
 
 A configuration from the ring is staged, its roots are inverted serially (q = u^-1 mod 839, one
 load cycle and q steps a root, at most 3,356 cycles for four roots), and it becomes current at
@@ -238,6 +266,11 @@ select updates every maximum each cycle. Window 0's start, which wraps to the en
 profile, and the window that straddles delay 512 are held as partial maxima and completed after
 the scan. When a window closes on both roots of a pair the picker tests it, and a user is
 reported when both maxima pass their thresholds and their midpoint lies in the window's core.
+
+A readout that follows a cut pass (section Passes and pass tags) carries the occasion's own
+number. When the occasion's record is marked, the picker takes its header and 512 beats at one
+a cycle without scanning them, and then waits for the next header of group 0, which is the
+repeat's.
 
 Reports go into a 16-entry report FIFO and leave through an output register and skid entry at the
 east pins. Every occasion ends with one end-of-occasion report per root group. When the FIFO
@@ -583,7 +616,7 @@ The specification limits the time from the last spectrum bin of an occasion in t
 report out to 2,800 cycles for a four-root pass without contention. The writer of the spectrum
 buffer keeps pace with the reader at one beat every two cycles, so a spectrum sent at full rate
 is written alongside its own pass, and its last beat is accepted about 1,009 cycles into that
-pass. From the final spectrum's last beat the report is then about 1,620 cycles away.
+pass. From the final spectrum's last beat the report is then about 1,650 cycles away.
 
 .. list-table::
    :header-rows: 1
@@ -592,10 +625,11 @@ pass. From the final spectrum's last beat the report is then about 1,620 cycles 
      - Cycles
    * - reads of the final spectrum left after its last beat
      - about 15
-   * - occasion boundary before the first drain frame
-     - 2
+   * - occasion boundary before the first owed frame, and the wait for 32 beats of the next
+       spectrum when it comes at full rate
+     - 2 + about 25
    * - root and multiply stages, the IFFT and the accumulation, from the last bin to the last
-       word (section Lane timing, fed by the drain frames)
+       word (section Lane timing, fed by the owed frames)
      - 7 + 1,045 + 4 = 1,056
    * - write of the last word and start of the readout
      - about 3
@@ -606,12 +640,16 @@ pass. From the final spectrum's last beat the report is then about 1,620 cycles 
    * - spine and port registers (buffer read pipeline, hops, pin registers)
      - about 12
    * - total
-     - about 1,620 of 2,800
+     - about 1,650 of 2,800
 
-The sign-off bench check, ``+test=workload``, measured ``report_latency_cycles`` 1,609. The
+The sign-off bench check, ``+test=workload``, measured ``report_latency_cycles`` 1,640 on
+release 1.2's RTL (1,609 on releases 1.0 and 1.1, which started the next spectrum's pass without
+the wait for 32 beats). The
 testbench counts from the last accepted beat of the final spectrum to the acceptance of the
 occasion's end-of-occasion report, on the workload's first occasion of two spectra sent back to
-back with ``spec_valid`` and ``rpt_ready`` held high. The architecture plan's estimate of about
+back with ``spec_valid`` and ``rpt_ready`` held high. The bounds whatever the source does after
+the last beat are derived in the interface document (section Report latency), and the bench's
+paused-source cases measure them (``tb/README.rst``). The architecture plan's estimate of about
 2,630 cycles assumed that all 1,024 reads of the final spectrum remain after its last beat,
 because that beat would wait for the previous pass to free its slot. Since the writer runs at the
 reader's pace, only about 15 reads remain.
@@ -639,15 +677,15 @@ sustained workload. The sign-off bench check, ``+test=workload``, measured:
      - Measured
      - Expected
    * - ``pass_cycles``
-     - 1,024
-     - 1,024
+     - 1,023 (1,023.33 over three pairs; 1,024 on release 1.1)
+     - 1,024, with the first pass of an occasion now a few cycles later against its spectrum
    * - ``occasion_cycles``
      - 1,283
      - about 1,282, the mean over one occasion of two spectra and three of one, (2,050 + 3 x
        1,026)/4, with the reports moving by a few cycles with the picker's scan
    * - ``report_latency_cycles``
-     - 1,609
-     - about 1,620 (section Latency), limit 2,800
+     - 1,640 (1,609 on release 1.1)
+     - about 1,650 (section Latency), limit 2,800
 
 Sizing
 ------
