@@ -4,6 +4,8 @@ TOP_DIR := $(abspath $(BUILD)/shorebird_prach)
 SKY130_DIR := $(abspath $(BUILD)/sky130)
 ECO_DIR := $(abspath $(BUILD)/eco)
 ECO_TREE := $(ECO_DIR)/tree
+ECO2_DIR := $(abspath $(BUILD)/eco2)
+ECO2_TREE := $(ECO2_DIR)/tree
 
 # RTL
 # The package goes first, then the generated tables, the common units and the kit's wrappers.

@@ -137,17 +137,16 @@ $(BENCH_DIR)/%.pass: $(BENCH_DIR)/prach_tb $(wildcard tests/cases/*/stim.hex tes
 	touch $@
 
 # SIGN-OFF
-# Both levels from the current tree to GDS and the ECO on the top, each whole run (the lane
-# first, since the top's run reads the lane's report from its default folder), then the own
-# layout checks on the release's layouts and on the ECO's. Outside CI: the top's deck runs take
-# over an hour.
+# Both levels from the current tree to GDS, release 1.1's ECO on the top and release 1.2's on
+# that, then the whole runs of the lane (first, since the top's run reads the lane's report from
+# its default folder) and of release 1.2's top, and the own layout checks on release 1.2's
+# layout. Outside CI: the top's deck runs take over half an hour.
 signoff:
-	$(MAKE) layout eco
+	$(MAKE) layout eco eco2
 	status=0; \
-	for level in $(LEVELS) $(ECO_LEVEL); do \
+	for level in prach_lane $(ECO_LEVEL); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
-	$(MAKE) -k layout-checks || status=1; \
 	$(MAKE) -k layout-checks-eco || status=1; \
 	exit $$status
 
@@ -155,7 +154,7 @@ signoff:
 # The two levels run one after the other, each into a folder of its own so that the report of a
 # whole run stays where it is. Both levels run even when the first one fails.
 LEVELS := prach_lane shorebird_prach
-ECO_LEVEL := shorebird_prach_eco
+ECO_LEVEL := shorebird_prach_eco2
 
 signoff-quick:
 	status=0; \
@@ -219,8 +218,8 @@ floorplan-check: tests/check_floorplan.py
 # The checks and the layout run side by side, each as a sequence that goes on after a failed
 # step, so that one run shows every failure. Each step's log and time are kept in CHECK_DIR.
 CI_MAKEFILE ?= $(firstword $(MAKEFILE_LIST))
-CI_CHECKS := model-check unit bench eco-bench signoff-quick
-CI_LAYOUT := layout floorplan-check early layout-check equivalence equivalence-eco
+CI_CHECKS := model-check unit bench eco-bench eco2-bench signoff-quick
+CI_LAYOUT := layout floorplan-check early layout-check equivalence equivalence-eco equivalence-eco2
 
 # ci_sequence STEPS
 ci_sequence = for step in $(1); do \

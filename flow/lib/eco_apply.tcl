@@ -1,6 +1,11 @@
 # Applies a patch of eco_cones.py to the open database: new registers and cells, the cones'
 # nets, and the changed endpoints. Registers are found by their base name, which synthesis and
 # layout share; brackets in the database's names carry a backslash.
+# A later ECO on an ECO's database names what it makes with a prefix of its own
+if {![info exists ::eco_prefix]} {
+  set ::eco_prefix eco
+}
+
 proc eco_plain {name} {
   return [string map {"\\" ""} $name]
 }
@@ -27,7 +32,7 @@ proc eco_pin_net {inst pin} {
   set iterm [eco_pin $inst $pin]
   set net [$iterm getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $::eco_block "eco_open_[incr ::eco_open_nets]"]
+    set net [odb::dbNet_create $::eco_block "${::eco_prefix}_open_[incr ::eco_open_nets]"]
     $iterm connect $net
   }
   return $net
@@ -136,8 +141,8 @@ proc eco_room_net {net reference} {
   set driver [eco_driver $net]
   if {$driver ne "NULL" && [string match "sg13g2_tie*" [[[$driver getInst] getMaster] getName]]} {
     set block [ord::get_db_block]
-    set tie [odb::dbInst_create $block [[$driver getInst] getMaster] "eco_tie_[incr ::eco_ties]"]
-    set tied [odb::dbNet_create $block "eco_tie_net_$::eco_ties"]
+    set tie [odb::dbInst_create $block [[$driver getInst] getMaster] "${::eco_prefix}_tie_[incr ::eco_ties]"]
+    set tied [odb::dbNet_create $block "${::eco_prefix}_tie_net_$::eco_ties"]
     [$tie findITerm [[$driver getMTerm] getName]] connect $tied
     lappend ::eco_new_cells $tie
     return $tied

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Usage: eco_cones.py OLD.v NEW.v LIBERTY LEF [LEF ...] --out PATCH [--report REPORT]"""
+"""Usage: eco_cones.py OLD.v NEW.v LIBERTY LEF [LEF ...] --out PATCH [--report REPORT] [--prefix NAME]"""
 import argparse
 import hashlib
 import random
@@ -286,6 +286,21 @@ def cone(design, net):
     return found
 
 
+def cone_registers(design, net):
+    """Registers that the cone behind a net reads."""
+    found = set()
+    for instance in cone(design, net) + [None]:
+        pins = design.netlist.instances[instance][1] if instance else {"": net}
+        master = design.netlist.instances[instance][0] if instance else None
+        for pin, source in pins.items():
+            if master and pin not in design.cells[master]["inputs"]:
+                continue
+            key = design.source_key(source)
+            if key[0] == "register":
+                found.add(key[1])
+    return found
+
+
 # PATCH
 def reference_register(design, register, pin):
     """An existing register whose pin shares the new register's net, the nearest by name first."""
@@ -307,8 +322,10 @@ def reference_register(design, register, pin):
 
 # CHANGED ENDPOINTS
 # Every endpoint of the new netlist is simulated on the same random values at the sources in
-# both netlists. Endpoints whose values differ, and those of new registers, get their new cone
-# copied; the equivalence checks afterwards prove the result.
+# both netlists. Endpoints whose values differ, those of new registers and those whose cone reads
+# a new register get their new cone copied; the equivalence checks afterwards prove the result.
+# Random values seldom reach a condition such as a new counter at its last value, so the last
+# rule catches what the simulation misses.
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("old")
@@ -317,6 +334,8 @@ def main():
     parser.add_argument("lef", nargs="+")
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", default=None)
+    # a later ECO on an ECO's database needs names of its own
+    parser.add_argument("--prefix", default="eco")
     args = parser.parse_args()
 
     cells = read_liberty(args.liberty)
@@ -346,6 +365,8 @@ def main():
             raise SystemExit(f"new endpoint {key} on an existing object")
         elif old_values[old_endpoints[key]] != new_values[net]:
             changed.append(key)
+        elif added and cone_registers(new, net) & set(added):
+            changed.append(key)
 
     # Cones of the changed endpoints, and the pins of new registers that follow an existing one
     copied = []
@@ -361,7 +382,7 @@ def main():
     names = {}
     lines = []
     for index, instance in enumerate(sorted(copied)):
-        names[instance] = f"eco_cell_{index}"
+        names[instance] = f"{args.prefix}_cell_{index}"
     net_names = {}
 
     def net_reference(net):
@@ -370,7 +391,7 @@ def main():
             raise SystemExit(f"net {net} has no driver")
         if driver[0] in names:
             if net not in net_names:
-                net_names[net] = f"eco_net_{len(net_names)}"
+                net_names[net] = f"{args.prefix}_net_{len(net_names)}"
             return f"new {net_names[net]}"
         key = new.source_key(net)
         if key[0] == "port":
@@ -398,7 +419,7 @@ def main():
         for pin, net in sorted(pins.items()):
             if pin in cells[master]["outputs"]:
                 if net not in net_names:
-                    net_names[net] = f"eco_net_{len(net_names)}"
+                    net_names[net] = f"{args.prefix}_net_{len(net_names)}"
                 lines.append(f"drive {names[instance]} {pin} {net_names[net]}")
             else:
                 lines.append(f"connect {names[instance]} {pin} {net_reference(net)}")

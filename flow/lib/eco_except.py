@@ -1,10 +1,15 @@
 #!/usr/bin/env python3
-"""Usage: eco_except.py CONFIG REMOVED CONES (rewrites the ECO exceptions of CONFIG)"""
+"""Usage: eco_except.py CONFIG ECO_DIR (rewrites the ECO exceptions of CONFIG from ECO_DIR's
+removed.txt, cones.txt and, where the ECO put flops on the scan chains, scan_report.txt)"""
+import os
 import re
 import sys
 
-config, removed_list, cones = sys.argv[1:4]
-begin = "# ECO EXCEPTIONS: written by flow/lib/eco_except.py from build/eco/removed.txt and build/eco/cones.txt"
+config, eco_dir = sys.argv[1:3]
+removed_list = os.path.join(eco_dir, "removed.txt")
+cones = os.path.join(eco_dir, "cones.txt")
+scan_report = os.path.join(eco_dir, "scan_report.txt")
+begin = f"# ECO EXCEPTIONS: written by flow/lib/eco_except.py from {removed_list} and {cones}"
 end = "# END OF ECO EXCEPTIONS"
 
 removed = [name.strip() for name in open(removed_list) if name.strip()]
@@ -16,9 +21,26 @@ for line in open(cones):
 if not removed or not registers:
     sys.exit("eco_except.py: an empty list of removed cells or new registers")
 
+# Flops of the start layout that the scan step swapped for their scan twins and that the
+# legaliser moved; a twin in its flop's place is no change of placement
+swapped = []
+if os.path.exists(scan_report):
+    rows = [line.split(" | ") for line in open(scan_report) if " | " in line]
+    if not rows or rows[0][0] != "flop":
+        sys.exit(f"eco_except.py: {scan_report} has no table of flops")
+    for row in rows[1:]:
+        if len(row) != 12:
+            sys.exit(f"eco_except.py: unparsed line in {scan_report}: {' | '.join(row)}")
+        moved = row[7].strip()
+        if row[1] != row[2] and row[0] not in registers and moved not in ("-", "0.00"):
+            swapped.append(row[0])
+
 lines = [begin, "except = ["]
 lines.append("  # registers that the patched RTL adds, each a new sink of the clock tree")
 lines += [f'  "{name}",' for name in sorted(registers)]
+if swapped:
+    lines.append("  # flops of the start layout swapped for scan twins, stitched into a chain and moved")
+    lines += [f'  "{name}",' for name in sorted(swapped)]
 lines.append("  # cells whose loads the patch took away, removed with the dead logic")
 lines += [f'  "{name.replace(chr(92), "")}",' for name in sorted(removed)]
 lines.append("]")
@@ -33,4 +55,4 @@ elif "[frozen]" in text:
 else:
     sys.exit(f"eco_except.py: {config} has no [frozen] table")
 open(config, "w").write(text)
-print(f"eco_except.py: {len(registers)} registers and {len(removed)} removed cells")
+print(f"eco_except.py: {len(registers)} registers, {len(swapped)} swapped flops and {len(removed)} removed cells")

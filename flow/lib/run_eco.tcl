@@ -13,6 +13,9 @@ source $flow_root/flow/lib/stage.tcl
 source $flow_root/flow/lib/report_timing.tcl
 source $flow_root/flow/lib/shift_hold.tcl
 source $flow_root/flow/lib/cut_resistance.tcl
+if {[info exists ::env(ECO_PREFIX)]} {
+  set ::eco_prefix $::env(ECO_PREFIX)
+}
 source $flow_root/flow/lib/eco_apply.tcl
 use_lef_cut_resistance $kit_tech_lef
 
@@ -31,12 +34,25 @@ puts $report [join [lsort $removed] "\n"]
 close $report
 puts "eco: [llength $::eco_new_cells] cells added, [llength $removed] removed"
 
+# SCAN
+# A later ECO also makes every register that the ECOs added a scan flop. The flops are swapped
+# for their scan twins here, and stitched into the nearest chains once they have their places.
+set scan_cells {}
+set scan_report [expr {[info exists ::env(ECO_SCAN_REPORT)] ? $::env(ECO_SCAN_REPORT) : ""}]
+if {$scan_report ne ""} {
+  source $flow_root/flow/lib/eco_scan.tcl
+  set scan_cells [eco_scan_swap]
+}
+
 # The release's cells stay locked through legalisation, repair and routing, since the router
 # otherwise shifts cells beside the pins that it reaches.
-set held [eco_hold_start_cells $::eco_new_cells]
+set held [eco_hold_start_cells [concat $::eco_new_cells $scan_cells]]
 puts "eco: [llength $held] cells held"
 eco_seed_locations
 detailed_placement
+if {$scan_report ne ""} {
+  eco_scan_stitch $scan_report
+}
 set unrouted [eco_unroute $::eco_touched]
 puts "eco: $unrouted nets unrouted"
 global_route -end_incremental
@@ -48,9 +64,10 @@ save_stage patch
 # Only buffers are added and new cells sized, since the release's cells are locked. The
 # release's own paths ended 0.169 ns clear of setup in this extraction, so the setup margin
 # below, under that, reaches only paths that the patch made; with the release's 0.25 ns the repair
-# buffered 2,162 old paths. Hold is repaired without padding, which took 187 buffers on
-# old paths that already met it.
-set eco_setup_margin 0.15
+# buffered 2,162 old paths. Release 1.1's layout ends 0.128 ns clear, so the ECO on it takes
+# 0.10 ns (ECO_SETUP_MARGIN); at 0.15 ns a trial added 758 buffers. Hold is repaired without
+# padding, which took 187 buffers on old paths that already met it.
+set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.15}]
 set eco_hold_margin 0.0
 extract_for_timing $flow_results/patch.spef
 report_stage_timing patch extracted

@@ -14,22 +14,30 @@ CHECKS_PYTHON ?= $(PYTHON_EXE)
 CHECKS_OPENROAD ?= openroad -exit -no_splash -threads 1
 CHECKS_OPENROAD_PYTHON ?= openroad -python -exit -no_splash
 
-.PHONY: layout-checks layout-checks-eco scan-shift scan-shift-lane scan-shift-top flat-sessions flat-timing clock-skew tm2-spacing \
+.PHONY: layout-checks layout-checks-eco scan-chains scan-shift scan-shift-lane scan-shift-top flat-sessions flat-timing clock-skew tm2-spacing \
   utilization boundary-report clock-tree-report
 
 layout-checks: scan-shift flat-timing clock-skew boundary-report clock-tree-report tm2-spacing utilization
 
-# The same checks on the ECO's top, with both levels' parasitics extracted with the technology
-# LEF's via resistance, and the four-state run in the patched copy of the tree.
+# The same checks on the latest ECO's top (release 1.2), with both levels' parasitics extracted
+# with the technology LEF's via resistance, and the four-state run in its patched copy of the tree.
 layout-checks-eco:
 	status=0; \
-	XCHECK_SIM="$(XCHECK_SIM)" bash $(ECO_TREE)/tests/xcheck/run_xcheck.sh $(abspath $(BUILD))/checks_eco/xcheck || status=1; \
-	$(MAKE) -k layout-checks CHECKS_OUT=$(BUILD)/checks_eco CHECKS_TOP_NETLIST=$(ECO_DIR)/final.v \
-	  CHECKS_TOP_DEF=$(ECO_DIR)/final.def CHECKS_TM2_LAYOUT=$(ECO_DIR)/final.gds \
-	  CHECKS_TOP_SPEF_slow=$(ECO_DIR)/final_slow.spef CHECKS_TOP_SPEF_fast=$(ECO_DIR)/final_fast.spef \
+	XCHECK_SIM="$(XCHECK_SIM)" bash $(ECO2_TREE)/tests/xcheck/run_xcheck.sh $(abspath $(BUILD))/checks_eco/xcheck || status=1; \
+	$(MAKE) -k layout-checks CHECKS_OUT=$(BUILD)/checks_eco CHECKS_TOP_NETLIST=$(ECO2_DIR)/final.v \
+	  CHECKS_TOP_DEF=$(ECO2_DIR)/final.def CHECKS_TM2_LAYOUT=$(ECO2_DIR)/final.gds \
+	  CHECKS_TOP_SPEF_slow=$(ECO2_DIR)/final_slow.spef CHECKS_TOP_SPEF_fast=$(ECO2_DIR)/final_fast.spef \
 	  CHECKS_LANE_SPEF_slow=$(LANE_VIEWS_LEF_DIR)/prach_lane_slow.spef CHECKS_LANE_SPEF_fast=$(LANE_VIEWS_LEF_DIR)/prach_lane_fast.spef \
 	  || status=1; \
 	exit $$status
+
+# SCAN CHAINS
+# Every flop of the top and the lane on a chain, with scan_en on its scan enable, read from the
+# DEFs alone, so that any top layout can be judged (CHECKS_TOP_DEF=build/eco2/final.def). The
+# scan shift targets run the same count before they build.
+scan-chains:
+	python3 tests/checks/scan_lengths.py shorebird_prach $(CHECKS_TOP_DEF) --lane-def $(CHECKS_LANE_DEF) \
+	  --lane-lef $(CHECKS_LANE_LEF)
 
 # SCAN SHIFT
 # Both levels' netlists as laid out, with the kit's SRAM models and the cells' models from Liberty.

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Usage: scan_lengths.py LEVEL DEF [--lane-def DEF] [--lane-lef LEF] (prints +lengthN=... plusargs)"""
+"""Usage: scan_lengths.py LEVEL DEF [--lane-def DEF] [--lane-lef LEF] (prints +lengthN=... plusargs, and fails when a flop is not on a chain)"""
 import argparse
 import os
+import re
 import sys
 
 sys.dont_write_bytecode = True
@@ -9,6 +10,59 @@ sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 import check_floorplan as floorplan  # noqa: E402
 
 CHAINS = 8
+FLOP = re.compile(r"sg13g2_s?df")      # every edge-triggered flop of the kit's library
+THROUGH = re.compile(r"sg13g2_(buf|inv|dlygate|dlyb)")
+
+
+def enable_nets(components, nets):
+    """Nets that carry scan_en in its own polarity, through buffers and inverters from the port."""
+    inputs = {}
+    outputs = {}
+    start = None
+    for net, terms in nets.items():
+        for inst, pin in terms:
+            if inst == "PIN":
+                if pin == "scan_en":
+                    start = net
+            elif pin in ("X", "Y"):
+                outputs[inst] = net
+            else:
+                inputs.setdefault(net, []).append(inst)
+    if start is None:
+        raise floorplan.Failure("no net on scan_en")
+    found = {}
+    stack = [(start, 0)]
+    while stack:
+        net, inverted = stack.pop()
+        if net in found:
+            continue
+        found[net] = inverted
+        for inst in inputs.get(net, []):
+            master = components[inst]["master"]
+            if THROUGH.match(master) and inst in outputs:
+                stack.append((outputs[inst], inverted ^ master.startswith("sg13g2_inv")))
+    return {net for net, inverted in found.items() if not inverted}
+
+
+def unchained_flops(components, nets, on_chains):
+    """Flops that no chain shifts: off every chain, or on one with a scan enable that is not scan_en.
+    The plain taps of a segment line count as chained where the trace reaches them on D."""
+    enabled = enable_nets(components, nets)
+    scan_enable = {}
+    for net, terms in nets.items():
+        for inst, pin in terms:
+            if pin == "SCE":
+                scan_enable[inst] = net
+    found = []
+    for name, component in components.items():
+        master = component["master"]
+        if not FLOP.match(master):
+            continue
+        if name not in on_chains:
+            found.append((name, master, "on no chain"))
+        elif master.startswith("sg13g2_sdf") and scan_enable.get(name) not in enabled:
+            found.append((name, master, "scan enable not from scan_en"))
+    return found
 
 
 def chain_lengths(level, def_file, lane_lef):
@@ -29,9 +83,14 @@ def chain_lengths(level, def_file, lane_lef):
     for chain in chains:
         if chain["end"] != f"scan_out[{chain['index']}]":
             raise floorplan.Failure(f"{def_file}: chain {chain['index']} ends at {chain['end']}")
-    unchained = len(flops) - len(on_chains)
-    print(f"{level}: {len(flops)} flops, {unchained} off the chains, chains of "
+    unchained = unchained_flops(components, nets, on_chains)
+    count = sum(1 for component in components.values() if FLOP.match(component["master"]))
+    print(f"{level}: {count} flops, {len(unchained)} not on a chain, chains of "
           f"{', '.join(str(c['flops']) for c in chains)}", file=sys.stderr)
+    if unchained:
+        for name, master, reason in sorted(unchained):
+            print(f"  {floorplan.unescape(name)} ({master}) {reason}", file=sys.stderr)
+        raise floorplan.Failure(f"{def_file}: flops of {level} not on a scan chain: {len(unchained)}")
     return chains
 
 
