@@ -42,18 +42,26 @@ eqcheck-fault-lane: $(call eqcheck_input,$(LANE_DIR))
 eqcheck-fault-top: $(call eqcheck_input,$(TOP_DIR))
 	$(EQCHECK_TOP) --work $(EQCHECK_ROOT)/shorebird_prach_fault --invert-output spec_ready
 
-# FUNCTIONAL ECO
-# The ECO's final netlist against the patched RTL in the copy of the tree.
-EQCHECK_ECO = $(EQCHECK) --top shorebird_prach --clock core_clk --clock ring_clk --blackbox prach_lane \
+# FUNCTIONAL ECOS
+# Each ECO's final netlist against the patched RTL in its copy of the tree (eqcheck_eco DIR).
+eqcheck_eco = $(EQCHECK) --top shorebird_prach --clock core_clk --clock ring_clk --blackbox prach_lane \
   --box prach_lane --box-tie scan_in:8 --boxes 4 \
-  --netlist $(ECO_DIR)/final.v $(addprefix $(ECO_TREE)/,$(RTL_IHP))
+  --netlist $(1)/final.v $(addprefix $(1)/tree/,$(RTL_IHP))
 
-.PHONY: equivalence-eco eqcheck-eco eqcheck-fault-eco
+.PHONY: equivalence-eco eqcheck-eco eqcheck-fault-eco equivalence-eco2 eqcheck-eco2 eqcheck-fault-eco2
 
 equivalence-eco: eqcheck-eco
 
+equivalence-eco2: eqcheck-eco2
+
 eqcheck-eco: $(ECO_DIR)/final.odb
-	$(EQCHECK_ECO) --work $(EQCHECK_ROOT)/eco
+	$(call eqcheck_eco,$(ECO_DIR)) --work $(EQCHECK_ROOT)/eco
 
 eqcheck-fault-eco: $(ECO_DIR)/final.odb
-	$(EQCHECK_ECO) --work $(EQCHECK_ROOT)/eco_fault --invert-output spec_ready
+	$(call eqcheck_eco,$(ECO_DIR)) --work $(EQCHECK_ROOT)/eco_fault --invert-output spec_ready
+
+eqcheck-eco2: $(ECO2_DIR)/final.odb
+	$(call eqcheck_eco,$(ECO2_DIR)) --work $(EQCHECK_ROOT)/eco2
+
+eqcheck-fault-eco2: $(ECO2_DIR)/final.odb
+	$(call eqcheck_eco,$(ECO2_DIR)) --work $(EQCHECK_ROOT)/eco2_fault --invert-output spec_ready
