@@ -397,7 +397,7 @@ the first decision, 1,024 reads and up to 640 cycles of waits in the guarded pas
 cycles for the second decision, 32 bins of the second owed frame, and 536 cycles for the last
 word's write, the readout of 513 beats, the picker, the report FIFO, the egress and the spine's
 registers. The latency from an occasion's last beat adds the reads of its passes that follow
-that beat:
+that beat, 1,024 cycles a pass and 34 for a decision before one:
 
 .. list-table::
    :header-rows: 1
@@ -409,8 +409,8 @@ that beat:
      - 2,636
      - the final spectrum's last beat accepted, with the spectrum written alongside its pass
    * - 8-root mode, normal end
-     - 3,660 (with the second pass)
-     - the same
+     - 4,702
+     - the final spectrum's last beat accepted
    * - 4-root mode, early marker
      - 4,702
      - the marked beat accepted at the port
@@ -418,8 +418,9 @@ that beat:
      - 5,726
      - the marked beat accepted at the port
 
-A spectrum written alongside its pass has at most 16 reads left after its last beat. After an
-early marker the occasion's final spectrum is the zero spectrum, which is written behind the
+A spectrum written alongside its pass has at most 16 reads left after its last beat. In 8-root
+mode a spectrum that follows another one at full rate is written during the other's second pass,
+so both its passes follow its last beat. After an early marker the occasion's final spectrum is the zero spectrum, which is written behind the
 last pass over the spectrum before the marker. When the marked beat is accepted at the port,
 those passes and the zero spectrum's own still have to run, at most two passes in 4-root mode
 and three in 8-root mode, which add 1,024 cycles a pass and 34 for a decision. A marker on a beat

@@ -77,37 +77,37 @@ reason = "scan flops are swapped in after the floorplan and chained after global
 extra_rules = false
 
 # GOALS OF THE ECO
-# Report latency after an occasion's last bin when the source pauses, from the gaps run, against
-# the interface document's bounds (section Report latency, which derives them from the
-# specification's 2,800 cycles for a four-root pass).
+# Report latency after an occasion's last beat when the source then pauses, from the gaps and
+# eightroot runs, against the interface document's bounds (section Report latency), whose 4-root
+# bound after a normal end is within the specification's 2,800 cycles.
 [[goal]]
 figure = "bench_paused_report_latency_4root_cycles"
-max = 2718
+max = 2636
 
 [[goal]]
 figure = "bench_paused_report_latency_8root_cycles"
-max = 3742
+max = 4702
 
 [[goal]]
 figure = "bench_paused_report_latency_4root_marker_cycles"
-max = 2718
+max = 4702
 
 [[goal]]
 figure = "bench_paused_report_latency_8root_marker_cycles"
-max = 3742
+max = 5726
 
 # The hold of spec_ready after an early marker, from the framing run, against the interface
-# document's bound (section Spectrum stream).
+# document's bound (section Spectrum stream), unchanged from release 1.1.
 [[goal]]
 figure = "bench_short_occasion_hold_4root_cycles"
-max = 2098
+max = 1040
 
 [[goal]]
 figure = "bench_short_occasion_hold_8root_cycles"
-max = 4146
+max = 3088
 
-# The cells that the patch copies in (885 at the first run of this ECO) and a margin for the repair
-# of its cones and of the new scan paths (660 at that run).
+# The cells that the patch copies in (888) and a margin for the repair of its cones and of
+# the new scan paths (661 at this ECO's run).
 [[goal]]
 figure = "cells_added"
 max = 1600
