@@ -231,6 +231,14 @@ completed with one zero spectrum, which holds ``spec_ready`` low for at most one
 (at most 1,040 cycles in 4-root mode and 3,088 in 8-root mode, design review, case MR-3); release
 1.0 completed it with one zero spectrum per missing spectrum, up to 31 x 2,048 cycles.
 
+From release 1.2 an occasion's reports never wait for the source after its last beat. The frames
+that push its last outputs out of the lanes run over a spectrum that has 32 beats, or are drain
+frames, and the first of them is cut after 640 cycles of waiting and repeated later. With
+``rpt_ready`` high the last report follows the last beat within 2,636 cycles in 4-root mode
+(4,702 in 8-root mode) when the final spectrum was sent at full rate. The FFT block may therefore
+pause at any point, also inside a spectrum. A pause costs the next occasion up to one frame of
+1,024 cycles (the Shorebird-PRACH interface, section Report latency).
+
 Scan
 ----
 
@@ -263,16 +271,17 @@ synchronizers, so the reset pins reach every reset flop directly during test. ``
 also the test enable of every clock gate, so every gated flop shifts. Each lane's scan inputs
 pass through an AND gate with the scan enable that the lane receives, so that in functional mode
 the lanes see the 0 that the RTL ties to them. Both test controls are static within a mode. Only
-``func`` and ``shift`` are constrained, and a capture mode was not timed. The 27 registers that
-release 1.1's ECO added to the ingress and the pass control are plain flip-flops outside the
-scan chains.
+``func`` and ``shift`` are constrained, and a capture mode was not timed. Release 1.2 puts the
+55 registers that the two ECOs added on the chains next to the nearest flop of their clock, so
+the top's segments grew by up to 19 flops; chain 7 holds 5,305 flops with the lanes, and the
+longest chain sets the shift time (runs/eco_report_latency.rst).
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels into ``build/handoff/shorebird_prach`` and
-``build/handoff/prach_lane``. From release 1.1 the top's views come from the ECO's final
-database (``make eco``) and the lane's from its final database, and the lane's SPEF and Liberty
+``build/handoff/prach_lane``. The top's views come from release 1.2's final database (``make
+eco2``) and the lane's from its final database, and the lane's SPEF and Liberty
 are those extracted with the technology LEF's via resistance (runs/lane_views_via_resistance.rst),
 with which the ECO's top was repaired and signed off. The release 1.0 top was built with the
 lane's first views (build/prach_lane/views), which ``make`` still uses so that it rebuilds

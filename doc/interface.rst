@@ -380,23 +380,25 @@ spectrum is the second. After an early marker in 4-root mode, a pass that was tu
 frame is the first owed frame. Passes that nothing is owed to are queued as before, and their
 reads wait for the source.
 
-A guarded pass that has waited 640 cycles in all for bins that the source has not yet sent is
-cut. The rest of its frame is sent as zero bins at once, so the ended occasion's outputs leave,
+A guarded pass that has waited 640 cycles in all for bins that the source has not yet sent
+(1,024 in 8-root mode, so that a source at one beat every four cycles is never cut) is cut. The rest of its frame is sent as zero bins at once, so the ended occasion's outputs leave,
 and the spectrum stays in the buffer. The pass is then repeated from bin 0 with the same tag as
 the second owed frame, and in 8-root mode the second pass follows the repeat. The cut pass is
 always the first pass of an occasion, whose outputs overwrite the profile, so the repeat
 replaces what the cut pass accumulated. Where the cut pass was also the occasion's final pass in
 its group, the lanes read out its profile, and the picker drops that readout (plan, section
-Peak picker and reports). A cut changes no report and no status count. A new configuration does
-not become current while a guarded pass is queued or running or its repeat is due.
+Peak picker and reports). A cut changes no report. In 8-root mode the repeat's writes wait for
+the lanes' readout of the cut pass, which holds the broadcast for up to 512 cycles and shows in
+the hold count (R8 to R10). A new configuration does not become current while a guarded pass is
+queued or running or its repeat is due.
 
 With ``rpt_ready`` high and the broadcast not held (``st_hold`` low), whatever the source does
 after the occasion's last beat, the occasion's last report is accepted at most 2,620 cycles
-after the final pass's last read, in both modes. That is 2 cycles and a wait of up to 128 for
-the first decision, 1,024 reads and up to 640 cycles of waits in the guarded pass, 2 + 256
-cycles for the second decision, 32 bins of the second owed frame, and 536 cycles for the last
-word's write, the readout of 513 beats, the picker, the report FIFO, the egress and the spine's
-registers. The latency from an occasion's last beat adds the reads of its passes that follow
+after the final pass's last read in 4-root mode, and 3,004 in 8-root mode. That is 2 cycles and
+a wait of up to 128 for the first decision, 1,024 reads and up to 640 cycles of waits (1,024 in
+8-root mode) in the guarded pass, 2 + 256 cycles for the second decision, 32 bins of the second
+owed frame, and 536 cycles for the last word's write, the readout of 513 beats, the picker, the
+report FIFO, the egress and the spine's registers. The latency from an occasion's last beat adds the reads of its passes that follow
 that beat, 1,024 cycles a pass and 34 for a decision before one:
 
 .. list-table::
@@ -409,13 +411,13 @@ that beat, 1,024 cycles a pass and 34 for a decision before one:
      - 2,636
      - the final spectrum's last beat accepted, with the spectrum written alongside its pass
    * - 8-root mode, normal end
-     - 4,702
+     - 5,086
      - the final spectrum's last beat accepted
    * - 4-root mode, early marker
      - 4,702
      - the marked beat accepted at the port
    * - 8-root mode, early marker
-     - 5,726
+     - 6,110
      - the marked beat accepted at the port
 
 A spectrum written alongside its pass has at most 16 reads left after its last beat. In 8-root
@@ -430,7 +432,8 @@ contention.
 
 A final pass can also wait for a frame owed to an earlier occasion: a drain frame, or a cut pass
 whose source resumed while it ran. The final spectrum is then complete before its pass starts,
-and the bounds above grow by up to 1,058 cycles, to 3,694 cycles in 4-root mode. This is
+so its reads and that frame, up to 1,058 cycles with its decision, follow its last beat, and the
+latency is at most 4,702 cycles in 4-root mode and 6,144 in 8-root mode. This is
 contention between occasions, as is report back-pressure or a held broadcast, which delay the
 reports by the time they last. A spectrum sent at full rate is written alongside its own pass,
 about 15 reads remain after its last beat, and the first owed frame waits about 25 cycles for

@@ -96,7 +96,8 @@ set to 0.
 
 A guarded pass reads its spectrum as it is written, as every pass does, so a spectrum sent at
 full rate costs no extra time. The buffer counts the cycles in which the guarded pass waits for
-a bin that is not written. At 640 it cuts the pass: the rest of the frame is read as zeros
+a bin that is not written. At 640 (1,024 in 8-root mode, whose sources may send one beat every
+four cycles) it cuts the pass: the rest of the frame is read as zeros
 without waiting, the slot is not released, and the controller repeats the pass from bin 0 with
 the same tag and roots, as the second owed frame. In 8-root mode the second pass is held until
 the guarded first pass has run or its repeat has started, so the passes keep their order. The
@@ -108,12 +109,16 @@ its group in the occasion, the lanes read out its profile as usual, so the contr
 occasion's record, and the picker takes that group-0 readout and drops it (section Peak picker
 and reports). The lanes are unchanged.
 
-The limits of 128, 640 and 256 cycles share out the specification's 2,800 cycles. With the 2 +
-2 cycles of the two decisions, the guarded pass's 1,024 reads, the 32 bins of the second owed
-frame and 536 cycles for the readout and the report, the last report leaves at most 2,620 cycles
-after the final pass's last read, and 2,636 after the last beat of a final spectrum written
-alongside its pass. A guarded pass over a spectrum written at one beat every three cycles waits
-about 512 cycles, which the 640 cover.
+The limits of 128, 640 and 256 cycles share out the specification's 2,800 cycles in 4-root mode.
+With the 2 + 2 cycles of the two decisions, the guarded pass's 1,024 reads, the 32 bins of the
+second owed frame and 536 cycles for the readout and the report, the last report leaves at most
+2,620 cycles after the final pass's last read, and 2,636 after the last beat of a final spectrum
+written alongside its pass. A guarded pass over a spectrum that begins at the decision and comes
+at one beat every three cycles waits about 420 cycles, which the 640 cover. In 8-root mode a
+spectrum at one beat every four cycles makes the guarded pass wait about 900 cycles, hence 1,024
+there. In 8-root mode, where a cut pass was the last of group 0, the repeat's writes wait for
+the lanes' readout of the cut pass (section Lane, bank rules), which holds the broadcast for up
+to 512 cycles.
 
 A configuration from the ring is staged, its roots are inverted serially (q = u^-1 mod 839, one
 load cycle and q steps a root, at most 3,356 cycles for four roots), and it becomes current at

@@ -14,7 +14,7 @@
  clock     sky130 registers  IHP registers
  ========  ================  =============
 -core_clk  2030              2030
-+core_clk  2057              2057
++core_clk  2059              2059
  ring_clk  304               304
  ========  ================  =============
  
@@ -24,11 +24,11 @@
  IHP, prach_lane                         46031   8442        0        67           6      37516
 -IHP, top without the lanes              19998   6529        0        86           4      13379
 -IHP, whole design (top and 4 lanes)     204122  40297       0        354          28     163443
-+IHP, top without the lanes              20206   6557        0        86           4      13559
-+IHP, whole design (top and 4 lanes)     204330  40325       0        354          28     163623
++IHP, top without the lanes              20232   6559        0        86           4      13583
++IHP, whole design (top and 4 lanes)     204356  40327       0        354          28     163647
  sky130, prach_lane                      32211   8442        0        67           8      23694
 -sky130, whole design (lanes flattened)  148420  40277       0        354          36     107753
-+sky130, whole design (lanes flattened)  148550  40305       0        354          36     107855
++sky130, whole design (lanes flattened)  148286  40307       0        354          36     107589
  ======================================  ======  ==========  =======  ===========  =====  ======
  
  Registers that only one netlist holds:

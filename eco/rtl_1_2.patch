@@ -1,5 +1,5 @@
 diff --git a/rtl/pass_ctrl.sv b/rtl/pass_ctrl.sv
-index 51733af..6726d7a 100644
+index 51733af..af5c938 100644
 --- a/rtl/pass_ctrl.sv
 +++ b/rtl/pass_ctrl.sv
 @@ -15,6 +15,7 @@ module pass_ctrl
@@ -10,17 +10,18 @@ index 51733af..6726d7a 100644
    input  logic         release_done,
    input  logic         spectrum_error,
    output logic [4:0]   occasion_last,  // last spectrum index of the newest occasion
-@@ -24,6 +25,9 @@ module pass_ctrl
+@@ -24,6 +25,10 @@ module pass_ctrl
    output logic         pass_drain,
    output logic         pass_release,
    output logic         pass_cancel,
 +  output logic         pass_guard,
++  output logic         pass_long,
 +  input  logic         pass_cut,
 +  input  logic         guarded,
    input  logic         out_valid,
    input  logic         out_sop,
    input  logic         out_eop,
-@@ -44,6 +48,7 @@ module pass_ctrl
+@@ -44,6 +49,7 @@ module pass_ctrl
    output logic [5:0]   occ_guard,
    output logic [7:0]   occ_factor,
    output logic         occ_framing,
@@ -28,7 +29,7 @@ index 51733af..6726d7a 100644
    input  logic         occ_done
  );
  
-@@ -53,6 +58,8 @@ module pass_ctrl
+@@ -53,6 +59,8 @@ module pass_ctrl
    // occasions need three records in flight, and a source pause needs two drain frames.
    localparam int RECORDS = 3;
    localparam logic [1:0] DRAIN_FRAMES = 2'd2;
@@ -37,7 +38,7 @@ index 51733af..6726d7a 100644
  
    // Staged configuration fields
    logic [7:0]  staged_seq;
-@@ -91,6 +98,16 @@ module pass_ctrl
+@@ -91,6 +99,16 @@ module pass_ctrl
    logic        second_pending;
    logic [1:0]  flush_frames;         // drain frames still owed to the last occasion
    logic        flush_pending;
@@ -54,7 +55,7 @@ index 51733af..6726d7a 100644
    logic [5:0]  occasion_count;
    logic [5:0]  occasion_now;
    pass_tag_t   last_tag;
-@@ -136,6 +153,7 @@ module pass_ctrl
+@@ -136,6 +154,7 @@ module pass_ctrl
    // Occasion record queue
    logic [38:0] record_fields [RECORDS];
    logic [RECORDS-1:0] record_framing;
@@ -62,7 +63,7 @@ index 51733af..6726d7a 100644
    logic [RECORDS-1:0] record_clock;
    logic [1:0]  record_count;
    logic [1:0]  record_write;
-@@ -186,7 +204,8 @@ module pass_ctrl
+@@ -186,7 +205,8 @@ module pass_ctrl
  
    // A derived set becomes current only between occasions, and the next occasion starts a cycle later
    assign waiting = staged_valid & derived;
@@ -72,7 +73,7 @@ index 51733af..6726d7a 100644
  
    // CURRENT CONFIGURATION
    clock_gate u_cg_current (
-@@ -223,25 +242,35 @@ module pass_ctrl
+@@ -223,25 +243,36 @@ module pass_ctrl
  
    // PASS DECISIONS
    // Passes inside an occasion are queued as soon as the command slot frees, and the reader waits
@@ -115,10 +116,11 @@ index 51733af..6726d7a 100644
 -  assign pass_release = start_second | (start_spectrum & ~current_mode8);
 +  assign pass_release = start_second | ((start_spectrum | start_repeat) & ~current_mode8);
 +  assign pass_guard = start_new & (flush_frames == 2'd2);
++  assign pass_long = pass_guard & current_mode8;
  
    assign this_index = new_occasion ? 5'd0 : spectrum_index;
  
-@@ -275,6 +304,8 @@ module pass_ctrl
+@@ -275,6 +306,8 @@ module pass_ctrl
        start_tag = second_tag;
      end else if (start_drain) begin
        start_tag = drain_tag;
@@ -127,7 +129,7 @@ index 51733af..6726d7a 100644
      end else begin
        start_tag = spectrum_tag;
      end
-@@ -303,23 +334,69 @@ module pass_ctrl
+@@ -303,23 +336,69 @@ module pass_ctrl
          in_occasion <= ~spectrum_tag.final_spectrum;
          spectrum_index <= this_index + 5'd1;
          second_pending <= current_mode8;
@@ -200,7 +202,7 @@ index 51733af..6726d7a 100644
    // EARLY END
    // An early marker at beat 0 makes the spectrum at cut_index the occasion's last. Passes over
    // it that are already queued leave as final passes, and a pass already queued for the next
-@@ -391,7 +468,7 @@ module pass_ctrl
+@@ -391,7 +470,7 @@ module pass_ctrl
      always_ff @(posedge desc_clock[e]) begin
        tag <= start_tag;
        q <= start_q;
@@ -209,7 +211,7 @@ index 51733af..6726d7a 100644
      end
  
      assign desc_tag[e] = tag;
-@@ -479,6 +556,16 @@ module pass_ctrl
+@@ -479,6 +558,16 @@ module pass_ctrl
          record_framing[e] <= 1'b1;
        end
      end
@@ -226,7 +228,7 @@ index 51733af..6726d7a 100644
    end
  
  `ifndef SYNTHESIS
-@@ -499,6 +586,7 @@ module pass_ctrl
+@@ -499,6 +588,7 @@ module pass_ctrl
      if (reset_seen && rst_n) begin
        record_overflow: assert (~record_push | (record_count != 2'(RECORDS)));
        shorten_while_idle: assert (~(shorten & decide));
@@ -234,7 +236,7 @@ index 51733af..6726d7a 100644
      end
    end
  `endif
-@@ -524,10 +612,12 @@ module pass_ctrl
+@@ -524,10 +614,12 @@ module pass_ctrl
    always_comb begin
      {occ_number, occ_seq, occ_mode8, occ_ncs, occ_guard, occ_factor} = record_fields[0];
      occ_framing = record_framing[0];
@@ -319,14 +321,15 @@ index d63af3d..4007faa 100644
          end
          SETTLE: begin
 diff --git a/rtl/shorebird_prach.sv b/rtl/shorebird_prach.sv
-index b4d5fe4..5fccf63 100644
+index b4d5fe4..700b2b5 100644
 --- a/rtl/shorebird_prach.sv
 +++ b/rtl/shorebird_prach.sv
-@@ -37,6 +37,11 @@ module shorebird_prach (
+@@ -37,6 +37,12 @@ module shorebird_prach (
    logic         occasion_cut;
    logic [4:0]   cut_index;
    logic         pass_cancel;
 +  logic         pass_guard;
++  logic         pass_long;
 +  logic         pass_cut;
 +  logic         guarded;
 +  logic         next_part;
@@ -334,11 +337,12 @@ index b4d5fe4..5fccf63 100644
    logic         spectrum_error;
    logic         framing_pulse;
  
-@@ -143,9 +148,13 @@ module shorebird_prach (
+@@ -143,9 +149,14 @@ module shorebird_prach (
      .pass_drain   (pass_drain),
      .pass_release (pass_release),
      .pass_cancel  (pass_cancel),
 +    .pass_guard   (pass_guard),
++    .pass_long    (pass_long),
 +    .pass_cut     (pass_cut),
 +    .guarded      (guarded),
      .command_free (command_free),
@@ -348,7 +352,7 @@ index b4d5fe4..5fccf63 100644
      .release_done (release_done),
      .out_valid    (out_valid),
      .out_sop      (out_sop),
-@@ -167,6 +176,7 @@ module shorebird_prach (
+@@ -167,6 +178,7 @@ module shorebird_prach (
      .command_free   (command_free),
      .reader_idle    (reader_idle),
      .next_ready     (next_ready),
@@ -356,17 +360,18 @@ index b4d5fe4..5fccf63 100644
      .release_done   (release_done),
      .spectrum_error (spectrum_error),
      .occasion_last  (occasion_last),
-@@ -176,6 +186,9 @@ module shorebird_prach (
+@@ -176,6 +188,10 @@ module shorebird_prach (
      .pass_drain     (pass_drain),
      .pass_release   (pass_release),
      .pass_cancel    (pass_cancel),
 +    .pass_guard     (pass_guard),
++    .pass_long      (pass_long),
 +    .pass_cut       (pass_cut),
 +    .guarded        (guarded),
      .out_valid      (out_valid),
      .out_sop        (out_sop),
      .out_eop        (out_eop),
-@@ -196,6 +209,7 @@ module shorebird_prach (
+@@ -196,6 +212,7 @@ module shorebird_prach (
      .occ_guard      (occ_guard),
      .occ_factor     (occ_factor),
      .occ_framing    (occ_framing),
@@ -374,7 +379,7 @@ index b4d5fe4..5fccf63 100644
      .occ_done       (occ_done)
    );
  
-@@ -336,6 +350,7 @@ module shorebird_prach (
+@@ -336,6 +353,7 @@ module shorebird_prach (
      .occ_guard    (occ_guard),
      .occ_factor   (occ_factor),
      .occ_framing  (occ_framing),
@@ -383,14 +388,15 @@ index b4d5fe4..5fccf63 100644
      .rpt_valid    (picker_valid),
      .rpt_ready    (picker_ready),
 diff --git a/rtl/spec_buffer.sv b/rtl/spec_buffer.sv
-index a91205d..8f963e5 100644
+index a91205d..f2b3d9f 100644
 --- a/rtl/spec_buffer.sv
 +++ b/rtl/spec_buffer.sv
-@@ -12,9 +12,13 @@ module spec_buffer (
+@@ -12,9 +12,14 @@ module spec_buffer (
    input  logic        pass_drain,    // zero frame without buffer reads
    input  logic        pass_release,  // last pass over this spectrum
    input  logic        pass_cancel,   // the waiting pass becomes a zero frame
 +  input  logic        pass_guard,    // the queued pass goes on as zeros if its bins stop coming
++  input  logic        pass_long,     // a guarded 8-root pass, which may wait longer
 +  output logic        pass_cut,      // a guarded pass waited too long and goes on as zeros
 +  output logic        guarded,       // a guarded pass is queued or running
    output logic        command_free,
@@ -400,26 +406,29 @@ index a91205d..8f963e5 100644
    output logic        release_done,  // the last read of a spectrum is issued
    output logic        out_valid,
    output logic        out_sop,
-@@ -24,6 +28,7 @@ module spec_buffer (
+@@ -24,6 +29,8 @@ module spec_buffer (
  );
  
    localparam int DEPTH = 5;
-+  localparam logic [9:0] STALL_LAST = 10'd639;  // cycles a guarded pass may wait for bins
++  localparam logic [9:0] STALL_LAST = 10'd639;       // cycles a guarded pass may wait for bins
++  localparam logic [9:0] STALL_LONG_LAST = 10'd1023; // the same in 8-root mode
  
    // Reader and writer progress
    logic        active;
-@@ -42,6 +47,10 @@ module spec_buffer (
+@@ -42,6 +49,12 @@ module spec_buffer (
    logic        command_valid;
    logic        command_drain;
    logic        command_release;
 +  logic        command_guard;
++  logic        command_long;
 +  logic        guard;
++  logic        long_wait;
 +  logic        stall;
 +  logic [9:0]  stall_count;
    logic        take_command;
    logic        write_free;
    logic        pair_busy;
-@@ -97,6 +106,7 @@ module spec_buffer (
+@@ -97,6 +110,7 @@ module spec_buffer (
    assign reader_free = ~active | last_issue;
    assign release_done = last_issue & release_pass;
    assign next_ready = writer_ahead | (beat_index != 9'd0);
@@ -427,20 +436,22 @@ index a91205d..8f963e5 100644
  
  `ifndef SYNTHESIS
    // Checks wait for a reset held over three clock edges, because flops start unknown and the
-@@ -137,10 +147,12 @@ module spec_buffer (
+@@ -137,10 +151,14 @@ module spec_buffer (
        command_valid <= 1'b0;
        command_drain <= 1'b0;
        command_release <= 1'b0;
 +      command_guard <= 1'b0;
++      command_long <= 1'b0;
      end else if (pass_start) begin
        command_valid <= 1'b1;
        command_drain <= pass_drain;
        command_release <= pass_release & ~pass_drain;
 +      command_guard <= pass_guard & ~pass_drain;
++      command_long <= pass_long;
      end else begin
        if (take_command) begin
          command_valid <= 1'b0;
-@@ -148,15 +160,35 @@ module spec_buffer (
+@@ -148,15 +166,37 @@ module spec_buffer (
        if (pass_cancel) begin
          command_drain <= 1'b1;
          command_release <= 1'b0;
@@ -451,11 +462,12 @@ index a91205d..8f963e5 100644
  
 +  // GUARDED PASS
 +  // A guarded pass carries the last outputs of an ended occasion through the lanes, so it must
-+  // not wait on the source for long. Once it has waited 640 cycles for bins, the rest of the frame
-+  // goes as zeros and the spectrum stays in the buffer for a repeat of the pass.
++  // not wait on the source for long. Once it has waited 640 cycles for bins (1,024 in 8-root mode,
++  // whose sources may send one beat every four cycles), the rest of the frame goes as zeros and
++  // the spectrum stays in the buffer for a repeat of the pass.
 +  assign stall = active & guard & ~drain & credit & ~available;
 +  assign guarded = (command_valid & command_guard) | (active & guard);
-+  assign pass_cut = stall & (stall_count == STALL_LAST);
++  assign pass_cut = stall & (stall_count == (long_wait ? STALL_LONG_LAST : STALL_LAST));
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
@@ -473,14 +485,16 @@ index a91205d..8f963e5 100644
        drain <= 1'b0;
        release_pass <= 1'b0;
 +      guard <= 1'b0;
++      long_wait <= 1'b0;
        bin <= 10'd0;
        read_generation <= 1'b0;
      end else begin
-@@ -164,7 +196,12 @@ module spec_buffer (
+@@ -164,7 +204,13 @@ module spec_buffer (
          active <= 1'b1;
          drain <= command_drain;
          release_pass <= command_release;
 +        guard <= command_guard;
++        long_wait <= command_long;
          bin <= 10'd0;
 +      end else if (pass_cut) begin
 +        drain <= 1'b1;

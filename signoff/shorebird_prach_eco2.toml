@@ -86,7 +86,7 @@ max = 2636
 
 [[goal]]
 figure = "bench_paused_report_latency_8root_cycles"
-max = 4702
+max = 5086
 
 [[goal]]
 figure = "bench_paused_report_latency_4root_marker_cycles"
@@ -94,7 +94,7 @@ max = 4702
 
 [[goal]]
 figure = "bench_paused_report_latency_8root_marker_cycles"
-max = 5726
+max = 6110
 
 # The hold of spec_ready after an early marker, from the framing run, against the interface
 # document's bound (section Spectrum stream), unchanged from release 1.1.
@@ -106,11 +106,11 @@ max = 1040
 figure = "bench_short_occasion_hold_8root_cycles"
 max = 3088
 
-# The cells that the patch copies in (888) and a margin for the repair of its cones and of
-# the new scan paths (661 at this ECO's run).
+# The cells that the patch copies in (919) and a margin for the repair of its cones and of
+# the new scan paths (688 at this ECO's run).
 [[goal]]
 figure = "cells_added"
-max = 1600
+max = 1700
 
 # FROZEN LAYOUT
 # A functional ECO on release 1.1's final layout (flow/lib/run_eco.tcl with the scan step).
@@ -123,7 +123,9 @@ reason = "the ECO keeps release 1.1's ports, pins, outline, placement, clock tre
 except = [
   # registers that the patched RTL adds, each a new sink of the clock tree
   "u_buffer.command_guard$_DFFE_PP0P_",
+  "u_buffer.command_long$_DFFE_PP0P_",
   "u_buffer.guard$_DFFE_PP0P_",
+  "u_buffer.long_wait$_DFFE_PP0P_",
   "u_buffer.stall_count[0]$_DFFE_PP0P_",
   "u_buffer.stall_count[1]$_DFFE_PP0P_",
   "u_buffer.stall_count[2]$_DFFE_PP0P_",
@@ -170,6 +172,7 @@ except = [
   "u_pass.g_desc[1].index[2]$_DFF_P_",
   "u_pass.g_desc[1].index[3]$_DFF_P_",
   "u_pass.g_desc[1].index[4]$_DFF_P_",
+  "u_pass.occasion_final[1]$_DFFE_PP0P_",
   "u_pass.occasion_final[2]$_DFFE_PP0P_",
   "u_pass.occasion_final[4]$_DFFE_PP0P_",
   # cells whose loads the patch took away, removed with the dead logic
