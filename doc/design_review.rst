@@ -341,6 +341,91 @@ The bench written for release 1.1 also found a case that release 1.0 has as well
        so its reports wait for the source: none came within 50,000 cycles, on release 1.0
        and on release 1.1. Every early marker leads into this start.
      - medium
-     - Open. Release 1.1 does not change it.
-     - a reproduction outside the bench; listed as open in the README
+     - Fixed in release 1.2 (``eco/rtl_1_2.patch``): the frames owed to an ended occasion
+       never wait on the source; the first is a guarded pass that is cut and repeated, or a
+       drain frame (interface document, section Report latency). Reviewed as below.
+     - ``gaps``, ``eightroot``, ``backpressure`` and ``core_reset`` (paused-source cases, which
+       fail on release 1.1 with about 7,600 cycles); figures ``paused_report_latency_*``
+
+Review of the report-latency change
+-----------------------------------
+
+Release 1.2's change to the pass control, the spectrum buffer and the picker was reviewed three
+times, each time by a reviewer who had no part in it, with the specification, the plan, the
+interface document and the RTL. The reviewers ran their own stimuli through the bench's model,
+sources paced at one beat every two to nine cycles, pauses swept one cycle at a time across the
+owed frames and the guarded pass, resets, markers and configuration updates near a cut, about
+900 cases in all. The first draft sent a drain frame whenever the next spectrum was not complete
+32 cycles after the decision. It bounded the ended occasion but put a whole drain frame in front
+of the next occasion's pass at full rate (3,178 cycles of latency) and cost a frame at every
+occasion boundary, so it was replaced by the guarded pass. The findings on the later drafts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LR-1
+     - A configuration made current during a guarded pass over a one-spectrum occasion gave
+       the repeat after a cut the new roots (wrong reports), and in 8-root mode the wrong
+       release of the buffer slot.
+     - high
+     - No configuration is made current while a guarded pass is queued or running or its
+       repeat is due.
+     - reviewer stimuli ``cfgcut4``, ``cfgcut8`` (pass)
+   * - LR-2
+     - A final pass that waits for a frame owed to an earlier occasion (a drain frame after a
+       pause of 300 cycles or more between spectra, or a cut pass whose source resumed while it
+       ran) ends up to 3,804 cycles after its last beat, where release 1.1 gives about 1,610.
+     - high
+     - No rule of the controller removes this without a flush on the lane side. The second
+       owed frame now waits 256 cycles for a spectrum, which removes it for pauses of up to
+       about 220 cycles. The interface document counts the rest as contention between
+       occasions and bounds it (4,702 cycles in 4-root mode).
+     - reviewer stimuli ``dr*``, ``f32_*`` to ``f64_*``, ``one*`` (over 2,800, within 4,702)
+   * - LR-3
+     - The early-marker bounds left out a pass: 4,385 cycles against 3,678 (4-root), 5,830
+       against 4,830 (8-root).
+     - medium
+     - Re-derived from the marked beat at the port (4,702 and 6,110).
+     - ``gaps``, ``eightroot``
+   * - LR-4
+     - An 8-root source at one beat every four cycles was held back (occasions 3,067 cycles
+       apart against 2,050), and later, guarded at 640 cycles, was cut, so that the lanes'
+       readout held the broadcast for 511 cycles.
+     - medium
+     - The first owed frame is guarded in 8-root mode as well, with a cut after 1,024 cycles,
+       and the second pass follows the guarded pass or its repeat.
+     - reviewer stimuli ``s8p*``, ``n8p3_*`` (pass, no cut)
+   * - LR-5
+     - The assertion ``shorten_while_idle`` fired on a legal input once decisions could fall
+       inside an occasion, and a 1-bit ``flush_next`` took a 2-bit value.
+     - medium
+     - The assertion keeps its meaning between occasions, a new one checks that a guarded
+       pass is never cut in the cycle in which a marker shortens its occasion, and the signal
+       has two bits.
+     - reviewer sweep ``cut980`` to ``cut1069``; lint
+   * - LR-6
+     - After a marker turned a queued pass into a zero frame, the controller still owed two
+       frames, and sent a drain frame that nothing needed.
+     - low
+     - The zero frame counts as the first owed frame.
+     - reviewer stimuli ``zq*``
+   * - LR-7
+     - In 8-root mode a cut can still make the lanes hold the broadcast for up to 512 cycles,
+       which the hold count (R8 to R10) shows, and the bench checks the hold count in 4-root
+       runs only.
+     - low
+     - Documented in the interface document; the bench does not check it.
+     - listed in the release record
+
+No fault was found in the picker's dropped readout (one readout, of group 0 only), in the
+repeat's overwrite of the cut pass's profile, in resets during a guarded pass, a cut frame or
+a repeat, in markers and retagging near a cut, or in the descriptor queue. Not checked by a
+reviewer: a reset during a dropped readout, ``LANES`` = 2, and the record queue forced full at a
+cut.
 
