@@ -1,6 +1,7 @@
 # SCAN OF ECO REGISTERS
-# eco_scan_stitch runs after a functional ECO's cones are in and before the incremental routing,
-# with the fill cells out. The nets that it changes join eco_touched.
+# eco_scan_swap runs after a functional ECO's cones are in, before legalisation, and
+# eco_scan_stitch after it and before the incremental routing, with the fill cells out. Both
+# use eco_apply.tcl's procs, and the nets that they change join eco_touched.
 source $::flow_root/flow/lib/floorplan.tcl
 
 # The library's fanout limit, which the scan enable's buffer tree keeps.
@@ -67,7 +68,8 @@ proc eco_scan_loads {net} {
   return $count
 }
 
-# The net on a flop's Q, made when the netlist reads only Q_N.
+# The net on a flop's Q, made when the netlist reads only Q_N. The release's stitch has the same
+# proc, but that script stitches as it is sourced.
 proc eco_scan_q_net {inst} {
   set iterm [$inst findITerm Q]
   set net [$iterm getNet]
@@ -94,16 +96,6 @@ proc eco_scan_untie {iterm} {
     odb::dbInst_destroy [$driver getInst]
     odb::dbNet_destroy $net
   }
-}
-
-proc eco_scan_reconnect {term net} {
-  set old [$term getNet]
-  if {$old ne "NULL"} {
-    lappend ::eco_touched [$old getName]
-    $term disconnect
-  }
-  $term connect $net
-  lappend ::eco_touched [$net getName]
 }
 
 # CHAIN ELEMENTS
@@ -600,7 +592,7 @@ proc eco_scan_stitch {report} {
     set predecessor [$block findInst $pick_predecessor]
     lassign [dict get $::eco_scan_next $pick_predecessor] kind successor
     set source [eco_scan_q_net $predecessor]
-    eco_scan_reconnect [eco_scan_branch $successor $source] [eco_scan_q_net $inst]
+    eco_attach [eco_scan_branch $successor $source] [eco_scan_q_net $inst]
     set scd [$inst findITerm SCD]
     eco_scan_untie $scd
     $scd connect $source
