@@ -44,22 +44,9 @@ proc eco_scan_output_net {inst} {
   return NULL
 }
 
-proc eco_scan_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
+# Loads on a net, output ports included
 proc eco_scan_loads {net} {
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr count
-    }
-  }
+  set count [eco_loads $net]
   foreach bterm [$net getBTerms] {
     if {[$bterm getIoType] eq "OUTPUT"} {
       incr count
@@ -91,7 +78,7 @@ proc eco_scan_untie {iterm} {
   if {[llength [$net getBTerms]] > 0 || [eco_scan_loads $net] > 0} {
     return
   }
-  set driver [eco_scan_driver $net]
+  set driver [eco_driver $net]
   if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
     odb::dbInst_destroy [$driver getInst]
     odb::dbNet_destroy $net
@@ -290,7 +277,7 @@ proc eco_scan_branch {term source} {
     if {$net eq $source || [eco_scan_loads $net] != 1} {
       return $term
     }
-    set driver [eco_scan_driver $net]
+    set driver [eco_driver $net]
     if {$driver eq "NULL"} {
       return $term
     }
