@@ -92,4 +92,5 @@ $(eval $(call functional_eco,eco,$(ECO_DIR),$(ECO_PATCHES),$(TOP_DIR)/final.odb,
 # Release 1.2: drain frames that never wait on the source, on release 1.1's top, with every
 # register that the ECOs add put on the nearest scan chain.
 $(eval $(call functional_eco,eco2,$(ECO2_DIR),$(ECO2_PATCHES),$(ECO_DIR)/final.odb,$(ECO_DIR)/synth.v,\
-  ECO_PREFIX=eco2 ECO_SCAN_REPORT=$(ECO2_DIR)/scan_report.txt ECO_SETUP_MARGIN=0.10,flow/lib/eco_scan.tcl))
+  ECO_PREFIX=eco2 ECO_SCAN_REPORT=$(ECO2_DIR)/scan_report.txt ECO_SETUP_MARGIN=0.10 ECO_LEAF_BUFFER=sg13g2_buf_4 ECO_REPAIR_ROUNDS=2,\
+  flow/lib/eco_scan.tcl))

@@ -107,7 +107,7 @@ figure = "bench_short_occasion_hold_8root_cycles"
 max = 3088
 
 # The cells that the patch copies in (919) and a margin for the repair of its cones and of
-# the new scan paths (688 at this ECO's run).
+# the new scan paths (760 at this ECO's run, in two rounds).
 [[goal]]
 figure = "cells_added"
 max = 1700
@@ -175,6 +175,12 @@ except = [
   "u_pass.occasion_final[1]$_DFFE_PP0P_",
   "u_pass.occasion_final[2]$_DFFE_PP0P_",
   "u_pass.occasion_final[4]$_DFFE_PP0P_",
+  # clock leaf buffers that the new registers joined, sized up and legalised
+  "clkbuf_leaf_127_clock_trunk",
+  "clkbuf_leaf_135_clock_trunk",
+  "clkbuf_leaf_136_clock_trunk",
+  "clkbuf_leaf_198_clock_trunk",
+  "clkbuf_leaf_29_clock_trunk",
   # cells whose loads the patch took away, removed with the dead logic
   "_15437_",
   "_16316_",

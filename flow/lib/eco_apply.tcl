@@ -432,6 +432,39 @@ proc eco_seed_locations {} {
   }
 }
 
+# CLOCK LEAVES
+# A leaf buffer that new registers join was sized for the sinks that it had, and the smallest
+# ones then break the clock slew limit. Each of those is given MASTER, and is returned to be
+# legalised with the new cells.
+proc eco_size_leaves {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no master $master_name"
+  }
+  set sized {}
+  set seen [dict create]
+  foreach base [lsort [array names ::eco_new_registers]] {
+    set driver [eco_driver [[$::eco_new_registers($base) findITerm CLK] getNet]]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[dict exists $seen [$inst getName]] || [[$inst getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2}} {
+      continue
+    }
+    dict set seen [$inst getName] 1
+    $inst swapMaster $master
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend ::eco_touched [$net getName]
+      }
+    }
+    lappend sized $inst
+  }
+  return $sized
+}
+
 # Locks every placed cell but the new ones, and returns the locked cells' names.
 proc eco_hold_start_cells {movable} {
   set names [dict create]

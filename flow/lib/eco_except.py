@@ -41,6 +41,11 @@ lines += [f'  "{name}",' for name in sorted(registers)]
 if swapped:
     lines.append("  # flops of the start layout swapped for scan twins, stitched into a chain and moved")
     lines += [f'  "{name}",' for name in sorted(swapped)]
+leaves_list = os.path.join(eco_dir, "leaves.txt")
+if os.path.exists(leaves_list):
+    leaves = [line.split()[0] for line in open(leaves_list) if line.strip()]
+    lines.append("  # clock leaf buffers that the new registers joined, sized up and legalised")
+    lines += [f'  "{name}",' for name in sorted(leaves)]
 lines.append("  # cells whose loads the patch took away, removed with the dead logic")
 lines += [f'  "{name.replace(chr(92), "")}",' for name in sorted(removed)]
 lines.append("]")

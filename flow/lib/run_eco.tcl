@@ -44,12 +44,30 @@ if {$scan_report ne ""} {
   set scan_cells [eco_scan_swap]
 }
 
+# CLOCK LEAVES
+# A later ECO sizes up the smallest leaf buffers that its registers join (ECO_LEAF_BUFFER).
+set leaf_cells {}
+if {[info exists ::env(ECO_LEAF_BUFFER)]} {
+  set leaf_cells [eco_size_leaves $::env(ECO_LEAF_BUFFER)]
+  set leaf_origins [lmap inst $leaf_cells { list [$inst getName] {*}[$inst getLocation] }]
+}
+
 # The release's cells stay locked through legalisation, repair and routing, since the router
 # otherwise shifts cells beside the pins that it reaches.
-set held [eco_hold_start_cells [concat $::eco_new_cells $scan_cells]]
+set held [eco_hold_start_cells [concat $::eco_new_cells $scan_cells $leaf_cells]]
 puts "eco: [llength $held] cells held"
 eco_seed_locations
 detailed_placement
+if {[info exists ::env(ECO_LEAF_BUFFER)]} {
+  set report [open $flow_results/leaves.txt w]
+  foreach origin $leaf_origins {
+    lassign $origin name x y
+    lassign [[[ord::get_db_block] findInst $name] getLocation] new_x new_y
+    puts $report "$name [expr {$new_x != $x || $new_y != $y ? "moved" : "in place"}]"
+  }
+  close $report
+  puts "eco: [llength $leaf_cells] clock leaf buffers sized up to $::env(ECO_LEAF_BUFFER)"
+}
 if {$scan_report ne ""} {
   eco_scan_stitch $scan_report
 }
@@ -67,20 +85,27 @@ save_stage patch
 # buffered 2,162 old paths. Release 1.1's layout ends 0.128 ns clear, so the ECO on it takes
 # 0.10 ns (ECO_SETUP_MARGIN); at 0.15 ns a trial added 758 buffers. Hold is repaired without
 # padding, which took 187 buffers on old paths that already met it.
+# A later ECO repeats the round on the routed repair (ECO_REPAIR_ROUNDS), since its sized clock
+# leaves and rerouted nets can leave a path the first round met.
 set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.15}]
 set eco_hold_margin 0.0
-extract_for_timing $flow_results/patch.spef
-report_stage_timing patch extracted
-remove_fillers
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
-repair_shift_hold $eco_hold_margin
-detailed_placement
-global_route -end_incremental
-set antenna_nets [fill_and_route $flow_results/final_drc.rpt $flow_results/final_antenna.rpt]
-puts "eco repair routed: antenna violations $antenna_nets"
+set eco_rounds [expr {[info exists ::env(ECO_REPAIR_ROUNDS)] ? $::env(ECO_REPAIR_ROUNDS) : 1}]
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  set stage [expr {$round == 1 ? "patch" : "repair[expr {$round - 1}]"}]
+  set routed [expr {$round == $eco_rounds ? "final" : "repair$round"}]
+  extract_for_timing $flow_results/$stage.spef
+  report_stage_timing $stage extracted
+  remove_fillers
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_shift_hold $eco_hold_margin
+  detailed_placement
+  global_route -end_incremental
+  set antenna_nets [fill_and_route $flow_results/${routed}_drc.rpt $flow_results/${routed}_antenna.rpt]
+  puts "eco repair round $round routed: antenna violations $antenna_nets"
+}
 eco_release $held
 
 global_connect
