@@ -272,9 +272,9 @@ also the test enable of every clock gate, so every gated flop shifts. Each lane'
 pass through an AND gate with the scan enable that the lane receives, so that in functional mode
 the lanes see the 0 that the RTL ties to them. Both test controls are static within a mode. Only
 ``func`` and ``shift`` are constrained, and a capture mode was not timed. Release 1.2 puts the
-55 registers that the two ECOs added on the chains next to the nearest flop of their clock, so
-the top's segments grew by up to 19 flops; chain 7 holds 5,305 flops with the lanes, and the
-longest chain sets the shift time (runs/eco_report_latency.rst).
+57 registers that the two ECOs added on the chains next to the nearest flop of their clock, so
+the top's segments grew by up to 20 flops. The longest chain, chain 7, still holds 5,303 flops
+with the lanes and sets the shift time (runs/eco_report_latency.rst).
 
 Hand-off views
 --------------

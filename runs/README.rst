@@ -63,13 +63,22 @@ top ECO, sign-off subset               sign-off        +0.238     0      +0.120 
 lane, make signoff, release 1.1        SIGNOFF PASS    +0.097     0      +0.044     --        0      0.924 mm2
 top ECO, same                          SIGNOFF OPEN    +0.238     0      +0.120     --        0      0.676 mm2
 top (release 1.0 layout), same         SIGNOFF OPEN    +0.252     0      +0.121     --        0      0.671 mm2
+top ECO 1.2, patch routed (flow)       routed          -7.394     -288   +0.055     0         0      --
+top ECO 1.2, one repair round (flow)   routed          -0.101     -0.10  +0.093     0         0      --
+top ECO 1.2, two rounds (flow)         routed          +0.103     0      +0.093     0         0      --
+top ECO 1.2, clean dfdf2bb, whole run  SIGNOFF FAIL    +0.131     0      +0.079     --        0      0.688 mm2
+top ECO 1.2, leaves sized, subset      sign-off        +0.179     0      +0.091     --        --     --
+lane, make signoff, release 1.2        SIGNOFF PASS    +0.097     0      +0.044     --        0      0.924 mm2
+top ECO 1.2, same                      SIGNOFF OPEN    +0.179     0      +0.091     --        0      0.688 mm2
 =====================================  ==============  =========  =====  =========  ========  =====  ==========
 
 The records beside this table give the paths, the causes and the fixes:
 lane_place_outline.rst, top_place_spine.rst, sram_read_registers.rst, lane_route.rst,
 top_route.rst, top_marker.rst, area_recovery.rst, scan_segments.rst, clock_boundary.rst,
 handoff_liberty.rst and release.rst; for release 1.1 lane_views_via_resistance.rst,
-eco_short_occasion.rst, drc_extra.rst and release_1_1.rst. signoff_prach_lane.txt and signoff_shorebird_prach.txt hold the whole runs'
+eco_short_occasion.rst, drc_extra.rst and release_1_1.rst; for release 1.2
+eco_report_latency.rst and release_1_2.rst. signoff_prach_lane.txt, signoff_shorebird_prach.txt
+and signoff_shorebird_prach_eco2.txt hold the whole runs'
 verdict lines, signoff.csv their recorded figures, and own_checks.rst the project's own checks
 on the same layouts.
 

@@ -73,11 +73,22 @@ endpoints changed                      320 of 21,011
 registers added                        30
 cells copied in by the patch           889 (919 with registers and ties)
 cells removed with the dead logic      578
-cells added in all (frozen check)      1,607
-cells resized (frozen check)           27, release 1.1's registers swapped for scan flops
-cells moved (frozen check)             22 of them, by the legaliser
-nets rerouted (frozen check)           3,503
+cells added in all (frozen check)      1,679
+cells resized (frozen check)           32: release 1.1's 27 registers, swapped for scan
+                                       flops, and 5 clock leaf buffers
+cells moved (frozen check)             24 of them, by the legaliser
+nets rerouted (frozen check)           3,641
 =====================================  ============
+
+The first whole run of release 1.2 (``make signoff`` on a clean checkout of dfdf2bb) failed one
+check, clocks: 200.4 ps of slew at the typical corner, against 150 ps, at the clock pins of six
+new stall-counter registers. The room search had put them on a leaf of two sinks driven by
+``sg13g2_buf_1``, 75 um from the farthest. Every other check passed there, DRC and LVS included.
+The ECO now gives each leaf of ``sg13g2_buf_1`` or ``sg13g2_buf_2`` that its registers join
+``sg13g2_buf_4`` (five leaves) and legalises them with the new cells. The changed latencies left
+one new path, ``u_ingress.cut_index[1]`` to ``u_pass.flush_frames[1]``, at -0.008 ns in sign-off
+(-0.101 ns in the flow's extraction), so the repair on extracted wires runs a second round,
+after which the flow reads +0.103 ns and sign-off's subset +0.179 ns.
 
 Scan
 ----
@@ -96,12 +107,12 @@ chain  clocks       before  after
 2      core         775     788
 3      core         775     775
 4      core         774     774
-5      core         775     794
-6      core         775     791
-7      ring, core   1,079   1,081
+5      core         775     792
+6      core         775     795
+7      ring, core   1,079   1,079
 =====  ===========  ======  =====
 
-With the lanes the longest chain holds 5,305 flops (5,303 before). The own count of flops on no
+With the lanes the longest chain, chain 7, still holds 5,303 flops. The own count of flops on no
 chain (``make scan-chains``, run by the scan shift targets) fails on release 1.1's layout:
 
 .. code-block:: text

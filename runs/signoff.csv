@@ -51,3 +51,27 @@ shorebird_prach_eco,setup_slack_ns,0.237646
 shorebird_prach_eco,synth_cells,19994
 shorebird_prach_eco,timed_endpoints,28368
 shorebird_prach_eco,wire_length_um,2.56357e+06
+shorebird_prach_eco2,bench_cycles,21032
+shorebird_prach_eco2,bench_early_end_next_latency_4root_cycles,1675
+shorebird_prach_eco2,bench_occasion_cycles,1283
+shorebird_prach_eco2,bench_pass_cycles,1023
+shorebird_prach_eco2,bench_paused_report_latency_4root_cycles,2280
+shorebird_prach_eco2,bench_paused_report_latency_4root_marker_cycles,3440
+shorebird_prach_eco2,bench_paused_report_latency_8root_cycles,3658
+shorebird_prach_eco2,bench_paused_report_latency_8root_marker_cycles,5062
+shorebird_prach_eco2,bench_report_latency_cycles,1640
+shorebird_prach_eco2,bench_short_occasion_hold_4root_cycles,1028
+shorebird_prach_eco2,bench_short_occasion_hold_8root_cycles,3080
+shorebird_prach_eco2,cell_area_um2,688318
+shorebird_prach_eco2,core_area_um2,1.20777e+06
+shorebird_prach_eco2,die_area_um2,9.3891e+06
+shorebird_prach_eco2,excepted_endpoints,668
+shorebird_prach_eco2,exceptions,6
+shorebird_prach_eco2,hold_slack_ns,0.090737
+shorebird_prach_eco2,max_delays_ns,46.51
+shorebird_prach_eco2,period_ns,6.51
+shorebird_prach_eco2,power_mw,433.709
+shorebird_prach_eco2,setup_slack_ns,0.178864
+shorebird_prach_eco2,synth_cells,20228
+shorebird_prach_eco2,timed_endpoints,28598
+shorebird_prach_eco2,wire_length_um,2.67177e+06
