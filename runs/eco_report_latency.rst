@@ -132,12 +132,12 @@ Timing and latency
    * - figure
      - release 1.1
      - release 1.2
-   * - setup slack, sign-off (slow corner)
+   * - setup slack, sign-off's whole run (slow corner)
      - +0.238 ns
-     - +0.131 ns (``--only slack``)
-   * - hold slack, sign-off (fast corner)
+     - +0.179 ns
+   * - hold slack, sign-off's whole run (fast corner)
      - +0.120 ns
-     - +0.079 ns (``--only slack``)
+     - +0.091 ns
    * - flow setup after the patch, before repair
      - --
      - -8.7 ns
