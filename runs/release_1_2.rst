@@ -23,10 +23,10 @@ Runs
      - the same
      - lane SIGNOFF PASS; release 1.2's top SIGNOFF FAIL on clocks alone (200.4 ps of clock slew
        against 150 ps at the typical corner), 28 checks pass, DRC and LVS included
-   * - ``.ci/run`` with an empty HOME, clean checkouts of 9cc6bdb and 55334ef
+   * - ``.ci/run`` with an empty HOME, clean checkouts of 9cc6bdb, 55334ef and 43740b7
      - the thirteen CI steps, release 1.2's patched bench and ECO with its equivalence proof
        included
-     - 13 of 13 pass on both: 1,288 s on 9cc6bdb, 1,531 s on 55334ef (beside the sign-off run)
+     - 13 of 13 pass on each: 1,288 s, 1,531 s (beside the sign-off run) and 1,170 s
    * - ``make handoff handoff-liberty-check``, working build
      - every view of the lane and of release 1.2's top, the GDS check, the top's Liberty against
        flat timing

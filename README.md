@@ -47,7 +47,10 @@ where the die area stays open, so the block is not signed off. Open, from signof
 - the kit's extra DRC rules, one M2.c1 marker inside the kit's two-port SRAM layout
   (runs/drc_extra.rst)
 
-Weaknesses that stay listed, with their figures, are in runs/release_1_2.rst.
+Listed weaknesses, with their figures, are in runs/release_1_2.rst. The main one: an occasion
+whose final pass waits behind a frame owed to an earlier occasion (a drain frame, or a cut pass
+whose source resumed) can see up to 4,702 cycles of report latency, which the interface document
+counts as contention (design review, LR-2).
 
 ## Build
 
@@ -69,7 +72,8 @@ $PDK_ROOT.
 `make handoff` writes both levels' views into build/handoff: the top's from release 1.2's final
 database, the lane's from its own, with the lane's SPEF and Liberty extracted with the technology
 LEF's via resistance. Each Liberty corner is written in a session of its own.
-`make handoff-liberty-check` compares the top's Liberty with flat timing (every figure within 7 ps).
+`make handoff-liberty-check` compares the top's Liberty with flat timing (every figure within
+7 ps).
 
 | view | files |
 |---|---|
@@ -88,8 +92,8 @@ doc/integration.rst holds the integration notes.
   SIGNOFF OPEN on the die area.
 - 1.1 (runs/release_1_1.rst, make signoff on 025d802): an early marker ends the open occasion
   with one all-zero spectrum, so `spec_ready` is held for at most one spectrum's time.
-- 1.2 (runs/release_1_2.rst, make signoff on 55334ef): an ended occasion's reports no longer wait for the
-  source, and every register that the ECOs added is on a scan chain
+- 1.2 (runs/release_1_2.rst, make signoff on 55334ef): an ended occasion's reports no longer
+  wait for the source, and every register that the ECOs added is on a scan chain
   (runs/eco_report_latency.rst).
 
 ## Contents
