@@ -172,3 +172,22 @@ area-breakdown: $(LANE_DIR)/synth.v $(TOP_DIR)/synth.v flow/lib/area_breakdown.p
 	python3 flow/lib/area_breakdown.py prach_lane $(LANE_DIR)/synth.v $(AREA_LIBERTY) > $(BUILD)/area/prach_lane.rst
 	python3 flow/lib/area_breakdown.py shorebird_prach $(TOP_DIR)/synth.v $(AREA_LIBERTY) > $(BUILD)/area/shorebird_prach.rst
 	cat $(BUILD)/area/prach_lane.rst $(BUILD)/area/shorebird_prach.rst
+
+# POWER BREAKDOWN
+# Power of each level's final layout by group and by unit, from the power check of a sign-off run
+# (the workload's activity, typical corner). The top counts each lane at the power of the lane's run.
+.PHONY: power-breakdown
+POWER_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+POWER_LANE_RUN ?= $(BUILD)/signoff/prach_lane
+POWER_TOP_RUN ?= $(BUILD)/signoff/shorebird_prach_eco2
+POWER_LANE_NETLIST ?= $(LANE_DIR)/final.v
+POWER_TOP_NETLIST ?= $(ECO2_DIR)/final.v
+power-breakdown: flow/lib/power_breakdown.py flow/lib/area_breakdown.py
+	mkdir -p $(BUILD)/power
+	python3 flow/lib/power_breakdown.py prach_lane $(POWER_LANE_RUN) $(POWER_LANE_NETLIST) $(POWER_LIBERTY) \
+	  > $(BUILD)/power/prach_lane.rst.new
+	mv $(BUILD)/power/prach_lane.rst.new $(BUILD)/power/prach_lane.rst
+	python3 flow/lib/power_breakdown.py --block prach_lane=$(POWER_LANE_RUN) shorebird_prach $(POWER_TOP_RUN) \
+	  $(POWER_TOP_NETLIST) $(POWER_LIBERTY) > $(BUILD)/power/shorebird_prach.rst.new
+	mv $(BUILD)/power/shorebird_prach.rst.new $(BUILD)/power/shorebird_prach.rst
+	cat $(BUILD)/power/prach_lane.rst $(BUILD)/power/shorebird_prach.rst

@@ -75,7 +75,8 @@ def read_liberty(paths):
                 found = re.match(r"\s*cell\s*\(\s*\"?([\w$]+)\"?\s*\)", line)
                 if found:
                     cell = found.group(1)
-                    cells[cell] = {"area": 0.0, "outputs": set(), "sequential": False, "gate": False}
+                    cells[cell] = {"area": 0.0, "outputs": set(), "inputs": set(), "clocks": set(),
+                                   "sequential": False, "gate": False}
                     pin = None
                     continue
                 if cell is None:
@@ -88,6 +89,10 @@ def read_liberty(paths):
                     pin = found.group(1)
                 if re.match(r"\s*direction\s*:\s*\"?output", line) and pin is not None:
                     cells[cell]["outputs"].add(pin)
+                if re.match(r"\s*direction\s*:\s*\"?input", line) and pin is not None:
+                    cells[cell]["inputs"].add(pin)
+                if re.match(r"\s*clock\s*:\s*true", line) and pin is not None:
+                    cells[cell]["clocks"].add(pin)
                 if re.match(r"\s*(ff|latch|ff_bank)\s*\(", line):
                     cells[cell]["sequential"] = True
                 if re.match(r"\s*clock_gating_integrated_cell", line):
@@ -113,11 +118,8 @@ def read_netlist(path):
     return instances
 
 
-def main():
-    level, netlist = sys.argv[1], sys.argv[2]
-    library = read_liberty(sys.argv[3:])
-    instances = read_netlist(netlist)
-
+# UNIT ASSIGNMENT
+def assign_units(level, instances, library):
     drivers = {}
     loads = defaultdict(list)
     unit = {}
@@ -172,8 +174,37 @@ def main():
     for index in order:
         votes = Counter(unit[load] for load in fanout[index] if load in unit)
         unit[index] = votes.most_common(1)[0][0] if votes else port_unit
+    return kind, unit
 
-    # TABLE
+
+# TABLE
+def unit_position(level, label):
+    for number, (_, pattern) in enumerate(UNITS[level]):
+        template = re.escape(pattern).replace(r"\{0\}", r"\d").replace(r"\{1\}", r"\d")
+        if re.fullmatch(template, label):
+            return (number, label)
+    return (len(UNITS[level]), label)
+
+
+def print_table(header, table):
+    widths = [max(len(str(line[column])) for line in table + [header]) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    print(rule)
+    print("  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip())
+    print(rule)
+    for line in table[:-1]:
+        print("  ".join(text.ljust(width) for text, width in zip(line, widths)).rstrip())
+    print("  ".join("-" * width for width in widths))
+    print("  ".join(text.ljust(width) for text, width in zip(table[-1], widths)).rstrip())
+    print(rule)
+
+
+def main():
+    level, netlist = sys.argv[1], sys.argv[2]
+    library = read_liberty(sys.argv[3:])
+    instances = read_netlist(netlist)
+    kind, unit = assign_units(level, instances, library)
+
     rows = defaultdict(lambda: {"cells": 0, "area": 0.0, "flops": 0, "gates": 0, "macros": 0, "macro_area": 0.0})
     for index, (master, name, pins) in enumerate(instances):
         row = rows[unit[index]]
@@ -186,31 +217,15 @@ def main():
         row["gates"] += kind[index] == "gate"
     total = {key: sum(row[key] for row in rows.values()) for key in ("cells", "area", "flops", "gates", "macros")}
 
-    def position(label):
-        for number, (_, pattern) in enumerate(UNITS[level]):
-            template = re.escape(pattern).replace(r"\{0\}", r"\d").replace(r"\{1\}", r"\d")
-            if re.fullmatch(template, label):
-                return (number, label)
-        return (len(UNITS[level]), label)
-
     header = ["unit", "cells", "area um2", "share", "flops", "clock gates", "macros"]
     table = []
-    for label in sorted(rows, key=position):
+    for label in sorted(rows, key=lambda label: unit_position(level, label)):
         row = rows[label]
         table.append([label, f"{row['cells']:,}", f"{row['area']:,.0f}", f"{100 * row['area'] / total['area']:.1f}%",
                       f"{row['flops']:,}", f"{row['gates']:,}", f"{row['macros']:,}" if row["macros"] else ""])
     table.append(["total", f"{total['cells']:,}", f"{total['area']:,.0f}", "100.0%", f"{total['flops']:,}",
                   f"{total['gates']:,}", f"{total['macros']:,}"])
-    widths = [max(len(str(line[column])) for line in table + [header]) for column in range(len(header))]
-    rule = "  ".join("=" * width for width in widths)
-    print(rule)
-    print("  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip())
-    print(rule)
-    for line in table[:-1]:
-        print("  ".join(text.ljust(width) for text, width in zip(line, widths)).rstrip())
-    print("  ".join("-" * width for width in widths))
-    print("  ".join(text.ljust(width) for text, width in zip(table[-1], widths)).rstrip())
-    print(rule)
+    print_table(header, table)
 
 
 if __name__ == "__main__":
