@@ -233,6 +233,9 @@ def main():
     groups = [(key, label) for key, label in GROUPS if key != "block" or blocks]
 
     # TABLES
+    print(arguments.level)
+    print("-" * len(arguments.level))
+    print()
     print("By group:")
     print()
     table = []
