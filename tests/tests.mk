@@ -18,6 +18,7 @@ pass_line = grep -q -E '$(2)' $(1) || (tail -15 $(1); echo "no '$(2)' in $(1)"; 
 
 .PHONY: model-check unit bench signoff signoff-quick floorplan-check early ci
 .PHONY: unit-picker unit-cfg-link unit-spec-path unit-ifft unit-zc unit-pdp-accum unit-lane
+.PHONY: unit-delay-line unit-twiddle unit-conj-mult
 
 # REFERENCE MODEL
 model-check:
@@ -44,8 +45,12 @@ ZC_FILES := $(UNIT_GATE) $(ZC_RTL) tests/unit/zc_gen_tb.sv
 PDP_FILES := $(UNIT_GATE) $(PDP_RTL) $(SRAM_1P_MODELS) tests/unit/pdp_accum_tb.sv
 LANE_FILES := rtl/prach_pkg.sv $(UNIT_GATE) $(filter-out rtl/prach_pkg.sv,$(LANE_RTL)) $(SRAM_1P_MODELS) $(SRAM_2P_MODELS) \
   tests/unit/prach_lane_tb.sv
+DELAY_LINE_FILES := $(UNIT_GATE) rtl/delay_line_flop.sv tests/unit/delay_line_tb.sv
+TWIDDLE_FILES := $(UNIT_GATE) rtl/gen/ifft_twiddle_rom.sv rtl/ifft_twiddle.sv tests/unit/twiddle_tb.sv
+CONJ_MULT_FILES := $(UNIT_GATE) rtl/conj_mult.sv tests/unit/conj_mult_tb.sv
 
-unit: unit-picker unit-cfg-link unit-spec-path unit-ifft unit-zc unit-pdp-accum unit-lane
+unit: unit-picker unit-cfg-link unit-spec-path unit-ifft unit-zc unit-pdp-accum unit-lane unit-delay-line unit-twiddle \
+  unit-conj-mult
 
 unit-picker: tests/unit/run_picker.sh
 	mkdir -p $(UNIT_DIR)
@@ -73,6 +78,46 @@ unit-ifft: $(IFFT_FILES) tests/unit/ifft_check.py
 	  timeout $(RUN_LIMIT) $(UNIT_DIR)/ifft/obj/ifft_tb +cases=$(UNIT_DIR)/ifft/case +seed=$$seed > $$log 2>&1 \
 	    || { tail -15 $$log; exit 1; }; \
 	  $(call pass_line,$$log,^PASS ifft_tb) || exit 1; \
+	done
+
+# The define connects rst_n where the flop delay line declares it, so the bench builds on the
+# line with or without a reset.
+DELAY_LINE_DEFINES ?= $(if $(shell grep -E 'input[^;]*[^_[:alnum:]]rst_n[^_[:alnum:]]' rtl/delay_line_flop.sv),+define+DELAY_LINE_RESET)
+
+unit-delay-line: $(DELAY_LINE_FILES)
+	mkdir -p $(UNIT_DIR)/delay_line
+	printf '%s\n' $(DELAY_LINE_DEFINES) $(abspath $(DELAY_LINE_FILES)) > $(UNIT_DIR)/delay_line/files.f
+	timeout $(BUILD_LIMIT) $(call sim_build,delay_line_tb,$(UNIT_DIR)/delay_line/obj,$(UNIT_DIR)/delay_line/files.f)
+	for seed in 1 2 3; do \
+	  log=$(UNIT_DIR)/delay_line/seed$$seed.log; \
+	  timeout $(RUN_LIMIT) $(UNIT_DIR)/delay_line/obj/delay_line_tb +seed=$$seed > $$log 2>&1 || { tail -15 $$log; exit 1; }; \
+	  $(call pass_line,$$log,^PASS delay_line_tb) || exit 1; \
+	done
+
+unit-twiddle: $(TWIDDLE_FILES) tests/unit/twiddle_check.py
+	mkdir -p $(UNIT_DIR)/twiddle
+	timeout $(RUN_LIMIT) python3 tests/unit/twiddle_check.py --out $(UNIT_DIR)/twiddle/case > $(UNIT_DIR)/twiddle/check.log 2>&1 \
+	  || (cat $(UNIT_DIR)/twiddle/check.log; exit 1)
+	printf '%s\n' $(abspath $(TWIDDLE_FILES)) > $(UNIT_DIR)/twiddle/files.f
+	timeout $(BUILD_LIMIT) $(call sim_build,twiddle_tb,$(UNIT_DIR)/twiddle/obj,$(UNIT_DIR)/twiddle/files.f)
+	for seed in 1 2 3; do \
+	  log=$(UNIT_DIR)/twiddle/seed$$seed.log; \
+	  timeout $(RUN_LIMIT) $(UNIT_DIR)/twiddle/obj/twiddle_tb +cases=$(UNIT_DIR)/twiddle/case +seed=$$seed > $$log 2>&1 \
+	    || { tail -15 $$log; exit 1; }; \
+	  $(call pass_line,$$log,^PASS twiddle_tb) || exit 1; \
+	done
+
+unit-conj-mult: $(CONJ_MULT_FILES) tests/unit/conj_mult_check.py
+	mkdir -p $(UNIT_DIR)/conj_mult
+	timeout $(RUN_LIMIT) python3 tests/unit/conj_mult_check.py --out $(UNIT_DIR)/conj_mult/case > $(UNIT_DIR)/conj_mult/check.log 2>&1 \
+	  || (cat $(UNIT_DIR)/conj_mult/check.log; exit 1)
+	printf '%s\n' $(abspath $(CONJ_MULT_FILES)) > $(UNIT_DIR)/conj_mult/files.f
+	timeout $(BUILD_LIMIT) $(call sim_build,conj_mult_tb,$(UNIT_DIR)/conj_mult/obj,$(UNIT_DIR)/conj_mult/files.f)
+	for seed in 1 2 3; do \
+	  log=$(UNIT_DIR)/conj_mult/seed$$seed.log; \
+	  timeout $(RUN_LIMIT) $(UNIT_DIR)/conj_mult/obj/conj_mult_tb +cases=$(UNIT_DIR)/conj_mult/case +seed=$$seed > $$log 2>&1 \
+	    || { tail -15 $$log; exit 1; }; \
+	  $(call pass_line,$$log,^PASS conj_mult_tb) || exit 1; \
 	done
 
 unit-zc: $(ZC_FILES) tests/unit/zc_check.py
