@@ -1,0 +1,66 @@
+# RELEASE 2.0
+# Both levels laid out anew from a patched copy of the tree: release 1.2's patches, then release
+# 2.0's RTL patch and its layout settings (eco/README.rst). The copy builds itself with its own
+# Makefile into a build folder beside it, so that the layouts of releases 1.0 to 1.2 stay as
+# they are and rebuild with their recorded checksums.
+V2_DIR := $(abspath $(BUILD)/v2)
+V2_TREE := $(V2_DIR)/tree
+V2_BUILD := $(V2_DIR)/build
+V2_PATCHES := $(ECO2_PATCHES) eco/rtl_2_0.patch eco/layout_2_0.patch
+V2_TREE_INPUTS := $(ECO_TREE_INPUTS) Makefile $(filter-out flow/v2.mk,$(wildcard flow/*.mk)) $(wildcard flow/lib/* flow/*/*.tcl) \
+  $(wildcard constraints/*.sdc constraints/*/*.sdc tools/*.* tools/*/*) $(wildcard tests/*/*.* tests/*.*)
+
+.PHONY: v2 v2-tree v2-lane v2-top v2-bench v2-unit v2-sky130 v2-design v2-checks
+
+$(eval $(call stamp_rule,$(V2_DIR)/stamps/tree.md5,$(V2_PATCHES) $(V2_TREE_INPUTS)))
+# The copy is built beside the old one and swapped in, so that a layout step that starts from
+# the old copy meanwhile still finds its scripts.
+$(V2_TREE)/.patched: $(V2_DIR)/stamps/tree.md5
+	rm -rf $(V2_TREE).new $(V2_TREE).old
+	mkdir -p $(V2_TREE).new
+	rsync -a --exclude /build --exclude /.git --exclude /.ci ./ $(V2_TREE).new/
+	for patch in $(V2_PATCHES); do patch -d $(V2_TREE).new -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $(V2_TREE).new/.patched
+	if [ -d $(V2_TREE) ]; then mv $(V2_TREE) $(V2_TREE).old; fi
+	mv $(V2_TREE).new $(V2_TREE)
+	rm -rf $(V2_TREE).old
+
+v2-tree: $(V2_TREE)/.patched
+
+# v2_make TARGETS: make in the copy, into release 2.0's build folder
+v2_make = $(MAKE) -C $(V2_TREE) BUILD=$(V2_BUILD) THREADS=$(THREADS) $(1)
+
+# LAYOUTS
+# The lane with its views (the top reads the ones extracted with the LEF's via resistance,
+# as sign-off does), then the top around four of them.
+v2-lane: $(V2_TREE)/.patched
+	$(call v2_make,final-lane views-lane-lef)
+
+v2-top: v2-lane
+	$(call v2_make,final-top)
+
+v2: v2-top
+	$(call v2_make,layout)
+
+# TESTS OF THE PATCHED RTL
+v2-bench: $(V2_TREE)/.patched
+	$(call v2_make,bench)
+
+# The lane's unit benches. Those of the top's units predate the ports that releases 1.1 and 1.2
+# added (the picker's bench does not build on them), so they run on release 1.0's RTL alone.
+V2_UNIT := unit-ifft unit-zc unit-pdp-accum unit-lane unit-delay-line unit-twiddle unit-conj-mult
+
+v2-unit: $(V2_TREE)/.patched
+	$(call v2_make,$(V2_UNIT))
+
+v2-sky130: $(V2_TREE)/.patched
+	cp $(V2_TREE)/doc/instance_map.rst $(V2_DIR)/instance_map.patched.rst
+	$(MAKE) -C $(V2_TREE) BUILD=$(V2_DIR)/sky130_build sky130-bench sky130-map
+	cmp $(V2_TREE)/doc/instance_map.rst $(V2_DIR)/instance_map.patched.rst
+
+# SIGN-OFF'S DESIGN DESCRIPTIONS
+# The copy's own, with its paths and the bench's case folder taken from the project's root.
+$(V2_DIR)/%.json: $(V2_TREE)/.patched flow/lib/eco_design.py
+	python3 flow/lib/eco_design.py $(V2_TREE)/designs/$*.json $(patsubst $(CURDIR)/%,%,$(V2_TREE)) $@
+
+v2-design: $(V2_DIR)/prach_lane.json $(V2_DIR)/shorebird_prach.json
