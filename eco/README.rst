@@ -17,8 +17,19 @@ and applies the patches in this order, each one on the result of those before it
    * - 1.2
      - ``rtl_1_2.patch``, ``bench_1_2.patch``, ``instance_map_1_2.patch``
      - the frames owed to an ended occasion never wait on the source
+   * - 2.0
+     - ``rtl_2_0.patch``, ``layout_2_0.patch``, ``instance_map_2_0.patch``
+     - the same function at less power and area: segmented flop delay lines, complex products
+       with three multiplications, and the lane's layout settings
 
 Release 1.1's copy (``make eco-tree``) holds its three patches, and release 1.2's copy (``make
 eco2-tree``) holds all six. The 1.2 patches are made against release 1.1's copy, so release 1.1
 rebuilds unchanged. Each release's layout starts from the one before it: release 1.1 from
 release 1.0's top, release 1.2 from release 1.1's (flow/eco.mk).
+
+Release 2.0 is not an ECO. Its copy (``make v2-tree``) holds all nine patches and builds both
+levels anew with its own Makefile into ``build/v2/build`` (``make v2``, ``flow/v2.mk``), so that
+the top synthesizes, scans and places the logic of releases 1.1 and 1.2 like the rest. Its bench
+is release 1.2's patched bench, unchanged. The layout patch changes only the lane's settings
+in ``flow/prach_lane``, and the layout scripts that all releases share take a new setting only
+where a release's own settings name it.

@@ -13,7 +13,7 @@ index 9c3b62b..b007a15 100644
 +clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 120 \
    -distance_between_buffers 160 {*}$tool_cts_options
 diff --git a/flow/prach_lane/setup.tcl b/flow/prach_lane/setup.tcl
-index 6a2a70b..3e23b2a 100644
+index 6a2a70b..8f33080 100644
 --- a/flow/prach_lane/setup.tcl
 +++ b/flow/prach_lane/setup.tcl
 @@ -31,7 +31,7 @@ set block_stage1_pattern {*.g_two_macros.*}          ;# the 512-word line, split
@@ -37,3 +37,27 @@ index 6a2a70b..3e23b2a 100644
  
  # PLACEMENT
  set block_signal_layers Metal1-Metal5
+@@ -65,10 +66,14 @@ set block_density 0.70
+ # lane, paths at +0.25 ns on global routes lost up to 0.45 ns on extracted wires (single gates
+ # driving about 70 fF into the stage-0 butterfly and the profile SRAMs' data), where the repair
+ # on extracted wires found no step worth its area.
+-set block_early_setup_margin 0.15
++set block_early_setup_margin 0.4                     ;# 0.15 left release 2.0 0.11 ns short when extracted
+ set block_setup_margin 0.25                          ;# on extracted wires, for sign-off's extraction
+ set block_hold_margin 0.1
+ set block_segment_hold_margin 0.03                   ;# delay-line taps, flow/lib/shift_hold.tcl
++# Release 2.0's first routed lane missed setup by 0.393 ns on extracted wires behind an a221oi_1
++# that drove 58 fF into the stage-0 butterfly's output register at a slew of 1.19 ns, which the
++# repair left for its area. Data nets are therefore held to 0.6 ns in the layout's repairs.
++set block_max_data_slew 0.6
+ 
+ # ROUTING
+ # Fill without decap cells, which break the kit's rule M1.b.
+@@ -77,4 +82,6 @@ set block_fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+ # profile pair's pin channel overflowed, though its tracks were free, and at 15% the narrow
+ # gaps between back-to-back SRAMs kept a track or two over. Detailed routing closed at both.
+ # At 10% the 1,960 um lane kept one gcell one track over at the profile pair's east corner.
+-set block_layer_adjustments {Metal1-Metal5 0.05}
++# The 1,930 um lane of release 2.0 kept three gcells one track over at 5%, beside the stack's
++# middle pair and at a clock-gate cluster, and none at 0%; its detailed routing closed clean.
++set block_layer_adjustments {Metal1-Metal5 0.0}

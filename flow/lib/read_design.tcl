@@ -54,5 +54,13 @@ read_sdc $flow_sdc
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
+
+# DATA SLEW
+# A level may hold the layout's repairs to a slew limit of its own (block_max_data_slew), under
+# the library's, so that a weak gate on a long net into a register is sized or buffered even
+# where the repair's price of area would leave it. Sign-off keeps the library's limit.
+if {[info exists block_max_data_slew]} {
+  set_max_transition $block_max_data_slew [current_design]
+}
 source $kit_platform/setRC.tcl
 set_dont_use $kit_dont_use
