@@ -429,3 +429,59 @@ a repeat, in markers and retagging near a cut, or in the descriptor queue. Not c
 reviewer: a reset during a dropped readout, ``LANES`` = 2, and the record queue forced full at a
 cut.
 
+
+Review of release 2.0
+---------------------
+
+Release 2.0 changed the lane's datapath after RTL freeze, for power and area, with the function
+unchanged. A reviewer without part in it got the specification, the plan, the RTL and layout
+patches and release 1.2's records, and compared the ring lines and the lanes of both releases in
+simulation (2 million cycles with 607 resets for the lines, 400,000 cycles with 26 resets for the
+lanes, mismatches only in words written before a reset, which no output frame reads).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - PR-1
+     - The lane outline of 1,930 um, sized from the synthesized area with the growth of
+       release 1.2, left 68.8% of its rows filled after routing, over the floorplan check's
+       66 +/- 2 points. Routed cells fell 8,668 um2 against the 27,000 um2 planned.
+     - high
+     - The growth factor follows release 2.0's routed lane (1.055), which gives 1,950 um.
+     - ``floorplan-check-v2``, ``utilization``
+   * - PR-2
+     - The instance map named in the patches was not written, and release 2.0 adds 56 clock
+       gates (14 a lane), so its check could not pass.
+     - medium
+     - ``eco/instance_map_2_0.patch`` from release 2.0's netlists.
+     - ``make v2-sky130``
+   * - PR-3
+     - The clock tree has 2,253 cells, not the 2,021 of the trial on release 1.2's placement,
+       since each new clock gate has a subtree of its own.
+     - low
+     - The plan's table gives the measured figures beside the expected ones.
+     - ``clock-tree-report`` on release 2.0
+   * - PR-4
+     - A comment in the layout settings cites a record by file name that did not exist yet.
+     - low
+     - The record was written (release 2.0's run record, section Clock tree).
+     - none
+   * - PR-5
+     - The conjugate multiply's comment says the root can be -32768; the generator's largest
+       magnitude is 16384, so two products carry a spare bit.
+     - low
+     - None: the widths are safe for any 16-bit root, which the unit bench drives.
+     - ``unit-conj-mult``
+
+No fault was found in the ring's equivalence with the shift register for depths 64, 32 and 16
+under any advance pattern, in the counter's wrap and the last segment's seven words, in the
+state after a scan shift (an illegal count recovers within one turn), in the clock gates at
+resets and mode changes, in the scan segments' names and stitching, in the products' widths and
+the coefficient's alignment with its sample, or in the timing of the new stages at placement.
+Not done: a bounded proof of the ring against the shift register (stopped as too slow).

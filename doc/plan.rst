@@ -139,14 +139,20 @@ Root generator
 
 Conjugate multiply
    The bin is multiplied by the conjugate of the root and rounded to 16-bit I and Q, in three
-   pipeline stages (products, rounded sums, saturation).
+   pipeline stages. From release 2.0 these are the operands with their sums (a + b, c + d,
+   c - d), three products, and the rounded and saturated sums. Release 1.2 and earlier formed
+   four products, then the rounded sums, then the saturation.
 
 IFFT
    A 1,024-point radix-2^2 single-path delay feedback pipeline (natural order in, bit-reversed
    order out) of five stages, each a BF-I, a BF-II and, in the first four, a twiddle multiplier.
    Output index t of a frame is in the output register 1,045 advances after the advance that took
    the frame's bin 0 (delay lines of 1,023 words and 22 registers). The scaling is a fixed halving
-   in every butterfly.
+   in every butterfly. A twiddle multiplier takes three advances. From release 2.0 it registers
+   the sample with the sum of its parts and the coefficient with its sum and difference, forms
+   three products (c(a + b), a(s - c) and b(c + s) for sample a + jb and coefficient c + js), and
+   rounds and saturates their sums. The results are exact integers, so they equal the four-product
+   form of release 1.2 bit for bit.
 
 Profile accumulation
    Magnitude squared, shifted right by the tag's profile shift, is accumulated with saturation in
@@ -162,7 +168,13 @@ Readout
 The IFFT delay lines of 128 words and longer are in the four two-port 256x32 macros. Each macro
 is a circular buffer whose read address leads its write address by (259 - depth) mod 256, which
 is never zero, so no row is read and written in one cycle. The lines of 64 words and shorter are
-flops, 127 words or 4,064 bits in all.
+flops, 127 words or 4,064 bits in all. Below 16 words a line is a shift register behind one clock
+gate. From 16 words up (release 2.0) it is a ring of 8-word shift registers (the last one 7
+words), each behind its own clock gate, and an output register. Only the segment that holds the
+oldest words is clocked on an advance, so a word waits one turn of depth - 1 advances in its
+segment and one advance in the output register, as in a shift register of the full depth. A
+counter of the advances since reset selects the segment. In release 1.2 and earlier every line
+was one shift register, so all 4,064 bits were clocked on every advance.
 
 .. list-table:: IFFT delay-line memory map
    :header-rows: 1
@@ -424,11 +436,12 @@ There are two modes. In ``func`` both clocks run at their own rates with ``scan_
 ``test_mode`` low. In ``shift`` both clocks run at 40 ns (25 MHz) with ``scan_en`` and
 ``test_mode`` high. Both test controls are static within a mode.
 
-Every flop is a scan flop except the taps of the flop delay lines after their first. In shift
-a delay line's clock gate is open, so each bit of a line already shifts from tap to tap, and the
-line is stitched as one segment that enters at tap 0's scan input and leaves at its last tap
-(``runs/scan_segments.rst``). The chains are stitched after placement so that each follows the
-flops' places. Each lane has eight chains on ``core_clk``. The top has eight chains, and top chain
+Every flop is a scan flop except the taps of the flop delay lines after the first of each
+segment. A short line is one segment and a ring has one per clock gate. In shift every clock gate
+is open, so each bit of a segment already shifts from tap to tap, and it is stitched as one chain
+segment that enters at tap 0's scan input and leaves at its last tap (``runs/scan_segments.rst``).
+The chains are stitched after placement so that each follows the flops' places. Each lane has
+eight chains on ``core_clk``. The top has eight chains, and top chain
 i runs through the top's own segment i and then through lane chain i of lanes 0, 1, 2 and 3, so
 ``scan_in[i]`` and ``scan_out[i]`` of the top are the ends of one chain. The ring-domain flops
 lead chain 7, so ``scan_in[7]`` is timed with the ring interface. A lockup latch, open while the
@@ -447,6 +460,50 @@ feedback mux, because the cell area is mostly the flops of the short delay lines
 bit would not fit the outline. The gate is a latch-based integrated clock gate (IHP
 sg13g2_slgcp_1, sky130 sky130_fd_sc_hd__sdlclkp_1). Its test enable must be ``scan_en``, so
 that every gated flop shifts in ``shift`` mode.
+
+Power
+-----
+
+Release 1.2's block takes 433.7 mW in sign-off's power check (workload activity, typical corner,
+extracted wires), 102.9 mW in each lane and 22.2 mW in the spine (``runs/power_breakdown.rst``).
+In a lane, register internal power is 49.3 mW, the SRAMs 21.6 mW, logic 14.9 mW and the clock
+network 14.4 mW. The flop delay lines of 64, 32 and 16 words take 27.4 mW of the register power
+and 4.7 mW of the clock network, because every one of their 3,584 flops is clocked on every
+advance, and the lane advances in about 1,023 of every 1,024 cycles of the workload. Release 2.0
+therefore aims at the clocks of those lines first. The SRAMs are delay lines and profile banks
+whose every read and write is used, and the lane's other registers are already gated with the
+advance, so neither offers much.
+
+.. list-table:: Release 2.0 changes, expected savings per lane
+   :header-rows: 1
+
+   * - Change
+     - Expected power
+     - Expected cell area
+     - Basis
+   * - Delay lines of 16 words and more as rings of 8-word clock-gated segments
+     - -24 mW
+     - +13,000 um2
+     - 9 of 64, 9 of 32 and 9 of 16 words clocked per advance; 448 more scan flops (segment
+       heads), 14 clock gates
+   * - Three multiplications per complex product (twiddles and conjugate multiply)
+     - -2 mW
+     - -34,000 um2
+     - one of four multipliers (184,000 um2 of twiddle products, 53,000 um2 of conjugate
+       multiply) less the pre-add registers
+   * - Clock-tree clusters of 120 um instead of 60 um
+     - -2 mW
+     - -6,000 um2
+     - 2,021 tree cells instead of 2,613 on release 1.2's placement
+   * - Total
+     - -28 mW (75 mW a lane, about 320 mW for the block)
+     - -27,000 um2
+     -
+
+Release 2.0's goals are at most 92 mW a lane and 390 mW for the block, in the same check. Smaller
+candidates that were not taken: gating idle units between passes (the lane is idle for under 0.1%
+of the workload), and constant-coefficient products in the last twiddle stage (16 angles), which
+would save about 20,000 um2 and is left for a later release.
 
 Power grid
 ----------

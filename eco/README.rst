@@ -30,6 +30,6 @@ release 1.0's top, release 1.2 from release 1.1's (flow/eco.mk).
 Release 2.0 is not an ECO. Its copy (``make v2-tree``) holds all nine patches and builds both
 levels anew with its own Makefile into ``build/v2/build`` (``make v2``, ``flow/v2.mk``), so that
 the top synthesizes, scans and places the logic of releases 1.1 and 1.2 like the rest. Its bench
-is release 1.2's patched bench, unchanged. The layout patch changes only the lane's settings
-in ``flow/prach_lane``, and the layout scripts that all releases share take a new setting only
-where a release's own settings name it.
+is release 1.2's patched bench, unchanged. The layout patch changes only the levels' own
+settings in ``flow/prach_lane`` and ``flow/shorebird_prach``, and the layout scripts that all
+releases share take a new setting only where a release's own settings name it.

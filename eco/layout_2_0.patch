@@ -13,9 +13,18 @@ index 9c3b62b..b007a15 100644
 +clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 120 \
    -distance_between_buffers 160 {*}$tool_cts_options
 diff --git a/flow/prach_lane/setup.tcl b/flow/prach_lane/setup.tcl
-index 6a2a70b..8f33080 100644
+index 6a2a70b..43353e9 100644
 --- a/flow/prach_lane/setup.tcl
 +++ b/flow/prach_lane/setup.tcl
+@@ -13,7 +13,7 @@ set block_core_margin 4.0
+ set block_utilization 0.66
+ # The clock tree and the repairs add about 4% to the cell area after the scan swap
+ # (1.017 to 1.056 mm2 in the routed lane), so the rows are sized for the final cells.
+-set block_area_growth 1.04
++set block_area_growth 1.055                          ;# release 2.0: 1.04 left 68.8% of the rows filled
+ 
+ # SRAM STACK
+ # Pin channels between the pin edges of each pair, from north to south. Every signal of a pair
 @@ -31,7 +31,7 @@ set block_stage1_pattern {*.g_two_macros.*}          ;# the 512-word line, split
  
  # PINS
@@ -61,3 +70,18 @@ index 6a2a70b..8f33080 100644
 +# The 1,930 um lane of release 2.0 kept three gcells one track over at 5%, beside the stack's
 +# middle pair and at a clock-gate cluster, and none at 0%; its detailed routing closed clean.
 +set block_layer_adjustments {Metal1-Metal5 0.0}
+diff --git a/flow/shorebird_prach/setup.tcl b/flow/shorebird_prach/setup.tcl
+index e687ea6..e0ae54e 100644
+--- a/flow/shorebird_prach/setup.tcl
++++ b/flow/shorebird_prach/setup.tcl
+@@ -73,6 +73,10 @@ set block_early_setup_margin 0.0                     ;# after the tree and on gl
+ set block_setup_margin 0.25                          ;# on extracted wires, for sign-off's extraction
+ set clock_tree_buffer sg13g2_buf_16                  ;# trunk at the channel's end
+ set block_hold_margin 0.1
++# Release 2.0's first top left a buf_1 from setup repair driving lane 2's scan_en, which sign-off
++# read at 0.82 ns against the lane pin's limit of 0.59 ns. Data nets are held to 0.5 ns in the
++# layout's repairs.
++set block_max_data_slew 0.5
+ 
+ # ROUTING
+ # Fill without decap cells, which break the kit's rule M1.b.

@@ -6,7 +6,7 @@
 V2_DIR := $(abspath $(BUILD)/v2)
 V2_TREE := $(V2_DIR)/tree
 V2_BUILD := $(V2_DIR)/build
-V2_PATCHES := $(ECO2_PATCHES) eco/rtl_2_0.patch eco/layout_2_0.patch
+V2_PATCHES := $(ECO2_PATCHES) eco/rtl_2_0.patch eco/layout_2_0.patch eco/instance_map_2_0.patch
 V2_TREE_INPUTS := $(ECO_TREE_INPUTS) Makefile $(filter-out flow/v2.mk,$(wildcard flow/*.mk)) $(wildcard flow/lib/* flow/*/*.tcl) \
   $(wildcard constraints/*.sdc constraints/*/*.sdc tools/*.* tools/*/*) $(wildcard tests/*/*.* tests/*.*)
 
@@ -64,3 +64,52 @@ $(V2_DIR)/%.json: $(V2_TREE)/.patched flow/lib/eco_design.py
 	python3 flow/lib/eco_design.py $(V2_TREE)/designs/$*.json $(patsubst $(CURDIR)/%,%,$(V2_TREE)) $@
 
 v2-design: $(V2_DIR)/prach_lane.json $(V2_DIR)/shorebird_prach.json
+
+# CHECKS OF RELEASE 2.0
+# The floorplan check and the equivalence proofs run in the copy, where the flow's settings and
+# the RTL are release 2.0's. The sign-off subsets take release 2.0's configurations.
+V2_LEVELS := prach_lane_v2 shorebird_prach_v2
+
+.PHONY: floorplan-check-v2 equivalence-v2 early-v2 layout-check-v2 signoff-quick-v2 layout-checks-v2
+
+floorplan-check-v2: $(V2_TREE)/.patched
+	$(call v2_make,floorplan-check)
+
+equivalence-v2: $(V2_TREE)/.patched
+	$(call v2_make,equivalence)
+
+early-v2: v2-design
+	status=0; \
+	for level in prach_lane shorebird_prach; do \
+	  timeout $(SIGNOFF_LIMIT) signoff run signoff/$${level}_v2.toml --early $(V2_BUILD)/$$level/place.def -j $(SIGNOFF_CORES) \
+	    --out $(BUILD)/early/$${level}_v2 || status=1; \
+	done; \
+	exit $$status
+
+layout-check-v2: v2-design
+	status=0; \
+	for level in $(V2_LEVELS); do \
+	  timeout $(SIGNOFF_LIMIT) signoff run signoff/$$level.toml --only $(LAYOUT_CHECKS) -j $(SIGNOFF_CORES) \
+	    --out $(BUILD)/layout_check/$$level || status=1; \
+	done; \
+	exit $$status
+
+signoff-quick-v2: v2-design
+	status=0; \
+	for level in $(V2_LEVELS); do \
+	  timeout $(SIGNOFF_LIMIT) signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	    --out $(BUILD)/quick/$$level || status=1; \
+	done; \
+	exit $$status
+
+# The own layout checks on release 2.0's layouts, with the lane's parasitics extracted with the
+# technology LEF's via resistance, and the four-state run in the copy.
+layout-checks-v2: $(V2_TREE)/.patched
+	status=0; \
+	XCHECK_SIM="$(XCHECK_SIM)" bash $(V2_TREE)/tests/xcheck/run_xcheck.sh $(abspath $(BUILD))/checks_v2/xcheck || status=1; \
+	$(MAKE) -k layout-checks CHECKS_OUT=$(BUILD)/checks_v2 LANE_DIR=$(V2_BUILD)/prach_lane TOP_DIR=$(V2_BUILD)/shorebird_prach \
+	  CHECKS_LANE_SPEF_slow=$(V2_BUILD)/prach_lane/views_lef/prach_lane_slow.spef \
+	  CHECKS_LANE_SPEF_fast=$(V2_BUILD)/prach_lane/views_lef/prach_lane_fast.spef \
+	  CHECKS_TOP_SPEF_slow=$(V2_BUILD)/shorebird_prach/final_slow.spef CHECKS_TOP_SPEF_fast=$(V2_BUILD)/shorebird_prach/final_fast.spef \
+	  || status=1; \
+	exit $$status

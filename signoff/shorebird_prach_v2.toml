@@ -27,6 +27,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 name = "prach_lane"
 lef = "build/v2/build/prach_lane/views/prach_lane.lef"
 gds = "build/v2/build/prach_lane/final.gds"
+report = "build/signoff/prach_lane_v2/report.json"                 # the lane's whole run
 lib = { slow = "build/v2/build/prach_lane/views_lef/prach_lane_slow.lib", typical = "build/v2/build/prach_lane/views_lef/prach_lane_typ.lib", fast = "build/v2/build/prach_lane/views_lef/prach_lane_fast.lib" }
 
 # Each lane releases core_rst_n through its own reset synchronizer, which the lane's sign-off

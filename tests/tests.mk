@@ -182,17 +182,19 @@ $(BENCH_DIR)/%.pass: $(BENCH_DIR)/prach_tb $(wildcard tests/cases/*/stim.hex tes
 	touch $@
 
 # SIGN-OFF
-# Both levels from the current tree to GDS, release 1.1's ECO on the top and release 1.2's on
-# that, then the whole runs of the lane (first, since the top's run reads the lane's report from
-# its default folder) and of release 1.2's top, and the own layout checks on release 1.2's
-# layout. Outside CI: the top's deck runs take over half an hour.
+# Every release's layouts (release 1.0's levels, the ECOs of releases 1.1 and 1.2, and both
+# levels of release 2.0), then the whole runs of release 2.0's lane (first, since the top's run
+# reads the lane's report) and top, the lane's run under the release bars, and the own layout
+# checks on release 2.0's layouts. Outside CI: the top's deck runs take over half an hour.
 signoff:
-	$(MAKE) layout eco eco2
+	$(MAKE) layout eco eco2 v2 v2-design
 	status=0; \
-	for level in prach_lane $(ECO_LEVEL); do \
+	for level in $(V2_LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
-	$(MAKE) -k layout-checks-eco || status=1; \
+	signoff run signoff/prach_lane_v2.toml --release -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_release/prach_lane_v2 \
+	  || status=1; \
+	$(MAKE) -k layout-checks-v2 || status=1; \
 	exit $$status
 
 # SIGN-OFF SUBSETS
@@ -263,8 +265,9 @@ floorplan-check: tests/check_floorplan.py
 # The checks and the layout run side by side, each as a sequence that goes on after a failed
 # step, so that one run shows every failure. Each step's log and time are kept in CHECK_DIR.
 CI_MAKEFILE ?= $(firstword $(MAKEFILE_LIST))
-CI_CHECKS := model-check unit bench eco-bench eco2-bench signoff-quick
-CI_LAYOUT := layout floorplan-check early layout-check equivalence equivalence-eco equivalence-eco2
+# CI builds release 2.0 alone. Releases 1.0 to 1.2 are rebuilt by make signoff.
+CI_CHECKS := model-check unit v2-unit v2-bench signoff-quick-v2
+CI_LAYOUT := v2 floorplan-check-v2 early-v2 layout-check-v2 equivalence-v2
 
 # ci_sequence STEPS
 ci_sequence = for step in $(1); do \
@@ -274,9 +277,11 @@ ci_sequence = for step in $(1); do \
     printf '%-16s %-5s %6d s\n' $$step $$result $$(( $$(date +%s) - start )) >> $(CHECK_DIR)/ci_times.txt; \
   done
 
+# Release 2.0's patched copy is made once, before the two sequences that read it.
 ci:
 	@mkdir -p $(CHECK_DIR)
 	@rm -f $(CHECK_DIR)/ci_times.txt $(CHECK_DIR)/ci_*.log
+	@$(MAKE) --no-print-directory v2-tree v2-design > $(CHECK_DIR)/ci_tree.log 2>&1 || (tail -20 $(CHECK_DIR)/ci_tree.log; exit 1)
 	@start=$$(date +%s); \
 	( $(call ci_sequence,$(CI_CHECKS)) ) & checks=$$!; \
 	( $(call ci_sequence,$(CI_LAYOUT)) ) & layout=$$!; \
