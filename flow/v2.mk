@@ -52,6 +52,7 @@ V2_UNIT := unit-ifft unit-zc unit-pdp-accum unit-lane unit-delay-line unit-twidd
 
 v2-unit: $(V2_TREE)/.patched
 	$(call v2_make,$(V2_UNIT))
+	$(MAKE) v2-lane-compare
 
 v2-sky130: $(V2_TREE)/.patched
 	cp $(V2_TREE)/doc/instance_map.rst $(V2_DIR)/instance_map.patched.rst
@@ -113,3 +114,27 @@ layout-checks-v2: $(V2_TREE)/.patched
 	  CHECKS_TOP_SPEF_slow=$(V2_BUILD)/shorebird_prach/final_slow.spef CHECKS_TOP_SPEF_fast=$(V2_BUILD)/shorebird_prach/final_fast.spef \
 	  || status=1; \
 	exit $$status
+
+# RELEASE 1.2 AGAINST RELEASE 2.0
+# Both lanes in one bench on the same random broadcast, with release 1.2's modules renamed so that
+# the two elaborate side by side.
+LANE_COMPARE_DIR := $(V2_DIR)/lane_compare
+LANE_COMPARE_SEEDS ?= 1 2 3
+
+.PHONY: v2-lane-compare
+
+v2-lane-compare: $(V2_TREE)/.patched $(ECO2_DIR)/tree/.patched tests/unit/lane_compare.sh tests/unit/lane_compare_tb.sv
+	rm -rf $(LANE_COMPARE_DIR)
+	mkdir -p $(LANE_COMPARE_DIR)
+	sh tests/unit/lane_compare.sh $(ECO2_DIR)/tree $(LANE_COMPARE_DIR)/release_1_2 r12_
+	sh tests/unit/lane_compare.sh $(V2_TREE) $(LANE_COMPARE_DIR)/release_2_0
+	cat $(LANE_COMPARE_DIR)/release_2_0/files.f $(LANE_COMPARE_DIR)/release_1_2/files.f > $(LANE_COMPARE_DIR)/files.f
+	printf '%s\n' $(SRAM_1P_MODELS) $(SRAM_2P_MODELS) $(abspath tests/unit/lane_compare_tb.sv) >> $(LANE_COMPARE_DIR)/files.f
+	timeout $(BUILD_LIMIT) $(call sim_build,lane_compare_tb,$(LANE_COMPARE_DIR)/obj,$(LANE_COMPARE_DIR)/files.f)
+	for seed in $(LANE_COMPARE_SEEDS); do \
+	  log=$(LANE_COMPARE_DIR)/seed$$seed.log; \
+	  timeout $(RUN_LIMIT) $(LANE_COMPARE_DIR)/obj/lane_compare_tb +seed=$$seed +verilator+seed+$$seed +verilator+rand+reset+2 \
+	    > $$log 2>&1 || { tail -15 $$log; exit 1; }; \
+	  $(call pass_line,$$log,^PASS lane_compare) || exit 1; \
+	  grep '^PASS' $$log; \
+	done
