@@ -70,6 +70,45 @@ index 6a2a70b..43353e9 100644
 +# The 1,930 um lane of release 2.0 kept three gcells one track over at 5%, beside the stack's
 +# middle pair and at a clock-gate cluster, and none at 0%; its detailed routing closed clean.
 +set block_layer_adjustments {Metal1-Metal5 0.0}
+diff --git a/flow/shorebird_prach/eco.tcl b/flow/shorebird_prach/eco.tcl
+index ec3bf46..d0500f1 100644
+--- a/flow/shorebird_prach/eco.tcl
++++ b/flow/shorebird_prach/eco.tcl
+@@ -88,6 +88,34 @@ puts "lane scan inputs: $gates gates"
+ # with the gates above, and the touched nets are routed again.
+ remove_fillers
+ global_route -start_incremental
++
++# LANE INPUT DRIVERS
++# The timer gives no slew to a net that case analysis holds constant (test_mode, and scan_en in
++# func), so the repairs leave its driver as it is, while sign-off reads its slew all the same.
++# Release 2.0's first tops drove lane 0's test_mode and lane 2's scan_en through a sg13g2_buf_1
++# from setup repair, at 0.74 and 0.82 ns against the lane pins' 0.59 ns. Every lane input that
++# a one- or two-drive buffer drives gets a four-drive one.
++set buffer4 [[ord::get_db] findMaster sg13g2_buf_4]
++set resized 0
++foreach lane [$block getInsts] {
++  if {[[$lane getMaster] getName] ne $block_hardened_master} {
++    continue
++  }
++  foreach pin [$lane getITerms] {
++    set net [$pin getNet]
++    if {$net eq "NULL" || [$pin getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} {
++      continue
++    }
++    foreach term [$net getITerms] {
++      if {[$term isOutputSignal] && [regexp {^sg13g2_buf_[12]$} [[[$term getInst] getMaster] getName]]} {
++        [$term getInst] swapMaster $buffer4
++        incr resized
++      }
++    }
++  }
++}
++puts "lane input drivers: $resized buffers sized up"
++
+ repair_design -slew_margin 10 -cap_margin 10
+ repair_timing -hold -hold_margin $block_hold_margin
+ repair_shift_hold
 diff --git a/flow/shorebird_prach/setup.tcl b/flow/shorebird_prach/setup.tcl
 index e687ea6..e0ae54e 100644
 --- a/flow/shorebird_prach/setup.tcl
