@@ -814,6 +814,13 @@ twiddle change, the delay lines' scan segments and the spine's banks at the die'
 it to 3,945 x 2,380 um (9.39 mm2, ``runs/area_recovery.rst``). That is still over the
 specification's 7 mm2 and stays open.
 
+Release 2.0 (section Power) gives the lane 746,238 um2 and 42,898 cells in synthesis, 3.0% less
+than release 1.2, with 8,604 flops and 81 clock gates (``make area-breakdown`` on release 2.0's
+netlists, ``runs/release_2_0.rst``). The three-multiplier products took 28,400 um2 off, and the
+ring lines put 6,100 um2 on, with 448 more segment heads to swap for scan flops. The top's spine,
+which now synthesizes the logic of releases 1.1 and 1.2 as well, has 447,492 um2 and 20,228
+cells.
+
 Outline budget
 ~~~~~~~~~~~~~~
 
@@ -831,6 +838,13 @@ On the release layouts the routed lane holds 0.924 mm2 of cells and the spine 0.
 utilization`` in the same ``make signoff`` (``runs/own_checks.rst``), and the die is the top's
 ``die_area_um2`` in its whole run. Both levels sit at the utilization target, so the floorplan
 alone can give back only the spine's last 1.4 points, about 0.02 mm2.
+
+Release 2.0's lane is sized from its synthesized cells with a growth of 1.055, which its first
+routed trial measured (1.04 before it left 68.8% of the rows filled at 1,930 um). That gives
+lanes of 1,950 x 1,030 um and, with the spine's 330 um, a die of 3,925 x 2,390 um (9.38 mm2),
+against release 2.0's goal of 9.0 mm2. The leaner datapath saved less routed area than planned
+(``runs/release_2_0.rst``), and the spine grew by the logic of the two ECOs, so the die is
+0.1% smaller than release 1.2's. The goal stays open.
 
 At the specification's 7 mm2 the die would be about 2,970 x 2,360 um with a 300 um spine,
 so each lane would be about 1,470 um wide with 0.83 mm2 of rows, room for 0.55 mm2 of cells,
@@ -861,6 +875,15 @@ The RTL is frozen again at commit bcf7ee0, the twiddle change, which is the last
 ``rtl/``. The outlines derived from it at 66% are lanes of 1,960 x 1,030 um, a spine of 320 um
 and a die of 3,945 x 2,380 um (9.39 mm2), and the release's layouts and sign-off runs come from
 them (section Outline budget).
+
+Release 2.0 changes the lane's RTL again, for the block's power and area, with a reason from
+two reports: the power breakdown of release 1.2 (``runs/power_breakdown.rst``), in which the
+flop delay lines' registers and clocks take 31 mW of the lane's 102.9 mW, and the area
+breakdown, in which the twiddle products take 24% of the lane's cells. Its patch
+(``eco/rtl_2_0.patch``) stacks on release 1.2's, and ``rtl/`` keeps release 1.0's RTL. Its RTL
+was frozen when the patched RTL passed release 1.2's bench, the unit benches, the comparison
+with release 1.2's lane and the mutants, and the outlines above were fixed then. The review of
+the change is in ``doc/design_review.rst`` (cases PR-1 to PR-5).
 
 Departures from the architecture plan
 -------------------------------------

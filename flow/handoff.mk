@@ -1,8 +1,11 @@
 # HAND-OFF VIEWS
-# The lane's from its final database, the top's from release 1.2's ECO, or copied where those
-# stages already wrote them. The lane's SPEF and Liberty are those extracted with the technology
+# The lane's from its final database, the top's from HANDOFF_TOP_SOURCE (release 1.2's ECO in
+# this tree; release 2.0's top in its copy, flow/v2.mk), or copied where those stages already
+# wrote them. The lane's SPEF and Liberty are those extracted with the technology
 # LEF's via resistance, which the ECOs' tops were repaired and signed off with.
-HANDOFF_DIR := $(abspath $(BUILD)/handoff)
+HANDOFF_DIR ?= $(abspath $(BUILD)/handoff)
+HANDOFF_TOP_SOURCE ?= $(ECO2_DIR)
+HANDOFF_TOP_BUILD ?= eco2
 HANDOFF_LANE := $(HANDOFF_DIR)/prach_lane
 HANDOFF_TOP := $(HANDOFF_DIR)/shorebird_prach
 HANDOFF_SCRIPTS := flow/lib/run_handoff.tcl flow/lib/kit.tcl flow/lib/read_design.tcl
@@ -15,9 +18,9 @@ handoff_views = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v _pwr.v _slow.s
 handoff_session = $(flow_env) $(4) FLOW_BLOCK=$(1) FLOW_RESULTS=$(2) HANDOFF_DIR=$(HANDOFF_DIR)/$(1) HANDOFF_STEP=$(3) \
   $(call pnr_run,flow/lib/run_handoff.tcl,$(HANDOFF_DIR)/$(1)/$(3).log)
 
-.PHONY: handoff handoff-liberty-check
+.PHONY: handoff-views handoff-liberty-check
 
-handoff: final-lane eco2 $(call handoff_views,prach_lane) $(call handoff_views,shorebird_prach) \
+handoff-views: final-lane $(HANDOFF_TOP_BUILD) $(call handoff_views,prach_lane) $(call handoff_views,shorebird_prach) \
   $(HANDOFF_TOP)/gds_check.log
 
 # COPIES
@@ -37,7 +40,7 @@ $(HANDOFF_DIR)/$(1)/$(1)_%.spef: $(3)%.spef
 	cp $$< $$@
 endef
 $(eval $(call handoff_copies,prach_lane,$(LANE_DIR),$(LANE_VIEWS_LEF_DIR)/prach_lane_))
-$(eval $(call handoff_copies,shorebird_prach,$(ECO2_DIR),$(ECO2_DIR)/final_))
+$(eval $(call handoff_copies,shorebird_prach,$(HANDOFF_TOP_SOURCE),$(HANDOFF_TOP_SOURCE)/final_))
 
 $(HANDOFF_LANE)/prach_lane.lef: $(LANE_VIEWS_LEF_DIR)/prach_lane.lef
 	mkdir -p $(@D)
@@ -51,10 +54,10 @@ $(HANDOFF_LANE)/prach_lane_%.lib: $(LANE_VIEWS_LEF_DIR)/prach_lane_%.lib
 # One session for each mode, since the SDC is evaluated once in a session.
 LANE_FINAL := $(LANE_DIR)/final.odb $(LANE_VIEWS_LEF) constraints/prach_lane.sdc \
   flow/prach_lane/setup.tcl $(HANDOFF_SCRIPTS)
-TOP_FINAL := $(ECO2_DIR)/final.odb $(LANE_VIEWS_LEF) constraints/shorebird_prach.sdc flow/shorebird_prach/setup.tcl \
+TOP_FINAL := $(HANDOFF_TOP_SOURCE)/final.odb $(LANE_VIEWS_LEF) constraints/shorebird_prach.sdc flow/shorebird_prach/setup.tcl \
   $(HANDOFF_SCRIPTS)
 lane_handoff_session = HANDOFF_SPEF=$(LANE_VIEWS_LEF_DIR)/prach_lane $(call handoff_session,prach_lane,$(LANE_DIR),$(1))
-top_handoff_session = $(call handoff_session,shorebird_prach,$(ECO2_DIR),$(1),FLOW_LANE_VIEWS=$(LANE_VIEWS_LEF_DIR))
+top_handoff_session = $(call handoff_session,shorebird_prach,$(HANDOFF_TOP_SOURCE),$(1),FLOW_LANE_VIEWS=$(LANE_VIEWS_LEF_DIR))
 
 $(HANDOFF_LANE)/prach_lane_func.sdc $(HANDOFF_LANE)/prach_lane_pwr.v &: $(LANE_FINAL)
 	mkdir -p $(HANDOFF_LANE)
@@ -99,8 +102,8 @@ handoff-liberty-check: $(HANDOFF_TOP)/shorebird_prach_slow.lib $(HANDOFF_TOP)/sh
 	  for corner in slow fast; do \
 	    SIGNOFF_MODE=func LIBCHECK_VIEW=$$view LIBCHECK_CORNER=$$corner LIBCHECK_OUT=$(LIBCHECK_DIR) \
 	      LIBCHECK_MODEL=$(HANDOFF_TOP)/shorebird_prach_$$corner.lib \
-	      LIBCHECK_TOP_NETLIST=$(ECO2_DIR)/final.v LIBCHECK_LANE_NETLIST=$(LANE_DIR)/final.v \
-	      LIBCHECK_TOP_SPEF=$(ECO2_DIR)/final_$$corner.spef LIBCHECK_LANE_SPEF=$(LANE_VIEWS_LEF_DIR)/prach_lane_$$corner.spef \
+	      LIBCHECK_TOP_NETLIST=$(HANDOFF_TOP_SOURCE)/final.v LIBCHECK_LANE_NETLIST=$(LANE_DIR)/final.v \
+	      LIBCHECK_TOP_SPEF=$(HANDOFF_TOP_SOURCE)/final_$$corner.spef LIBCHECK_LANE_SPEF=$(LANE_VIEWS_LEF_DIR)/prach_lane_$$corner.spef \
 	      $(STA) tests/checks/liberty_flat.tcl > $(LIBCHECK_DIR)/$${view}_$$corner.log 2>&1 & \
 	  done; \
 	done; \

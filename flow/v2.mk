@@ -138,3 +138,12 @@ v2-lane-compare: $(V2_TREE)/.patched $(ECO2_DIR)/tree/.patched tests/unit/lane_c
 	  $(call pass_line,$$log,^PASS lane_compare) || exit 1; \
 	  grep '^PASS' $$log; \
 	done
+
+# HAND-OFF
+# Both levels' views from release 2.0's layouts, written in the copy by its own scripts and
+# settings into build/handoff, and the top's Liberty against flat timing.
+.PHONY: handoff
+
+handoff: v2
+	$(call v2_make,handoff-views handoff-liberty-check HANDOFF_DIR=$(abspath $(BUILD))/handoff \
+	  HANDOFF_TOP_SOURCE=$(V2_BUILD)/shorebird_prach HANDOFF_TOP_BUILD=final-top)
