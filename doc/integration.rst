@@ -15,9 +15,10 @@ The lanes sit in two rows, lanes 0 and 1 in the north and lanes 2 and 3 in the s
 east edge. A lane is 1,030 um high, which its SRAM stack sets, and its width follows from its
 cell area at the specification's 66% utilization. The spine's height follows from the top's
 cell area at 66% beside the four spectrum buffer SRAMs, which stand at the die's west and east
-ends. With lanes of 1,960 um and a 320 um spine the die is 3,945 x 2,380 um (9.39 mm2), which
-is over the specification's 7 mm2. The miss is
-open (section Open items).
+ends. Release 2.0 has lanes of 1,950 um and a 330 um spine, and a die of 3,925 x 2,390 um
+(9.38 mm2), which is over the specification's 7 mm2 and release 2.0's goal of 9.0 mm2. The miss
+is open (section Open items). Release 1.2 had lanes of 1,960 um, a 320 um spine and a die of
+3,945 x 2,380 um.
 
 Coordinates below are in um from the die's lower-left corner.
 
@@ -35,7 +36,7 @@ Pins
    * - west
      - ``spec_valid``, ``spec_ready``, ``spec_data[63:0]``, ``spec_last``, ``spec_first``
      - Metal3, Metal5
-     - on the spine, 10 um inside its north and south edges (y = 1,040 to 1,340)
+     - on the spine, 10 um inside its north and south edges (release 2.0: y = 1,040 to 1,350)
    * - east
      - ``rpt_valid``, ``rpt_ready``, ``rpt_data[63:0]``
      - Metal3, Metal5
@@ -45,7 +46,7 @@ Pins
        ``ring_update``, ``ring_out[7:0]``, ``core_clk``, ``core_rst_n``, ``scan_en``,
        ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - Metal2, Metal4
-     - over the channel between lanes 0 and 1 (x = 1,961 to 1,984)
+     - over the channel between lanes 0 and 1 (release 2.0: x = 1,951 to 1,974)
    * - south
      - none
      -
@@ -82,8 +83,9 @@ and 2.0% in each lane, from its TopMetal1 pins to its cells. Sign-off measures e
 ideal supplies at its pins and holds it to its share, and both levels passed. Any drop in the
 chip grid up to the TopMetal2 pins comes on top of the 3% and is the chip's to budget.
 
-Sign-off estimates 433 mW (433.2 mW in the release run) for the whole block, lanes included, from the testbench's
-activity and without glitch power. The rows are filled with plain filler cells. Decap cells are
+Sign-off estimates 332.1 mW for the whole block of release 2.0, lanes included (77.5 mW in each
+lane), from the testbench's workload activity at the typical corner and without glitch power
+(release 1.2: 433.7 mW, runs/power_breakdown_2_0.rst). The rows are filled with plain filler cells. Decap cells are
 left out because they break the kit's rule M1.b, so the block contains none.
 
 Clocks
@@ -106,9 +108,10 @@ Clocks
      - asynchronous to ``core_clk``, crossed inside the block
 
 The port budgets count from the mean arrival of each clock at the block's registers, not from
-its pin. ``core_clk`` reaches the registers of the top and the lanes 2.940 to 3.903 ns
-after the pin at the slow corner and 1.230 to 1.566 ns at the fast corner (flat
-timing with the 5% derates, runs/handoff_liberty.rst). The Liberty views give the same tree
+its pin. In release 2.0 ``core_clk`` reaches the registers of the top and the lanes 3.183 to
+4.261 ns after the pin at the slow corner and 1.329 to 1.732 ns at the fast corner (flat timing
+with the 5% derates, ``make handoff-liberty-check``; release 1.2: 2.940 to 3.903 ns and 1.230 to
+1.566 ns, runs/handoff_liberty.rst). The Liberty views give the same tree
 delays without the derates. The chip's tree must deliver ``core_clk`` to this block's pin early
 by the block's mean insertion delay, so that the mean arrival at the block's registers lines up
 with the clock of the FFT block and the MAC scheduler. Sign-off holds the registers on port
@@ -280,12 +283,10 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels into ``build/handoff/shorebird_prach`` and
-``build/handoff/prach_lane``. The top's views come from release 1.2's final database (``make
-eco2``) and the lane's from its final database, and the lane's SPEF and Liberty
-are those extracted with the technology LEF's via resistance (runs/lane_views_via_resistance.rst),
-with which the ECO's top was repaired and signed off. The release 1.0 top was built with the
-lane's first views (build/prach_lane/views), which ``make`` still uses so that it rebuilds
-unchanged. The chip needs the top's views. The top's netlist instantiates ``prach_lane``, so
+``build/handoff/prach_lane``, both from release 2.0's final databases (``make v2``), written in
+release 2.0's patched copy with its own settings. The lane's SPEF and Liberty are those
+extracted with the technology LEF's via resistance (runs/lane_views_via_resistance.rst), with
+which release 2.0's top was signed off. The chip needs the top's views. The top's netlist instantiates ``prach_lane``, so
 chip-level LVS and flat timing read the lane's netlist and SPEF as well.
 
 .. list-table::
@@ -322,9 +323,9 @@ under the same constraints (``make handoff-liberty-check``, runs/handoff_liberty
 takes setup and hold at the 89 inputs and the earliest and latest clock to output at the 82
 outputs, 342 figures per corner, each counted from the clock's edge at the block's pin. It fails
 where the model is kinder than flat timing by more than 50 ps or where a figure is missing from
-one view. On the release layouts it passed. The model stayed within 13 ps of flat timing at
-every port, and where it was kinder, by at most 3 ps (the earliest output of ``scan_out[0]`` at
-the slow corner). The
+one view. On release 2.0's layouts it passed. The model stayed within 14 ps of flat timing at every
+port, and where it was kinder, by at most 14 ps (the earliest output of ``scan_out[0]`` at the
+slow corner). The
 check does not cover the ``shift`` mode, the typical view, input slews and output loads other
 than zero and 10 fF, or paths from a port to registers of the other clock. The model leaves out
 exceptions with ``-through`` or ``-to``, which the top's SDC uses to bound its clock crossings.
@@ -405,15 +406,10 @@ Open items
      - Target
      - Cause and listing
    * - die area
-     - 9.39 mm2
-     - 7 mm2
-     - The lanes' cells take 0.92 mm2 each and the spine's 0.67 mm2, and 66% utilization sets
-       the outlines (``shorebird_prach:goals:die_area_um2`` in signoff/pending).
-   * - lane pin reach (own floorplan check)
-     - 400.1 um
-     - 400 um
-     - ``bc_data[0]`` ends 0.1 um beyond the project's pin reach from the die-centre corner
-       (``lane_pin_reach`` in signoff/pending); a lane layout that moved it missed setup.
+     - 9.38 mm2
+     - 9.0 mm2 (release 2.0), 7 mm2
+     - The lanes' cells take 0.92 mm2 each and the spine's 0.71 mm2, and 66% utilization sets
+       the outlines (``shorebird_prach_v2:goals:die_area_um2`` in signoff/pending).
    * - DRC density rules
      - not run
      -

@@ -474,31 +474,37 @@ therefore aims at the clocks of those lines first. The SRAMs are delay lines and
 whose every read and write is used, and the lane's other registers are already gated with the
 advance, so neither offers much.
 
-.. list-table:: Release 2.0 changes, expected savings per lane
+.. list-table:: Release 2.0 changes, expected savings per lane and what release 2.0's runs measured
    :header-rows: 1
 
    * - Change
      - Expected power
      - Expected cell area
      - Basis
+     - Measured
    * - Delay lines of 16 words and more as rings of 8-word clock-gated segments
      - -24 mW
      - +13,000 um2
      - 9 of 64, 9 of 32 and 9 of 16 words clocked per advance; 448 more scan flops (segment
        heads), 14 clock gates
+     - -23.4 mW in the three lines; +6,700 um2 in synthesis and the 448 scan flops
    * - Three multiplications per complex product (twiddles and conjugate multiply)
      - -2 mW
      - -34,000 um2
      - one of four multipliers (184,000 um2 of twiddle products, 53,000 um2 of conjugate
        multiply) less the pre-add registers
+     - -0.7 mW; -27,300 um2 in synthesis
    * - Clock-tree clusters of 120 um instead of 60 um
      - -2 mW
      - -6,000 um2
      - 2,021 tree cells instead of 2,613 on release 1.2's placement
+     - 2,330 tree cells with the 14 new gates' subtrees; the clock network -4.2 mW with the
+       ring's gates
    * - Total
      - -28 mW (75 mW a lane, about 320 mW for the block)
      - -27,000 um2
      -
+     - -25.4 mW (77.5 mW a lane, 332.1 mW for the block); -6,200 um2 of routed cells
 
 Release 2.0's goals are at most 92 mW a lane and 390 mW for the block, in the same check. Smaller
 candidates that were not taken: gating idle units between passes (the lane is idle for under 0.1%
