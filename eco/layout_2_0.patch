@@ -110,17 +110,19 @@ index ec3bf46..d0500f1 100644
  repair_timing -hold -hold_margin $block_hold_margin
  repair_shift_hold
 diff --git a/flow/shorebird_prach/setup.tcl b/flow/shorebird_prach/setup.tcl
-index e687ea6..e0ae54e 100644
+index e687ea6..c263712 100644
 --- a/flow/shorebird_prach/setup.tcl
 +++ b/flow/shorebird_prach/setup.tcl
-@@ -73,6 +73,10 @@ set block_early_setup_margin 0.0                     ;# after the tree and on gl
- set block_setup_margin 0.25                          ;# on extracted wires, for sign-off's extraction
+@@ -70,7 +70,11 @@ set block_keep_port_buffers 1                         ;# setup repair took ring_
+ 
+ # CLOCK TREE AND REPAIR
+ set block_early_setup_margin 0.0                     ;# after the tree and on global routes
+-set block_setup_margin 0.25                          ;# on extracted wires, for sign-off's extraction
++# Release 2.0's top: at 0.25 ns the repair on extracted wires added 2,172 buffers and filled 69.2%
++# of the spine's rows, at 0.20 ns 1,797 (68.5%), at 0.15 ns 1,420 (67.9%) and at 0.10 ns none
++# (66.0% of the rows, but 63.5% of the core less the macros). Sign-off read the top 0.065 ns
++# better than the flow.
++set block_setup_margin 0.15                          ;# on extracted wires, for sign-off's extraction
  set clock_tree_buffer sg13g2_buf_16                  ;# trunk at the channel's end
  set block_hold_margin 0.1
-+# Release 2.0's first top left a buf_1 from setup repair driving lane 2's scan_en, which sign-off
-+# read at 0.82 ns against the lane pin's limit of 0.59 ns. Data nets are held to 0.5 ns in the
-+# layout's repairs.
-+set block_max_data_slew 0.5
  
- # ROUTING
- # Fill without decap cells, which break the kit's rule M1.b.
