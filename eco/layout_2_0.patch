@@ -71,40 +71,46 @@ index 6a2a70b..43353e9 100644
 +# middle pair and at a clock-gate cluster, and none at 0%; its detailed routing closed clean.
 +set block_layer_adjustments {Metal1-Metal5 0.0}
 diff --git a/flow/shorebird_prach/eco.tcl b/flow/shorebird_prach/eco.tcl
-index ec3bf46..d0500f1 100644
+index ec3bf46..518e821 100644
 --- a/flow/shorebird_prach/eco.tcl
 +++ b/flow/shorebird_prach/eco.tcl
-@@ -88,6 +88,34 @@ puts "lane scan inputs: $gates gates"
+@@ -88,6 +88,40 @@ puts "lane scan inputs: $gates gates"
  # with the gates above, and the touched nets are routed again.
  remove_fillers
  global_route -start_incremental
 +
-+# LANE INPUT DRIVERS
++# LANE TEST INPUTS
 +# The timer gives no slew to a net that case analysis holds constant (test_mode, and scan_en in
 +# func), so the repairs leave its driver as it is, while sign-off reads its slew all the same.
-+# Release 2.0's first tops drove lane 0's test_mode and lane 2's scan_en through a sg13g2_buf_1
-+# from setup repair, at 0.74 and 0.82 ns against the lane pins' 0.59 ns. Every lane input that
-+# a one- or two-drive buffer drives gets a four-drive one.
-+set buffer4 [[ord::get_db] findMaster sg13g2_buf_4]
-+set resized 0
++# Release 2.0's first tops drove lane 2's scan_en and lane 0's test_mode from setup repair's
++# one-drive buffers among the spine's flops, at 0.82 and 0.74 ns against the lane pins' 0.59 ns,
++# and a four-drive driver still left 0.66 ns. Each lane's scan_en and test_mode therefore get a
++# buffer of their own beside the pin.
++set pin_buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
++set pin_buffers 0
 +foreach lane [$block getInsts] {
 +  if {[[$lane getMaster] getName] ne $block_hardened_master} {
 +    continue
 +  }
-+  foreach pin [$lane getITerms] {
++  foreach name {scan_en test_mode} {
++    set pin [$lane findITerm $name]
 +    set net [$pin getNet]
-+    if {$net eq "NULL" || [$pin getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} {
-+      continue
++    if {$net eq "NULL"} {
++      error "[$lane getName] $name is not connected"
 +    }
-+    foreach term [$net getITerms] {
-+      if {[$term isOutputSignal] && [regexp {^sg13g2_buf_[12]$} [[[$term getInst] getMaster] getName]]} {
-+        [$term getInst] swapMaster $buffer4
-+        incr resized
-+      }
-+    }
++    set buffer [odb::dbInst_create $block $pin_buffer_master "[$lane getName]_${name}_buffer"]
++    set buffered [odb::dbNet_create $block "[$lane getName]_${name}_buffered"]
++    $pin disconnect
++    $pin connect $buffered
++    [$buffer findITerm A] connect $net
++    [$buffer findITerm X] connect $buffered
++    lassign [$pin getAvgXY] found x y
++    $buffer setLocation $x $y
++    $buffer setPlacementStatus PLACED
++    incr pin_buffers
 +  }
 +}
-+puts "lane input drivers: $resized buffers sized up"
++puts "lane test inputs: $pin_buffers buffers"
 +
  repair_design -slew_margin 10 -cap_margin 10
  repair_timing -hold -hold_margin $block_hold_margin
