@@ -83,7 +83,7 @@ and 2.0% in each lane, from its TopMetal1 pins to its cells. Sign-off measures e
 ideal supplies at its pins and holds it to its share, and both levels passed. Any drop in the
 chip grid up to the TopMetal2 pins comes on top of the 3% and is the chip's to budget.
 
-Sign-off estimates 332.1 mW for the whole block of release 2.0, lanes included (77.5 mW in each
+Sign-off estimates 333.1 mW for the whole block of release 2.0, lanes included (77.5 mW in each
 lane), from the testbench's workload activity at the typical corner and without glitch power
 (release 1.2: 433.7 mW, runs/power_breakdown_2_0.rst). The rows are filled with plain filler cells. Decap cells are
 left out because they break the kit's rule M1.b, so the block contains none.
@@ -108,8 +108,8 @@ Clocks
      - asynchronous to ``core_clk``, crossed inside the block
 
 The port budgets count from the mean arrival of each clock at the block's registers, not from
-its pin. In release 2.0 ``core_clk`` reaches the registers of the top and the lanes 3.183 to
-4.261 ns after the pin at the slow corner and 1.329 to 1.732 ns at the fast corner (flat timing
+its pin. In release 2.0 ``core_clk`` reaches the registers of the top and the lanes 3.177 to
+4.202 ns after the pin at the slow corner and 1.335 to 1.750 ns at the fast corner (flat timing
 with the 5% derates, ``make handoff-liberty-check``; release 1.2: 2.940 to 3.903 ns and 1.230 to
 1.566 ns, runs/handoff_liberty.rst). The Liberty views give the same tree
 delays without the derates. The chip's tree must deliver ``core_clk`` to this block's pin early
@@ -323,8 +323,8 @@ under the same constraints (``make handoff-liberty-check``, runs/handoff_liberty
 takes setup and hold at the 89 inputs and the earliest and latest clock to output at the 82
 outputs, 342 figures per corner, each counted from the clock's edge at the block's pin. It fails
 where the model is kinder than flat timing by more than 50 ps or where a figure is missing from
-one view. On release 2.0's layouts it passed. The model stayed within 14 ps of flat timing at every
-port, and where it was kinder, by at most 14 ps (the earliest output of ``scan_out[0]`` at the
+one view. On release 2.0's layouts it passed. The model stayed within 16 ps of flat timing at every
+port, and where it was kinder, by at most 16 ps (the earliest output of ``scan_out[0]`` at the
 slow corner). The
 check does not cover the ``shift`` mode, the typical view, input slews and output loads other
 than zero and 10 fF, or paths from a port to registers of the other clock. The model leaves out
@@ -408,7 +408,7 @@ Open items
    * - die area
      - 9.38 mm2
      - 9.0 mm2 (release 2.0), 7 mm2
-     - The lanes' cells take 0.92 mm2 each and the spine's 0.71 mm2, and 66% utilization sets
+     - The lanes' cells take 0.92 mm2 each and the spine's 0.70 mm2, and 66% utilization sets
        the outlines (``shorebird_prach_v2:goals:die_area_um2`` in signoff/pending).
    * - DRC density rules
      - not run

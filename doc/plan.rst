@@ -504,7 +504,7 @@ advance, so neither offers much.
      - -28 mW (75 mW a lane, about 320 mW for the block)
      - -27,000 um2
      -
-     - -25.4 mW (77.5 mW a lane, 332.1 mW for the block); -6,200 um2 of routed cells
+     - -25.4 mW (77.5 mW a lane, 333.1 mW for the block); -6,200 um2 of routed cells
 
 Release 2.0's goals are at most 92 mW a lane and 390 mW for the block, in the same check. Smaller
 candidates that were not taken: gating idle units between passes (the lane is idle for under 0.1%

@@ -70,6 +70,24 @@ top ECO 1.2, clean dfdf2bb, whole run  SIGNOFF FAIL    +0.131     0      +0.079 
 top ECO 1.2, leaves sized, subset      sign-off        +0.179     0      +0.091     --        --     --
 lane, make signoff, release 1.2        SIGNOFF PASS    +0.097     0      +0.044     --        0      0.924 mm2
 top ECO 1.2, same                      SIGNOFF OPEN    +0.179     0      +0.091     --        0      0.688 mm2
+lane 2.0, 1,930 um, 5% kept back       global route    +0.304     0      +0.023     3 gcells  --     --
+lane 2.0, same, 0% kept back           routed          -0.393     -0.46  +0.050     0         0      68.1% full
+lane 2.0, 0.6 ns data slew             routed          -0.111     -0.11  +0.050     0         0      68.7% full
+lane 2.0, 0.4 ns early margin          routed          +0.160     0      +0.050     0         0      0.916 mm2
+lane 2.0, same, whole run              SIGNOFF FAIL    +0.237     0      +0.052     --        0      0.916 mm2
+top 2.0, first                         routed          +0.276     0      +0.142     0         0      --
+top 2.0, same, sign-off subset         sign-off        pass       --     pass       --        --     --
+lane 2.0, 1,950 um                     routed          +0.212     0      +0.050     0         0      0.918 mm2
+lane 2.0, same, whole run              SIGNOFF PASS    +0.325     0      +0.048     --        0      0.918 mm2
+top 2.0, 0.5 ns slew, lane drivers     routed          +0.267     0      +0.120     0         0      68.7% rows
+top 2.0, same, whole run               SIGNOFF FAIL    +0.332     0      +0.119     --        0      0.706 mm2
+top 2.0, no slew limit                 routed          +0.016     0      +0.132     0         0      69.2% rows
+top 2.0, 0.10 ns margin (trial)        routed          +0.021     0      +0.132     0         0      66.0% rows
+top 2.0, 0.20 ns margin (trial)        routed          +0.062     0      +0.132     0         0      68.5% rows
+top 2.0, 0.15 ns margin                routed          +0.056     0      +0.132     0         0      67.9% rows
+lane 2.0, make signoff, clean 13376a0  SIGNOFF PASS    +0.325     0      +0.048     --        0      0.918 mm2
+lane 2.0, same, --release              SIGNOFF PASS    +0.325     0      +0.048     --        0      0.918 mm2
+top 2.0, same checkout at f2d72f6      SIGNOFF OPEN    +0.137     0      +0.132     --        0      0.697 mm2
 =====================================  ==============  =========  =====  =========  ========  =====  ==========
 
 The records beside this table give the paths, the causes and the fixes:
@@ -77,8 +95,10 @@ lane_place_outline.rst, top_place_spine.rst, sram_read_registers.rst, lane_route
 top_route.rst, top_marker.rst, area_recovery.rst, scan_segments.rst, clock_boundary.rst,
 handoff_liberty.rst and release.rst; for release 1.1 lane_views_via_resistance.rst,
 eco_short_occasion.rst, drc_extra.rst and release_1_1.rst; for release 1.2
-eco_report_latency.rst and release_1_2.rst. signoff_prach_lane.txt, signoff_shorebird_prach.txt
-and signoff_shorebird_prach_eco2.txt hold the whole runs'
+eco_report_latency.rst and release_1_2.rst; for release 2.0 power_breakdown.rst,
+power_breakdown_2_0.rst and release_2_0.rst. signoff_prach_lane.txt, signoff_shorebird_prach.txt,
+signoff_shorebird_prach_eco2.txt, signoff_prach_lane_v2.txt and signoff_shorebird_prach_v2.txt hold
+the whole runs'
 verdict lines, signoff.csv their recorded figures, and own_checks.rst the project's own checks
 on the same layouts.
 

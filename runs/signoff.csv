@@ -15,6 +15,29 @@ prach_lane,setup_slack_ns,0.09742
 prach_lane,synth_cells,46025
 prach_lane,timed_endpoints,27532
 prach_lane,wire_length_um,2.28831e+06
+prach_lane_v2,bench_cycles,21032
+prach_lane_v2,bench_early_end_next_latency_4root_cycles,1675
+prach_lane_v2,bench_occasion_cycles,1283
+prach_lane_v2,bench_pass_cycles,1023
+prach_lane_v2,bench_paused_report_latency_4root_cycles,2280
+prach_lane_v2,bench_paused_report_latency_4root_marker_cycles,3440
+prach_lane_v2,bench_paused_report_latency_8root_cycles,3658
+prach_lane_v2,bench_paused_report_latency_8root_marker_cycles,5062
+prach_lane_v2,bench_report_latency_cycles,1640
+prach_lane_v2,bench_short_occasion_hold_4root_cycles,1028
+prach_lane_v2,bench_short_occasion_hold_8root_cycles,3080
+prach_lane_v2,cell_area_um2,918110
+prach_lane_v2,core_area_um2,1.97426e+06
+prach_lane_v2,die_area_um2,2.0085e+06
+prach_lane_v2,excepted_endpoints,0
+prach_lane_v2,exceptions,2
+prach_lane_v2,hold_slack_ns,0.048179
+prach_lane_v2,period_ns,6.51
+prach_lane_v2,power_mw,77.4895
+prach_lane_v2,setup_slack_ns,0.32477
+prach_lane_v2,synth_cells,42898
+prach_lane_v2,timed_endpoints,29134
+prach_lane_v2,wire_length_um,2.20996e+06
 shorebird_prach,bench_cycles,21038
 shorebird_prach,bench_occasion_cycles,1283
 shorebird_prach,bench_pass_cycles,1024
@@ -75,3 +98,27 @@ shorebird_prach_eco2,setup_slack_ns,0.178864
 shorebird_prach_eco2,synth_cells,20228
 shorebird_prach_eco2,timed_endpoints,28598
 shorebird_prach_eco2,wire_length_um,2.67177e+06
+shorebird_prach_v2,bench_cycles,21032
+shorebird_prach_v2,bench_early_end_next_latency_4root_cycles,1675
+shorebird_prach_v2,bench_occasion_cycles,1283
+shorebird_prach_v2,bench_pass_cycles,1023
+shorebird_prach_v2,bench_paused_report_latency_4root_cycles,2280
+shorebird_prach_v2,bench_paused_report_latency_4root_marker_cycles,3440
+shorebird_prach_v2,bench_paused_report_latency_8root_cycles,3658
+shorebird_prach_v2,bench_paused_report_latency_8root_marker_cycles,5062
+shorebird_prach_v2,bench_report_latency_cycles,1640
+shorebird_prach_v2,bench_short_occasion_hold_4root_cycles,1028
+shorebird_prach_v2,bench_short_occasion_hold_8root_cycles,3080
+shorebird_prach_v2,cell_area_um2,697425
+shorebird_prach_v2,core_area_um2,1.24625e+06
+shorebird_prach_v2,die_area_um2,9.38075e+06
+shorebird_prach_v2,excepted_endpoints,668
+shorebird_prach_v2,exceptions,6
+shorebird_prach_v2,hold_slack_ns,0.131885
+shorebird_prach_v2,max_delays_ns,46.51
+shorebird_prach_v2,period_ns,6.51
+shorebird_prach_v2,power_mw,333.096
+shorebird_prach_v2,setup_slack_ns,0.136662
+shorebird_prach_v2,synth_cells,20228
+shorebird_prach_v2,timed_endpoints,28598
+shorebird_prach_v2,wire_length_um,2.67848e+06

@@ -1,0 +1,307 @@
+Release 2.0: power and area recovery
+====================================
+
+Release 2.0 keeps release 1.2's function bit for bit and lays out both levels anew. The lane's
+flop delay lines of 16 words and more became rings of clock-gated 8-word segments, the twiddle
+and conjugate products use three multiplications, and the layout settings changed where the
+first layouts showed a cause (doc/plan.rst, sections Power and Outline budget). The patches are
+``eco/rtl_2_0.patch``, ``eco/layout_2_0.patch`` and ``eco/instance_map_2_0.patch``; ``make v2``
+builds both levels from the patched copy.
+
+The sign-off figures come from one clean checkout (rows 1 and 2 of the table below). It ran
+``make signoff`` at commit 13376a0 through the lane's whole run. Two later changes touched only
+the top's layout settings and the pending list, so the same checkout was updated to commit
+f2d72f6, ``make v2`` rebuilt the top there, and the remaining steps of ``make signoff`` ran by
+hand. The working build's DEFs are the same files (lane f137d0d5, top 8101a8db, md5). Figures
+marked as the working build's come from it at the commits named.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - run
+     - what ran
+     - result
+   * - ``make signoff SIGNOFF_FLAGS=--record THREADS=8 SIGNOFF_CORES=6``, clean checkout of
+       13376a0
+     - every release's layouts, then release 2.0's lane's whole run; the top's run that followed
+       was stopped when the top's settings changed
+     - release 1.0's DEFs (lane a87762f3, top 2146deac), release 1.1's (e21baa2c) and release
+       1.2's (05190d66) rebuilt with their recorded checksums; release 2.0's lane SIGNOFF PASS,
+       29 checks, DRC (with the kit's extra rules) and LVS included
+   * - the same checkout updated to f2d72f6: ``make v2 v2-design``, then the top's whole run,
+       the lane's run with ``--release`` and ``make -k layout-checks-v2``
+     - the top rebuilt alone (lane f137d0d5 unchanged, top 8101a8db)
+     - top SIGNOFF OPEN: 29 checks pass, the goals open on the die area alone; lane under the
+       release bars SIGNOFF PASS (30 checks); own layout checks pass (scan shift on
+       both levels, flat timing, skew, boundary report, clock trees, TopMetal2 spacing,
+       utilization, four-state run)
+   * - ``.ci/run`` with an empty HOME, clean checkouts of 298441b and f2d72f6
+     - the ten CI steps of release 2.0 (``tests/README.rst``)
+     - 298441b: 9 of 10, ``floorplan-check-v2`` failed on the spine's rows (68.7%), 1,346 s;
+       f2d72f6: 10 of 10, 1,531 s
+   * - ``make handoff``, working build at f2d72f6
+     - both levels' views of release 2.0, the GDS check, the top's Liberty against flat timing
+     - pass; the top's Liberty within 16 ps of flat timing at every port; ``core_clk`` reaches
+       the registers 3.177 to 4.202 ns after the pin at the slow corner (flat)
+   * - ``make v2-sky130``, working build at f2d72f6
+     - the sky130 netlist of release 2.0's RTL on release 1.2's patched bench (four-state), the
+       instance map against ``eco/instance_map_2_0.patch``
+     - twelve of twelve runs pass; the map equals the one that the patches give (410 clock
+       gates)
+   * - ``make drc-extra`` on release 2.0's top GDS, working build at f2d72f6, in parts
+     - the kit's extra DRC rules
+     - @@DRC@@
+   * - ``make v2-lane-compare`` (in CI's ``v2-unit``)
+     - release 1.2's and release 2.0's lanes side by side, three seeds of 1.5 million cycles with
+       mid-traffic resets
+     - 0 mismatches; the bench fails on a ring counter that wraps early and on a wrong rounding
+       constant
+
+Power
+-----
+
+Sign-off's power check (workload activity, typical corner, extracted wires), broken down by
+``make power-breakdown`` (``runs/power_breakdown.rst`` holds release 1.2's tables):
+
+=========================  ===========  ===========  =======
+lane, mW                   release 1.2  release 2.0  change
+=========================  ===========  ===========  =======
+clock network              14.395       10.193       -4.202
+registers (internal)       49.344       29.866       -19.478
+register outputs           2.598        2.156        -0.442
+logic                      14.939       13.672       -1.267
+SRAMs                      21.578       21.590       +0.012
+leakage                    0.012        0.012        0.000
+total                      102.866      77.489       -25.377
+=========================  ===========  ===========  =======
+
+=========================  ===========  ===========
+top, mW                    release 1.2  release 2.0
+=========================  ===========  ===========
+four lanes                 411.466      309.958
+spine clock network        7.476        8.136
+spine registers            10.900       10.913
+spine logic                2.363        2.585
+spine SRAMs                1.495        1.495
+spine leakage              0.009        0.010
+total                      433.709      333.096
+=========================  ===========  ===========
+
+The block takes 333.1 mW against the goal of 390 mW, 23.2% less than release 1.2. The spine
+takes 23.1 mW (22.2 mW in release 1.2); its clock tree is deeper, since it waits for the
+lanes' later clock.
+
+Each change against its expected saving (doc/plan.rst, section Power), by the units that it
+touched:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - expected
+     - measured
+   * - ring lines (stage 1 BF-II, stage 2 BF-I and BF-II)
+     - -24 mW, +13,000 um2 of cells with scan flops
+     - 32.74 to 9.32 mW (-23.4 mW); +6,700 um2 in synthesis, and 448 more scan flops (+6,500 um2
+       at the swap)
+   * - three multiplications (four twiddles, conjugate multiply)
+     - -2 mW, -34,000 um2
+     - 17.75 to 17.02 mW (-0.7 mW); -27,300 um2 in synthesis
+   * - clock clusters of 120 um
+     - -2 mW, -6,000 um2
+     - 2,253 tree cells against 2,613 (the lane's clock network fell 4.2 mW with the ring's
+       gates, which stop most of the lines' leaves)
+
+The products saved less power than expected because their logic toggles with the data whatever
+the number of multipliers, and the pre-add and copy registers add clock pins.
+
+Area
+----
+
+Synthesized cell area by unit (``make area-breakdown`` on release 2.0's netlists; release 1.2's
+in ``runs/area_breakdown.rst``):
+
+=============================================  ===========  ===========
+lane unit, um2                                 release 1.2  release 2.0
+=============================================  ===========  ===========
+flop delay lines (64 to 1 words)               212,239      218,908
+twiddle coefficient tables (4)                 21,676       21,497
+twiddle products (4)                           184,493      141,459
+twiddle sums, rounding and pre-adds (4)        27,639       47,319
+conjugate multiply                             53,201       49,211
+total                                          769,216      746,238
+=============================================  ===========  ===========
+
+=====================================  ===========================  ===========================
+figure                                 release 1.2                  release 2.0
+=====================================  ===========================  ===========================
+lane cells, synthesized                46,025                       42,898
+lane cells, routed (um2)               924,332                      918,110
+lane outline                           1,960 x 1,030 um             1,950 x 1,030 um
+lane rows filled (floorplan check)     67.9%                        67.9%
+spine cells, synthesized               19,881 (release 1.0's RTL)   20,228
+spine height                           320 um                       330 um
+die                                    3,945 x 2,380 um, 9.39 mm2   3,925 x 2,390 um, 9.38 mm2
+=====================================  ===========================  ===========================
+
+The lane lost 23,000 um2 in synthesis but only 6,200 um2 once routed. Against release 1.2 its
+layout carries 448 more scan flops (segment heads), the buffers of the 0.6 ns data-slew limit and
+of the larger setup margin (5,882 cells named by setup repair against 4,862), and a clock tree
+that keeps 2,253 cells. The spine now synthesizes the logic that the two ECOs had added, and
+grew by 10 um. The die is 0.1% smaller, and release 2.0's goal of 9.0 mm2 is open, as is the
+specification's 7 mm2.
+
+Timing
+------
+
+Sign-off's whole runs (slow corner with OCV for setup, fast corner for hold) and the own flat
+sessions through the lanes (``make layout-checks-v2``):
+
+=============================  ===========  ===========
+figure                         release 1.2  release 2.0
+=============================  ===========  ===========
+lane setup slack               +0.097 ns    +0.325 ns
+lane hold slack                +0.044 ns    +0.048 ns
+top setup slack                +0.179 ns    +0.137 ns   
+top hold slack                 +0.091 ns    +0.132 ns   
+flat setup slack (func)        +0.011 ns    +0.056 ns
+flat hold slack (func)         +0.045 ns    +0.048 ns
+=============================  ===========  ===========
+
+The review of release 1.2 found the lane's worst path ending in an ``sg13g2_a221oi_1`` at
+1.20 ns of slew. Release 2.0's lane flow holds data nets to 0.6 ns in every repair, and the
+last net of its worst path has 0.52 ns. The flow and sign-off agree on the lane's worst
+path (stage 0 BF-I, ``u_first.write_data[1]``): the flow reads +0.212 ns and sign-off
++0.325 ns. The data arrives 0.091 ns later in the flow, spread over the path's gates (its last
+net has a slew of 0.520 ns there against 0.505 ns in sign-off), and the capture side is 0.020 ns
+earlier. The flow's extraction with its scaled rules gives the path's nets a little more
+capacitance than sign-off's, so the flow stays on the safe side.
+
+Clock tree
+----------
+
+From the own tree report on the routed layouts (``clock-tree-report``, slow corner, register
+clock pins) against release 1.2's (``runs/clock_boundary.rst``):
+
+==================  ==================================  ==================================
+tree                release 1.2                         release 2.0
+==================  ==================================  ==================================
+lane cells          370 buffers, 2,243 inverters,       293 buffers, 2,037 inverters,
+                    67 clock gates                      81 clock gates
+lane levels         22                                  25 to 29
+lane insertion      1,889 to 2,485 ps                   2,375 to 2,862 ps
+top cells           3,069 buffers, 86 clock gates       3,142 buffers, 86 clock gates
+top insertion       3,399 to 4,305 ps                   4,460 to 4,674 ps
+==================  ==================================  ==================================
+
+The lane's tree has 283 cells fewer, but the fourteen new clock gates each start a subtree of
+their own, and the tree builder balances those against the rest, so the insertion delay grew
+by about 400 ps, and the top's tree delays the spine's registers to match. The power of the
+lane's clock network still fell from 14.4 to 10.2 mW, since most leaves behind the ring gates
+are stopped.
+
+The cluster diameter was judged at the clock-tree stage on release 1.2's placement, one run
+each (``flow/lib/run_cts.tcl``, 4 threads):
+
+=======================================  ==========  ======  ====================  ========
+setting                                  tree cells  levels  latency (ps)          skew ps
+=======================================  ==========  ======  ====================  ========
+60 um (release 1.2)                      2,613       22      2,019 to 2,184        165
+120 um                                   2,021       25      2,007 to 2,174        166
+120 um, buffers only, buf_16 root        2,053       27      3,387 to 3,535        147
+120 um, -load_ratio 1.0                  2,049       30      2,912 to 3,158        247
+120 um, no insertion delay               2,073       33      1,163 to 2,223        1,060
+180 um                                   2,107       31      2,250 to 2,367        118
+=======================================  ==========  ======  ====================  ========
+
+At 60 um, 581 of the 2,613 tree cells drove three loads or fewer, against 85 of 2,021 at 120 um.
+The tree builder kept 22 to 25 levels in every trial, and we did not find a setting that shortens
+the insertion delay without more skew.
+
+What failed on the way
+----------------------
+
+- The first lane of release 2.0 (1,930 um, release 1.2's settings) stopped at global routing
+  with 41 overflows in three gcells, one track over each, beside the stack's middle pair and at
+  a cluster of the new clock gates. With no routing capacity held back (5% before) global
+  routing had no overflow and detailed routing closed with no violation.
+- That lane then missed setup by 0.393 ns on extracted wires (+0.303 ns on global routes): an
+  ``sg13g2_a221oi_1`` drove 58 fF into ``u_ifft.g_stage[0].u_bf2.out_re[9]`` at a slew of
+  1.19 ns, and the repair on extracted wires declined every step for its area (the finding of
+  the release 1.2 review). Holding data nets to 0.6 ns in the repairs buffered it (0.20 ns
+  slew), and the miss fell to 0.111 ns, now from 0.385 ns of clock skew between the stage-0
+  BF-I and BF-II output registers. A setup margin of 0.4 ns before routing, instead of 0.15,
+  closed it (+0.160 ns in the flow). A trial with 0.3 ns and a 0.5 ns slew limit ended at
+  -0.040 ns with one point more utilization.
+- With the growth of release 1.2 (1.04) the 1,930 um lane filled 68.8% of its rows after
+  routing, over the floorplan check's 68%; the review found it (PR-1). Routed cells fell only
+  8,668 um2, against 27,000 um2 planned, because the new segment heads are scan flops, the slew
+  limit and the margin added buffers, and the clock tree kept 2,253 cells.
+- The whole run of the 1,930 um lane passed 29 checks (setup +0.237 ns, hold +0.052 ns,
+  77.8 mW) and failed only ``record``, since ``runs/signoff.csv`` had no row for the new
+  configuration yet; the next runs were made with ``--record``.
+- The first whole run of release 2.0's top started beside the lane's and failed ``levels`` and
+  the power goal, because the lane's report did not exist yet when it was read. ``make signoff``
+  runs the lane first.
+- Release 2.0's first top left a ``sg13g2_buf_1`` from setup repair driving lane 2's
+  ``scan_en`` with the spine's flops, which sign-off read at 0.82 ns against the lane pin's
+  0.59 ns limit (``electrical``). A 0.5 ns data-slew limit in the top's repairs passed the
+  lane 2 pin but then ``test_mode`` at lane 0 read 0.74 ns: case analysis holds both nets
+  constant in the flow, so the timer gives them no slew and no repair sees them. Sizing every
+  one- or two-drive buffer on a lane input up to four drives (43 to 51 buffers) still left lane
+  2's ``scan_en`` at 0.66 ns. The top now gives each lane's ``scan_en`` and ``test_mode`` a
+  ``sg13g2_buf_8`` of their own beside the pin in place of the sizing, and ``electrical``
+  passes. The
+  slew limit itself added 1,940 buffers and left 69.0% of the spine's rows filled, so it was
+  taken out.
+- The spine then filled 69.2% of its rows, over the floorplan check's 68%, because the repair
+  on extracted wires added 2,172 buffers for its 0.25 ns margin. At 0.20, 0.15 and 0.10 ns it
+  added 1,797, 1,420 and none, which left 68.5%, 67.9% and 66.0% of the rows filled; at 0.10 ns
+  the spine's placeable area (the plan's measure) was only 63.5% full. The top keeps 0.15 ns
+  (67.9% of the rows, 65.3% of the placeable area). CI on commit 298441b failed this step
+  alone (``floorplan-check-v2``), the other nine passed.
+- The unit benches of the top's units (picker, configuration ring, spectrum path) predate the
+  ports that releases 1.1 and 1.2 added, so the picker's bench does not build on release 1.2's
+  RTL; they run on release 1.0's RTL only.
+- A first change to ``flow/v2.mk`` made a running build copy the tree again under it, and the
+  lane's layout stopped with a missing script. The copy is now made beside the old one and
+  swapped in.
+
+Release
+-------
+
+Release 2.0 is commit f2d72f6 with the records of the commits after it. It changes the lane's
+RTL through ``eco/rtl_2_0.patch`` (ring lines, three-multiplier products), the layout settings
+of both levels through ``eco/layout_2_0.patch``, and the instance map through
+``eco/instance_map_2_0.patch``; ``rtl/`` and release 1.2's bench stay as they were, and
+releases 1.0 to 1.2 still rebuild with their checksums.
+
+Signed off: release 2.0's lane (SIGNOFF PASS, and PASS under the release bars). Release 2.0's
+top passes all 29 checks but the goals, where the die area stays open (9.38 mm2 against
+release 2.0's 9.0 mm2 and the specification's 7 mm2), so the block is not signed off. Met: block
+power 333.1 mW (goal 390 mW), lane power 77.5 mW (goal 92 mW), 6.51 ns at every level and flat,
+hold, the lane's pins within the 400 um reach, 66% utilization within 2 points at both levels
+and both measures, full scan, TopMetal2 spacing, the IR-drop shares, report latency and pass
+spacing as in release 1.2, and the bench, its gate-level runs and the sky130 netlist on the
+bench.
+
+Open or not run:
+
+- die area (two attempts at the cause were made, the products and the clock clusters; the
+  routed lane fell 0.7%, and a third attempt, constant-coefficient products in the last twiddle
+  stage, about 20,000 um2, was not made in this release)
+- the clock insertion delay grew: by about 400 ps at the lane's registers, and by 370 ps at the
+  top's latest register
+- the kit's extra DRC rules on release 2.0's top: @@DRC2@@
+- LR-2 (contention latency up to 4,702 cycles) and LR-7 (the 8-root hold count, not checked by
+  the bench; no new check was written for it in this release)
+- the unit benches of the top's units do not build on releases 1.1 to 2.0's RTL
+- mutant survivors: in the lane 21 and 99, at the sites of release 1.2's lane survivors 22 and
+  98 (``pdp_accum.sv`` line 432, ``reset_sync.sv`` line 12), and at the top 2, at release 1.2's
+  top survivor 2 (``pdp_readout.sv`` line 56); release 1.2's top survivor 8 no longer survives.
+  The reasoning for each is in tb/README.rst
+- density rules and the stricter antenna deck were not run

@@ -7,61 +7,68 @@ each random-access occasion it takes the received preamble spectrum (839 Zadoff-
 cyclic-shift window across each conjugate root pair, and reports every user with its delay and
 Doppler. It is built on IHP SG13G2 at 153.6 MHz as one top level (`shorebird_prach`) and one
 partition (`prach_lane`) placed four times, with 28 SRAMs. sky130 is a synthesized reference.
-The current release, 1.2, is a functional ECO on release 1.1's top, itself an ECO on release
-1.0's.
+The current release, 2.0, keeps release 1.2's function and lays out both levels anew with a
+lane that takes a quarter less power.
 
-![routed top, release 1.2](runs/eco2_final.png)
+![routed top, release 2.0](runs/v2_final.png)
 
 ## Targets and results
 
-The figures of release 1.2 come from `make signoff` on a clean checkout of commit 55334ef and
-the runs listed in runs/release_1_2.rst; later commits change only records, documents and this
-file. `signoff` is the project's sign-off command, and only its SIGNOFF PASS counts as signed
-off.
+The figures of release 2.0 come from `make signoff` in a clean checkout of commit 13376a0,
+updated to f2d72f6 for the top's last layout settings (runs/release_2_0.rst says which step ran
+where), and the runs listed there; later commits change only records, documents and this file. `signoff` is the project's sign-off command, and only its SIGNOFF PASS counts as
+signed off.
 
-| target | specification | measured (release 1.2) |
+| target | goal | measured (release 2.0) |
 |---|---|---|
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (DRC and LVS included) |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass (DRC, LVS, electrical, clocks, frozen against release 1.1, equivalence, gate-level bench, mutants included), the die-area goal is open |
-| die area | at most 7 mm2 | 9.39 mm2 (die 3,945 x 2,380 um): open |
-| core clock, slow corner with OCV | 6.51 ns | lane setup slack +0.097 ns, hold +0.044 ns; top +0.179 ns and +0.091 ns (the lanes by their views) |
-| flat timing through the lanes | 6.51 ns | setup +0.011 ns, hold +0.045 ns, func mode; the worst setup path lies inside the lanes on the lane's extraction with the LEF's via resistance, where the lane's sign-off reads +0.097 ns |
-| utilization | 66% | lane 66.9%, spine 66.2% of the placeable area |
-| report latency, last bin to report, four-root pass | at most 2,800 cycles | 1,640 with the source at full rate; 2,280 at most when the source pauses after the last beat (bound 2,636) |
-| four-root pass spacing | 1,024 cycles | 1,023.33 mean over three pairs |
-| scan | full scan in every partition | 8 chains, every flop of both levels on one (own check), scan shift simulation passes on all eight chains (5,559 cycles) |
-| power | | 433.7 mW for the block, each lane 102.9 mW |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (DRC with the kit's extra rules, LVS); also under the release bars (30 checks) |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass (DRC, LVS, electrical, clocks, levels, equivalence, gate-level bench, mutants included), the die-area goals are open |
+| block power (sign-off's check, workload) | at most 390 mW (release 1.2: 433.7 mW) | 333.1 mW |
+| lane power | at most 92 mW (release 1.2: 102.9 mW) | 77.5 mW |
+| die area | at most 9.0 mm2 (release 2.0), 7 mm2 (specification) | 9.38 mm2 (3,925 x 2,390 um): open |
+| core clock, slow corner with OCV | 6.51 ns | lane setup +0.325 ns, hold +0.048 ns; top +0.137 ns and +0.132 ns (the lanes by their views) |
+| flat timing through the lanes | 6.51 ns | setup +0.056 ns, hold +0.048 ns, func mode (own flat sessions) |
+| utilization | 66% | lane 67.0%, spine 65.3% of the placeable area; lane and spine rows both 67.9% full (floorplan check) |
+| report latency, last bin to report, four-root pass | at most 2,800 cycles | 1,640 with the source at full rate; 2,280 at most when the source pauses after the last beat |
+| four-root pass spacing | 1,024 cycles | 1,023 |
+| scan | full scan in every partition | 8 chains, scan shift simulation passes on both levels (1,332 and 5,646 cycles) |
 | sky130 netlist on the bench | passes | twelve of twelve runs (four-state) |
-| sky130-to-IHP map | every SRAM and clock cell | 28 SRAMs to 36 sky130 macros, 354 clock gates (doc/instance_map.rst and the patches in eco/) |
+| sky130-to-IHP map | every SRAM and clock cell | 28 SRAMs to 36 sky130 macros, 410 clock gates (doc/instance_map.rst and the patches in eco/) |
 
 `LANES` = 1 (doc/plan.rst, section Sizing). The RTL of release 1.0 is frozen and locked;
-releases 1.1 and 1.2 change it only through the patches in eco/ (eco/README.rst).
+releases 1.1, 1.2 and 2.0 change it only through the patches in eco/ (eco/README.rst).
 
 ## Signed off and open
 
-Signed off: the lane, `prach_lane`. The top of release 1.2 passes every check but the goals,
-where the die area stays open, so the block is not signed off. Open, from signoff/pending:
+Signed off: release 2.0's lane, `prach_lane`, also under the release bars. Release 2.0's top
+passes every check but the goals, where the die area stays open, so the block is not signed off.
+Open, from signoff/pending:
 
-- die area, 9.39 mm2 against the specification's 7 mm2 (every top release keeps the outline)
-- the lane's pin `bc_data[0]`, 0.1 um beyond the project's 400 um pin reach (own floorplan check)
-- the kit's extra DRC rules, one M2.c1 marker inside the kit's two-port SRAM layout
-  (runs/drc_extra.rst)
+- die area, 9.38 mm2 against release 2.0's 9.0 mm2 and the specification's 7 mm2: the lane's
+  routed cells fell only 0.7%, and the spine grew by the two ECOs' logic (runs/release_2_0.rst)
+- the kit's extra DRC rules at the top: @@DRCREADME@@
+- release 1.0 to 1.2's lane pin `bc_data[0]`, 0.1 um beyond the project's 400 um pin reach
+  (release 2.0's lane passes)
 
-Listed weaknesses, with their figures, are in runs/release_1_2.rst. The main one: an occasion
-whose final pass waits behind a frame owed to an earlier occasion (a drain frame, or a cut pass
-whose source resumed) can see up to 4,702 cycles of report latency, which the interface document
-counts as contention (design review, LR-2).
+Listed weaknesses, with their figures, are in runs/release_2_0.rst and runs/release_1_2.rst.
+The main ones: an occasion whose final pass waits behind a frame owed to an earlier occasion can
+see up to 4,702 cycles of report latency, which the interface document counts as contention
+(design review, LR-2); the 8-root hold count after a cut (LR-7) is not checked by the bench; and
+the unit benches of the top's units run on release 1.0's RTL only.
 
 ## Build
 
     make              # both levels of release 1.0 to GDS (build/ is a link to a cache folder)
     make eco eco2     # release 1.1's ECO on release 1.0's top, release 1.2's on release 1.1's
+    make v2           # release 2.0: both levels from the patched copy (flow/v2.mk)
     make ci           # the test command (CI runs .ci/run, which calls it)
-    make signoff      # outside CI: every level rebuilt, the whole runs of the lane and of
-                      # release 1.2's top, the own layout checks on release 1.2's layout
-    make handoff      # the hand-off views (below)
+    make signoff      # outside CI: every release's layouts, the whole runs of release 2.0's
+                      # levels, the lane's run under the release bars, the own layout checks
+    make handoff      # the hand-off views of release 2.0 (below)
 
-`make eco2-bench eco2-sky130` runs release 1.2's patched bench and its sky130 netlist; tests/
+CI builds release 2.0 alone: its unit benches, the comparison of its lane with release 1.2's,
+its bench, the sign-off subsets with mutants, both levels through detailed routing, the
+floorplan check, the early runs, the routed-layout checks and the equivalence proofs. tests/
 and tests/checks/README.rst list the own checks. Needed tools: the `signoff` command, and the
 synthesis, layout, simulation and equivalence tools named in tools/README.rst, with OpenROAD,
 OpenSTA, Verilator, KLayout, Python 3 with numpy, and the IHP SG13G2 and sky130 kits in
@@ -69,11 +76,9 @@ $PDK_ROOT.
 
 ## Views
 
-`make handoff` writes both levels' views into build/handoff: the top's from release 1.2's final
-database, the lane's from its own, with the lane's SPEF and Liberty extracted with the technology
-LEF's via resistance. Each Liberty corner is written in a session of its own.
-`make handoff-liberty-check` compares the top's Liberty with flat timing (every figure within
-7 ps).
+`make handoff` writes both levels' views of release 2.0 into build/handoff and compares the
+top's Liberty with flat timing. The lane's SPEF and Liberty are extracted with the technology
+LEF's via resistance, and each Liberty corner is written in a session of its own.
 
 | view | files |
 |---|---|
@@ -93,8 +98,11 @@ doc/integration.rst holds the integration notes.
 - 1.1 (runs/release_1_1.rst, make signoff on 025d802): an early marker ends the open occasion
   with one all-zero spectrum, so `spec_ready` is held for at most one spectrum's time.
 - 1.2 (runs/release_1_2.rst, make signoff on 55334ef): an ended occasion's reports no longer
-  wait for the source, and every register that the ECOs added is on a scan chain
-  (runs/eco_report_latency.rst).
+  wait for the source, and every register that the ECOs added is on a scan chain.
+- 2.0 (runs/release_2_0.rst, make signoff on 13376a0 and f2d72f6): the same function at 333.1 mW
+  instead of 433.7 mW;
+  flop delay lines as rings of clock-gated segments, complex products with three
+  multiplications, both levels laid out anew in lanes of 1,950 x 1,030 um.
 
 ## Contents
 
