@@ -65,13 +65,13 @@ unit-spec-path: tests/unit/run_spec_path.sh
 	timeout $(BUILD_LIMIT) sh tests/unit/run_spec_path.sh $(UNIT_DIR)/spec_path > $(UNIT_DIR)/spec_path.log 2>&1 || (cat $(UNIT_DIR)/spec_path.log; exit 1)
 
 # The IFFT's inputs and outputs are generated afresh and must equal the committed case.
-unit-ifft: $(IFFT_FILES) tests/unit/ifft_check.py
+unit-ifft: $(IFFT_FILES) tests/unit/ifft_check.py tests/unit/stall_pattern.svh
 	mkdir -p $(UNIT_DIR)/ifft
 	timeout $(RUN_LIMIT) python3 tests/unit/ifft_check.py --out $(UNIT_DIR)/ifft/case > $(UNIT_DIR)/ifft/check.log 2>&1 \
 	  || (cat $(UNIT_DIR)/ifft/check.log; exit 1)
 	cmp $(UNIT_DIR)/ifft/case/input.hex tests/cases/ifft/input.hex
 	cmp $(UNIT_DIR)/ifft/case/expect.hex tests/cases/ifft/expect.hex
-	printf '%s\n' $(abspath $(IFFT_FILES)) > $(UNIT_DIR)/ifft/files.f
+	printf '%s\n' +incdir+$(abspath tests/unit) $(abspath $(IFFT_FILES)) > $(UNIT_DIR)/ifft/files.f
 	timeout $(BUILD_LIMIT) $(call sim_build,ifft_tb,$(UNIT_DIR)/ifft/obj,$(UNIT_DIR)/ifft/files.f)
 	for seed in 1 2 3; do \
 	  log=$(UNIT_DIR)/ifft/seed$$seed.log; \
@@ -94,11 +94,11 @@ unit-delay-line: $(DELAY_LINE_FILES)
 	  $(call pass_line,$$log,^PASS delay_line_tb) || exit 1; \
 	done
 
-unit-twiddle: $(TWIDDLE_FILES) tests/unit/twiddle_check.py
+unit-twiddle: $(TWIDDLE_FILES) tests/unit/twiddle_check.py tests/unit/rounding_ties.py tests/unit/stall_pattern.svh
 	mkdir -p $(UNIT_DIR)/twiddle
 	timeout $(RUN_LIMIT) python3 tests/unit/twiddle_check.py --out $(UNIT_DIR)/twiddle/case > $(UNIT_DIR)/twiddle/check.log 2>&1 \
 	  || (cat $(UNIT_DIR)/twiddle/check.log; exit 1)
-	printf '%s\n' $(abspath $(TWIDDLE_FILES)) > $(UNIT_DIR)/twiddle/files.f
+	printf '%s\n' +incdir+$(abspath tests/unit) $(abspath $(TWIDDLE_FILES)) > $(UNIT_DIR)/twiddle/files.f
 	timeout $(BUILD_LIMIT) $(call sim_build,twiddle_tb,$(UNIT_DIR)/twiddle/obj,$(UNIT_DIR)/twiddle/files.f)
 	for seed in 1 2 3; do \
 	  log=$(UNIT_DIR)/twiddle/seed$$seed.log; \
@@ -107,11 +107,11 @@ unit-twiddle: $(TWIDDLE_FILES) tests/unit/twiddle_check.py
 	  $(call pass_line,$$log,^PASS twiddle_tb) || exit 1; \
 	done
 
-unit-conj-mult: $(CONJ_MULT_FILES) tests/unit/conj_mult_check.py
+unit-conj-mult: $(CONJ_MULT_FILES) tests/unit/conj_mult_check.py tests/unit/rounding_ties.py tests/unit/stall_pattern.svh
 	mkdir -p $(UNIT_DIR)/conj_mult
 	timeout $(RUN_LIMIT) python3 tests/unit/conj_mult_check.py --out $(UNIT_DIR)/conj_mult/case > $(UNIT_DIR)/conj_mult/check.log 2>&1 \
 	  || (cat $(UNIT_DIR)/conj_mult/check.log; exit 1)
-	printf '%s\n' $(abspath $(CONJ_MULT_FILES)) > $(UNIT_DIR)/conj_mult/files.f
+	printf '%s\n' +incdir+$(abspath tests/unit) $(abspath $(CONJ_MULT_FILES)) > $(UNIT_DIR)/conj_mult/files.f
 	timeout $(BUILD_LIMIT) $(call sim_build,conj_mult_tb,$(UNIT_DIR)/conj_mult/obj,$(UNIT_DIR)/conj_mult/files.f)
 	for seed in 1 2 3; do \
 	  log=$(UNIT_DIR)/conj_mult/seed$$seed.log; \

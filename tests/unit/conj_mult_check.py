@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 import argparse
 import itertools
-import math
 import os
 import sys
 
@@ -10,6 +9,7 @@ import numpy as np
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
 import lane  # noqa: E402
 import zc  # noqa: E402
+from rounding_ties import solve  # noqa: E402
 
 SAMPLES = 16 * 1024             # the bench's SAMPLES
 LATENCY = 2                     # a sample taken on advance n is on the outputs after advance n + 2
@@ -21,20 +21,6 @@ def full_scale(rng, count):
 
 
 # ROUNDING TIES
-def solve(rng, a, c):
-    """A random 16-bit x with a x = c modulo 16384, or None."""
-    a %= 16384
-    c %= 16384
-    if a == 0:
-        return None
-    g = math.gcd(a, 16384)
-    if c % g:
-        return None
-    period = 16384 // g
-    x = (c // g) * pow(a // g, -1, period) % period
-    return x + period * int(rng.integers(-((32768 + x) // period), (32767 - x) // period + 1))
-
-
 def near_half(rng):
     """Bin and root whose real or imaginary sum lies at 8191 or 8192 modulo 16384."""
     while True:

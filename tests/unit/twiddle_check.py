@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 import argparse
-import math
 import os
 import sys
 
@@ -9,6 +8,7 @@ import numpy as np
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
 import ifft  # noqa: E402
 from fixed import rnd, sat16  # noqa: E402
+from rounding_ties import solve  # noqa: E402
 
 STAGES = 4
 SAMPLES = 48 * 1024             # per stage, the bench's SAMPLES
@@ -41,20 +41,6 @@ def counter(rng, length, count):
 
 
 # ROUNDING TIES
-def solve(rng, a, c):
-    """A random 16-bit x with a x = c modulo 16384, or None."""
-    a %= 16384
-    c %= 16384
-    if a == 0:
-        return None
-    g = math.gcd(a, 16384)
-    if c % g:
-        return None
-    period = 16384 // g
-    x = (c // g) * pow(a // g, -1, period) % period
-    return x + period * int(rng.integers(-((32768 + x) // period), (32767 - x) // period + 1))
-
-
 def near_half(rng, stage, index):
     """Inputs whose real or imaginary sum lies at 8191 or 8192 modulo 16384, where they exist."""
     w_re, w_im = (int(w) for w in coefficients(stage, index))
