@@ -417,8 +417,8 @@ Open items
    * - DRC extra rules at the top
      - one M2.c1 marker
      - none
-     - Inside the kit's two-port SRAM layout (``RM_IHPSG13_2P_ROWDEC6``), on the release 1.0 and
-       the ECO's top GDS; ``make drc-extra`` fails (section Checks and results).
+     - Inside the kit's two-port SRAM layout (``RM_IHPSG13_2P_ROWDEC6``), on the top GDS of
+       releases 1.0, 1.1 and 2.0; ``make drc-extra`` fails (section Checks and results).
    * - the kit's stricter antenna deck
      - no violation in one probe run
      -

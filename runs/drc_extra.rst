@@ -23,25 +23,28 @@ at a time, each under a time limit.
 Runs
 ----
 
-================  ========================  ==========================
-part              release 1.0 top GDS (s)   ECO top GDS (s)
-================  ========================  ==========================
-latchup_a         2,016 (two threads)       1,976
-latchup_d1        1,727                     1,686
-latchup_d         1,684                     1,669
-implant           1,562                     1,446
-wells             1,347                     1,300
-latchup_c1        1,155                     1,183
-latchup_c         976                       1,016
-metal             879                       806
-devices           251                       259
-seal              95                        79
-wall clock        two batches               2,467
-================  ========================  ==========================
+================  ========================  ==========================  ==========================
+part              release 1.0 top GDS (s)   ECO top GDS (s)             release 2.0 top GDS (s)
+================  ========================  ==========================  ==========================
+latchup_a         2,016 (two threads)       1,976                       2,105
+latchup_d1        1,727                     1,686                       1,769
+latchup_d         1,684                     1,669                       1,870
+implant           1,562                     1,446                       1,420
+wells             1,347                     1,300                       1,336
+latchup_c1        1,155                     1,183                       1,235
+latchup_c         976                       1,016                       992
+metal             879                       806                         859
+devices           251                       259                         258
+seal              95                        79                          80
+wall clock        two batches               2,467                       2,334
+================  ========================  ==========================  ==========================
 
 One part peaked at 2.2 GB and all six together at 10.9 GB. The ECO's GDS was
 build/eco/final.gds of ``make eco`` (md5 cc4c164a...), the release's build/shorebird_prach/final.gds
-(md5 cb07d52d...).
+(md5 cb07d52d...). Release 2.0's was build/v2/build/shorebird_prach/final.gds of ``make v2`` at
+commit f2d72f6 (``make drc-extra DRC_EXTRA_GDS=build/v2/build/shorebird_prach/final.gds
+CHECKS_OUT=build/checks_v2``, md5 15415b88...); it has the same single M2.c1 marker inside the kit's two-port
+SRAM layout.
 
 Result
 ------

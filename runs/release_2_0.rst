@@ -39,10 +39,10 @@ Runs
        release bars SIGNOFF PASS (30 checks); own layout checks pass (scan shift on
        both levels, flat timing, skew, boundary report, clock trees, TopMetal2 spacing,
        utilization, four-state run)
-   * - ``.ci/run`` with an empty HOME, clean checkouts of 298441b and f2d72f6
+   * - ``.ci/run`` with an empty HOME, clean checkouts of 298441b, f2d72f6 and bb0134a
      - the ten CI steps of release 2.0 (``tests/README.rst``)
      - 298441b: 9 of 10, ``floorplan-check-v2`` failed on the spine's rows (68.7%), 1,346 s;
-       f2d72f6: 10 of 10, 1,531 s
+       f2d72f6: 10 of 10, 1,531 s (beside the sign-off runs); bb0134a: 10 of 10, 1,195 s
    * - ``make handoff``, working build at f2d72f6
      - both levels' views of release 2.0, the GDS check, the top's Liberty against flat timing
      - pass; the top's Liberty within 16 ps of flat timing at every port; ``core_clk`` reaches
@@ -54,7 +54,8 @@ Runs
        gates)
    * - ``make drc-extra`` on release 2.0's top GDS, working build at f2d72f6, in parts
      - the kit's extra DRC rules
-     - @@DRC@@
+     - the single M2.c1 marker of releases 1.0 and 1.1, inside the kit's two-port SRAM
+       (``RM_IHPSG13_2P_ROWDEC6``); all ten parts ran (the longest 2,105 s), 2,334 s in all
    * - ``make v2-lane-compare`` (in CI's ``v2-unit``)
      - release 1.2's and release 2.0's lanes side by side, three seeds of 1.5 million cycles with
        mid-traffic resets
@@ -296,7 +297,8 @@ Open or not run:
   stage, about 20,000 um2, was not made in this release)
 - the clock insertion delay grew: by about 400 ps at the lane's registers, and by 370 ps at the
   top's latest register
-- the kit's extra DRC rules on release 2.0's top: @@DRC2@@
+- the kit's extra DRC rules on release 2.0's top: one M2.c1 marker inside the kit's two-port
+  SRAM layout, as in releases 1.0 and 1.1 (``drc_extra_rules`` in signoff/pending)
 - LR-2 (contention latency up to 4,702 cycles) and LR-7 (the 8-root hold count, not checked by
   the bench; no new check was written for it in this release)
 - the unit benches of the top's units do not build on releases 1.1 to 2.0's RTL

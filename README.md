@@ -46,7 +46,8 @@ Open, from signoff/pending:
 
 - die area, 9.38 mm2 against release 2.0's 9.0 mm2 and the specification's 7 mm2: the lane's
   routed cells fell only 0.7%, and the spine grew by the two ECOs' logic (runs/release_2_0.rst)
-- the kit's extra DRC rules at the top: @@DRCREADME@@
+- the kit's extra DRC rules at the top, one M2.c1 marker inside the kit's two-port SRAM layout
+  (runs/drc_extra.rst; release 2.0's GDS too)
 - release 1.0 to 1.2's lane pin `bc_data[0]`, 0.1 um beyond the project's 400 um pin reach
   (release 2.0's lane passes)
 
