@@ -16,8 +16,9 @@ lane that takes a quarter less power.
 
 The figures of release 2.0 come from `make signoff` in a clean checkout of commit 13376a0,
 updated to f2d72f6 for the top's last layout settings (runs/release_2_0.rst says which step ran
-where), and the runs listed there; later commits change only records, documents and this file. `signoff` is the project's sign-off command, and only its SIGNOFF PASS counts as
-signed off.
+where), and the runs listed there. Later commits change records, documents, this file and the
+unit benches' shared helpers (bb0134a, which CI passed). `signoff` is the project's sign-off
+command, and only its SIGNOFF PASS counts as signed off.
 
 | target | goal | measured (release 2.0) |
 |---|---|---|
@@ -54,8 +55,9 @@ Open, from signoff/pending:
 Listed weaknesses, with their figures, are in runs/release_2_0.rst and runs/release_1_2.rst.
 The main ones: an occasion whose final pass waits behind a frame owed to an earlier occasion can
 see up to 4,702 cycles of report latency, which the interface document counts as contention
-(design review, LR-2); the 8-root hold count after a cut (LR-7) is not checked by the bench; and
-the unit benches of the top's units run on release 1.0's RTL only.
+(design review, LR-2); the 8-root hold count after a cut (LR-7) is not checked by the bench; the
+unit benches of the top's units run on release 1.0's RTL only; and release 2.0's clock reaches
+the registers about 400 ps later than release 1.2's, though its lane tree has fewer cells.
 
 ## Build
 
