@@ -10,7 +10,7 @@ V2_PATCHES := $(ECO2_PATCHES) eco/rtl_2_0.patch eco/layout_2_0.patch eco/instanc
 V2_TREE_INPUTS := $(ECO_TREE_INPUTS) Makefile $(filter-out flow/v2.mk,$(wildcard flow/*.mk)) $(wildcard flow/lib/* flow/*/*.tcl) \
   $(wildcard constraints/*.sdc constraints/*/*.sdc tools/*.* tools/*/*) $(wildcard tests/*/*.* tests/*.*)
 
-.PHONY: v2 v2-tree v2-lane v2-top v2-bench v2-unit v2-sky130 v2-design v2-checks
+.PHONY: v2 v2-tree v2-lane v2-top v2-bench v2-unit v2-sky130 v2-design
 
 $(eval $(call stamp_rule,$(V2_DIR)/stamps/tree.md5,$(V2_PATCHES) $(V2_TREE_INPUTS)))
 # The copy is built beside the old one and swapped in, so that a layout step that starts from
@@ -31,8 +31,8 @@ v2-tree: $(V2_TREE)/.patched
 v2_make = $(MAKE) -C $(V2_TREE) BUILD=$(V2_BUILD) THREADS=$(THREADS) $(1)
 
 # LAYOUTS
-# The lane with its views (the top reads the ones extracted with the LEF's via resistance,
-# as sign-off does), then the top around four of them.
+# The lane with both sets of views (the top's layout reads the flow's, sign-off and the
+# hand-off those extracted with the LEF's via resistance), then the top around four lanes.
 v2-lane: $(V2_TREE)/.patched
 	$(call v2_make,final-lane views-lane-lef)
 
