@@ -85,6 +85,7 @@ top 2.0, no slew limit                 routed          +0.016     0      +0.132 
 top 2.0, 0.10 ns margin (trial)        routed          +0.021     0      +0.132     0         0      66.0% rows
 top 2.0, 0.20 ns margin (trial)        routed          +0.062     0      +0.132     0         0      68.5% rows
 top 2.0, 0.15 ns margin                routed          +0.056     0      +0.132     0         0      67.9% rows
+lane 2.0, 0.8 ns data slew (trial)     routed          +0.250     0      +0.050     0         0      0.917 mm2
 lane 2.0, make signoff, clean 13376a0  SIGNOFF PASS    +0.325     0      +0.048     --        0      0.918 mm2
 lane 2.0, same, --release              SIGNOFF PASS    +0.325     0      +0.048     --        0      0.918 mm2
 top 2.0, same checkout at f2d72f6      SIGNOFF OPEN    +0.137     0      +0.132     --        0      0.697 mm2

@@ -265,6 +265,11 @@ What failed on the way
   the spine's placeable area (the plan's measure) was only 63.5% full. The top keeps 0.15 ns
   (67.9% of the rows, 65.3% of the placeable area). CI on commit 298441b failed this step
   alone (``floorplan-check-v2``), the other nine passed.
+- To see what holds the lane's routed area, the 1,950 um lane was laid out once more with a
+  0.8 ns data-slew limit (working build at 55f9258, not adopted): 917,154 um2 of routed cells
+  against 918,110 um2, +0.250 ns in the flow. The slew limit costs about 1,000 um2; the rest of
+  the gap to the plan lies in the scan heads, the setup repair (5,882 rebuffer cells) and the
+  clock tree.
 - The unit benches of the top's units (picker, configuration ring, spectrum path) predate the
   ports that releases 1.1 and 1.2 added, so the picker's bench does not build on release 1.2's
   RTL; they run on release 1.0's RTL only.
