@@ -46,9 +46,11 @@ v2: v2-top
 v2-bench: $(V2_TREE)/.patched
 	$(call v2_make,bench)
 
-# The lane's unit benches. Those of the top's units predate the ports that releases 1.1 and 1.2
-# added (the picker's bench does not build on them), so they run on release 1.0's RTL alone.
-V2_UNIT := unit-ifft unit-zc unit-pdp-accum unit-lane unit-delay-line unit-twiddle unit-conj-mult
+# The lane's unit benches, and those of the top's units. The picker's and the spectrum path's
+# benches of release 1.0 predate the ports that releases 1.1 and 1.2 added, so their v2 benches
+# run here and the old ones on release 1.0's RTL alone.
+V2_UNIT := unit-ifft unit-zc unit-pdp-accum unit-lane unit-delay-line unit-twiddle unit-conj-mult \
+  unit-picker-v2 unit-cfg-link unit-spec-path-v2
 
 v2-unit: $(V2_TREE)/.patched
 	$(call v2_make,$(V2_UNIT))
@@ -58,6 +60,15 @@ v2-sky130: $(V2_TREE)/.patched
 	cp $(V2_TREE)/doc/instance_map.rst $(V2_DIR)/instance_map.patched.rst
 	$(MAKE) -C $(V2_TREE) BUILD=$(V2_DIR)/sky130_build sky130-bench sky130-map
 	cmp $(V2_TREE)/doc/instance_map.rst $(V2_DIR)/instance_map.patched.rst
+
+# BROADCAST HOLD IN 8-ROOT MODE
+# Release 1.2's bench on a cut 8-root case with a bound checker (tests/extra/hold8): the copy's
+# Makefile gives the bench's file list, and the check's own files come from this checkout.
+.PHONY: hold8-v2
+
+hold8-v2: $(V2_TREE)/.patched
+	$(MAKE) -C $(V2_TREE) -f Makefile -f $(abspath tests/extra/hold8/hold8.mk) hold8 BUILD=$(V2_BUILD) \
+	  HOLD8_OUT=$(V2_DIR)/hold8
 
 # SIGN-OFF'S DESIGN DESCRIPTIONS
 # The copy's own, with its paths and the bench's case folder taken from the project's root.

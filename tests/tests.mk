@@ -65,6 +65,20 @@ unit-spec-path: tests/unit/run_spec_path.sh
 	timeout $(BUILD_LIMIT) sh tests/unit/run_spec_path.sh $(UNIT_DIR)/spec_path > $(UNIT_DIR)/spec_path.log 2>&1 || (cat $(UNIT_DIR)/spec_path.log; exit 1)
 
 # The IFFT's inputs and outputs are generated afresh and must equal the committed case.
+# The picker and the spectrum path as releases 1.1 to 2.0 changed them (in release 2.0's patched
+# copy, flow/v2.mk). A port that the bench leaves open fails the build.
+.PHONY: unit-picker-v2 unit-spec-path-v2
+
+unit-picker-v2: tests/unit/run_picker_v2.sh tests/unit/peak_picker_v2_tb.sv tests/unit/picker_cases_v2.py
+	mkdir -p $(UNIT_DIR)
+	timeout $(BUILD_LIMIT) sh tests/unit/run_picker_v2.sh $(UNIT_DIR)/picker_v2 > $(UNIT_DIR)/picker_v2.log 2>&1 \
+	  || (cat $(UNIT_DIR)/picker_v2.log; exit 1)
+
+unit-spec-path-v2: tests/unit/run_spec_path_v2.sh tests/unit/spec_path_v2_tb.sv
+	mkdir -p $(UNIT_DIR)
+	timeout $(BUILD_LIMIT) sh tests/unit/run_spec_path_v2.sh $(UNIT_DIR)/spec_path_v2 > $(UNIT_DIR)/spec_path_v2.log 2>&1 \
+	  || (cat $(UNIT_DIR)/spec_path_v2.log; exit 1)
+
 unit-ifft: $(IFFT_FILES) tests/unit/ifft_check.py tests/unit/stall_pattern.svh
 	mkdir -p $(UNIT_DIR)/ifft
 	timeout $(RUN_LIMIT) python3 tests/unit/ifft_check.py --out $(UNIT_DIR)/ifft/case > $(UNIT_DIR)/ifft/check.log 2>&1 \
@@ -182,19 +196,30 @@ $(BENCH_DIR)/%.pass: $(BENCH_DIR)/prach_tb $(wildcard tests/cases/*/stim.hex tes
 	touch $@
 
 # SIGN-OFF
-# Every release's layouts (release 1.0's levels, the ECOs of releases 1.1 and 1.2, and both
-# levels of release 2.0), then the whole runs of release 2.0's lane (first, since the top's run
-# reads the lane's report) and top, the lane's run under the release bars, and the own layout
-# checks on release 2.0's layouts. Outside CI: the top's deck runs take over half an hour.
+# Every release's layouts (release 1.0's levels and the ECOs of releases 1.1 and 1.2 beside both
+# levels of release 2.0), then the whole run of release 2.0's lane, which the top's run reads.
+# The top's whole run, the lane's run under the release bars and the own layout checks on
+# release 2.0's layouts then run side by side. Outside CI: the top's deck runs take over half
+# an hour.
+.PHONY: signoff-layouts-1 signoff-layouts-2
+
+signoff-layouts-1:
+	$(MAKE) -j1 layout eco eco2
+
+signoff-layouts-2:
+	$(MAKE) -j1 v2 v2-design
+
 signoff:
-	$(MAKE) layout eco eco2 v2 v2-design
+	$(MAKE) -j2 signoff-layouts-1 signoff-layouts-2
+	mkdir -p $(BUILD)/checks
 	status=0; \
-	for level in $(V2_LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	done; \
+	signoff run signoff/prach_lane_v2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/shorebird_prach_v2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(BUILD)/checks/signoff_top.log 2>&1 & top=$$!; \
 	signoff run signoff/prach_lane_v2.toml --release -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_release/prach_lane_v2 \
 	  || status=1; \
 	$(MAKE) -k layout-checks-v2 || status=1; \
+	wait $$top || status=1; \
+	cat $(BUILD)/checks/signoff_top.log; \
 	exit $$status
 
 # SIGN-OFF SUBSETS
@@ -266,7 +291,7 @@ floorplan-check: tests/check_floorplan.py
 # step, so that one run shows every failure. Each step's log and time are kept in CHECK_DIR.
 CI_MAKEFILE ?= $(firstword $(MAKEFILE_LIST))
 # CI builds release 2.0 alone. Releases 1.0 to 1.2 are rebuilt by make signoff.
-CI_CHECKS := model-check unit v2-unit v2-bench signoff-quick-v2
+CI_CHECKS := model-check unit v2-unit v2-bench hold8-v2 signoff-quick-v2
 CI_LAYOUT := v2 floorplan-check-v2 early-v2 layout-check-v2 equivalence-v2
 
 # ci_sequence STEPS

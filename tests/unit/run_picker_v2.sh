@@ -1,0 +1,46 @@
+#!/bin/sh
+# Builds the peak picker bench of release 2.0 and runs every case in tests/cases/picker, then the
+# cases of picker_cases_v2.py, which are written afresh into the build folder.
+# Usage: tests/unit/run_picker_v2.sh BUILD_DIR [RTL_DIR] [CASES_DIR]
+set -eu
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=$1
+rtl=${2:-$root/rtl}
+cases=${3:-$root/tests/cases/picker}
+mkdir -p "$build"
+
+# A port left unconnected is an error here, since an open input of a later release reads as 0
+verilator --binary --timing --assert -Wno-fatal -Wwarn-PINMISSING -Werror-PINMISSING --top-module peak_picker_v2_tb -j 2 \
+  --Mdir "$build/obj" -o peak_picker_v2_tb \
+  "$root/tests/unit/peak_picker_v2_tb.sv" \
+  "$root/tests/unit/clock_gate.sv" \
+  "$rtl/peak_picker.sv" "$rtl/window_setup.sv" "$rtl/window_track.sv" \
+  "$rtl/picker_pair.sv" "$rtl/running_max.sv" "$rtl/pair_test.sv" \
+  "$rtl/threshold_mult.sv" "$rtl/report_fifo.sv" > "$build/build.log" 2>&1 \
+  || { tail -20 "$build/build.log"; echo "picker bench: build failed"; exit 1; }
+
+rm -rf "$build/cases_v2"
+python3 "$root/tests/unit/picker_cases_v2.py" generate "$build/cases_v2" > "$build/cases_v2.log" 2>&1 \
+  || { cat "$build/cases_v2.log"; echo "picker bench: case generation failed"; exit 1; }
+
+status=0
+count=0
+for case in "$cases"/*/ "$build/cases_v2"/*/; do
+  name=$(basename "$case")
+  count=$((count + 1))
+  if ! "$build/obj/peak_picker_v2_tb" +case="$case" +out="$build/$name.out" > "$build/$name.log" 2>&1; then
+    tail -5 "$build/$name.log"
+    echo "$name: simulation failed"
+    status=1
+    continue
+  fi
+  grep -E 'FIGURE|dropped readouts' "$build/$name.log" | sort | uniq -c | sed "s/^/$name: /"
+  python3 "$root/tests/unit/picker_cases.py" check "$case" "$build/$name.out" || status=1
+done
+
+if [ "$count" -lt 15 ]; then
+  echo "picker bench: $count cases found, expected 15"
+  exit 1
+fi
+exit $status
