@@ -420,8 +420,10 @@ occasion boundary, so it was replaced by the guarded pass. The findings on the l
        which the hold count (R8 to R10) shows, and the bench checks the hold count in 4-root
        runs only.
      - low
-     - Documented in the interface document; the bench does not check it.
-     - listed in the release record
+     - Documented in the interface document. The locked bench does not check it, so release
+       2.0 adds a check of its own outside it.
+     - ``hold8-v2`` (``tests/extra/hold8``): two cut 8-root passes hold the broadcast for 511
+       cycles each, and the hold count reads 1,022
 
 No fault was found in the picker's dropped readout (one readout, of group 0 only), in the
 repeat's overwrite of the cut pass's profile, in resets during a guarded pass, a cut frame or

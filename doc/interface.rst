@@ -677,8 +677,11 @@ Status bytes
      - 0
 
 R0 and R1 are ring-domain values at the capture. R2 to R10 come from a copy of the core's
-counters that crosses continuously and is at most 240 ns old at the capture, and all of them in
-one capture come from the same core cycle. The occasion count rises when an occasion's last
+counters that crosses continuously, and all of them in one capture come from the same core
+cycle. The ring takes a new copy every six ``ring_clk`` cycles (240 ns). At a capture the copy
+holds the counters of a core cycle that ended 134 to 347 ns before it, at most nine ``ring_clk``
+cycles less two ``core_clk`` cycles. Only the first copy after a ring reset is older (section
+Resets). The occasion count rises when an occasion's last
 end-of-occasion report enters the report FIFO, and the detection count when a detection report
 does. The three counts wrap. The hold count saturates at 2^24 - 1. The counters are cleared by a
 core reset. R2 reads 0 until the first configuration is current. A core reset clears it with the
@@ -725,13 +728,16 @@ The derivation of the lengths is in the block plan, section Resets.
      - the ring chain, its flags and the held word
      - ``spec_ready`` and ``rpt_valid`` low from the assertion. While ``valid`` is set the ring
        shows ``busy`` until the core has the word again. The status bytes show the values from
-       before the reset until the first copy after release, and then the cleared counters.
+       before the reset, or the cleared counters if the ring takes a copy during the reset,
+       until the first copy after release, and then the cleared counters.
    * - ring alone
      - the chain (``ring_out`` = 0), ``valid``, ``rejected``, ``ignored``, the ring side of both
        handshakes and the status copy
      - the held word (no longer valid, not cleared), the core with its configuration, and all
        spectrum and report traffic
-     - every status byte 0 until the first copy after release, at most 240 ns later
+     - every status byte 0 in a capture at the first to fifth ``ring_clk`` edges after
+       ``ring_rst_n`` rises. Captures at the sixth to eleventh edges show the counters from
+       when ``ring_rst_n`` fell, however long the reset was, and later captures a current copy
    * - both
      - everything listed in both rows
      - the held word, not valid
@@ -826,7 +832,7 @@ Where requests meet
    * - ``ring_shift``, ``ring_capture`` and ``ring_update`` in one cycle
      - Capture, then update, then shift. Only the first one that is high is carried out.
    * - ``ring_capture`` and a status change in the core
-     - The capture takes the latest complete copy, at most 240 ns old.
+     - The capture takes the latest complete copy. Section Status bytes gives its age.
    * - ``spec_last`` early, late or missing
      - See section Spectrum stream. The next spectrum is framed normally, and the error is
        reported with the occasion of the faulty spectrum.

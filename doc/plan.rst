@@ -302,8 +302,11 @@ The ring is a chain of sixteen 8-bit registers on ``ring_clk``, with shift, capt
 operations from the host. An accepted update loads the held configuration word, which a
 four-phase request and acknowledge handshake through two-flop synchronizers moves into the core
 domain. The core commits the word only when the handshake completes. The status counters cross
-back by a second handshake that runs continuously, so the copy in the ring domain is at most
-240 ns old.
+back by a second handshake that runs continuously. The ring takes a copy two ``ring_clk``
+edges after its synchronizer sees the request, 3 ring cycles less 2 to 3 core cycles after the
+load, and the next copy 6 ring cycles (240 ns) later. A capture on the edge of a take still
+reads the older copy, so a captured copy is at most 9 ring cycles less 2 core cycles (347 ns)
+old.
 
 Memories
 --------
@@ -845,12 +848,13 @@ utilization`` in the same ``make signoff`` (``runs/own_checks.rst``), and the di
 ``die_area_um2`` in its whole run. Both levels sit at the utilization target, so the floorplan
 alone can give back only the spine's last 1.4 points, about 0.02 mm2.
 
-Release 2.0's lane is sized from its synthesized cells with a growth of 1.055, which its first
-routed trial measured (1.04 before it left 68.8% of the rows filled at 1,930 um). That gives
-lanes of 1,950 x 1,030 um and, with the spine's 330 um, a die of 3,925 x 2,390 um (9.38 mm2),
-against release 2.0's goal of 9.0 mm2. The leaner datapath saved less routed area than planned
-(``runs/release_2_0.rst``), and the spine grew by the logic of the two ECOs, so the die is
-0.1% smaller than release 1.2's. The goal stays open.
+Release 2.0's lane is sized from its synthesized cells with a growth of 1.05 and its width
+goes up in 5 um steps, which gives lanes of 1,945 x 1,030 um. The spine takes a growth of 1.18,
+also in 5 um steps, and is 315 um high. Both levels repair hold with a margin of 0.05 ns, since
+0.1 ns put over 1,600 buffers in the lane and 3,700 in the spine on endpoints that already met
+hold. The die is 3,915 x 2,375 um (9.30 mm2), against release 2.0's goal of 9.0 mm2. The
+leaner datapath saved less routed area than planned, and the spine took the logic of the two
+ECOs (``runs/release_2_0.rst``, section Area). The goal stays open.
 
 At the specification's 7 mm2 the die would be about 2,970 x 2,360 um with a 300 um spine,
 so each lane would be about 1,470 um wide with 0.83 mm2 of rows, room for 0.55 mm2 of cells,

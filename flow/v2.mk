@@ -70,6 +70,14 @@ hold8-v2: $(V2_TREE)/.patched
 	$(MAKE) -C $(V2_TREE) -f Makefile -f $(abspath tests/extra/hold8/hold8.mk) hold8 BUILD=$(V2_BUILD) \
 	  HOLD8_OUT=$(V2_DIR)/hold8
 
+# AGE OF THE STATUS COPY
+# The configuration link alone against the age that the interface document gives (section
+# Status bytes), swept over the clocks' phase (tests/extra/status_age).
+.PHONY: status-age-v2
+
+status-age-v2: $(V2_TREE)/.patched
+	$(call v2_make,-f Makefile -f $(CURDIR)/tests/extra/status_age/status_age.mk status-age)
+
 # SIGN-OFF'S DESIGN DESCRIPTIONS
 # The copy's own, with its paths and the bench's case folder taken from the project's root.
 $(V2_DIR)/%.json: $(V2_TREE)/.patched flow/lib/eco_design.py

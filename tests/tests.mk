@@ -291,7 +291,7 @@ floorplan-check: tests/check_floorplan.py
 # step, so that one run shows every failure. Each step's log and time are kept in CHECK_DIR.
 CI_MAKEFILE ?= $(firstword $(MAKEFILE_LIST))
 # CI builds release 2.0 alone. Releases 1.0 to 1.2 are rebuilt by make signoff.
-CI_CHECKS := model-check unit v2-unit v2-bench hold8-v2 signoff-quick-v2
+CI_CHECKS := model-check unit v2-unit v2-bench hold8-v2 status-age-v2 signoff-quick-v2
 CI_LAYOUT := v2 floorplan-check-v2 early-v2 layout-check-v2 equivalence-v2
 
 # ci_sequence STEPS

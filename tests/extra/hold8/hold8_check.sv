@@ -18,10 +18,10 @@ module hold8_check (
   // A cut in 8-root mode holds the broadcast for up to 512 cycles (Shorebird-PRACH interface,
   // section Report latency).
   localparam int HOLD_LIMIT = 512;
-  // A capture shows the counters of one core cycle at most 240 ns before it (Shorebird-PRACH
+  // A capture shows the counters of one core cycle at most 347 ns before it (Shorebird-PRACH
   // interface, section Status bytes). The counter is a register behind the hold and the copy is
   // loaded from it a cycle later, so four core cycles are added to the window.
-  localparam real COPY_AGE_NS = 240.0;
+  localparam real COPY_AGE_NS = 347.0;
   localparam int  COUNTER_LAG_CYCLES = 4;
   localparam int  HISTORY = 256;
 
