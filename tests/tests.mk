@@ -52,7 +52,7 @@ CONJ_MULT_FILES := $(UNIT_GATE) rtl/conj_mult.sv tests/unit/conj_mult_tb.sv
 unit: unit-picker unit-cfg-link unit-spec-path unit-ifft unit-zc unit-pdp-accum unit-lane unit-delay-line unit-twiddle \
   unit-conj-mult
 
-unit-picker: tests/unit/run_picker.sh
+unit-picker: tests/unit/run_picker.sh tests/unit/peak_picker_tb.sv tests/unit/picker_bench.svh
 	mkdir -p $(UNIT_DIR)
 	timeout $(BUILD_LIMIT) sh tests/unit/run_picker.sh $(UNIT_DIR)/picker > $(UNIT_DIR)/picker.log 2>&1 || (cat $(UNIT_DIR)/picker.log; exit 1)
 
@@ -69,7 +69,8 @@ unit-spec-path: tests/unit/run_spec_path.sh
 # copy, flow/v2.mk). A port that the bench leaves open fails the build.
 .PHONY: unit-picker-v2 unit-spec-path-v2
 
-unit-picker-v2: tests/unit/run_picker_v2.sh tests/unit/peak_picker_v2_tb.sv tests/unit/picker_cases_v2.py
+unit-picker-v2: tests/unit/run_picker_v2.sh tests/unit/peak_picker_v2_tb.sv tests/unit/picker_bench.svh \
+  tests/unit/picker_cases_v2.py
 	mkdir -p $(UNIT_DIR)
 	timeout $(BUILD_LIMIT) sh tests/unit/run_picker_v2.sh $(UNIT_DIR)/picker_v2 > $(UNIT_DIR)/picker_v2.log 2>&1 \
 	  || (cat $(UNIT_DIR)/picker_v2.log; exit 1)

@@ -10,6 +10,7 @@ cases=${3:-$root/tests/cases/picker}
 mkdir -p "$build"
 
 verilator --binary --timing --assert -Wno-fatal --top-module peak_picker_tb -j 2 \
+  -I"$root/tests/unit" \
   --Mdir "$build/obj" -o peak_picker_tb \
   "$root/tests/unit/peak_picker_tb.sv" \
   "$root/tests/unit/clock_gate.sv" \

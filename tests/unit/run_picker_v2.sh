@@ -12,6 +12,7 @@ mkdir -p "$build"
 
 # A port left unconnected is an error here, since an open input of a later release reads as 0
 verilator --binary --timing --assert -Wno-fatal -Wwarn-PINMISSING -Werror-PINMISSING --top-module peak_picker_v2_tb -j 2 \
+  -I"$root/tests/unit" \
   --Mdir "$build/obj" -o peak_picker_v2_tb \
   "$root/tests/unit/peak_picker_v2_tb.sv" \
   "$root/tests/unit/clock_gate.sv" \
