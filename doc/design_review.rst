@@ -455,7 +455,8 @@ lanes, mismatches only in words written before a reset, which no output frame re
        release 1.2, left 68.8% of its rows filled after routing, over the floorplan check's
        66 +/- 2 points. Routed cells fell 8,668 um2 against the 27,000 um2 planned.
      - high
-     - The growth factor follows release 2.0's routed lane (1.055), which gives 1,950 um.
+     - The growth factor follows release 2.0's routed lane (1.055), which gave 1,950 um. With
+       the smaller hold margin of the third area attempt it is 1.05, in 5 um steps: 1,945 um.
      - ``floorplan-check-v2``, ``utilization``
    * - PR-2
      - The instance map named in the patches was not written, and release 2.0 adds 56 clock

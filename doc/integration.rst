@@ -15,8 +15,8 @@ The lanes sit in two rows, lanes 0 and 1 in the north and lanes 2 and 3 in the s
 east edge. A lane is 1,030 um high, which its SRAM stack sets, and its width follows from its
 cell area at the specification's 66% utilization. The spine's height follows from the top's
 cell area at 66% beside the four spectrum buffer SRAMs, which stand at the die's west and east
-ends. Release 2.0 has lanes of 1,950 um and a 330 um spine, and a die of 3,925 x 2,390 um
-(9.38 mm2), which is over the specification's 7 mm2 and release 2.0's goal of 9.0 mm2. The miss
+ends. Release 2.0 has lanes of 1,945 um and a 315 um spine, and a die of 3,915 x 2,375 um
+(9.30 mm2), which is over the specification's 7 mm2 and release 2.0's goal of 9.0 mm2. The miss
 is open (section Open items). Release 1.2 had lanes of 1,960 um, a 320 um spine and a die of
 3,945 x 2,380 um.
 
@@ -36,7 +36,7 @@ Pins
    * - west
      - ``spec_valid``, ``spec_ready``, ``spec_data[63:0]``, ``spec_last``, ``spec_first``
      - Metal3, Metal5
-     - on the spine, 10 um inside its north and south edges (release 2.0: y = 1,040 to 1,350)
+     - on the spine, 10 um inside its north and south edges (release 2.0: y = 1,040 to 1,335)
    * - east
      - ``rpt_valid``, ``rpt_ready``, ``rpt_data[63:0]``
      - Metal3, Metal5
@@ -46,7 +46,7 @@ Pins
        ``ring_update``, ``ring_out[7:0]``, ``core_clk``, ``core_rst_n``, ``scan_en``,
        ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - Metal2, Metal4
-     - over the channel between lanes 0 and 1 (release 2.0: x = 1,951 to 1,974)
+     - over the channel between lanes 0 and 1 (release 2.0: x = 1,946 to 1,969)
    * - south
      - none
      -
@@ -83,7 +83,7 @@ and 2.0% in each lane, from its TopMetal1 pins to its cells. Sign-off measures e
 ideal supplies at its pins and holds it to its share, and both levels passed. Any drop in the
 chip grid up to the TopMetal2 pins comes on top of the 3% and is the chip's to budget.
 
-Sign-off estimates 333.1 mW for the whole block of release 2.0, lanes included (77.5 mW in each
+Sign-off estimates 332.2 mW for the whole block of release 2.0, lanes included (77.5 mW in each
 lane), from the testbench's workload activity at the typical corner and without glitch power
 (release 1.2: 433.7 mW, runs/power_breakdown_2_0.rst). The rows are filled with plain filler cells. Decap cells are
 left out because they break the kit's rule M1.b, so the block contains none.
@@ -108,8 +108,8 @@ Clocks
      - asynchronous to ``core_clk``, crossed inside the block
 
 The port budgets count from the mean arrival of each clock at the block's registers, not from
-its pin. In release 2.0 ``core_clk`` reaches the registers of the top and the lanes 3.177 to
-4.202 ns after the pin at the slow corner and 1.335 to 1.750 ns at the fast corner (flat timing
+its pin. In release 2.0 ``core_clk`` reaches the registers of the top and the lanes 3.031 to
+4.002 ns after the pin at the slow corner and 1.297 to 1.647 ns at the fast corner (flat timing
 with the 5% derates, ``make handoff-liberty-check``; release 1.2: 2.940 to 3.903 ns and 1.230 to
 1.566 ns, runs/handoff_liberty.rst). The Liberty views give the same tree
 delays without the derates. The chip's tree must deliver ``core_clk`` to this block's pin early
@@ -323,11 +323,11 @@ under the same constraints (``make handoff-liberty-check``, runs/handoff_liberty
 takes setup and hold at the 89 inputs and the earliest and latest clock to output at the 82
 outputs, 342 figures per corner, each counted from the clock's edge at the block's pin. It fails
 where the model is kinder than flat timing by more than 50 ps or where a figure is missing from
-one view. On release 2.0's layouts it passed. The model stayed within 16 ps of flat timing at every
-port, and where it was kinder, by at most 16 ps (the earliest output of ``scan_out[0]`` at the
-slow corner). The
-check does not cover the ``shift`` mode, the typical view, input slews and output loads other
-than zero and 10 fF, or paths from a port to registers of the other clock. The model leaves out
+one view. On release 2.0's layouts it passed, and the model stayed within 13 ps of flat timing
+at every port (the largest difference is the latest output of ``scan_out[6]`` at the slow
+corner, 13 ps later in the model). The check does not cover the ``shift`` mode, the typical
+view, input slews and output loads other than zero and 10 fF, or paths from a port to registers
+of the other clock. The model leaves out
 exceptions with ``-through`` or ``-to``, which the top's SDC uses to bound its clock crossings.
 
 Checks and results
@@ -406,9 +406,9 @@ Open items
      - Target
      - Cause and listing
    * - die area
-     - 9.38 mm2
+     - 9.30 mm2
      - 9.0 mm2 (release 2.0), 7 mm2
-     - The lanes' cells take 0.92 mm2 each and the spine's 0.70 mm2, and 66% utilization sets
+     - The lanes' cells take 0.91 mm2 each and the spine's 0.65 mm2, and 66% utilization sets
        the outlines (``shorebird_prach_v2:goals:die_area_um2`` in signoff/pending).
    * - DRC density rules
      - not run

@@ -507,7 +507,8 @@ advance, so neither offers much.
      - -28 mW (75 mW a lane, about 320 mW for the block)
      - -27,000 um2
      -
-     - -25.4 mW (77.5 mW a lane, 333.1 mW for the block); -6,200 um2 of routed cells
+     - -25.4 mW (77.5 mW a lane, 332.2 mW for the block); -13,700 um2 of routed cells, of which
+       6,200 um2 from these changes and the rest from the layout's smaller hold margin
 
 Release 2.0's goals are at most 92 mW a lane and 390 mW for the block, in the same check. Smaller
 candidates that were not taken: gating idle units between passes (the lane is idle for under 0.1%
@@ -568,7 +569,7 @@ ring, the test signals, the resets and the ``core_clk`` trunk) from the north pi
 The die is two lane widths and the channel wide, and two lane heights and the spine high. The
 floorplan sets the lane's width from its synthesized cell area and the spine's height from the
 top's, both at 66% and both allowing for the growth that the tree and the repairs bring (4% in
-the lane, 22% in the spine). The plan's outline was a 1,500 x 1,000 um lane and a 260 um spine,
+the lane, 22% in the spine; 5% and 18% in release 2.0). The plan's outline was a 1,500 x 1,000 um lane and a 260 um spine,
 a die of 3,025 x 2,260 um. Synthesis needs more (section Sizing).
 
 The spine carries the spectrum ingress at its west end, the four buffer SRAMs in two pairs against

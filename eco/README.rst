@@ -20,7 +20,7 @@ and applies the patches in this order, each one on the result of those before it
    * - 2.0
      - ``rtl_2_0.patch``, ``layout_2_0.patch``, ``instance_map_2_0.patch``
      - the same function at less power and area: segmented flop delay lines, complex products
-       with three multiplications, and the lane's layout settings
+       with three multiplications, and both levels' layout settings
 
 Release 1.1's copy (``make eco-tree``) holds its three patches, and release 1.2's copy (``make
 eco2-tree``) holds all six. The 1.2 patches are made against release 1.1's copy, so release 1.1

@@ -89,6 +89,20 @@ lane 2.0, 0.8 ns data slew (trial)     routed          +0.250     0      +0.050 
 lane 2.0, make signoff, clean 13376a0  SIGNOFF PASS    +0.325     0      +0.048     --        0      0.918 mm2
 lane 2.0, same, --release              SIGNOFF PASS    +0.325     0      +0.048     --        0      0.918 mm2
 top 2.0, same checkout at f2d72f6      SIGNOFF OPEN    +0.137     0      +0.132     --        0      0.697 mm2
+lane 2.0, hold margin 0.05 (trial)     routed          +0.252     0      +0.051     0         --     0.911 mm2
+lane 2.0, same, 0.3 ns early margin    routed          +0.246     0      +0.051     0         --     0.908 mm2
+lane 2.0, placement keeps no repairs   global route    --         --     --         3 gcells  --     --
+lane 2.0, same, slack spent for area   global route    -0.025     -0.03  +0.046     --        --     --
+lane 2.0, same, no synthesis buffers   routed          -1.048     -4.07  +0.049     0         --     0.913 mm2
+lane 2.0, 1,940 um, hold 0.05          routed          +0.252     0      +0.050     0         --     68.1% rows
+top 2.0, 320 um spine, hold 0.05       routed          +0.148     0      +0.080     0         --     63.5% placeable
+lane 2.0, 1,945 um, 0.3 ns margin      routed          -0.114     -0.11  +0.048     0         --     0.907 mm2
+lane 2.0, 1,945 um, 0.4 ns margin      routed          +0.255     0      +0.048     0         --     0.911 mm2
+top 2.0, 315 um spine                  routed          +0.177     0      +0.082     0         --     0.653 mm2
+lane 2.0, 1,945 um, working-build run  SIGNOFF PASS    +0.345     0      +0.050     --        0      0.911 mm2
+lane 2.0, make signoff, clean 7336115  SIGNOFF PASS    +0.345     0      +0.050     --        0      0.911 mm2
+lane 2.0, same, --release              SIGNOFF PASS    +0.345     0      +0.050     --        0      0.911 mm2
+top 2.0, same                          SIGNOFF OPEN    +0.200     0      +0.079     --        0      0.653 mm2
 =====================================  ==============  =========  =====  =========  ========  =====  ==========
 
 The records beside this table give the paths, the causes and the fixes:

@@ -26,25 +26,26 @@ Runs
 ================  ========================  ==========================  ==========================
 part              release 1.0 top GDS (s)   ECO top GDS (s)             release 2.0 top GDS (s)
 ================  ========================  ==========================  ==========================
-latchup_a         2,016 (two threads)       1,976                       2,105
-latchup_d1        1,727                     1,686                       1,769
-latchup_d         1,684                     1,669                       1,870
-implant           1,562                     1,446                       1,420
-wells             1,347                     1,300                       1,336
-latchup_c1        1,155                     1,183                       1,235
-latchup_c         976                       1,016                       992
-metal             879                       806                         859
-devices           251                       259                         258
-seal              95                        79                          80
-wall clock        two batches               2,467                       2,334
+latchup_a         2,016 (two threads)       1,976                       2,038
+latchup_d1        1,727                     1,686                       1,700
+latchup_d         1,684                     1,669                       1,794
+implant           1,562                     1,446                       1,326
+wells             1,347                     1,300                       1,332
+latchup_c1        1,155                     1,183                       1,112
+latchup_c         976                       1,016                       970
+metal             879                       806                         819
+devices           251                       259                         232
+seal              95                        79                          104
+wall clock        two batches               2,467                       2,306
 ================  ========================  ==========================  ==========================
 
 One part peaked at 2.2 GB and all six together at 10.9 GB. The ECO's GDS was
 build/eco/final.gds of ``make eco`` (md5 cc4c164a...), the release's build/shorebird_prach/final.gds
 (md5 cb07d52d...). Release 2.0's was build/v2/build/shorebird_prach/final.gds of ``make v2`` at
-commit f2d72f6 (``make drc-extra DRC_EXTRA_GDS=build/v2/build/shorebird_prach/final.gds
-CHECKS_OUT=build/checks_v2``, md5 15415b88...); it has the same single M2.c1 marker inside the kit's two-port
-SRAM layout.
+commit 7336115 (``make drc-extra DRC_EXTRA_GDS=build/v2/build/shorebird_prach/final.gds
+CHECKS_OUT=build/checks_v2``, md5 af28d704..., the layout of release 2.0's clean ``make signoff``;
+the first layout of release 2.0, at commit f2d72f6, gave the same verdict in 2,334 s). It has the
+same single M2.c1 marker inside the kit's two-port SRAM layout.
 
 Result
 ------

@@ -26,18 +26,18 @@ prach_lane_v2,bench_paused_report_latency_8root_marker_cycles,5062
 prach_lane_v2,bench_report_latency_cycles,1640
 prach_lane_v2,bench_short_occasion_hold_4root_cycles,1028
 prach_lane_v2,bench_short_occasion_hold_8root_cycles,3080
-prach_lane_v2,cell_area_um2,918110
-prach_lane_v2,core_area_um2,1.97426e+06
-prach_lane_v2,die_area_um2,2.0085e+06
+prach_lane_v2,cell_area_um2,910618
+prach_lane_v2,core_area_um2,1.96889e+06
+prach_lane_v2,die_area_um2,2.00335e+06
 prach_lane_v2,excepted_endpoints,0
 prach_lane_v2,exceptions,2
-prach_lane_v2,hold_slack_ns,0.048179
+prach_lane_v2,hold_slack_ns,0.050264
 prach_lane_v2,period_ns,6.51
-prach_lane_v2,power_mw,77.4895
-prach_lane_v2,setup_slack_ns,0.32477
+prach_lane_v2,power_mw,77.5161
+prach_lane_v2,setup_slack_ns,0.345267
 prach_lane_v2,synth_cells,42898
 prach_lane_v2,timed_endpoints,29134
-prach_lane_v2,wire_length_um,2.20996e+06
+prach_lane_v2,wire_length_um,2.17948e+06
 shorebird_prach,bench_cycles,21038
 shorebird_prach,bench_occasion_cycles,1283
 shorebird_prach,bench_pass_cycles,1024
@@ -109,16 +109,16 @@ shorebird_prach_v2,bench_paused_report_latency_8root_marker_cycles,5062
 shorebird_prach_v2,bench_report_latency_cycles,1640
 shorebird_prach_v2,bench_short_occasion_hold_4root_cycles,1028
 shorebird_prach_v2,bench_short_occasion_hold_8root_cycles,3080
-shorebird_prach_v2,cell_area_um2,697425
-shorebird_prach_v2,core_area_um2,1.24625e+06
-shorebird_prach_v2,die_area_um2,9.38075e+06
+shorebird_prach_v2,cell_area_um2,653416
+shorebird_prach_v2,core_area_um2,1.18386e+06
+shorebird_prach_v2,die_area_um2,9.29812e+06
 shorebird_prach_v2,excepted_endpoints,668
 shorebird_prach_v2,exceptions,6
-shorebird_prach_v2,hold_slack_ns,0.131885
+shorebird_prach_v2,hold_slack_ns,0.079282
 shorebird_prach_v2,max_delays_ns,46.51
 shorebird_prach_v2,period_ns,6.51
-shorebird_prach_v2,power_mw,333.096
-shorebird_prach_v2,setup_slack_ns,0.136662
+shorebird_prach_v2,power_mw,332.167
+shorebird_prach_v2,setup_slack_ns,0.199603
 shorebird_prach_v2,synth_cells,20228
 shorebird_prach_v2,timed_endpoints,28598
-shorebird_prach_v2,wire_length_um,2.67848e+06
+shorebird_prach_v2,wire_length_um,2.48828e+06

@@ -14,22 +14,22 @@ lane that takes a quarter less power.
 
 ## Targets and results
 
-The figures of release 2.0 come from `make signoff` in a clean checkout of commit 13376a0,
-updated to f2d72f6 for the top's last layout settings (runs/release_2_0.rst says which step ran
-where), and the runs listed there. Later commits change records, documents, this file and the
-unit benches' shared helpers (bb0134a, which CI passed). `signoff` is the project's sign-off
+The figures of release 2.0 come from one uninterrupted `make signoff` in a clean checkout of
+commit 7336115 (runs/release_2_0.rst, section Runs), with `make handoff`, `make v2-sky130` and
+the kit's extra DRC rules in the working build at the same layouts (DEF md5 lane d7a8962c, top
+7dae1923). Later commits change checks, records, documents and this file, not the layouts. `signoff` is the project's sign-off
 command, and only its SIGNOFF PASS counts as signed off.
 
 | target | goal | measured (release 2.0) |
 |---|---|---|
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (DRC with the kit's extra rules, LVS); also under the release bars (30 checks) |
 | top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass (DRC, LVS, electrical, clocks, levels, equivalence, gate-level bench, mutants included), the die-area goals are open |
-| block power (sign-off's check, workload) | at most 390 mW (release 1.2: 433.7 mW) | 333.1 mW |
+| block power (sign-off's check, workload) | at most 390 mW (release 1.2: 433.7 mW) | 332.2 mW |
 | lane power | at most 92 mW (release 1.2: 102.9 mW) | 77.5 mW |
-| die area | at most 9.0 mm2 (release 2.0), 7 mm2 (specification) | 9.38 mm2 (3,925 x 2,390 um): open |
-| core clock, slow corner with OCV | 6.51 ns | lane setup +0.325 ns, hold +0.048 ns; top +0.137 ns and +0.132 ns (the lanes by their views) |
-| flat timing through the lanes | 6.51 ns | setup +0.056 ns, hold +0.048 ns, func mode (own flat sessions) |
-| utilization | 66% | lane 67.0%, spine 65.3% of the placeable area; lane and spine rows both 67.9% full (floorplan check) |
+| die area | at most 9.0 mm2 (release 2.0), 7 mm2 (specification) | 9.30 mm2 (3,915 x 2,375 um): open after three attempts |
+| core clock, slow corner with OCV | 6.51 ns | lane setup +0.345 ns, hold +0.050 ns; top +0.200 ns and +0.079 ns (the lanes by their views) |
+| flat timing through the lanes | 6.51 ns | setup +0.195 ns, hold +0.050 ns, func mode (own flat sessions) |
+| utilization | 66% | lane 66.7%, spine 64.9% of the placeable area; lane and spine rows both 67.7% full (floorplan check) |
 | report latency, last bin to report, four-root pass | at most 2,800 cycles | 1,640 with the source at full rate; 2,280 at most when the source pauses after the last beat |
 | four-root pass spacing | 1,024 cycles | 1,023 |
 | scan | full scan in every partition | 8 chains, scan shift simulation passes on both levels (1,332 and 5,646 cycles) |
@@ -45,8 +45,9 @@ Signed off: release 2.0's lane, `prach_lane`, also under the release bars. Relea
 passes every check but the goals, where the die area stays open, so the block is not signed off.
 Open, from signoff/pending:
 
-- die area, 9.38 mm2 against release 2.0's 9.0 mm2 and the specification's 7 mm2: the lane's
-  routed cells fell only 0.7%, and the spine grew by the two ECOs' logic (runs/release_2_0.rst)
+- die area, 9.30 mm2 against release 2.0's 9.0 mm2 and the specification's 7 mm2, after three
+  attempts (three-multiplier products, clock clusters, the layout's hold padding): flops are
+  over half of the lane's routed cells (runs/release_2_0.rst, section Area)
 - the kit's extra DRC rules at the top, one M2.c1 marker inside the kit's two-port SRAM layout
   (runs/drc_extra.rst; release 2.0's GDS too)
 - release 1.0 to 1.2's lane pin `bc_data[0]`, 0.1 um beyond the project's 400 um pin reach
@@ -55,9 +56,11 @@ Open, from signoff/pending:
 Listed weaknesses, with their figures, are in runs/release_2_0.rst and runs/release_1_2.rst.
 The main ones: an occasion whose final pass waits behind a frame owed to an earlier occasion can
 see up to 4,702 cycles of report latency, which the interface document counts as contention
-(design review, LR-2); the 8-root hold count after a cut (LR-7) is not checked by the bench; the
-unit benches of the top's units run on release 1.0's RTL only; and release 2.0's clock reaches
-the registers about 400 ps later than release 1.2's, though its lane tree has fewer cells.
+(design review, LR-2); the status copy is up to 347 ns old at a capture, not 240 ns as the
+documents said (now corrected and checked by `status-age-v2`), after a ring reset its first copy
+shows the counters from the reset's start, and near a core reset a capture could mix old and
+cleared counters in silicon; and release 2.0's clock reaches the lane's registers later than
+release 1.2's, though its tree has fewer cells.
 
 ## Build
 
@@ -69,8 +72,9 @@ the registers about 400 ps later than release 1.2's, though its lane tree has fe
                       # levels, the lane's run under the release bars, the own layout checks
     make handoff      # the hand-off views of release 2.0 (below)
 
-CI builds release 2.0 alone: its unit benches, the comparison of its lane with release 1.2's,
-its bench, the sign-off subsets with mutants, both levels through detailed routing, the
+CI builds release 2.0 alone: its unit benches (the picker's and the spectrum path's v2 benches
+included), the comparison of its lane with release 1.2's, its bench, the 8-root hold check, the
+status copy's age, the sign-off subsets with mutants, both levels through detailed routing, the
 floorplan check, the early runs, the routed-layout checks and the equivalence proofs. tests/
 and tests/checks/README.rst list the own checks. Needed tools: the `signoff` command, and the
 synthesis, layout, simulation and equivalence tools named in tools/README.rst, with OpenROAD,
@@ -102,10 +106,10 @@ doc/integration.rst holds the integration notes.
   with one all-zero spectrum, so `spec_ready` is held for at most one spectrum's time.
 - 1.2 (runs/release_1_2.rst, make signoff on 55334ef): an ended occasion's reports no longer
   wait for the source, and every register that the ECOs added is on a scan chain.
-- 2.0 (runs/release_2_0.rst, make signoff on 13376a0 and f2d72f6): the same function at 333.1 mW
-  instead of 433.7 mW;
-  flop delay lines as rings of clock-gated segments, complex products with three
-  multiplications, both levels laid out anew in lanes of 1,950 x 1,030 um.
+- 2.0 (runs/release_2_0.rst, make signoff on 7336115): the same function at 332.2 mW
+  instead of 433.7 mW; flop delay lines as rings of clock-gated segments, complex products with
+  three multiplications, both levels laid out anew in lanes of 1,945 x 1,030 um and a die of
+  9.30 mm2.
 
 ## Contents
 
