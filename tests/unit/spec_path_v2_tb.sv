@@ -476,29 +476,66 @@ module spec_path_v2_tb;
     cfg_new = 1'b0;
   endtask
 
-  // Sends beats 0..beats-1 of a spectrum, with spec_last on beat last_at (none if negative) and
-  // spec_first on beat 0 if first is set
+  task automatic configure_and_wait(input logic [7:0] seq, input bit mode8, input logic [9:0] u0,
+                                    input logic [9:0] u1, input logic [9:0] u2, input logic [9:0] u3,
+                                    input int rep, input int ant);
+    configure(seq, mode8, u0, u1, u2, u3, rep, ant);
+    while (seq_in_use != seq) begin
+      @(negedge clk);
+    end
+  endtask
+
   int sent_spectra = 0;
 
+  task automatic release_port();
+    @(negedge clk);
+    spec_valid = 1'b0;
+    spec_last = 1'b0;
+    spec_first = 1'b0;
+  endtask
+
+  task automatic stop_source(input int idle);
+    release_port();
+    repeat (idle - 1) @(negedge clk);
+  endtask
+
+  task automatic drive_beat(input int beat, input bit last, input bit first);
+    @(negedge clk);
+    spec_valid = 1'b1;
+    spec_data = {bin_value(sent_spectra, 2 * beat + 1), bin_value(sent_spectra, 2 * beat)};
+    spec_last = last;
+    spec_first = first;
+    while (!spec_ready) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // Sends beats 0..beats-1 of a spectrum, with spec_last on beat last_at (none if negative) and
+  // spec_first on beat 0 if first is set
   task automatic send(input int beats, input int last_at, input int gap, input bit first);
     for (int i = 0; i < beats; i++) begin
-      @(negedge clk);
-      spec_valid = 1'b1;
-      spec_data = {bin_value(sent_spectra, 2 * i + 1), bin_value(sent_spectra, 2 * i)};
-      spec_last = i == last_at;
-      spec_first = first && i == 0;
-      while (!spec_ready) begin
-        @(negedge clk);
-      end
+      drive_beat(i, i == last_at, first && i == 0);
     end
     sent_spectra++;
     if (gap > 0) begin
-      @(negedge clk);
-      spec_valid = 1'b0;
-      spec_last = 1'b0;
-      spec_first = 1'b0;
-      repeat (gap - 1) @(negedge clk);
+      stop_source(gap);
     end
+  endtask
+
+  // Sends whole spectra, one for each character of marks ("1" for spec_first on beat 0), and the
+  // gap after the last of them
+  task automatic send_whole(input string marks, input int gap = 0);
+    for (int s = 0; s < marks.len(); s++) begin
+      send(512, 511, (s == marks.len() - 1) ? gap : 0, marks[s] == "1");
+    end
+  endtask
+
+  // Sends whole spectra back to back, then lowers spec_valid and leaves spec_last and spec_first
+  // as the last beat set them
+  task automatic send_whole_and_drop_valid(input string marks);
+    send_whole(marks);
+    @(negedge clk);
+    spec_valid = 1'b0;
   endtask
 
   // Sends one whole spectrum with a pause before beat split_at, and another one before beat
@@ -508,17 +545,10 @@ module spec_path_v2_tb;
                             input int early_at = -1, input int early_pause = 0);
     for (int i = 0; i < 512; i++) begin
       if (i == early_at) begin
-        @(negedge clk);
-        spec_valid = 1'b0;
-        spec_first = 1'b0;
-        spec_last = 1'b0;
-        repeat (early_pause - 1) @(negedge clk);
+        stop_source(early_pause);
       end
       if (i == split_at) begin
-        @(negedge clk);
-        spec_valid = 1'b0;
-        spec_first = 1'b0;
-        spec_last = 1'b0;
+        release_port();
         if (wait_pass) begin
           while (!pass_seen(bin_value(sent_spectra, 0))) begin
             @(negedge clk);
@@ -526,24 +556,9 @@ module spec_path_v2_tb;
         end
         repeat (pause - 1) @(negedge clk);
       end
-      @(negedge clk);
-      spec_valid = 1'b1;
-      spec_data = {bin_value(sent_spectra, 2 * i + 1), bin_value(sent_spectra, 2 * i)};
-      spec_last = i == 511;
-      spec_first = first && i == 0;
-      while (!spec_ready) begin
-        @(negedge clk);
-      end
+      drive_beat(i, i == 511, first && i == 0);
     end
     sent_spectra++;
-  endtask
-
-  task automatic stop_source(input int idle);
-    @(negedge clk);
-    spec_valid = 1'b0;
-    spec_last = 1'b0;
-    spec_first = 1'b0;
-    repeat (idle - 1) @(negedge clk);
   endtask
 
   // Cycles from the newest marked beat's acceptance at the port to the acceptance of the second
@@ -625,14 +640,27 @@ module spec_path_v2_tb;
     return kinds;
   endfunction
 
+  function automatic int spectrum_frame_count(input string kinds);
+    int count;
+    count = 0;
+    foreach (kinds[i]) begin
+      count += kinds[i] == "S";
+    end
+    return count;
+  endfunction
+
+  task automatic list_frames(input int first_frame);
+    for (int f = first_frame; f < frame_tag.size(); f++) begin
+      $display("  frame %0d at %0d: tag %h spectrum %0d", f, frame_start[f], 16'(frame_tag[f]), frame_spectrum[f]);
+    end
+  endtask
+
   task automatic check_kinds(input string name, input int first_frame, input string expected);
     string kinds;
     kinds = frame_kinds(first_frame);
     if (kinds != expected) begin
       fail($sformatf("%s: frames %s, expected %s", name, kinds, expected));
-      for (int f = first_frame; f < frame_tag.size(); f++) begin
-        $display("  frame %0d at %0d: tag %h spectrum %0d", f, frame_start[f], 16'(frame_tag[f]), frame_spectrum[f]);
-      end
+      list_frames(first_frame);
     end else begin
       $display("PASS %s: frames %s", name, kinds);
     end
@@ -657,9 +685,44 @@ module spec_path_v2_tb;
   int errors_before;
   string marker_kinds;
   logic [11:0] marker_flags = 12'b1010_0101_0101;    // A, C, G, I, M and P
-  int sequence_numbers [$];
   int owed_frame;
   longint longest;
+  bit pulses_ok;
+
+  // SCENARIO HELPERS
+  task automatic mark_scenario();
+    records_before = record_seq.size();
+    first_frame = frame_tag.size();
+    pulses_before = framing_pulses;
+  endtask
+
+  task automatic check_kinds_when_idle(input string name, input string expected);
+    wait_idle();
+    check_kinds(name, first_frame, expected);
+  endtask
+
+  // Leaves the open occasion unfinished, loads a one-spectrum configuration and sends its
+  // spectrum after a pause
+  task automatic switch_to_single_spectrum(input logic [7:0] seq, input bit mode8, input int pause);
+    stop_source(1);
+    configure(seq, mode8, 10'd1, 10'd838, 10'd2, 10'd837, 1, 1);
+    repeat (pause) @(negedge clk);
+    send_whole("1");
+  endtask
+
+  // Framing pulses since the scenario began, which the model must also count
+  task automatic check_pulses(input string name, input int expected, output bit ok);
+    ok = framing_pulses - pulses_before == expected && expected_pulses == framing_pulses;
+    if (!ok) begin
+      fail($sformatf("%s: %0d framing pulses, expected %0d (model total %0d, block total %0d)", name,
+                     framing_pulses - pulses_before, expected, expected_pulses, framing_pulses));
+    end
+  endtask
+
+  // Cycles from the end of the frame before frame f to the start of frame f
+  function automatic longint frame_gap(input int f);
+    return frame_start[f] - frame_end[f - 1];
+  endfunction
 
   initial begin
     repeat (5) @(negedge clk);
@@ -671,13 +734,9 @@ module spec_path_v2_tb;
 
     // FOUR ROOTS: cut-through, pass spacing, drain after the final spectrum
     configure(8'd1, 1'b0, 10'd1, 10'd2, 10'd0, 10'd0, 2, 2);
-    first_frame = frame_tag.size();
-    send(512, 511, 0, 1);
-    send(512, 511, 0, 0);
-    send(512, 511, 0, 0);
-    send(512, 511, 0, 0);
-    wait_idle();
-    check_kinds("four-root occasion", first_frame, "SSSSDD");
+    mark_scenario();
+    send_whole("1000");
+    check_kinds_when_idle("four-root occasion", "SSSSDD");
     check_spacing("four-root pass spacing", first_frame, first_frame + 3, 1024);
     if (frame_start[first_frame] >= last_accept_cycle[0]) begin
       fail("first pass did not start before the spectrum's last beat arrived");
@@ -697,11 +756,11 @@ module spec_path_v2_tb;
     end
 
     // GAPS INSIDE AN OCCASION: no drain until the final spectrum, hold on st_hold
-    first_frame = frame_tag.size();
-    send(512, 511, 1, 1);
-    send(512, 511, 6, 0);
+    mark_scenario();
+    send_whole("1", 1);
+    send_whole("0", 6);
     fork
-      send(512, 511, 100, 0);
+      send_whole("0", 100);
       begin
         repeat (300) @(negedge clk);
         st_hold = 4'b0100;
@@ -710,11 +769,8 @@ module spec_path_v2_tb;
         st_hold = 4'b0000;
       end
     join
-    for (int s = 0; s < 5; s++) begin
-      send(512, 511, 0, s == 1);
-    end
-    wait_idle();
-    check_kinds("gaps of 1, 6 and 100 cycles, then the next occasion back to back", first_frame, "SSSSSSSSDD");
+    send_whole("01000");
+    check_kinds_when_idle("gaps of 1, 6 and 100 cycles, then the next occasion back to back", "SSSSSSSSDD");
     if (hold_pushes || hold_stalls < 50) begin
       fail($sformatf("hold: %0d stalled cycles, beats while held %0b", hold_stalls, hold_pushes));
     end else begin
@@ -722,17 +778,13 @@ module spec_path_v2_tb;
     end
 
     // FRAMING: early, late and missing spec_last
-    records_before = record_framing.size();
-    first_frame = frame_tag.size();
+    mark_scenario();
     send(301, 300, 20, 1);
     send(601, 600, 20, 0);
     send(512, -1, 20, 0);
-    send(512, 511, 20, 0);
-    for (int s = 0; s < 5; s++) begin
-      send(512, 511, 0, s == 1);
-    end
-    wait_idle();
-    check_kinds("framing errors", first_frame, "SSSSSSSSDD");
+    send_whole("0", 20);
+    send_whole("01000");
+    check_kinds_when_idle("framing errors", "SSSSSSSSDD");
     if (record_framing.size() != records_before + 2 || record_framing[records_before] != 1
         || record_framing[records_before + 1] != 0) begin
       fail("framing flags of the two occasions");
@@ -744,17 +796,10 @@ module spec_path_v2_tb;
     end
 
     // EIGHT ROOTS: two passes per spectrum
-    configure(8'd2, 1'b1, 10'd1, 10'd2, 10'd3, 10'd838, 1, 2);
-    while (seq_in_use != 8'd2) begin
-      @(negedge clk);
-    end
-    first_frame = frame_tag.size();
-    send(512, 511, 0, 1);
-    send(512, 511, 0, 0);
-    send(512, 511, 0, 1);
-    send(512, 511, 0, 0);
-    wait_idle();
-    check_kinds("eight-root occasions", first_frame, "STSTSTSTDD");
+    configure_and_wait(8'd2, 1'b1, 10'd1, 10'd2, 10'd3, 10'd838, 1, 2);
+    mark_scenario();
+    send_whole("1010");
+    check_kinds_when_idle("eight-root occasions", "STSTSTSTDD");
     check_spacing("eight-root pass spacing, first occasion", first_frame, first_frame + 3, 1024);
     // The second occasion's first pass is guarded, and its second pass is the second owed frame,
     // which is decided only once the reader is idle (two cycles)
@@ -769,28 +814,17 @@ module spec_path_v2_tb;
     end
 
     // RECORD QUEUE FULL: the third occasion waits for the picker
-    configure(8'd3, 1'b0, 10'd1, 10'd838, 10'd0, 10'd0, 1, 1);
-    while (seq_in_use != 8'd3) begin
-      @(negedge clk);
-    end
-    records_before = record_done.size();
-    first_frame = frame_tag.size();
+    configure_and_wait(8'd3, 1'b0, 10'd1, 10'd838, 10'd0, 10'd0, 1, 1);
+    mark_scenario();
     picker_stall = 1'b1;
     fork
-      begin
-        for (int s = 0; s < 4; s++) begin
-          send(512, 511, 0, 1);
-        end
-        @(negedge clk);
-        spec_valid = 1'b0;
-      end
+      send_whole_and_drop_valid("1111");
       begin
         repeat (6000) @(negedge clk);
         picker_stall = 1'b0;
       end
     join
-    wait_idle();
-    check_kinds("one-spectrum occasions behind a stalled picker", first_frame, "SSSSDD");
+    check_kinds_when_idle("one-spectrum occasions behind a stalled picker", "SSSSDD");
     if (frame_start[first_frame + 3] <= record_done[records_before]) begin
       fail("fourth occasion started while three records were queued");
     end else begin
@@ -799,27 +833,16 @@ module spec_path_v2_tb;
     end
 
     // CONFIGURATION CHANGE INSIDE AN OCCASION
-    configure(8'd4, 1'b1, 10'd1, 10'd2, 10'd3, 10'd838, 1, 2);
-    while (seq_in_use != 8'd4) begin
-      @(negedge clk);
-    end
-    records_before = record_seq.size();
-    first_frame = frame_tag.size();
+    configure_and_wait(8'd4, 1'b1, 10'd1, 10'd2, 10'd3, 10'd838, 1, 2);
+    mark_scenario();
     fork
-      begin
-        for (int s = 0; s < 4; s++) begin
-          send(512, 511, 0, s % 2 == 0);
-        end
-        @(negedge clk);
-        spec_valid = 1'b0;
-      end
+      send_whole_and_drop_valid("1010");
       begin
         repeat (200) @(negedge clk);
         configure(8'd5, 1'b0, 10'd1, 10'd838, 10'd0, 10'd0, 1, 2);
       end
     join
-    wait_idle();
-    check_kinds("eight-root occasion, then four-root after the change", first_frame, "STSTSSDD");
+    check_kinds_when_idle("eight-root occasion, then four-root after the change", "STSTSSDD");
     if (record_seq.size() != records_before + 2 || record_seq[records_before] != 4 || record_seq[records_before + 1] != 5) begin
       fail("sequence numbers of the occasions around the change");
     end else begin
@@ -827,45 +850,30 @@ module spec_path_v2_tb;
     end
 
     // MARKERS: two-spectrum occasions of the configuration in use
-    records_before = record_framing.size();
-    first_frame = frame_tag.size();
-    pulses_before = framing_pulses;
+    mark_scenario();
     // spec_last lost on A0, A1 dropped up to its spec_last, B0's marker completes A with zeros
     send(512, -1, 0, 1);
-    send(512, 511, 0, 0);
-    send(512, 511, 0, 1);
-    send(512, 511, 20, 0);
+    send_whole("010", 20);
     // spec_last lost on C0, D0's marker ends the drop and is kept
     send(512, -1, 0, 1);
-    send(512, 511, 0, 1);
-    send(512, 511, 20, 0);
+    send_whole("10", 20);
     // a marker at beat 300 of G1 cuts it, and H0 starts
-    send(512, 511, 0, 1);
+    send_whole("1");
     send(300, -1, 0, 0);
-    send(512, 511, 0, 1);
-    send(512, 511, 20, 0);
+    send_whole("10", 20);
     // a marker at beat 0 of J0 while I still expects a spectrum
-    send(512, 511, 0, 1);
-    send(512, 511, 0, 1);
-    send(512, 511, 20, 0);
+    send_whole("110", 20);
     // an occasion without its marker is discarded as one run, then L
-    send(512, 511, 0, 0);
-    send(512, 511, 0, 0);
-    send(512, 511, 0, 1);
-    send(512, 511, 0, 0);
+    send_whole("0010");
     // N0's marker on beat 511 of M1 cuts it there, and P0 is one beat with both markers
-    send(512, 511, 0, 1);
+    send_whole("1");
     send(511, -1, 0, 0);
-    send(512, 511, 0, 1);
-    send(512, 511, 0, 0);
+    send_whole("10");
     send(1, 0, 0, 1);
-    send(512, 511, 0, 0);
+    send_whole("0");
     wait_idle();
     marker_kinds = frame_kinds(first_frame);
-    spectrum_frames = 0;
-    foreach (marker_kinds[i]) begin
-      spectrum_frames += marker_kinds[i] == "S";
-    end
+    spectrum_frames = spectrum_frame_count(marker_kinds);
     if (spectrum_frames != 24) begin
       fail($sformatf("markers: frames %s, expected 24 spectrum frames", marker_kinds));
     end else begin
@@ -881,10 +889,8 @@ module spec_path_v2_tb;
       end
       $display("PASS markers: framing flag on A, C, G, I, M and P only");
     end
-    if (framing_pulses - pulses_before != 9 || expected_pulses != framing_pulses) begin
-      fail($sformatf("markers: %0d framing pulses, expected 9 (model total %0d, block total %0d)",
-                     framing_pulses - pulses_before, expected_pulses, framing_pulses));
-    end else begin
+    check_pulses("markers", 9, pulses_ok);
+    if (pulses_ok) begin
       $display("PASS markers: 9 framing pulses, one for the discarded run");
     end
 
@@ -894,22 +900,11 @@ module spec_path_v2_tb;
     for (int mode8 = 0; mode8 < 2; mode8++) begin
       string name;
       name = mode8 ? "eight-root short occasions" : "four-root short occasions";
-      configure(8'(6 + 2 * mode8), 1'(mode8), 10'd1, 10'd838, 10'd2, 10'd837, 8, 4);
-      while (seq_in_use != 8'(6 + 2 * mode8)) begin
-        @(negedge clk);
-      end
-      records_before = record_framing.size();
-      first_frame = frame_tag.size();
-      pulses_before = framing_pulses;
-      send(512, 511, 0, 1);
+      configure_and_wait(8'(6 + 2 * mode8), 1'(mode8), 10'd1, 10'd838, 10'd2, 10'd837, 8, 4);
+      mark_scenario();
+      send_whole("1");
       fork
-        begin
-          send(512, 511, 0, 1);
-          send(512, 511, 0, 0);
-          send(512, 511, 0, 1);
-          @(negedge clk);
-          spec_valid = 1'b0;
-        end
+        send_whole_and_drop_valid("101");
         begin
           repeat (mode8 ? 5000 : 2500) @(negedge clk);
           configure(8'(7 + 2 * mode8), 1'(mode8), 10'd1, 10'd838, 10'd2, 10'd837, 1, 1);
@@ -919,8 +914,7 @@ module spec_path_v2_tb;
           st_hold = 4'b0000;
         end
       join
-      wait_idle();
-      check_kinds(name, first_frame, mode8 ? "STSTSTSTSTSTDD" : "SSSSSSDD");
+      check_kinds_when_idle(name, mode8 ? "STSTSTSTSTSTDD" : "SSSSSSDD");
       // A0, its zero spectrum, B0, B1, B's zero spectrum, C0
       errors_before = errors;
       for (int f = first_frame; f < frame_tag.size(); f++) begin
@@ -944,52 +938,41 @@ module spec_path_v2_tb;
     // followed by a pause, X2 by Y2 begun with 10 beats and paused for 1,700 cycles, X3 by 10 beats
     // and a pause of 60 cycles, X5's pass waits 800 cycles for bins and is cut, X6's waits 500.
     // Y7 has both pauses of X3 and X5, which is the longest case of the interface's latency bound.
-    configure(8'd10, 1'b0, 10'd1, 10'd838, 10'd0, 10'd0, 1, 1);
-    while (seq_in_use != 8'd10) begin
-      @(negedge clk);
-    end
-    records_before = record_seq.size();
-    first_frame = frame_tag.size();
-    send(512, 511, 0, 1);
+    configure_and_wait(8'd10, 1'b0, 10'd1, 10'd838, 10'd0, 10'd0, 1, 1);
+    mark_scenario();
+    send_whole("1");
     stop_source(3000);
-    send(512, 511, 0, 1);
+    send_whole("1");
     send_split(10, 1700, 1'b0, 1'b1);
     send_split(10, 60, 1'b0, 1'b1);
-    send(512, 511, 0, 1);
+    send_whole("1");
     send_split(40, 800, 1'b1, 1'b1);
     send_split(40, 500, 1'b1, 1'b1);
-    send(512, 511, 0, 1);
+    send_whole("1");
     send_split(40, 800, 1'b1, 1'b1, 10, 60);
-    wait_idle();
-    check_kinds("owed frames, four roots", first_frame, "SDDSDDSSSCRSSCRDD");
+    check_kinds_when_idle("owed frames, four roots", "SDDSDDSSSCRSSCRDD");
     if (frame_kinds(first_frame) == "SDDSDDSSSCRSSCRDD") begin
       // a spectrum not yet begun gets drain frames at once, a begun one after 128 and 256 cycles
-      if (frame_start[first_frame + 1] - frame_end[first_frame] >= 128
-          || frame_start[first_frame + 2] - frame_end[first_frame + 1] >= 128) begin
+      if (frame_gap(first_frame + 1) >= 128 || frame_gap(first_frame + 2) >= 128) begin
         fail("owed frames: drain frames behind a pause did not start at once");
-      end else if (frame_start[first_frame + 4] - frame_end[first_frame + 3] < 128
-                   || frame_start[first_frame + 5] - frame_end[first_frame + 4] < 256) begin
+      end else if (frame_gap(first_frame + 4) < 128 || frame_gap(first_frame + 5) < 256) begin
         fail($sformatf("owed frames: drain frames %0d and %0d cycles behind a begun spectrum, expected 128 and 256 or more",
-                       frame_start[first_frame + 4] - frame_end[first_frame + 3],
-                       frame_start[first_frame + 5] - frame_end[first_frame + 4]));
+                       frame_gap(first_frame + 4), frame_gap(first_frame + 5)));
       end else begin
         $display("PASS owed frames: drains after %0d and %0d cycles behind a pause, %0d and %0d behind a begun spectrum",
-                 frame_start[first_frame + 1] - frame_end[first_frame],
-                 frame_start[first_frame + 2] - frame_end[first_frame + 1],
-                 frame_start[first_frame + 4] - frame_end[first_frame + 3],
-                 frame_start[first_frame + 5] - frame_end[first_frame + 4]);
+                 frame_gap(first_frame + 1), frame_gap(first_frame + 2), frame_gap(first_frame + 4),
+                 frame_gap(first_frame + 5));
       end
       $display("NOTE cut pass: %0d cycles from its first bin to its last, zeros from bin %0d",
                frame_end[first_frame + 9] - frame_start[first_frame + 9], frame_cut_bin[first_frame + 9]);
     end
-    sequence_numbers = {10, 10, 10, 10, 10, 10, 10, 10, 10};
-    check_records("owed frames, four roots", records_before, "000000000", "000001001", sequence_numbers);
+    check_records("owed frames, four roots", records_before, "000000000", "000001001",
+                  {10, 10, 10, 10, 10, 10, 10, 10, 10});
 
     // CONFIGURATION DURING A CUT PASS: the repeat keeps the cut pass's roots and tag, and the new
     // configuration is current from the next occasion
-    records_before = record_seq.size();
-    first_frame = frame_tag.size();
-    send(512, 511, 0, 1);
+    mark_scenario();
+    send_whole("1");
     fork
       send_split(40, 800, 1'b1, 1'b1);
       begin
@@ -999,106 +982,65 @@ module spec_path_v2_tb;
         configure(8'd12, 1'b0, 10'd2, 10'd837, 10'd0, 10'd0, 1, 1);
       end
     join
-    send(512, 511, 0, 1);
-    wait_idle();
-    check_kinds("configuration during a cut pass", first_frame, "SCRSDD");
+    send_whole("1");
+    check_kinds_when_idle("configuration during a cut pass", "SCRSDD");
     if (frame_q.size() >= first_frame + 4 && (frame_q[first_frame + 1] != {10'd1, 10'd838, 10'd838, 10'd1}
         || frame_q[first_frame + 3] != {10'd420, 10'd419, 10'd419, 10'd420})) begin
       fail($sformatf("configuration during a cut pass: roots %h and %h", frame_q[first_frame + 1], frame_q[first_frame + 3]));
     end
-    sequence_numbers = {10, 10, 12};
-    check_records("configuration during a cut pass", records_before, "000", "010", sequence_numbers);
+    check_records("configuration during a cut pass", records_before, "000", "010", {10, 10, 12});
 
     // CUT FIRST PASS OF A TWO-SPECTRUM OCCASION: the repeat replaces it, and the readout is not skipped
-    configure(8'd13, 1'b0, 10'd1, 10'd838, 10'd0, 10'd0, 2, 1);
-    while (seq_in_use != 8'd13) begin
-      @(negedge clk);
-    end
-    records_before = record_seq.size();
-    first_frame = frame_tag.size();
-    send(512, 511, 0, 1);
-    send(512, 511, 0, 0);
+    configure_and_wait(8'd13, 1'b0, 10'd1, 10'd838, 10'd0, 10'd0, 2, 1);
+    mark_scenario();
+    send_whole("10");
     send_split(40, 800, 1'b1, 1'b1);
-    send(512, 511, 0, 0);
-    wait_idle();
-    check_kinds("cut first pass of a two-spectrum occasion", first_frame, "SSCRSDD");
-    sequence_numbers = {13, 13};
-    check_records("cut first pass of a two-spectrum occasion", records_before, "00", "00", sequence_numbers);
+    send_whole("0");
+    check_kinds_when_idle("cut first pass of a two-spectrum occasion", "SSCRSDD");
+    check_records("cut first pass of a two-spectrum occasion", records_before, "00", "00", {13, 13});
 
     // OWED FRAMES, EIGHT ROOTS: the guarded pass may wait 1,024 cycles, Y's waits 1,200 and is
     // cut, Z's waits 900
-    configure(8'd14, 1'b1, 10'd1, 10'd838, 10'd2, 10'd837, 1, 1);
-    while (seq_in_use != 8'd14) begin
-      @(negedge clk);
-    end
-    records_before = record_seq.size();
-    first_frame = frame_tag.size();
-    send(512, 511, 0, 1);
+    configure_and_wait(8'd14, 1'b1, 10'd1, 10'd838, 10'd2, 10'd837, 1, 1);
+    mark_scenario();
+    send_whole("1");
     send_split(40, 1200, 1'b1, 1'b1);
     send_split(40, 900, 1'b1, 1'b1);
-    wait_idle();
-    check_kinds("owed frames, eight roots", first_frame, "STCRTSTDD");
-    sequence_numbers = {14, 14, 14};
-    check_records("owed frames, eight roots", records_before, "000", "010", sequence_numbers);
+    check_kinds_when_idle("owed frames, eight roots", "STCRTSTDD");
+    check_records("owed frames, eight roots", records_before, "000", "010", {14, 14, 14});
 
     // EARLY MARKERS AND THE SOURCE: occasions of 32 spectra ended by markers on beat 0, and one on
     // beat 100, each holding the source for at most one spectrum's time
-    configure(8'd15, 1'b0, 10'd1, 10'd838, 10'd2, 10'd837, 8, 4);
-    while (seq_in_use != 8'd15) begin
-      @(negedge clk);
-    end
-    records_before = record_seq.size();
-    first_frame = frame_tag.size();
-    pulses_before = framing_pulses;
-    send(512, 511, 0, 1);
-    send(512, 511, 0, 1);
+    configure_and_wait(8'd15, 1'b0, 10'd1, 10'd838, 10'd2, 10'd837, 8, 4);
+    mark_scenario();
+    send_whole("11");
     check_marker_hold("four-root marker on beat 0", 1040);
-    send(512, 511, 0, 0);
+    send_whole("0");
     send(100, -1, 0, 0);
-    send(512, 511, 0, 1);
+    send_whole("1");
     check_marker_hold("four-root marker on beat 100", 1040 + 2 * (512 - 100));
-    send(512, 511, 0, 1);
+    send_whole("1");
     check_marker_hold("four-root marker on beat 0 of the spectrum after a marker", 1040);
-    stop_source(1);
-    configure(8'd16, 1'b0, 10'd1, 10'd838, 10'd2, 10'd837, 1, 1);
-    repeat (4000) @(negedge clk);
-    send(512, 511, 0, 1);
+    switch_to_single_spectrum(8'd16, 1'b0, 4000);
     wait_idle();
-    spectrum_frames = 0;
     marker_kinds = frame_kinds(first_frame);
-    foreach (marker_kinds[i]) begin
-      spectrum_frames += marker_kinds[i] == "S";
-    end
+    spectrum_frames = spectrum_frame_count(marker_kinds);
     // A0, A's zero spectrum, B0, B1, B2 filled from beat 100, B's zero spectrum, C0, C's, D0, D's, E0
     if (spectrum_frames != 11) begin
       fail($sformatf("early markers: frames %s, expected 11 spectrum frames", marker_kinds));
-      for (int f = first_frame; f < frame_tag.size(); f++) begin
-        $display("  frame %0d at %0d: tag %h spectrum %0d", f, frame_start[f], 16'(frame_tag[f]), frame_spectrum[f]);
-      end
+      list_frames(first_frame);
     end
-    if (framing_pulses - pulses_before != 5 || expected_pulses != framing_pulses) begin
-      fail($sformatf("early markers: %0d framing pulses, expected 5 (model total %0d, block total %0d)",
-                     framing_pulses - pulses_before, expected_pulses, framing_pulses));
-    end
-    sequence_numbers = {15, 15, 15, 15, 16};
-    check_records("early markers, four roots", records_before, "11110", "00000", sequence_numbers);
+    check_pulses("early markers", 5, pulses_ok);
+    check_records("early markers, four roots", records_before, "11110", "00000", {15, 15, 15, 15, 16});
 
-    configure(8'd17, 1'b1, 10'd1, 10'd838, 10'd2, 10'd837, 8, 4);
-    while (seq_in_use != 8'd17) begin
-      @(negedge clk);
-    end
-    records_before = record_seq.size();
-    send(512, 511, 0, 1);
-    send(512, 511, 0, 1);
+    configure_and_wait(8'd17, 1'b1, 10'd1, 10'd838, 10'd2, 10'd837, 8, 4);
+    mark_scenario();
+    send_whole("11");
     check_marker_hold("eight-root marker on beat 0", 3088);
-    stop_source(1);
-    configure(8'd18, 1'b1, 10'd1, 10'd838, 10'd2, 10'd837, 1, 1);
-    repeat (6000) @(negedge clk);
-    send(512, 511, 0, 1);
+    switch_to_single_spectrum(8'd18, 1'b1, 6000);
     check_marker_hold("eight-root marker on beat 0 after a pause", 3088);
     wait_idle();
-    sequence_numbers = {17, 17, 18};
-    check_records("early markers, eight roots", records_before, "110", "000", sequence_numbers);
+    check_records("early markers, eight roots", records_before, "110", "000", {17, 17, 18});
 
     // REPORT LATENCY: from a final pass's last bin to bin 31 of the second frame after it, which
     // the lanes need for the final spectrum's last outputs, wherever the broadcast was not held
