@@ -46,11 +46,12 @@ Runs
      - the ten CI steps of release 2.0 (``tests/README.rst``)
      - 298441b: 9 of 10, ``floorplan-check-v2`` failed on the spine's rows (68.7%), 1,346 s;
        f2d72f6: 10 of 10, 1,531 s (beside the sign-off runs); bb0134a: 10 of 10, 1,195 s
-   * - ``.ci/run`` with an empty HOME, clean checkout of 5bc78bb
+   * - ``.ci/run`` with an empty HOME, clean checkouts of 5bc78bb and 0445b47
      - the twelve CI steps of release 2.0 (``tests/README.rst``), ``hold8-v2`` and
        ``status-age-v2`` among them
-     - 12 of 12 pass, about 1,050 s (``layout-check-v2`` 731 s, ``signoff-quick-v2`` 628 s,
-       ``v2`` 336 s) beside the kit's extra DRC rules
+     - 5bc78bb: 12 of 12 pass, about 1,050 s (``layout-check-v2`` 731 s, ``signoff-quick-v2``
+       628 s, ``v2`` 336 s) beside the kit's extra DRC rules; 0445b47 (the spectrum-path bench's
+       tasks): 12 of 12 pass, 1,126 s
    * - ``make handoff``, working build at 7336115
      - both levels' views of release 2.0, the GDS check, the top's Liberty against flat timing
      - pass; the top's Liberty within 13 ps of flat timing at every port; ``core_clk`` reaches
