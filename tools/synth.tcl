@@ -9,7 +9,8 @@ if {$kit eq "ihp"} {
   # The flow platform's views first, as layout and sign-off read them; the kit has the rest.
   set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
   set srams $pdk/ihp-sg13g2/libs.ref/sg13g2_sram
-  set macros {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+  set macros {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+    RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_64x32_c2}
   read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
   foreach macro $macros {
     set lib $platform/lib/${macro}_slow_1p08V_125C.lib

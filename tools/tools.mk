@@ -25,7 +25,9 @@ STA = sta -no_splash -exit
 # SIMULATION
 # The testbench and the unit benches build with Verilator, as sign-off runs them.
 SIM_THREADS ?= 4
-SIM_BUILD = verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+# A target sets SIM_LINT of its own to turn the lint warnings on, which are then fatal.
+SIM_LINT = -Wno-fatal -Wno-lint -Wno-style
+SIM_BUILD = verilator --binary --timing --assert $(SIM_LINT) -Wno-SPECIFYIGN \
   --timescale 1ns/1ps -DFUNCTIONAL -j $(SIM_THREADS)
 
 # sim_build TOP OBJDIR FILELIST: writes OBJDIR/TOP, and its log beside OBJDIR

@@ -7,7 +7,8 @@ import sys
 import time
 from pathlib import Path
 
-SRAMS = ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"]
+SRAMS = ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist",
+         "RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_2P_64x32_c2"]
 FINDINGS_TO_SHOW = {"x", "z", "undriven", "init", "latch", "full_case", "parallel_case", "case_equality", "stop"}
 HERE = Path(__file__).resolve().parent
 
