@@ -34,6 +34,12 @@ SRAM_1P_MODELS := $(KIT_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(KIT_SRAM)/RM_I
 SRAM_2P_MODELS := $(KIT_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(KIT_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 UNIT_GATE := tests/unit/clock_gate.sv
 
+# Every lint warning is on and fatal, an open port included, less the waivers in lint.vlt. The
+# benches that build in their own scripts take the same file.
+UNIT_LINT := -Wall $(abspath tests/unit/lint.vlt)
+unit-ifft unit-zc unit-pdp-accum unit-lane unit-delay-line unit-twiddle unit-conj-mult v2-lane-compare: \
+  SIM_LINT = $(UNIT_LINT)
+
 IFFT_RTL := rtl/prach_pkg.sv rtl/gen/ifft_twiddle_rom.sv rtl/delay_line_flop.sv rtl/delay_line_sram.sv \
   rtl/ifft_delay.sv rtl/ifft_bf1.sv rtl/ifft_bf2.sv rtl/ifft_twiddle.sv rtl/ifft_1024.sv rtl/ihp/sram_2p_256x32.sv
 ZC_RTL := rtl/prach_pkg.sv rtl/gen/zc_table.sv rtl/zc_gen.sv

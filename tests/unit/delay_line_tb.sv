@@ -10,7 +10,12 @@ module delay_line_tb;
   localparam int RESETS = 12;     // resets in mid-traffic
 
   logic             clk;
+`ifndef DELAY_LINE_RESET
+  // A line without a reset port leaves rst_n to mark the bench's restarts alone
+  /* verilator lint_off UNUSEDSIGNAL */
+`endif
   logic             rst_n;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic             adv;
   logic [WIDTH-1:0] in_data;
   logic [WIDTH-1:0] out_data [LINES];

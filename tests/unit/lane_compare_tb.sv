@@ -384,7 +384,7 @@ module lane_compare_tb;
     wait (rst_n === 1'b1);
     repeat (2) @(posedge clk);
     comparing = 1'b1;
-    for (cycle = 0; cycle < cycles; cycle++) begin
+    for (cycle = 0; cycle < longint'(cycles); cycle++) begin
       @(negedge clk);
       drive_cycle();
     end

@@ -83,7 +83,7 @@ module pdp_accum_tb;
 
   function automatic int bitrev10(int t);
     int d = 0;
-    for (int i = 0; i < 10; i++) if (t & (1 << i)) d |= 1 << (9 - i);
+    for (int i = 0; i < 10; i++) if ((t & (1 << i)) != 0) d |= 1 << (9 - i);
     return d;
   endfunction
 

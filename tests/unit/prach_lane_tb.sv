@@ -17,7 +17,10 @@ module prach_lane_tb;
   logic [63:0] pdp_data;
   logic        pdp_ready;
   logic        st_hold;
+  // Not checked, since scan_en is held low
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [7:0]  scan_out;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   prach_lane dut (
     .core_clk  (clk),

@@ -9,7 +9,8 @@ rtl=${2:-$root/rtl}
 seeds=${3:-1 2 3 4}
 mkdir -p "$build"
 
-verilator --binary --timing --assert -Wno-fatal -Wno-TIMESCALEMOD --timescale 1ns/1ps \
+# Every lint warning is fatal, an open port included, less the waivers in lint.vlt
+verilator --binary --timing --assert -Wall "$root/tests/unit/lint.vlt" --timescale 1ns/1ps \
   --top-module cfg_link_tb -j 2 --Mdir "$build/obj" -o cfg_link_tb \
   "$rtl/sync_2ff.sv" "$rtl/reset_sync.sv" "$rtl/cfg_ring.sv" "$rtl/cfg_cdc.sv" \
   "$rtl/cfg_status_cdc.sv" "$rtl/cfg_link.sv" "$root/tests/unit/cfg_link_tb.sv" > "$build/build.log" 2>&1 \

@@ -9,7 +9,8 @@ rtl=${2:-$root/rtl}
 cases=${3:-$root/tests/cases/picker}
 mkdir -p "$build"
 
-verilator --binary --timing --assert -Wno-fatal --top-module peak_picker_tb -j 2 \
+# Every lint warning is fatal, an open port included, less the waivers in lint.vlt
+verilator --binary --timing --assert -Wall "$root/tests/unit/lint.vlt" --top-module peak_picker_tb -j 2 \
   -I"$root/tests/unit" \
   --Mdir "$build/obj" -o peak_picker_tb \
   "$root/tests/unit/peak_picker_tb.sv" \

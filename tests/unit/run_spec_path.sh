@@ -18,8 +18,9 @@ for model in RM_IHPSG13_1P_256x32_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_
   fi
 done
 
-verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-  --top-module spec_path_tb -j 2 --Mdir "$build/obj" -o spec_path_tb \
+# Every lint warning is fatal, an open port included, less the waivers in lint.vlt
+verilator --binary --timing --assert -Wall "$root/tests/unit/lint.vlt" -Wno-SPECIFYIGN \
+  --timescale 1ns/1ps --top-module spec_path_tb -j 2 --Mdir "$build/obj" -o spec_path_tb \
   "$root/rtl/prach_pkg.sv" "$root/tests/unit/clock_gate.sv" "$root/rtl/ihp/sram_sp_256x32.sv" \
   "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$rtl/spec_ingress.sv" "$rtl/spec_buffer.sv" "$rtl/qinv_serial.sv" "$rtl/pass_ctrl.sv" \

@@ -295,9 +295,9 @@ module spec_path_v2_tb;
   int        next_spectrum = 0;
   int        cut_bin = -1;
   bit        repeat_due = 1'b0;
-  bit        final_seen [int];
-  bit        occasion_error [int];
-  bit        occasion_skip [int];
+  bit        final_seen [bit [5:0]];
+  bit        occasion_error [bit [5:0]];
+  bit        occasion_skip [bit [5:0]];
   bit        hold_pushes = 1'b0;
   int        hold_stalls = 0;
   int        beats_checked = 0;
@@ -592,8 +592,8 @@ module spec_path_v2_tb;
     got_skip = "";
     seq_ok = record_seq.size() == first_record + seq.size();
     for (int r = first_record; r < record_seq.size(); r++) begin
-      got_framing = {got_framing, record_framing[r] ? "1" : "0"};
-      got_skip = {got_skip, record_skip[r] ? "1" : "0"};
+      got_framing = {got_framing, record_framing[r] != 0 ? "1" : "0"};
+      got_skip = {got_skip, record_skip[r] != 0 ? "1" : "0"};
       if (seq_ok && record_seq[r] != seq[r - first_record]) begin
         seq_ok = 1'b0;
       end
@@ -679,7 +679,6 @@ module spec_path_v2_tb;
 
   int first_frame;
   int records_before;
-  longint hold_start;
   int pulses_before;
   int spectrum_frames;
   int errors_before;
@@ -764,7 +763,6 @@ module spec_path_v2_tb;
       begin
         repeat (300) @(negedge clk);
         st_hold = 4'b0100;
-        hold_start = cycle;
         repeat (57) @(negedge clk);
         st_hold = 4'b0000;
       end
@@ -899,22 +897,22 @@ module spec_path_v2_tb;
     // and the next occasion takes a configuration of one spectrum written while the cut one ran.
     for (int mode8 = 0; mode8 < 2; mode8++) begin
       string name;
-      name = mode8 ? "eight-root short occasions" : "four-root short occasions";
+      name = mode8 != 0 ? "eight-root short occasions" : "four-root short occasions";
       configure_and_wait(8'(6 + 2 * mode8), 1'(mode8), 10'd1, 10'd838, 10'd2, 10'd837, 8, 4);
       mark_scenario();
       send_whole("1");
       fork
         send_whole_and_drop_valid("101");
         begin
-          repeat (mode8 ? 5000 : 2500) @(negedge clk);
+          repeat (mode8 != 0 ? 5000 : 2500) @(negedge clk);
           configure(8'(7 + 2 * mode8), 1'(mode8), 10'd1, 10'd838, 10'd2, 10'd837, 1, 1);
-          repeat (mode8 ? 800 : 400) @(negedge clk);
+          repeat (mode8 != 0 ? 800 : 400) @(negedge clk);
           st_hold = 4'b0010;
           repeat (1500) @(negedge clk);
           st_hold = 4'b0000;
         end
       join
-      check_kinds_when_idle(name, mode8 ? "STSTSTSTSTSTDD" : "SSSSSSDD");
+      check_kinds_when_idle(name, mode8 != 0 ? "STSTSTSTSTSTDD" : "SSSSSSDD");
       // A0, its zero spectrum, B0, B1, B's zero spectrum, C0
       errors_before = errors;
       for (int f = first_frame; f < frame_tag.size(); f++) begin

@@ -135,7 +135,7 @@ module twiddle_tb;
       repeat (stall_cycles(mode)) begin
         adv     = 1'b0;
         stalled = 1'b1;
-        noise   = {$urandom, $urandom};
+        noise   = 48'({$urandom, $urandom});
         @(negedge clk);
       end
       adv      = 1'b1;
