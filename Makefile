@@ -18,6 +18,7 @@ RTL_SKY130 := $(RTL_COMMON) $(sort $(wildcard rtl/sky130/*.sv))
 include tools/tools.mk
 include flow/flow.mk
 include flow/eco.mk
+include flow/release.mk
 include flow/v2.mk
 include flow/handoff.mk
 -include tests/tests.mk
