@@ -20,6 +20,8 @@ include flow/flow.mk
 include flow/eco.mk
 include flow/release.mk
 include flow/v2.mk
+include flow/v3.mk
 include flow/handoff.mk
 -include tests/tests.mk
 -include tests/checks/checks.mk
+-include tests/unit/lane_compare_v3.mk

@@ -488,3 +488,103 @@ state after a scan shift (an illegal count recovers within one turn), in the clo
 resets and mode changes, in the scan segments' names and stitching, in the products' widths and
 the coefficient's alignment with its sample, or in the timing of the new stages at placement.
 Not done: a bounded proof of the ring against the shift register (stopped as too slow).
+
+
+Review of release 3.0
+---------------------
+
+Release 3.0 changes the lane's memory map after RTL freeze, for area, with the function and the
+lane's ports unchanged. A reviewer without part in it got the specification, the plan's section
+Release 3.0 derivative and the RTL and floorplan under development, and worked the cases below
+by hand with cycle tables and in short simulations of its own: about 7.4 million line checks over
+three seeds with random stalls and resets, and two IFFTs with different histories reset together
+(72 resets, 221,112 outputs, no difference).
+
+.. list-table::
+   :header-rows: 1
+
+   * - No.
+     - Case and finding
+     - Severity
+     - Fix
+     - Test or run
+   * - MR-1
+     - Stalls of one and many cycles after an even and after an odd advance on a
+       two-words-a-row line. Every pair follows the plan's schedule. The kit model keeps
+       ``A_DOUT`` through a write, and its clock-to-output is at least 1.87 ns (fast corner), so
+       the capture on the next write's edge is safe.
+     - holds
+     - none
+     - ``v3-delay-lines`` (about 11 million checks a run, 5 million in stalled cycles)
+   * - MR-2
+     - A reset after an even advance, after an odd advance with a read in flight, and of one
+       cycle. The lost capture is never shown, and the IFFT does not use the undefined span:
+       ``live`` in ``pdp_accum`` and the IFFT's reset start keep older frames out.
+     - holds
+     - none
+     - ``v3-delay-lines`` (555 resets a seed), ``v3-lane-compare`` (36 to 48 resets a seed)
+   * - MR-3
+     - Scan shift and capture. No new register escapes the chains, every new clock gate takes
+       ``scan_en``, and the macro makes random but legal accesses in shift.
+     - holds
+     - none
+     - ``scan-shift`` on release 3.0's layouts (``layout-checks-v3``)
+   * - MR-4
+     - Pin channels against the LEF: 222 and 216 signals in the line pairs' 80 um channels, 280
+       in the profile pair's 100 um, about the track use of release 2.0's profile channel.
+     - holds
+     - none
+     - the lane's global and detailed routing
+   * - MR-5
+     - The clock structure. The 3.0 lane has 74 clock gates driving 9 to 265 flops, 242 free
+       flops and 8 SRAM clock pins, so a trunk of three levels and leaves of one or two suffice.
+       The kit's only clock gate takes 0.36 to 0.47 ns at the slow corner against about
+       0.18 ns for a tap buffer, and the plan did not say how gated and free registers are
+       balanced, so 0.4 to 0.6 ns of skew was expected.
+     - medium
+     - The structure's balance and its measured levels, insertion and skew are in the plan
+       (section Clock structure) and the release record.
+     - ``clock-tree-report`` on release 3.0's layouts, hold cells against release 2.0's
+   * - MR-6
+     - Area and die arithmetic. The figures agree with the LEF sizes and the lane floorplan,
+       but the spine cannot stay at 315 um on a narrower die (70.6% of its rows), and the
+       expected-area table did not count the registers the new lines replace (about
+       -95,000 um2 in all, as the trial synthesis gave).
+     - low
+     - The plan gives the spine from the top floorplan (325 um on the first layout) and the
+       replaced registers.
+     - ``floorplan-check-v3``
+   * - MR-7
+     - The sky130 wrappers use the lowest quarter of the 32x256 macro, so every IHP bit has a
+       sky130 bit (10 sky130 macros a lane), and the half-cycle read stays inside the wrapper.
+     - holds
+     - none
+     - ``v3-sky130``
+   * - MR-8
+     - Parameter ranges. The first version accepted 512 rows and then failed every compare.
+     - holds after a fix
+     - Both lines stop at elaboration in simulation unless the rows are 64 or 256 and the depth
+       fits. Synthesis does not check the range.
+     - the reviewer's range bench
+   * - MR-9
+     - Lists of macros in the scan shift check, the instance map and sign-off's
+       configurations named only release 2.0's macros.
+     - medium
+     - The scan shift and four-state checks read the new models, the instance map knows the
+       new macros, and release 3.0 has its own configurations.
+     - ``layout-checks-v3``, ``v3-sky130``, ``signoff run`` on release 3.0
+   * - MR-10
+     - No unit bench reached the new lines, and no IFFT bench reset in mid-frame.
+     - medium
+     - ``tests/unit/delay_line_v3_tb.sv`` runs every 3.0 line beside release 2.0's and a queue
+       under random stalls, resets and scan, and the lane comparison resets both lanes in
+       mid-traffic.
+     - ``v3-delay-lines``, ``v3-lane-compare``
+   * - MR-11
+     - Two mutants of ``delay_line_pair`` survive: ``read_pending`` from ``odd`` alone (an extra
+       capture during stalls, power only) and ``odd`` left out of the reset (right words after
+       depth advances in two-state simulation).
+     - low
+     - Listed. The first is equivalent in function.
+     - sign-off's mutants on release 3.0
+

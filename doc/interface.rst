@@ -728,8 +728,9 @@ The derivation of the lengths is in the block plan, section Resets.
      - the ring chain, its flags and the held word
      - ``spec_ready`` and ``rpt_valid`` low from the assertion. While ``valid`` is set the ring
        shows ``busy`` until the core has the word again. The status bytes show the values from
-       before the reset, or the cleared counters if the ring takes a copy during the reset,
-       until the first copy after release, and then the cleared counters.
+       before the reset until the first copy after release, and then the cleared counters.
+       In release 2.0 and earlier a copy taken during the reset can show the cleared counters
+       instead, or a mix of both.
    * - ring alone
      - the chain (``ring_out`` = 0), ``valid``, ``rejected``, ``ignored``, the ring side of both
        handshakes and the status copy

@@ -421,7 +421,9 @@ request or acknowledge fall before that domain can raise it again.
   configuration acknowledge at once. The ring side must see the drop through its two-flop
   synchronizer (two ring_clk edges) and answer with its own flop (one more edge). Allowing one
   further period for the phase of the assertion against ``ring_clk`` gives four ring_clk periods
-  (160 ns). Both handshakes then restart from their idle state on both sides.
+  (160 ns). Both handshakes then restart from their idle state on both sides. From release 3.0
+  the core keeps its status copy unchanged while it is in reset, because until the ring has seen
+  the drop it can still take that copy.
 * ``ring_rst_n`` low for at least 80 ns. A ring reset drops the configuration request and the
   status acknowledge at once. The core sees the drop through its synchronizer in at most three
   core cycles and answers in one more (26 ns). We set the minimum to two ring_clk periods
@@ -862,6 +864,194 @@ so each lane would be about 1,470 um wide with 0.83 mm2 of rows, room for 0.55 m
 and the spine would have room for 0.42 mm2. That is 41% less cell area than today in the
 lanes and 37% less in the spine. The lanes' stack columns alone take 3.3 mm2 of the 7 mm2,
 with 2.3 mm2 of SRAMs in them. The die-area goal is a listed miss in ``signoff/pending``.
+
+Release 3.0 derivative
+----------------------
+
+Release 3.0 keeps the function, the widths, the rounding and the lane's ports cycle for cycle,
+and departs from the specification's memory map to save area. The release 2.0 lane spends 0.57 mm2
+on six SRAMs and about 0.22 mm2 of synthesized area on the flop delay lines of 64 words and less,
+half of it in the 64-word line. Release 3.0 moves that line into a macro and packs the two
+longest lines two words a row into single-port macros, so each lane still holds six SRAMs and
+the block 28. Release 2.0 stays the build with the specification's memory map.
+
+Memory map
+~~~~~~~~~~
+
+.. list-table:: Lane memories, release 2.0 and release 3.0
+   :header-rows: 1
+
+   * - Line or use
+     - Release 2.0
+     - Release 3.0
+     - Macro area, 2.0 / 3.0 (um2)
+   * - stage 0 BF-I, 512 words
+     - two two-port 256x32 in series
+     - one single-port 256x64, two words a row (``delay_line_pair``)
+     - 192,534 / 93,180
+   * - stage 0 BF-II, 256 words
+     - two-port 256x32
+     - unchanged
+     - 96,267 / 96,267
+   * - stage 1 BF-I, 128 words
+     - two-port 256x32, half used
+     - one single-port 64x64, two words a row (``delay_line_pair``)
+     - 96,267 / 50,489
+   * - stage 1 BF-II, 64 words
+     - flop ring of eight segments
+     - one two-port 64x32 (``delay_line_sram`` with 64 rows)
+     - 0 / 52,621
+   * - lines of 32 words and less
+     - flops
+     - unchanged
+     - none
+   * - profile banks
+     - two single-port 256x64
+     - unchanged
+     - 186,360 / 186,360
+
+The macro area per lane falls from 571,428 to 478,917 um2. The new wrappers are
+``sram_sp_64x64`` and ``sram_2p_64x32``, with sky130 counterparts on the lowest quarter of
+the 32x256 macro (two side by side for the 64-bit one), so every bit of each SRAM has a
+sky130 bit. The kit has the slow and fast Liberty, LEF, GDS and CDL of both new macros, and
+sign-off's design and macros checks read them on a trial placement of the new lane.
+
+The 64-word line uses the two-port scheme of the longer lines with 64 rows. Its read address
+leads the write address by (67 - depth) mod 64 = 3, so no row is read and written in one cycle.
+
+Two words a row
+~~~~~~~~~~~~~~~
+
+A single-port macro makes one access a cycle, so ``delay_line_pair`` makes exactly one access
+on each advance and none on a stall. Counted from reset, even advances write and odd advances
+read. Pair i holds the words of advances 2i and 2i + 1.
+
+.. list-table:: Registers of a two-words-a-row line
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Loaded
+   * - ``odd``
+     - 1
+     - toggles on each advance, cleared by reset
+   * - ``write_row``, ``read_row``
+     - 8 or 6 each
+     - step on each odd advance, reset to rows - 1 and to (rows + 2 - depth / 2) mod rows
+   * - ``write_low``, ``write_high``
+     - 32 each
+     - the word of an even and of an odd advance
+   * - ``read_pending``
+     - 1
+     - an odd advance happened in the cycle before
+   * - ``ahead``
+     - 64
+     - the macro's read data, in the cycle after each read
+   * - ``current``
+     - 64
+     - ``ahead`` on each odd advance
+
+Pair i is written on advance 2i + 2 from ``write_low`` and ``write_high``, and read on advance
+2i + depth - 3 into ``ahead`` one cycle later. It moves to ``current`` on advance 2i + depth - 1,
+after the last word of pair i - 1 has gone, and the output is ``current``'s low word before an
+even advance and its high word before an odd one. The output before advance n is thus the word
+of advance n - depth, as in a shift register. The row is written again on advance 2i + 2 rows
++ 2, after the read, which holds for an even depth from 6 to 2 rows + 4 (512 words in 256 rows,
+128 in 64). The macro's inputs come from registers and the advance, and its read data goes
+only into ``ahead``.
+
+Stalls
+   Nothing moves on a stall except ``ahead``, which takes the read data in the cycle after an
+   odd advance whether or not that cycle advances. A stall after an even advance leaves no
+   read in flight. A stall of any length after an odd advance holds the captured pair in
+   ``ahead``, and the next read waits for the next odd advance, which comes at least two
+   cycles after the capture.
+
+Resets
+   A reset clears ``odd``, both rows and ``read_pending``. The macro, the write pair, ``ahead``
+   and ``current`` keep their words, so for the first depth advances after a reset the line
+   gives old words, as release 2.0's lines do (the flop lines keep their words and the
+   two-port lines restart their addresses). A reset in the cycle after an odd advance loses that
+   read's capture, which only feeds words of that undefined span.
+
+Scan
+   Every register of the line is a scan flop, and the macro is in no chain. In shift,
+   ``scan_en`` opens the line's three clock gates as in the other lines. Shift and capture
+   access the macro whenever ``adv`` happens to be set, which writes rows that are undefined
+   after a test anyway.
+
+Each two-words-a-row line holds 210 (512 words) or 206 (128 words) register bits, about
+13,000 um2 with scan flops. The unit bench compares every line with release 2.0's line of the
+same depth and with a queue, every cycle, under random stalls and resets (tests/README.rst).
+
+Area
+~~~~
+
+.. list-table:: Expected and trial area per lane
+   :header-rows: 1
+
+   * - Change
+     - Expected
+     - Trial synthesis
+   * - 512-word line in one single-port 256x64
+     - 99,354 um2 less macro area, 210 register bits for release 2.0's 226
+     - macros 571,428 to 478,917 um2 for the three changes together
+   * - 128-word line in one single-port 64x64
+     - 45,778 um2 less macro area, 206 register bits for 113
+     -
+   * - 64-word line in one two-port 64x32
+     - 52,621 um2 more macro area, 109 register bits for the ring's 2,054 (64 of the 127 flop
+       words)
+     - logic 746,238 to 651,742 um2 for the three changes together
+   * - constant-coefficient products of the last twiddle stage
+     - about 20,000 um2
+     - not made
+
+At about 49 um2 a flop the registers net to about 95,000 um2 less. A trial synthesis of the 3.0
+lane gives 1,130,659 um2 with its macros against release 2.0's 1,317,666 um2, 187,007 um2 (14%)
+less, of which 94,496 um2 in logic. The constant-coefficient products are not made, since the
+die meets release 3.0's goal without them.
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The stack keeps three pairs whose pin edges face across a channel, in data-flow order from the
+lane's far end to the spine: the stage-0 lines (the 512-word pair-line macro over the 256-word
+macro), the stage-1 lines (the 128-word pair-line macro over the 64-word macro), and the profile
+pair. The stage-0 and stage-1 butterflies then sit beside their lines, and the profile and the
+readout nearest the lane's pins at the spine edge. A channel's height follows its signals at
+about 0.36 um each (release 2.0's profile channel, 280 signals in 100 um): the line pairs have
+about 220 signals and 80 um channels, the profile pair 100 um. The stack is 892.5 um high and
+784.5 um wide, and the lane 920 um high with two gaps of about 10 um between pairs.
+
+The width follows from the synthesized cells with scan flops at 66% of the rows after the
+growth of the tree and the repairs (1.05 in release 2.0). The trial gives a lane of 1,880 x
+920 um (1.73 mm2, against 2.00 mm2). The die is two lanes and the 25 um channel wide, 3,785 um,
+and the top floorplan sets the spine's height from the spine's cells over that width, so the
+spine grows: at release 2.0's 315 um its rows would be 70.6% full. The first layout of the top
+gave a spine of 325 um and a die of 3,785 x 2,165 um, 8.19 mm2, under release 3.0's goal of
+8.5 mm2 and over the specification's 7 mm2.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+In release 2.0 the tree builder reached the lane's registers through 23 to 29 levels, the first
+dozen a chain of single inverters at the root that balances the free registers against the 81
+clock gates, and its insertion was 2.1 to 2.9 ns. Release 3.0 designs the structure and leaves
+the builder the leaves.
+
+* Each clock gate is placed at the centre of the registers it drives, after global placement.
+* A trunk of strong buffers runs from the lane's ``core_clk`` pin to the gates and to taps at the
+  centres of clusters of free registers and SRAM clock pins, in at most four levels of fanout
+  eight (the kit's fanout limit).
+* The builder grows a tree below each gate and each tap only, with clusters of at most eight
+  sinks.
+
+The expected depth is the trunk, the gate and three to four leaf levels, about nine levels, and
+about 1.3 to 1.6 ns of insertion at the slow corner against release 3.0's goal of 1.9 ns. At the
+top the same structure runs from the ``core_clk`` pin down the channel to a trunk along the
+spine, to the four lanes' clock pins and the spine's gates and taps, with 1.1 ns left to the
+lane pins for the block's goal of 3.0 ns in flat timing.
 
 RTL freeze
 ----------

@@ -21,6 +21,12 @@ and applies the patches in this order, each one on the result of those before it
      - ``rtl_2_0.patch``, ``layout_2_0.patch``, ``instance_map_2_0.patch``
      - the same function at less power and area: segmented flop delay lines, complex products
        with three multiplications, and both levels' layout settings
+   * - 3.0
+     - ``rtl_3_0.patch``, ``layout_3_0.patch``, ``instance_map_3_0.patch``
+     - the same function in a smaller lane: the 512- and 128-word delay lines two words a row in
+       single-port SRAMs, the 64-word line in a two-port SRAM, a status copy that stays stable
+       while the ring side may take it, and both levels' layout settings with a designed clock
+       structure
 
 Release 1.1's copy (``make eco-tree``) holds its three patches, and release 1.2's copy (``make
 eco2-tree``) holds all six. The 1.2 patches are made against release 1.1's copy, so release 1.1
@@ -33,3 +39,11 @@ the top synthesizes, scans and places the logic of releases 1.1 and 1.2 like the
 is release 1.2's patched bench, unchanged. The layout patch changes only the levels' own
 settings in ``flow/prach_lane`` and ``flow/shorebird_prach``, and the layout scripts that all
 releases share take a new setting only where a release's own settings name it.
+
+Release 3.0 is a derivative on the same footing. Its copy (``make v3-tree``) holds release 2.0's
+nine patches and its own three, and builds into ``build/v3/build`` (``make v3``,
+``flow/v3.mk``). Its RTL patch also adds the new wrappers and the SRAM models that the unit
+benches read. Its layout patch changes the levels' settings and the shared layout scripts in the
+copy only, where they read the new SRAMs' views and build the clock structure, so releases 1.0
+to 2.0 keep theirs. The copies of releases 2.0 and 3.0 are made by ``flow/release.mk``. The
+patches of releases 1.1 to 2.0 and release 2.0's layout patch are locked.

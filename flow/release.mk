@@ -12,7 +12,8 @@ RELEASE_TREE_INPUTS := $(ECO_TREE_INPUTS) Makefile $(filter-out $(RELEASE_MAKEFI
 # Variables VAR_DIR, VAR_TREE and VAR_BUILD, the function NAME_make, and the targets NAME-tree,
 # NAME-lane, NAME-top, NAME, NAME-bench, NAME-sky130, NAME-design, and floorplan-check-NAME,
 # equivalence-NAME, early-NAME, layout-check-NAME, signoff-quick-NAME and layout-checks-NAME,
-# which read signoff/prach_lane_NAME.toml and signoff/shorebird_prach_NAME.toml.
+# which read signoff/prach_lane_NAME.toml and signoff/shorebird_prach_NAME.toml, and the
+# extra checks hold8-NAME, status-age-NAME and status-stable-NAME (tests/extra).
 define patched_release
 $(2)_DIR := $$(abspath $$(BUILD)/$(1))
 $(2)_TREE := $$($(2)_DIR)/tree
@@ -100,6 +101,23 @@ signoff-quick-$(1): $(1)-design
 	    -j $$(SIGNOFF_CORES) --out $$(BUILD)/quick/$$$$level || status=1; \
 	done; \
 	exit $$$$status
+
+# EXTRA CHECKS
+# The testbench on a cut 8-root case with a bound checker (tests/extra/hold8), the status copy's
+# age against the interface document (tests/extra/status_age) and its stability across resets
+# (tests/extra/status_stable). Each reads the copy's Makefile for its file lists and its own
+# files from this checkout.
+.PHONY: hold8-$(1) status-age-$(1) status-stable-$(1)
+
+hold8-$(1): $$($(2)_TREE)/.patched
+	$$(MAKE) -C $$($(2)_TREE) -f Makefile -f $$(abspath tests/extra/hold8/hold8.mk) hold8 BUILD=$$($(2)_BUILD) \
+	  HOLD8_OUT=$$($(2)_DIR)/hold8
+
+status-age-$(1): $$($(2)_TREE)/.patched
+	$$(call $(1)_make,-f Makefile -f $$(CURDIR)/tests/extra/status_age/status_age.mk status-age)
+
+status-stable-$(1): $$($(2)_TREE)/.patched
+	$$(call $(1)_make,-f Makefile -f $$(CURDIR)/tests/extra/status_stable/status_stable.mk status-stable)
 
 # The own layout checks on the release's layouts, with the lane's parasitics extracted with the
 # technology LEF's via resistance, and the four-state run in the copy.

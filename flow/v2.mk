@@ -15,23 +15,6 @@ v2-unit: $(V2_TREE)/.patched
 	$(call v2_make,$(V2_UNIT))
 	$(MAKE) v2-lane-compare
 
-# BROADCAST HOLD IN 8-ROOT MODE
-# Release 1.2's bench on a cut 8-root case with a bound checker (tests/extra/hold8): the copy's
-# Makefile gives the bench's file list, and the check's own files come from this checkout.
-.PHONY: hold8-v2
-
-hold8-v2: $(V2_TREE)/.patched
-	$(MAKE) -C $(V2_TREE) -f Makefile -f $(abspath tests/extra/hold8/hold8.mk) hold8 BUILD=$(V2_BUILD) \
-	  HOLD8_OUT=$(V2_DIR)/hold8
-
-# AGE OF THE STATUS COPY
-# The configuration link alone against the age that the interface document gives (section
-# Status bytes), swept over the clocks' phase (tests/extra/status_age).
-.PHONY: status-age-v2
-
-status-age-v2: $(V2_TREE)/.patched
-	$(call v2_make,-f Makefile -f $(CURDIR)/tests/extra/status_age/status_age.mk status-age)
-
 # RELEASE 1.2 AGAINST RELEASE 2.0
 # Both lanes in one bench on the same random broadcast, with release 1.2's modules renamed so that
 # the two elaborate side by side.
@@ -55,12 +38,3 @@ v2-lane-compare: $(V2_TREE)/.patched $(ECO2_DIR)/tree/.patched tests/unit/lane_c
 	  $(call pass_line,$$log,^PASS lane_compare) || exit 1; \
 	  grep '^PASS' $$log; \
 	done
-
-# HAND-OFF
-# Both levels' views from release 2.0's layouts, written in the copy by its own scripts and
-# settings into build/handoff, and the top's Liberty against flat timing.
-.PHONY: handoff
-
-handoff: v2
-	$(call v2_make,handoff-views handoff-liberty-check HANDOFF_DIR=$(abspath $(BUILD))/handoff \
-	  HANDOFF_TOP_SOURCE=$(V2_BUILD)/shorebird_prach HANDOFF_TOP_BUILD=final-top)

@@ -203,12 +203,12 @@ $(BENCH_DIR)/%.pass: $(BENCH_DIR)/prach_tb $(wildcard tests/cases/*/stim.hex tes
 	touch $@
 
 # SIGN-OFF
-# Every release's layouts (release 1.0's levels and the ECOs of releases 1.1 and 1.2 beside both
-# levels of release 2.0), then the whole run of release 2.0's lane, which the top's run reads.
-# The top's whole run, the lane's run under the release bars and the own layout checks on
-# release 2.0's layouts then run side by side. Outside CI: the top's deck runs take over half
-# an hour.
-.PHONY: signoff-layouts-1 signoff-layouts-2
+# Every release's layouts (release 1.0's levels and the ECOs of releases 1.1 and 1.2, both levels
+# of release 2.0 beside both levels of release 3.0), the DEF checksums of releases 1.0 to 2.0
+# against their record, then the whole run of release 3.0's lane, which the top's run reads. The
+# top's whole run, the lane's run under the release bars and the own layout checks on release
+# 3.0's layouts then run side by side. Outside CI: the top's deck runs take over half an hour.
+.PHONY: signoff-layouts-1 signoff-layouts-2 signoff-layouts-3 layout-md5
 
 signoff-layouts-1:
 	$(MAKE) -j1 layout eco eco2
@@ -216,15 +216,23 @@ signoff-layouts-1:
 signoff-layouts-2:
 	$(MAKE) -j1 v2 v2-design
 
+signoff-layouts-3:
+	$(MAKE) -j1 v3 v3-design
+
+# The final DEFs of releases 1.0 to 2.0, as recorded in runs/layout_md5.txt.
+layout-md5:
+	cd $(BUILD) && md5sum --check --strict $(abspath runs/layout_md5.txt)
+
 signoff:
-	$(MAKE) -j2 signoff-layouts-1 signoff-layouts-2
+	$(MAKE) -j3 signoff-layouts-1 signoff-layouts-2 signoff-layouts-3
+	$(MAKE) layout-md5
 	mkdir -p $(BUILD)/checks
 	status=0; \
-	signoff run signoff/prach_lane_v2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/shorebird_prach_v2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(BUILD)/checks/signoff_top.log 2>&1 & top=$$!; \
-	signoff run signoff/prach_lane_v2.toml --release -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_release/prach_lane_v2 \
+	signoff run signoff/prach_lane_v3.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/shorebird_prach_v3.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(BUILD)/checks/signoff_top.log 2>&1 & top=$$!; \
+	signoff run signoff/prach_lane_v3.toml --release -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_release/prach_lane_v3 \
 	  || status=1; \
-	$(MAKE) -k layout-checks-v2 || status=1; \
+	$(MAKE) -k layout-checks-v3 || status=1; \
 	wait $$top || status=1; \
 	cat $(BUILD)/checks/signoff_top.log; \
 	exit $$status
@@ -297,9 +305,10 @@ floorplan-check: tests/check_floorplan.py
 # The checks and the layout run side by side, each as a sequence that goes on after a failed
 # step, so that one run shows every failure. Each step's log and time are kept in CHECK_DIR.
 CI_MAKEFILE ?= $(firstword $(MAKEFILE_LIST))
-# CI builds release 2.0 alone. Releases 1.0 to 1.2 are rebuilt by make signoff.
-CI_CHECKS := model-check unit v2-unit v2-bench hold8-v2 status-age-v2 signoff-quick-v2
-CI_LAYOUT := v2 floorplan-check-v2 early-v2 layout-check-v2 equivalence-v2
+# CI builds release 3.0 alone, with release 2.0's copy for the comparisons. Releases 1.0 to 2.0
+# are rebuilt by make signoff.
+CI_CHECKS := model-check unit v3-unit v3-bench hold8-v3 status-age-v3 status-stable-v3 signoff-quick-v3
+CI_LAYOUT := v3 floorplan-check-v3 early-v3 layout-check-v3 equivalence-v3
 
 # ci_sequence STEPS
 ci_sequence = for step in $(1); do \
@@ -309,11 +318,11 @@ ci_sequence = for step in $(1); do \
     printf '%-16s %-5s %6d s\n' $$step $$result $$(( $$(date +%s) - start )) >> $(CHECK_DIR)/ci_times.txt; \
   done
 
-# Release 2.0's patched copy is made once, before the two sequences that read it.
+# The patched copies are made once, before the two sequences that read them.
 ci:
 	@mkdir -p $(CHECK_DIR)
 	@rm -f $(CHECK_DIR)/ci_times.txt $(CHECK_DIR)/ci_*.log
-	@$(MAKE) --no-print-directory v2-tree v2-design > $(CHECK_DIR)/ci_tree.log 2>&1 || (tail -20 $(CHECK_DIR)/ci_tree.log; exit 1)
+	@$(MAKE) --no-print-directory v2-tree v3-tree v3-design > $(CHECK_DIR)/ci_tree.log 2>&1 || (tail -20 $(CHECK_DIR)/ci_tree.log; exit 1)
 	@start=$$(date +%s); \
 	( $(call ci_sequence,$(CI_CHECKS)) ) & checks=$$!; \
 	( $(call ci_sequence,$(CI_LAYOUT)) ) & layout=$$!; \

@@ -5,10 +5,12 @@ import sys
 
 import klayout.db as kdb
 
-SRAMS = {                            # placements in the whole die
+SRAMS = {                            # placements in the whole die, release 3.0
     "RM_IHPSG13_1P_256x32_c2_bm_bist": 4,
-    "RM_IHPSG13_2P_256x32_c2_bm_bist": 16,
-    "RM_IHPSG13_1P_256x64_c2_bm_bist": 8,
+    "RM_IHPSG13_2P_256x32_c2_bm_bist": 4,
+    "RM_IHPSG13_1P_256x64_c2_bm_bist": 12,
+    "RM_IHPSG13_1P_64x64_c2_bm_bist": 4,
+    "RM_IHPSG13_2P_64x32_c2": 4,
 }
 EMPTY_CELLS = {"sg13g2_fill_1"}      # the kit's narrowest filler has no drawn shape
 

@@ -39,8 +39,9 @@ fi
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 models="$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v
-  $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v
-  $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $cells/sg13g2_udp.v $cells/sg13g2_stdcell.v"
+  $sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+  $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+  $sram/RM_IHPSG13_2P_64x32_c2.v $sram/RM_IHPSG13_2P_core_behavioral_ideal.v $cells/sg13g2_udp.v $cells/sg13g2_stdcell.v"
 for file in $models; do
   if [ ! -f "$file" ]; then
     echo "FAIL: missing kit model $file"
