@@ -1025,33 +1025,68 @@ about 220 signals and 80 um channels, the profile pair 100 um. The stack is 892.
 784.5 um wide, and the lane 920 um high with two gaps of about 10 um between pairs.
 
 The width follows from the synthesized cells with scan flops at 66% of the rows after the
-growth of the tree and the repairs (1.05 in release 2.0). The trial gives a lane of 1,880 x
-920 um (1.73 mm2, against 2.00 mm2). The die is two lanes and the 25 um channel wide, 3,785 um,
-and the top floorplan sets the spine's height from the spine's cells over that width, so the
-spine grows: at release 2.0's 315 um its rows would be 70.6% full. The first layout of the top
-gave a spine of 325 um and a die of 3,785 x 2,165 um, 8.19 mm2, under release 3.0's goal of
-8.5 mm2 and over the specification's 7 mm2.
+growth of the tree and the repairs. At release 2.0's growth of 1.05 the first lane was 1,880 um
+wide and its routed cells filled 69.3% of its rows, so release 3.0 sizes the lane with 1.085:
+1,920 x 920 um (1.77 mm2, against 2.00 mm2). At 1.08 the lane was 1,915 um wide, which put the
+top's channel straps 0.5 um from the die's west and east edges, through the spectrum and report
+pins (the top's floorplan now stops on a strap closer than 5 um). The die is two lanes and the
+25 um channel wide, 3,865 um, and the top floorplan sets the spine's height from the spine's
+cells over that width, in 1 um steps with a growth of 1.17: 317 um. In 5 um steps it was 320 um
+and left 63.6% of the core less the macros filled, under the 64% that the utilization check
+allows. The die is 3,865 x 2,157 um, 8.34 mm2, under release 3.0's goal of 8.5 mm2 and over the
+specification's 7 mm2. The lane's stack columns alone take 2.9 mm2 of it, with 1.9 mm2 of SRAMs.
 
 Clock structure
 ~~~~~~~~~~~~~~~
 
-In release 2.0 the tree builder reached the lane's registers through 23 to 29 levels, the first
-dozen a chain of single inverters at the root that balances the free registers against the 81
-clock gates, and its insertion was 2.1 to 2.9 ns. Release 3.0 designs the structure and leaves
-the builder the leaves.
+In release 2.0 the tree builder reached the lane's registers through 23 to 28 levels, the first
+dozen a chain of single inverters at the root that balanced the free registers against the 81
+clock gates, and its insertion was 2.1 to 2.5 ns. At the top it reached the lane pins at about
+1.6 ns and the spine's registers at 3.0 to 4.0 ns in flat timing. Release 3.0 lays the
+structure from the placement (``flow/lib/clock_structure.tcl``) and leaves the builder the
+leaves, at both levels.
 
-* Each clock gate is placed at the centre of the registers it drives, after global placement.
-* A trunk of strong buffers runs from the lane's ``core_clk`` pin to the gates and to taps at the
-  centres of clusters of free registers and SRAM clock pins, in at most four levels of fanout
-  eight (the kit's fanout limit).
-* The builder grows a tree below each gate and each tap only, with clusters of at most eight
-  sinks.
+* Each clock gate is moved to the centre of the registers it drives, after global placement.
+* The registers on the ungated clock are grouped under ``buf_8`` taps of at most 32 sinks
+  within 400 um, and the SRAM clock pins under taps of their own.
+* A trunk of ``buf_16`` groups gates and taps, at most eight to a buffer at the middle of its
+  loads (the kit's fanout limit), level by level up to a root buffer at the clock pin, so every
+  gate and tap lies the same number of trunk buffers from the pin.
+* The builder builds only the nets behind gates and taps (``-clk_nets``), with clusters of at
+  most eight sinks and a slew of 120 ps at the leaves. The builder's own 84 ps took 880 large
+  inverters and filled 68.2% of the rows.
+* A balance step puts a ``buf_1`` in front of any leaf that ends more than 0.15 ns before the
+  latest, up to eight rounds, since the kit's only clock gate takes 0.36 to 0.47 ns at the slow
+  corner against about 0.18 ns for a tap (design review, case MR-5). SRAM taps aim 0.3 ns
+  earlier, because the SRAMs' read data binds setup and their inputs need hold.
+* At the top the root sits at the spine's north edge below the channel, the lane pins hang on
+  a tap of their own at the root, and the rest is balanced so that the spine's registers end
+  with the lanes' registers. The lane's insertion comes from its slow timing view at 0.1 ns of
+  slew (1.57 ns). ``ring_clk`` keeps a tree of the builder's own.
 
-The expected depth is the trunk, the gate and three to four leaf levels, about nine levels, and
-about 1.3 to 1.6 ns of insertion at the slow corner against release 3.0's goal of 1.9 ns. At the
-top the same structure runs from the ``core_clk`` pin down the channel to a trunk along the
-spine, to the four lanes' clock pins and the spine's gates and taps, with 1.1 ns left to the
-lane pins for the block's goal of 3.0 ns in flat timing.
+On release 3.0's layouts (own tree report, slow corner, extracted wires):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Release 2.0
+     - Release 3.0
+   * - lane, registers
+     - 2.07 to 2.50 ns, 23 to 28 levels
+     - 1.31 to 1.62 ns, 6 to 11 levels
+   * - lane, SRAM clock pins
+     - 2.14 to 2.21 ns
+     - 1.15 to 1.23 ns
+   * - lane, tree cells
+     - 296 buffers, 2,029 inverters, 81 gates
+     - 251 buffers, 1,615 inverters, 74 gates
+   * - lane, hold buffers (tree, global route, routed)
+     - 488, 84, 328
+     - 450, 214, 91
+
+The lane meets release 3.0's goal of 1.9 ns at its latest register. The top's figures and the
+block's latest register in flat timing are in the release record (``runs/release_3_0.rst``).
 
 RTL freeze
 ----------

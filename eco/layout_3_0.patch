@@ -1,13 +1,14 @@
 diff --git a/flow/flow.mk b/flow/flow.mk
-index 4373814..128601b 100644
+index 4373814..3eb0f2b 100644
 --- a/flow/flow.mk
 +++ b/flow/flow.mk
-@@ -19,12 +19,14 @@ views_SCRIPTS := $(STAGE_COMMON) flow/lib/run_views.tcl
+@@ -19,12 +19,15 @@ views_SCRIPTS := $(STAGE_COMMON) flow/lib/run_views.tcl
  floorplan_OWN := floorplan.tcl
  cts_OWN := clock.tcl
  final_OWN := eco.tcl
 +# Library scripts that one level's own files source.
 +prach_lane_cts_LIBRARY := flow/lib/clock_structure.tcl
++shorebird_prach_cts_LIBRARY := flow/lib/clock_structure.tcl
  LANE_VIEWS := $(LANE_DIR)/views/prach_lane.lef $(foreach corner,slow typ fast,$(LANE_DIR)/views/prach_lane_$(corner).lib)
  
  flow_env = FLOW_ROOT=$(CURDIR) FLOW_LANE_VIEWS=$(LANE_DIR)/views FLOW_TOOL_HOOKS=$(CURDIR)/$(PNR_HOOKS)
@@ -20,13 +21,16 @@ index 4373814..128601b 100644
  define stamp_rule
 diff --git a/flow/lib/clock_structure.tcl b/flow/lib/clock_structure.tcl
 new file mode 100644
-index 0000000..cdd5aef
+index 0000000..1cac089
 --- /dev/null
 +++ b/flow/lib/clock_structure.tcl
-@@ -0,0 +1,298 @@
+@@ -0,0 +1,365 @@
 +# Needs from the level's clock.tcl: clock_fanout, clock_trunk_cell, clock_tap_cell,
 +# clock_tap_sinks, clock_tap_span, clock_leaf_options, clock_pad_cell, clock_balance_window,
-+# clock_balance_rounds and clock_macro_lead.
++# clock_balance_rounds and clock_macro_lead. Optional: clock_root_location (x y in um, where the
++# root buffer goes, else at the clock pin), clock_block_lead (hardened block master and the
++# insertion delay inside it, in ns) and clock_other_nets (root nets of other clocks, which the
++# tree builder grows whole).
 +set block [ord::get_db_block]
 +set clock_db [ord::get_db]
 +set clock_cells {}
@@ -159,6 +163,11 @@ index 0000000..cdd5aef
 +  return $input
 +}
 +
++foreach name {clock_block_lead clock_other_nets} {
++  if {![info exists $name]} {
++    set $name {}
++  }
++}
 +set clock_root [lindex [get_property [lindex [all_clocks] 0] sources] 0]
 +set root_port [$block findBTerm [get_full_name $clock_root]]
 +set root_net [$root_port getNet]
@@ -198,11 +207,17 @@ index 0000000..cdd5aef
 +
 +# TAPS
 +# Registers on the clock's own net are grouped by place under taps, and each tap then gets a
-+# leaf tree like a gate's. Macro clock pins get taps of their own.
++# leaf tree like a gate's. Macro clock pins get taps of their own. Hardened blocks with a
++# clock_block_lead get taps that hang on the root, since their registers see the clock that
++# much after their pins.
 +set register_points {}
 +set macro_points {}
++set block_points {}
 +foreach iterm $sinks {
-+  if {[[[$iterm getInst] getMaster] isBlock]} {
++  set master [[$iterm getInst] getMaster]
++  if {[dict exists $clock_block_lead [$master getName]]} {
++    lappend block_points [pin_point $iterm]
++  } elseif {[$master isBlock]} {
 +    lappend macro_points [pin_point $iterm]
 +  } else {
 +    lappend register_points [pin_point $iterm]
@@ -228,6 +243,15 @@ index 0000000..cdd5aef
 +  }
 +}
 +puts "clock structure: [llength $register_points] registers and [llength $macro_points] macro pins under $taps taps"
++set block_taps {}
++if {[llength $block_points]} {
++  foreach group [clusters_of $block_points $clock_tap_sinks $tap_span] {
++    lassign [centre $group] x y
++    lappend block_taps [clock_buffer clock_block_tap_[expr {[llength $block_taps] + 1}] $clock_tap_cell \
++      [lmap point $group {lindex $point 0}] $x $y]
++  }
++  puts "clock structure: [llength $block_points] block clock pins under [llength $block_taps] taps at the root"
++}
 +
 +# TRUNK
 +# Gates and taps are grouped by place, at most clock_fanout to a buffer at the middle of its
@@ -235,7 +259,7 @@ index 0000000..cdd5aef
 +# gate and tap thus lies the same number of trunk buffers from the pin.
 +set loads [concat $gates $tap_inputs]
 +set level 0
-+while {[llength $loads] > $clock_fanout} {
++while {[llength $loads] > $clock_fanout - [llength $block_taps]} {
 +  incr level
 +  set next {}
 +  set index 0
@@ -247,22 +271,30 @@ index 0000000..cdd5aef
 +  puts "clock structure: trunk level $level has $index buffers"
 +  set loads $next
 +}
-+set pin_box [$root_port getBBox]
-+set core [$block getCoreArea]
-+set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax])}]
-+set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax])}]
-+clock_buffer clock_trunk_root $clock_trunk_cell $loads $x $y
++if {[info exists clock_root_location]} {
++  lassign [lmap value $clock_root_location {$block micronsToDbu $value}] x y
++} else {
++  set pin_box [$root_port getBBox]
++  set core [$block getCoreArea]
++  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax])}]
++  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax])}]
++}
++set root [[clock_buffer clock_trunk_root $clock_trunk_cell [concat $loads $block_taps] $x $y] getInst]
 +detailed_placement
 +
 +# LEAVES
 +# The tree builder builds only the nets behind the gates and taps, and balances each on its own.
-+clock_tree_synthesis -clk_nets $leaf_nets {*}$clock_leaf_options {*}$tool_cts_options
++# Block taps drive their pins directly.
++clock_tree_synthesis -clk_nets [concat $leaf_nets $clock_other_nets] {*}$clock_leaf_options {*}$tool_cts_options
 +
 +# BALANCE
 +# A leaf that reaches its registers early gets a buffer in front of its gate or tap, one at a
 +# time, until every leaf ends within clock_balance_window of the latest. Small leaves, which
 +# the builder leaves with one level or none, would otherwise come up to 0.8 ns before the
 +# largest, and the registers at the ports lie in both. Macro taps aim clock_macro_lead earlier.
++# A block tap aims its block's lead earlier, and where it comes later than that the other
++# leaves are padded up to it instead: while all of them are early, by pads in common at the
++# root, ahead of the trunk, and then one by one.
 +proc leaf_sinks {net} {
 +  set pins {}
 +  foreach iterm [$net getITerms] {
@@ -285,7 +317,18 @@ index 0000000..cdd5aef
 +  set lead [expr {$entry in $macro_taps ? $clock_macro_lead : 0.0}]
 +  lappend leaves [list $entry [leaf_sinks [[clock_output [$entry getInst]] getNet]] $lead]
 +}
++set block_leaves {}
++foreach entry $block_taps {
++  set net [[clock_output [$entry getInst]] getNet]
++  set lead [tcl::mathfunc::max {*}[lmap iterm [$net getITerms] {
++    if {[$iterm getIoType] ne "INPUT"} continue
++    dict get $clock_block_lead [[[$iterm getInst] getMaster] getName]
++  }]]
++  lappend leaves [list $entry [leaf_sinks $net] $lead]
++  lappend block_leaves $entry
++}
 +set pads 0
++set trunk_pads 0
 +for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
 +  estimate_parasitics -placement
 +  set ends {}
@@ -293,9 +336,30 @@ index 0000000..cdd5aef
 +  foreach leaf $leaves {
 +    set end [tcl::mathfunc::max {*}[lmap pin [lindex $leaf 1] {get_property $pin arrival_max_rise}]]
 +    lappend ends $end
-+    if {[lindex $leaf 2] == 0.0} {
++    if {[lindex $leaf 0] in $block_leaves} {
++      set latest [expr {max($latest, $end + [lindex $leaf 2])}]
++    } elseif {[lindex $leaf 2] == 0.0} {
 +      set latest [expr {max($latest, $end)}]
 +    }
++  }
++  set spare {}
++  foreach leaf $leaves end $ends {
++    if {[lindex $leaf 0] ni $block_leaves} {
++      lappend spare [expr {$latest - [lindex $leaf 2] - $end}]
++    }
++  }
++  if {[llength $spare] && [tcl::mathfunc::min {*}$spare] > $clock_balance_window} {
++    set trunk_loads [lmap iterm [[[clock_output $root] getNet] getITerms] {
++      if {[$iterm getIoType] ne "INPUT" || $iterm in $block_leaves} continue
++      set iterm
++    }]
++    # The first pad drives the trunk's wires, the later ones only the pad before them.
++    set cell [expr {[incr trunk_pads] == 1 ? $clock_trunk_cell : $clock_pad_cell}]
++    lassign [pin_point [clock_output $root]] - x y
++    clock_buffer clock_pad_[incr pads] $cell $trunk_loads $x $y
++    puts [format "clock structure: balance round %d, latest %.3f ns, earliest %.3f ns, trunk padded" \
++      $round $latest [tcl::mathfunc::min {*}$ends]]
++    continue
 +  }
 +  set early 0
 +  set next {}
@@ -303,7 +367,11 @@ index 0000000..cdd5aef
 +    lassign $leaf entry pins lead
 +    if {$end < $latest - $lead - $clock_balance_window} {
 +      lassign [pin_point $entry] - x y
-+      set entry [clock_buffer clock_pad_[incr pads] $clock_pad_cell [list $entry] $x $y]
++      set padded [clock_buffer clock_pad_[incr pads] $clock_pad_cell [list $entry] $x $y]
++      if {$entry in $block_leaves} {
++        lappend block_leaves $padded
++      }
++      set entry $padded
 +      incr early
 +    }
 +    lappend next [list $entry $pins $lead]
@@ -502,10 +570,10 @@ index de58b8f..391bff1 100644
    place_fixed $upper $stack_x $upper_y R0
    set lower_y [snap [expr {$upper_y - $channel - [inst_height $lower]}] 0.01]
 diff --git a/flow/prach_lane/setup.tcl b/flow/prach_lane/setup.tcl
-index 6973aa2..cd5d1c2 100644
+index 6973aa2..d7cb21f 100644
 --- a/flow/prach_lane/setup.tcl
 +++ b/flow/prach_lane/setup.tcl
-@@ -6,31 +6,35 @@ set block_extra_lefs {}
+@@ -6,31 +6,36 @@ set block_extra_lefs {}
  proc block_extra_liberty {corner} { return {} }
  
  # OUTLINE
@@ -522,8 +590,9 @@ index 6973aa2..cd5d1c2 100644
 -set block_area_growth 1.05                           ;# release 2.0: 1.04 left 68.8% of the rows filled at a 0.1 ns hold margin
 +# The clock tree and the repairs add to the cell area after the scan swap, so the rows are
 +# sized for the final cells. At release 2.0's 1.05 the first 3.0 lane, 1,880 um wide, filled
-+# 69.3% of its rows with 808,270 um2 of routed cells.
-+set block_area_growth 1.08                           ;# release 2.0: 1.05
++# 69.3% of its rows with 808,270 um2 of routed cells. At 1.08 the lane was 1,915 um wide, which
++# put the top's channel straps at its die edges (flow/shorebird_prach/floorplan.tcl).
++set block_area_growth 1.085                          ;# release 2.0: 1.05
  # The width goes up to the next 5 um. In 10 um steps, release 2.0's lane at a 0.05 ns hold margin
  # was either 1,950 um wide or, at 1,940 um, filled 68.1% of its rows.
  set block_width_step 5.0
@@ -555,3 +624,141 @@ index 6973aa2..cd5d1c2 100644
  
  # PINS
  set block_pin_layer Metal4
+diff --git a/flow/shorebird_prach/clock.tcl b/flow/shorebird_prach/clock.tcl
+index b0c8041..529bfce 100644
+--- a/flow/shorebird_prach/clock.tcl
++++ b/flow/shorebird_prach/clock.tcl
+@@ -1,33 +1,59 @@
+-# CORE CLOCK TRUNK
+-# core_clk enters at the north edge of the channel between the upper lanes, which holds no
+-# rows, so the port's driver carries it down the channel to a trunk buffer at the spine's
+-# north edge, below the channel and next to the lanes' clock pins at the die centre.
++# CLOCK STRUCTURE
++# The tree builder alone reached the lane pins through ten levels at 2.3 ns and the spine's
++# registers through up to 22 at 4.1 ns, since it balanced them against the lanes' insertion
++# with delay chains at the root. The top therefore takes the lane's designed structure
++# (flow/lib/clock_structure.tcl). core_clk enters at the north edge of the channel between the
++# upper lanes, which holds no rows, so the port's driver carries it down the channel to the
++# root buffer at the spine's north edge, next to the lanes' clock pins at the die centre.
+ set block [ord::get_db_block]
+-set buffer_master [[ord::get_db] findMaster $clock_tree_buffer]
+ lassign [master_size $lane_master] lane_width lane_height
+ set spine_north [expr {[$block dbuToMicrons [[$block getDieArea] dy]] - $lane_height}]
+-set centre [expr {$lane_width + $lane_channel / 2}]
++set clock_root_location [list [expr {$lane_width + $lane_channel / 2}] [expr {$spine_north - 10.0}]]
+ 
+-set port_net [[$block findBTerm core_clk] getNet]
+-set trunk [odb::dbInst_create $block $buffer_master clock_trunk_buffer]
+-set trunk_net [odb::dbNet_create $block clock_trunk]
+-$trunk_net setSigType CLOCK
+-set sinks [$port_net getITerms]
+-[$trunk findITerm A] connect $port_net
+-[$trunk findITerm X] connect $trunk_net
+-foreach iterm $sinks {
+-  $iterm disconnect
+-  $iterm connect $trunk_net
++set clock_fanout 8                                   ;# the kit's Liberty limit, clock nets too
++set clock_trunk_cell $clock_tree_buffer
++set clock_tap_cell sg13g2_buf_8
++set clock_tap_sinks 32
++set clock_tap_span 400.0
++set clock_leaf_options {-sink_clustering_size 8 -sink_clustering_max_diameter 120 -max_slew 0.12}
++set clock_pad_cell sg13g2_buf_1
++set clock_balance_window 0.15
++set clock_balance_rounds 16
++set clock_macro_lead 0.3                             ;# the buffer SRAMs, as in the lane
++
++# LANE INSERTION
++# The lane pins hang on the root through a tap of their own, and the rest of the tree is
++# balanced so that the spine's registers end with the lanes' registers. The lane's insertion is
++# its slow view's latest clock tree path, read at the slew that a tap gives (about 0.1 ns).
++set lane_view [open $lane_views/prach_lane_slow.lib]
++set lane_liberty [read $lane_view]
++close $lane_view
++set found [regexp {pin\("core_clk"\).*?max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"} \
++  $lane_liberty -> lane_template lane_delays]
++if {$found} {
++  set found [regexp "lu_table_template\\($lane_template\\)\\s*\\{\[^\\}\]*index_1\\(\"(\[^\"\]*)\"" \
++    $lane_liberty -> lane_slews]
++}
++if {!$found} {
++  error "clock: no max_clock_tree_path on core_clk in $lane_views/prach_lane_slow.lib"
++}
++set lane_slews [split $lane_slews ,]
++set lane_delays [split $lane_delays ,]
++set tap_slew 0.1
++set lane_insertion [lindex $lane_delays end]
++for {set index 1} {$index < [llength $lane_slews]} {incr index} {
++  set upper [lindex $lane_slews $index]
++  if {$tap_slew <= $upper} {
++    set lower [lindex $lane_slews $index-1]
++    set low [lindex $lane_delays $index-1]
++    set high [lindex $lane_delays $index]
++    set lane_insertion [expr {$low + ($high - $low) * ($tap_slew - $lower) / ($upper - $lower)}]
++    break
++  }
+ }
+-$trunk setLocation [$block micronsToDbu [expr {$centre - 2.0}]] [$block micronsToDbu [expr {$spine_north - 12.0}]]
+-$trunk setPlacementStatus PLACED
+-puts "clock: trunk buffer at the channel's end drives [llength $sinks] sinks"
++set clock_block_lead [list $lane_master $lane_insertion]
++puts [format "clock: lane insertion %.3f ns from its slow view" $lane_insertion]
+ 
+-# TREE
+-# The tree builder grows the tree from the trunk over the spine and balances the spine's
+-# registers against the lanes' insertion delay, which their timing views give as clock tree
+-# paths (about 2.3 ns at the slow corner). Taps of a hand-built H-tree, given to the builder as
+-# separate nets, were balanced one by one: the lanes then ran 2.4 ns behind the spine's
+-# registers and hold repair filled the spine to 83%.
+-clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+-  -distance_between_buffers 160 {*}$tool_cts_options
++# ring_clk keeps a tree of the builder's own, at the spine's centre.
++set clock_other_nets [list [[[$block findBTerm ring_clk] getNet] getName]]
++source $flow_root/flow/lib/clock_structure.tcl
+diff --git a/flow/shorebird_prach/floorplan.tcl b/flow/shorebird_prach/floorplan.tcl
+index 41f5d96..4ae9ab2 100644
+--- a/flow/shorebird_prach/floorplan.tcl
++++ b/flow/shorebird_prach/floorplan.tcl
+@@ -121,6 +121,13 @@ puts "removed $channel_rows rows from the channels"
+ # east lane, so that both join the spine to the TopMetal2 over the lanes.
+ lassign $block_channel_straps strap_width strap_pitch strap_spacing
+ set strap_offset [expr {fmod($lane_width + $strap_width / 2 + 5.5, $strap_pitch)}]
++# A strap within a few microns of the west or east edge takes its via stack through the
++# spectrum and report pins there: 3.0's first 1,915 um lanes put the VSS strap at 0.5 um and
++# left eleven shorts on those pins. The die is symmetric, so the west edge stands for both.
++set strap_edge [expr {min($strap_offset, fmod($strap_offset + $strap_width + $strap_spacing, $strap_pitch)) - $strap_width / 2}]
++if {$strap_edge < $block_strap_edge_clearance} {
++  error [format "channel straps come %.1f um from the die's west and east edges, under %.1f um" $strap_edge $block_strap_edge_clearance]
++}
+ set block_grid [concat [list TopMetal1 $strap_width $strap_pitch $strap_offset $strap_spacing] $block_upper_straps]
+ 
+ # PINS
+diff --git a/flow/shorebird_prach/setup.tcl b/flow/shorebird_prach/setup.tcl
+index c9c3796..03f8e8b 100644
+--- a/flow/shorebird_prach/setup.tcl
++++ b/flow/shorebird_prach/setup.tcl
+@@ -17,10 +17,12 @@ set lane_channel 25.0
+ set block_utilization 0.66
+ # The clock tree, hold repair and the routed repair add about 22% to the spine's cells after
+ # the scan swap (536,569 to 653,153 um2 in a routed trial), so the rows are sized for the final cells.
+-set block_area_growth 1.18                           ;# 1.22 at a 0.1 ns hold margin
+-# The spine's height goes up to the next 5 um. At a 0.05 ns hold margin, 320 um left 63.5% of
+-# the core less the macros filled.
+-set block_spine_step 5.0
++# With release 3.0's clock structure the routed spine held 639,229 um2 for 641,067 um2 sized at
++# 1.18, and a 319 um spine left 63.7% of the core less the macros filled.
++set block_area_growth 1.17                           ;# release 2.0: 1.18, and 1.22 at a 0.1 ns hold margin
++# The spine's height goes up to the next micron. In 5 um steps release 3.0's 3,865 um die took
++# a 320 um spine, which left 63.6% of the core less the macros filled.
++set block_spine_step 1.0
+ 
+ # SPECTRUM BUFFER
+ set block_buffer_master RM_IHPSG13_1P_256x32_c2_bm_bist
+@@ -46,6 +48,7 @@ set block_grid_pins TopMetal2
+ # TopMetal1 straps come in VSS and VDD pairs (width, pitch, spacing), one pair centred in the
+ # channel; the floorplan sets their offset from the lane width. TopMetal2 crosses everything.
+ set block_channel_straps {4.0 60.0 6.0}
++set block_strap_edge_clearance 5.0
+ set block_upper_straps {TopMetal2 4.0 40.0 10.0 0}
+ set block_grid_connects {Metal1 TopMetal1 TopMetal1 TopMetal2}
+ set block_macro_grid {

@@ -120,13 +120,14 @@ status-stable-$(1): $$($(2)_TREE)/.patched
 	$$(call $(1)_make,-f Makefile -f $$(CURDIR)/tests/extra/status_stable/status_stable.mk status-stable)
 
 # The own layout checks on the release's layouts, with the lane's parasitics extracted with the
-# technology LEF's via resistance, and the four-state run in the copy.
+# technology LEF's via resistance, and the four-state run. Both run in the copy, whose flow
+# settings and kit views are the release's.
 layout-checks-$(1): $$($(2)_TREE)/.patched
 	status=0; \
 	XCHECK_SIM="$$(XCHECK_SIM)" bash $$($(2)_TREE)/tests/xcheck/run_xcheck.sh $$(abspath $$(BUILD))/checks_$(1)/xcheck \
 	  || status=1; \
-	$$(MAKE) -k layout-checks CHECKS_OUT=$$(BUILD)/checks_$(1) LANE_DIR=$$($(2)_BUILD)/prach_lane \
-	  TOP_DIR=$$($(2)_BUILD)/shorebird_prach \
+	$$(MAKE) -C $$($(2)_TREE) -k layout-checks BUILD=$$($(2)_BUILD) CHECKS_OUT=$$(abspath $$(BUILD))/checks_$(1) \
+	  LANE_DIR=$$($(2)_BUILD)/prach_lane TOP_DIR=$$($(2)_BUILD)/shorebird_prach \
 	  CHECKS_LANE_SPEF_slow=$$($(2)_BUILD)/prach_lane/views_lef/prach_lane_slow.spef \
 	  CHECKS_LANE_SPEF_fast=$$($(2)_BUILD)/prach_lane/views_lef/prach_lane_fast.spef \
 	  CHECKS_TOP_SPEF_slow=$$($(2)_BUILD)/shorebird_prach/final_slow.spef \
