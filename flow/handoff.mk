@@ -1,6 +1,6 @@
 # HAND-OFF VIEWS
 # The lane's from its final database, the top's from HANDOFF_TOP_SOURCE (release 1.2's ECO in
-# this tree; release 2.0's top in its copy, flow/v2.mk), or copied where those stages already
+# this tree; release 3.0's top in its copy, flow/v3.mk), or copied where those stages already
 # wrote them. The lane's SPEF and Liberty are those extracted with the technology
 # LEF's via resistance, which the ECOs' tops were repaired and signed off with.
 HANDOFF_DIR ?= $(abspath $(BUILD)/handoff)

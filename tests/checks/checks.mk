@@ -42,7 +42,7 @@ scan-chains:
 # SCAN SHIFT
 # Both levels' netlists as laid out, with the kit's SRAM models and the cells' models from Liberty.
 CHECKS_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-scan_env = SIM_BUILD='$(SIM_BUILD)' CELL_LIBERTY=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+scan_env = SIM_BUILD='$(SIM_BUILD)' LANE_LEF=$(CHECKS_LANE_LEF) CELL_LIBERTY=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   SRAM_MODELS='$(addprefix $(CHECKS_SRAM)/,RM_IHPSG13_1P_256x32_c2_bm_bist.v RM_IHPSG13_1P_256x64_c2_bm_bist.v \
   RM_IHPSG13_1P_64x64_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_256x32_c2_bm_bist.v \
   RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_2P_64x32_c2.v RM_IHPSG13_2P_core_behavioral_ideal.v)'

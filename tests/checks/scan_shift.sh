@@ -22,8 +22,11 @@ rm -rf "$out"
 mkdir -p "$out"
 
 # CHAIN LENGTHS
+# The lane's abstract comes from LANE_LEF where the caller names one, since the tree's own build
+# folder may hold another release's lane.
 if [ "$level" = shorebird_prach ]; then
-  python3 "$here/scan_lengths.py" "$level" "$def" --lane-def "$lane_def" > "$out/lengths.txt"
+  python3 "$here/scan_lengths.py" "$level" "$def" --lane-def "$lane_def" ${LANE_LEF:+--lane-lef "$LANE_LEF"} \
+    > "$out/lengths.txt"
   define=+define+TOP_LEVEL
 else
   python3 "$here/scan_lengths.py" "$level" "$def" > "$out/lengths.txt"
