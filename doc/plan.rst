@@ -1121,6 +1121,17 @@ was frozen when the patched RTL passed release 1.2's bench, the unit benches, th
 with release 1.2's lane and the mutants, and the outlines above were fixed then. The review of
 the change is in ``doc/design_review.rst`` (cases PR-1 to PR-5).
 
+Release 3.0 changes the lane's memory map, with a reason from release 2.0's record
+(``runs/release_2_0.rst``, section Area), in which the flop delay lines and the two-port macros
+set the die at 9.30 mm2, and the status copy, with a reason from the review of release 2.0 (a
+capture near a core reset can mix old and cleared counters). Its patch (``eco/rtl_3_0.patch``)
+stacks on release 2.0's. Its RTL was frozen at commit f4c1487, when the patched RTL passed
+release 1.2's bench with every log line equal to release 2.0's, the unit benches with lint
+warnings fatal, the new delay lines beside release 2.0's, the comparison with release 2.0's lane,
+the status checks and the mutants. The outlines were set from the first layouts of the frozen
+RTL, in three steps that the section Release 3.0 derivative gives (lane growth 1.05, 1.08 and
+1.085, spine steps of 5 um and then 1 um), and have not changed since. The review of the change is in ``doc/design_review.rst`` (cases MR-1 to MR-11).
+
 Departures from the architecture plan
 -------------------------------------
 

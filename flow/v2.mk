@@ -30,11 +30,4 @@ v2-lane-compare: $(V2_TREE)/.patched $(ECO2_DIR)/tree/.patched tests/unit/lane_c
 	sh tests/unit/lane_compare.sh $(V2_TREE) $(LANE_COMPARE_DIR)/release_2_0
 	cat $(LANE_COMPARE_DIR)/release_2_0/files.f $(LANE_COMPARE_DIR)/release_1_2/files.f > $(LANE_COMPARE_DIR)/files.f
 	printf '%s\n' $(SRAM_1P_MODELS) $(SRAM_2P_MODELS) $(abspath tests/unit/lane_compare_tb.sv) >> $(LANE_COMPARE_DIR)/files.f
-	timeout $(BUILD_LIMIT) $(call sim_build,lane_compare_tb,$(LANE_COMPARE_DIR)/obj,$(LANE_COMPARE_DIR)/files.f)
-	for seed in $(LANE_COMPARE_SEEDS); do \
-	  log=$(LANE_COMPARE_DIR)/seed$$seed.log; \
-	  timeout $(RUN_LIMIT) $(LANE_COMPARE_DIR)/obj/lane_compare_tb +seed=$$seed +verilator+seed+$$seed +verilator+rand+reset+2 \
-	    > $$log 2>&1 || { tail -15 $$log; exit 1; }; \
-	  $(call pass_line,$$log,^PASS lane_compare) || exit 1; \
-	  grep '^PASS' $$log; \
-	done
+	$(call lane_compare_run,$(LANE_COMPARE_DIR),$(LANE_COMPARE_SEEDS))

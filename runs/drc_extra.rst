@@ -61,3 +61,21 @@ Both layouts gave the same verdict: 292 rule outputs and one marker.
 The marker (Metal2 end-cap enclosure of Via1) lies in the row decoder of the kit's two-port
 SRAM layout, which the layouts place unchanged. ``make drc-extra`` therefore fails, and the
 item stays listed. Nothing else was found, the latch-up rules included.
+
+Release 3.0
+-----------
+
+Release 3.0's top GDS (``make drc-extra DRC_EXTRA_GDS=build/v3/build/shorebird_prach/final.gds``
+in the working build at fb900db, the layout of DEF 77ef672a, six parts at a time, 2,595 s beside
+the sign-off runs) holds the new single-port 64x64 and two-port 64x32 SRAMs and four two-port
+256x32 SRAMs instead of sixteen. All ten parts ran and exited 0, and none reported a marker:
+
+::
+
+    DRC PASS: 0 violations in 10 report(s)
+    TRACE PASS: all 0 markers lie inside cells matching RM_IHPSG13_.*
+
+We did not trace why the M2.c1 marker of the earlier releases is absent. The two-port 256x32
+macros now stand once in each lane's stack, next to a single-port macro back to back, where
+release 2.0's stack had two of them back to back.
+

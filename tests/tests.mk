@@ -34,6 +34,19 @@ SRAM_1P_MODELS := $(KIT_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(KIT_SRAM)/RM_I
 SRAM_2P_MODELS := $(KIT_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(KIT_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 UNIT_GATE := tests/unit/clock_gate.sv
 
+# lane_compare_run DIR, SEEDS: builds the lane comparison bench from DIR/files.f and runs it once
+# a seed, each run to its PASS line (flow/v2.mk, tests/unit/lane_compare_v3.mk)
+define lane_compare_run
+timeout $(BUILD_LIMIT) $(call sim_build,lane_compare_tb,$(1)/obj,$(1)/files.f)
+for seed in $(2); do \
+  log=$(1)/seed$$seed.log; \
+  timeout $(RUN_LIMIT) $(1)/obj/lane_compare_tb +seed=$$seed +verilator+seed+$$seed +verilator+rand+reset+2 \
+    > $$log 2>&1 || { tail -15 $$log; exit 1; }; \
+  $(call pass_line,$$log,^PASS lane_compare) || exit 1; \
+  grep '^PASS' $$log; \
+done
+endef
+
 # Every lint warning is on and fatal, an open port included, less the waivers in lint.vlt. The
 # benches that build in their own scripts take the same file.
 UNIT_LINT := -Wall $(abspath tests/unit/lint.vlt)

@@ -31,11 +31,4 @@ v3-lane-compare: $(V3_LANE_COMPARE_TREES) tests/unit/lane_compare.sh tests/unit/
 	  || { echo "v3-lane-compare: the bench no longer instantiates r12_prach_lane as lane_1_2"; exit 1; }
 	cat $(V3_LANE_COMPARE_DIR)/release_3_0/files.f $(V3_LANE_COMPARE_DIR)/release_2_0/files.f > $(V3_LANE_COMPARE_DIR)/files.f
 	printf '%s\n' $(V3_SRAM_MODELS) $(V3_LANE_COMPARE_DIR)/tests/unit/lane_compare_tb.sv >> $(V3_LANE_COMPARE_DIR)/files.f
-	timeout $(BUILD_LIMIT) $(call sim_build,lane_compare_tb,$(V3_LANE_COMPARE_DIR)/obj,$(V3_LANE_COMPARE_DIR)/files.f)
-	for seed in $(V3_LANE_COMPARE_SEEDS); do \
-	  log=$(V3_LANE_COMPARE_DIR)/seed$$seed.log; \
-	  timeout $(RUN_LIMIT) $(V3_LANE_COMPARE_DIR)/obj/lane_compare_tb +seed=$$seed +verilator+seed+$$seed +verilator+rand+reset+2 \
-	    > $$log 2>&1 || { tail -15 $$log; exit 1; }; \
-	  $(call pass_line,$$log,^PASS lane_compare) || exit 1; \
-	  grep '^PASS' $$log; \
-	done
+	$(call lane_compare_run,$(V3_LANE_COMPARE_DIR),$(V3_LANE_COMPARE_SEEDS))
