@@ -12,13 +12,13 @@ Outline
 
 The lanes sit in two rows, lanes 0 and 1 in the north and lanes 2 and 3 in the south, with a
 25 um channel between the columns. The spine runs between the rows from the west edge to the
-east edge. A lane is 1,030 um high, which its SRAM stack sets, and its width follows from its
+east edge. A lane is 920 um high, which its SRAM stack sets, and its width follows from its
 cell area at the specification's 66% utilization. The spine's height follows from the top's
 cell area at 66% beside the four spectrum buffer SRAMs, which stand at the die's west and east
-ends. Release 2.0 has lanes of 1,945 um and a 315 um spine, and a die of 3,915 x 2,375 um
-(9.30 mm2), which is over the specification's 7 mm2 and release 2.0's goal of 9.0 mm2. The miss
-is open (section Open items). Release 1.2 had lanes of 1,960 um, a 320 um spine and a die of
-3,945 x 2,380 um.
+ends. Release 3.0 has lanes of 1,920 x 920 um and a 317 um spine, and a die of 3,865 x 2,157 um
+(8.34 mm2), which meets release 3.0's goal of 8.5 mm2 and is over the specification's 7 mm2.
+That miss is open (section Open items). Release 2.0 had lanes of 1,945 x 1,030 um, a 315 um
+spine and a die of 3,915 x 2,375 um (9.30 mm2).
 
 Coordinates below are in um from the die's lower-left corner.
 
@@ -36,7 +36,8 @@ Pins
    * - west
      - ``spec_valid``, ``spec_ready``, ``spec_data[63:0]``, ``spec_last``, ``spec_first``
      - Metal3, Metal5
-     - on the spine, 10 um inside its north and south edges (release 2.0: y = 1,040 to 1,335)
+     - on the spine, 10 um inside its north and south edges (release 3.0: y = 1,021.9 to
+       1,099.6)
    * - east
      - ``rpt_valid``, ``rpt_ready``, ``rpt_data[63:0]``
      - Metal3, Metal5
@@ -46,7 +47,7 @@ Pins
        ``ring_update``, ``ring_out[7:0]``, ``core_clk``, ``core_rst_n``, ``scan_en``,
        ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - Metal2, Metal4
-     - over the channel between lanes 0 and 1 (release 2.0: x = 1,946 to 1,969)
+     - over the channel between lanes 0 and 1 (release 3.0: x = 1,921.4 to 1,944.0)
    * - south
      - none
      -
@@ -83,9 +84,9 @@ and 2.0% in each lane, from its TopMetal1 pins to its cells. Sign-off measures e
 ideal supplies at its pins and holds it to its share, and both levels passed. Any drop in the
 chip grid up to the TopMetal2 pins comes on top of the 3% and is the chip's to budget.
 
-Sign-off estimates 332.2 mW for the whole block of release 2.0, lanes included (77.5 mW in each
+Sign-off estimates 312.2 mW for the whole block of release 3.0, lanes included (72.1 mW in each
 lane), from the testbench's workload activity at the typical corner and without glitch power
-(release 1.2: 433.7 mW, runs/power_breakdown_2_0.rst). The rows are filled with plain filler cells. Decap cells are
+(release 2.0: 332.2 mW, runs/power_breakdown_3_0.rst). The rows are filled with plain filler cells. Decap cells are
 left out because they break the kit's rule M1.b, so the block contains none.
 
 Clocks
@@ -108,11 +109,11 @@ Clocks
      - asynchronous to ``core_clk``, crossed inside the block
 
 The port budgets count from the mean arrival of each clock at the block's registers, not from
-its pin. In release 2.0 ``core_clk`` reaches the registers of the top and the lanes 3.031 to
-4.002 ns after the pin at the slow corner and 1.297 to 1.647 ns at the fast corner (flat timing
-with the 5% derates, ``make handoff-liberty-check``; release 1.2: 2.940 to 3.903 ns and 1.230 to
-1.566 ns, runs/handoff_liberty.rst). The Liberty views give the same tree
-delays without the derates. The chip's tree must deliver ``core_clk`` to this block's pin early
+its pin. In release 3.0 ``core_clk`` reaches the registers of the top and the lanes 1.958 to
+2.602 ns after the pin at the slow corner (flat timing, ``make layout-checks-v3``), and the
+top's Liberty gives a clock tree path of 1.463 to 2.075 ns at the slow corner and 0.677 to
+0.947 ns at the fast corner (release 2.0: 3.031 to 4.002 ns slow in flat timing). Release 3.0
+lays its trees from the clock gates' positions (doc/plan.rst, section Release 3.0 derivative). The chip's tree must deliver ``core_clk`` to this block's pin early
 by the block's mean insertion delay, so that the mean arrival at the block's registers lines up
 with the clock of the FFT block and the MAC scheduler. Sign-off holds the registers on port
 paths close to that mean at each corner, and its clock check passed at both levels.
@@ -283,10 +284,10 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels into ``build/handoff/shorebird_prach`` and
-``build/handoff/prach_lane``, both from release 2.0's final databases (``make v2``), written in
-release 2.0's patched copy with its own settings. The lane's SPEF and Liberty are those
+``build/handoff/prach_lane``, both from release 3.0's final databases (``make v3``), written in
+release 3.0's patched copy with its own settings. The lane's SPEF and Liberty are those
 extracted with the technology LEF's via resistance (runs/lane_views_via_resistance.rst), with
-which release 2.0's top was signed off. The chip needs the top's views. The top's netlist instantiates ``prach_lane``, so
+which release 3.0's top was signed off. The chip needs the top's views. The top's netlist instantiates ``prach_lane``, so
 chip-level LVS and flat timing read the lane's netlist and SPEF as well.
 
 .. list-table::
@@ -323,9 +324,8 @@ under the same constraints (``make handoff-liberty-check``, runs/handoff_liberty
 takes setup and hold at the 89 inputs and the earliest and latest clock to output at the 82
 outputs, 342 figures per corner, each counted from the clock's edge at the block's pin. It fails
 where the model is kinder than flat timing by more than 50 ps or where a figure is missing from
-one view. On release 2.0's layouts it passed, and the model stayed within 13 ps of flat timing
-at every port (the largest difference is the latest output of ``scan_out[6]`` at the slow
-corner, 13 ps later in the model). The check does not cover the ``shift`` mode, the typical
+one view. On release 3.0's layouts it passed, and the model stayed within 29 ps of flat timing
+at every port (release 2.0: 13 ps). The check does not cover the ``shift`` mode, the typical
 view, input slews and output loads other than zero and 10 fF, or paths from a port to registers
 of the other clock. The model leaves out
 exceptions with ``-through`` or ``-to``, which the top's SDC uses to bound its clock crossings.
@@ -333,48 +333,39 @@ exceptions with ``-through`` or ``-to``, which the top's SDC uses to bound its c
 Checks and results
 ------------------
 
-The table gives what ran at each level in the whole sign-off runs of ``make signoff`` on clean
-checkouts of commit 052eef8 (release 1.0, runs/release.rst) and of commit 025d802 (release 1.1,
-runs/release_1_1.rst), which gave the lane and the release 1.0 top the same verdicts.
+The table gives what ran at each level of release 3.0 in the whole sign-off runs of ``make
+signoff`` on a clean checkout (runs/release_3_0.rst, section Runs).
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - ``prach_lane``
-     - ``shorebird_prach`` (1.0)
-     - ``shorebird_prach_eco`` (1.1)
+     - ``shorebird_prach``
    * - whole sign-off run
-     - SIGNOFF PASS
-     - SIGNOFF OPEN (every check passes; the die-area goal is open)
-     - SIGNOFF OPEN (every check passes, frozen included; the die-area goal is open)
+     - SIGNOFF PASS, also under the release bars
+     - SIGNOFF OPEN (every check passes; of the goals only the specification's die area is
+       open)
    * - DRC, the kit's main rules
      - pass, with the SRAMs as black boxes
      - pass, with the lanes and the SRAMs as black boxes
-     - pass, with the lanes and the SRAMs as black boxes
    * - DRC, the kit's extra rules
-     - pass in the recorded run
-     - one marker inside a kit SRAM layout (split run, after the release)
-     - one marker inside a kit SRAM layout (split run)
+     - pass in the whole run
+     - pass, no marker (``make drc-extra``, in parts, outside sign-off)
    * - DRC, the kit's density rules
-     - not run
      - not run
      - not run
    * - LVS
      - pass, with the SRAMs as black boxes
      - pass, with the lanes and the SRAMs as black boxes
-     - pass, with the lanes and the SRAMs as black boxes
    * - antennas
      - pass
      - pass
-     - pass
    * - static IR drop
-     - within 2.0%
-     - within 1.0%
-     - 0.04% (0.46 mV)
+     - 0.085% (limit 2.0%)
+     - 0.058% (limit 1.0%)
    * - TopMetal2 spacing (TM2.bR), own check
      - no TopMetal2
-     - pass
      - pass
 
 The lanes in the top's GDS are the lane's GDS, which the lane's run checked, and the SRAMs are
@@ -385,8 +376,8 @@ the top's final GDS outside sign-off. The main deck's tables found only 8,704
 ``metal1_pin_Offgrid`` markers, all inside the kit's SRAM layouts, whose Metal1 pin shapes lie
 off the 5 nm grid, and the extra rules had not finished after 4.3 hours (runs/release.rst). For
 release 1.1 ``make drc-extra`` runs the extra rules in ten parts, six at a time (41 minutes).
-On the ECO's top GDS, and on release 1.0's, they found one marker (M2.c1) inside the row decoder
-of the kit's two-port SRAM layout and nothing else (runs/drc_extra.rst), so the target fails.
+On the tops of releases 1.0 to 2.0 they found one marker (M2.c1) inside the row decoder of the
+kit's two-port SRAM layout and nothing else, and on release 3.0's top none (runs/drc_extra.rst).
 
 The block's GDS holds no metal fill. Metal fill and the density rules are left to the chip, since
 the density rules were run as a check at neither level.
@@ -406,19 +397,20 @@ Open items
      - Target
      - Cause and listing
    * - die area
-     - 9.30 mm2
-     - 9.0 mm2 (release 2.0), 7 mm2
-     - The lanes' cells take 0.91 mm2 each and the spine's 0.65 mm2, and 66% utilization sets
-       the outlines (``shorebird_prach_v2:goals:die_area_um2`` in signoff/pending).
+     - 8.34 mm2
+     - 8.5 mm2 (release 3.0, met), 7 mm2
+     - The lanes' SRAM stack columns take 2.9 mm2, the lanes' cells 0.81 mm2 each and the
+       spine's 0.64 mm2, and 66% utilization sets the outlines
+       (``shorebird_prach_v3:goals:die_area_um2`` in signoff/pending).
    * - DRC density rules
      - not run
      -
      - Left to the chip (section Checks and results).
-   * - DRC extra rules at the top
+   * - DRC extra rules at the top of releases 1.0 to 2.0
      - one M2.c1 marker
      - none
-     - Inside the kit's two-port SRAM layout (``RM_IHPSG13_2P_ROWDEC6``), on the top GDS of
-       releases 1.0, 1.1 and 2.0; ``make drc-extra`` fails (section Checks and results).
+     - Inside the kit's two-port SRAM layout (``RM_IHPSG13_2P_ROWDEC6``); release 3.0's top
+       has none (section Checks and results).
    * - the kit's stricter antenna deck
      - no violation in one probe run
      -

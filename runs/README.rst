@@ -103,6 +103,20 @@ lane 2.0, 1,945 um, working-build run  SIGNOFF PASS    +0.345     0      +0.050 
 lane 2.0, make signoff, clean 7336115  SIGNOFF PASS    +0.345     0      +0.050     --        0      0.911 mm2
 lane 2.0, same, --release              SIGNOFF PASS    +0.345     0      +0.050     --        0      0.911 mm2
 top 2.0, same                          SIGNOFF OPEN    +0.200     0      +0.079     --        0      0.653 mm2
+lane 3.0, 1,880 um, builder's tree     routed          +0.274     0      +0.051     0         0      69.1% rows
+top 3.0, 3,785 um, builder's tree      routed          +0.175     0      +0.080     0         0      68.5% rows
+lane 3.0, 1,880 um, designed tree      routed          +0.278     0      +0.060     0         0      69.3% rows
+lane 3.0, 1,915 um, designed tree      routed          +0.451     0      +0.059     0         0      67.6% rows
+top 3.0, 1,915 um lanes, designed      routed          --         --     --         0         11     --
+lane 3.0, 1,920 um (growth 1.085)      routed          +0.250     0      +0.060     0         0      67.2% rows
+top 3.0, 320 um spine                  routed          +0.223     0      +0.100     0         0      63.6% placeable
+top 3.0, 319 um spine                  routed          +0.222     0      +0.090     0         0      63.7% placeable
+top 3.0, 317 um spine                  routed          +0.165     0      +0.102     0         0      64.3% placeable
+lane 3.0, working build, no record     SIGNOFF FAIL    +0.329     0      +0.055     --        0      0.808 mm2
+top 3.0, sign-off subset               sign-off        +0.175     0      +0.100     --        0      0.641 mm2
+lane 3.0, make signoff, clean fb900db  SIGNOFF PASS    +0.329     0      +0.055     --        0      0.808 mm2
+lane 3.0, same, --release              SIGNOFF PASS    +0.329     0      +0.055     --        0      0.808 mm2
+top 3.0, same                          SIGNOFF OPEN    +0.175     0      +0.100     --        0      0.641 mm2
 =====================================  ==============  =========  =====  =========  ========  =====  ==========
 
 The records beside this table give the paths, the causes and the fixes:
@@ -111,8 +125,10 @@ top_route.rst, top_marker.rst, area_recovery.rst, scan_segments.rst, clock_bound
 handoff_liberty.rst and release.rst; for release 1.1 lane_views_via_resistance.rst,
 eco_short_occasion.rst, drc_extra.rst and release_1_1.rst; for release 1.2
 eco_report_latency.rst and release_1_2.rst; for release 2.0 power_breakdown.rst,
-power_breakdown_2_0.rst and release_2_0.rst. signoff_prach_lane.txt, signoff_shorebird_prach.txt,
-signoff_shorebird_prach_eco2.txt, signoff_prach_lane_v2.txt and signoff_shorebird_prach_v2.txt hold
+power_breakdown_2_0.rst and release_2_0.rst; for release 3.0 power_breakdown_3_0.rst and
+release_3_0.rst. signoff_prach_lane.txt, signoff_shorebird_prach.txt,
+signoff_shorebird_prach_eco2.txt, signoff_prach_lane_v2.txt, signoff_shorebird_prach_v2.txt,
+signoff_prach_lane_v3.txt and signoff_shorebird_prach_v3.txt hold
 the whole runs'
 verdict lines, signoff.csv their recorded figures, and own_checks.rst the project's own checks
 on the same layouts.

@@ -7,74 +7,91 @@ each random-access occasion it takes the received preamble spectrum (839 Zadoff-
 cyclic-shift window across each conjugate root pair, and reports every user with its delay and
 Doppler. It is built on IHP SG13G2 at 153.6 MHz as one top level (`shorebird_prach`) and one
 partition (`prach_lane`) placed four times, with 28 SRAMs. sky130 is a synthesized reference.
-The current release, 2.0, keeps release 1.2's function and lays out both levels anew with a
-lane that takes a quarter less power.
 
-![routed top, release 2.0](runs/v2_final.png)
+The current release, 3.0, is a derivative that keeps release 2.0's function and the lane's
+ports and departs from the specification's memory map to save area. The specification puts the
+delay lines of 128 words and longer in four two-port 256x32 SRAMs and leaves the shorter ones in
+flops. Release 3.0 keeps the 512- and 128-word lines two words a row in single-port 256x64 and
+64x64 SRAMs and moves the 64-word line into a two-port 64x32, so each lane still has six SRAMs.
+Its clock structure is placed from the clock gates' positions at both levels, and the status
+copy holds through a core reset. Release 2.0 is the build that keeps the specification's memory
+map, and it still rebuilds with its recorded checksums.
+
+![routed top, release 3.0](runs/v3_final.png)
 
 ## Targets and results
 
-The figures of release 2.0 come from one uninterrupted `make signoff` in a clean checkout of
-commit 7336115 (runs/release_2_0.rst, section Runs), with `make handoff`, `make v2-sky130` and
-the kit's extra DRC rules in the working build at the same layouts (DEF md5 lane d7a8962c, top
-7dae1923). Later commits change checks, records, documents and this file, not the layouts. `signoff` is the project's sign-off
-command, and only its SIGNOFF PASS counts as signed off.
+The figures of release 3.0 come from one uninterrupted `make signoff` in a clean checkout of
+commit fb900db (runs/release_3_0.rst, section Runs), which rebuilt releases 1.0 to 2.0 with their
+recorded DEF checksums beside release 3.0 (DEF md5 lane 9c0dbfb6, top 77ef672a), and from the
+working build at the same layouts for the hand-off, the sky130 bench and the kit's extra DRC
+rules. Later commits change checks, records and documents, not the layouts. Release 2.0's figures
+come from its record (runs/release_2_0.rst).
+`signoff` is the project's sign-off command, and only its SIGNOFF PASS counts as signed off.
 
-| target | goal | measured (release 2.0) |
-|---|---|---|
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (DRC with the kit's extra rules, LVS); also under the release bars (30 checks) |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass (DRC, LVS, electrical, clocks, levels, equivalence, gate-level bench, mutants included), the die-area goals are open |
-| block power (sign-off's check, workload) | at most 390 mW (release 1.2: 433.7 mW) | 332.2 mW |
-| lane power | at most 92 mW (release 1.2: 102.9 mW) | 77.5 mW |
-| die area | at most 9.0 mm2 (release 2.0), 7 mm2 (specification) | 9.30 mm2 (3,915 x 2,375 um): open after three attempts |
-| core clock, slow corner with OCV | 6.51 ns | lane setup +0.345 ns, hold +0.050 ns; top +0.200 ns and +0.079 ns (the lanes by their views) |
-| flat timing through the lanes | 6.51 ns | setup +0.195 ns, hold +0.050 ns, func mode (own flat sessions) |
-| utilization | 66% | lane 66.7%, spine 64.9% of the placeable area; lane and spine rows both 67.7% full (floorplan check) |
-| report latency, last bin to report, four-root pass | at most 2,800 cycles | 1,640 with the source at full rate; 2,280 at most when the source pauses after the last beat |
-| four-root pass spacing | 1,024 cycles | 1,023 |
-| scan | full scan in every partition | 8 chains, scan shift simulation passes on both levels (1,332 and 5,646 cycles) |
-| sky130 netlist on the bench | passes | twelve of twelve runs (four-state) |
-| sky130-to-IHP map | every SRAM and clock cell | 28 SRAMs to 36 sky130 macros, 410 clock gates (doc/instance_map.rst and the patches in eco/) |
+| target | goal (release 3.0) | release 2.0 | release 3.0 |
+|---|---|---|---|
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks), also under the release bars | SIGNOFF PASS, 29 checks (DRC with the kit's extra rules, LVS); also under the release bars (30 checks) |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN on the die area | SIGNOFF OPEN: 29 checks pass (DRC, LVS, electrical, clocks, levels, equivalence, gate-level bench, mutants included); of the goals only the specification's die area is open |
+| die area | at most 8.5 mm2 (release 3.0), 7 mm2 (specification) | 9.30 mm2 (3,915 x 2,375 um) | 8.34 mm2 (3,865 x 2,157 um): release 3.0's goal met, the specification's open |
+| lane outline | 66% utilization | 1,945 x 1,030 um | 1,920 x 920 um |
+| block power (sign-off's check, workload) | at most 340 mW | 332.2 mW | 312.2 mW |
+| lane power | at most 80 mW | 77.5 mW | 72.1 mW |
+| lane clock, latest register after the lane's pin (slow) | at most 1.9 ns | 2.55 ns, 23 to 28 levels | 1.62 ns, 6 to 11 levels |
+| block clock, latest register after `core_clk`, flat (slow) | at most 3.0 ns | 4.00 ns | 2.60 ns |
+| port-register skew (sign-off) | no worse than release 2.0 | lane 0.287 ns, top 0.141 ns | lane 0.105 ns, top 0.110 ns |
+| core clock, slow corner with OCV | 6.51 ns | lane +0.345/+0.050 ns, top +0.200/+0.079 ns | lane +0.329/+0.055 ns, top +0.175/+0.100 ns |
+| flat timing through the lanes | 6.51 ns | +0.195/+0.050 ns | +0.165/+0.055 ns |
+| utilization (rows / placeable) | 66% +/- 2 | lane 67.7/66.7%, spine 67.7/64.9% | lane 67.2/66.2%, spine 67.0/64.3% |
+| scan | full scan in every partition | 8 chains, shift passes (1,332 and 5,646 cycles) | 8 chains, shift passes (1,098 and 4,710 cycles) |
+| report latency, four-root pass | at most 2,800 cycles | 1,640 (2,280 paused) | 1,640 (2,280 paused) |
+| four-root pass spacing | 1,024 cycles | 1,023 | 1,023 |
+| sky130 netlist on the bench | passes | 12 of 12 | 12 of 12 (four-state) |
+| sky130-to-IHP map | every SRAM bit and clock cell | 28 SRAMs to 36 sky130 macros, 410 clock gates | 28 SRAMs to 44 sky130 macros, 382 clock gates |
 
 `LANES` = 1 (doc/plan.rst, section Sizing). The RTL of release 1.0 is frozen and locked;
-releases 1.1, 1.2 and 2.0 change it only through the patches in eco/ (eco/README.rst).
+releases 1.1 to 3.0 change it only through the patches in eco/ (eco/README.rst).
 
 ## Signed off and open
 
-Signed off: release 2.0's lane, `prach_lane`, also under the release bars. Release 2.0's top
-passes every check but the goals, where the die area stays open, so the block is not signed off.
+Signed off: release 3.0's lane, `prach_lane`, also under the release bars. Release 3.0's top
+passes every check and every goal of release 3.0 but the specification's die area, which stays
+open, so the block is not signed off.
+
 Open, from signoff/pending:
 
-- die area, 9.30 mm2 against release 2.0's 9.0 mm2 and the specification's 7 mm2, after three
-  attempts (three-multiplier products, clock clusters, the layout's hold padding): flops are
-  over half of the lane's routed cells (runs/release_2_0.rst, section Area)
-- the kit's extra DRC rules at the top, one M2.c1 marker inside the kit's two-port SRAM layout
-  (runs/drc_extra.rst; release 2.0's GDS too)
+- the specification's die area of 7 mm2: release 3.0's die is 8.34 mm2 (release 2.0: 9.30 mm2);
+  the lanes' stack columns alone take 2.9 mm2, and the rest of the die would have to shrink by
+  about a quarter (runs/release_3_0.rst, section Area)
+- the kit's extra DRC rules at the top of releases 1.0 to 2.0, one M2.c1 marker inside the
+  kit's two-port SRAM layout; release 3.0's top passes them with no marker (runs/drc_extra.rst)
 - release 1.0 to 1.2's lane pin `bc_data[0]`, 0.1 um beyond the project's 400 um pin reach
-  (release 2.0's lane passes)
+  (releases 2.0 and 3.0 pass)
 
-Listed weaknesses, with their figures, are in runs/release_2_0.rst and runs/release_1_2.rst.
-The main ones: an occasion whose final pass waits behind a frame owed to an earlier occasion can
-see up to 4,702 cycles of report latency, which the interface document counts as contention
-(design review, LR-2); the status copy is up to 347 ns old at a capture, not 240 ns as the
-documents said (now corrected and checked by `status-age-v2`), after a ring reset its first copy
-shows the counters from the reset's start, and near a core reset a capture could mix old and
-cleared counters in silicon; and release 2.0's clock reaches the lane's registers later than
-release 1.2's, though its tree has fewer cells.
+Listed weaknesses, with their figures, are in runs/release_3_0.rst, runs/release_2_0.rst and
+runs/release_1_2.rst. The main ones: an occasion whose final pass waits behind a frame owed to
+an earlier occasion can see up to 4,702 cycles of report latency, which the interface document
+counts as contention (design review, LR-2); the status copy is up to 347 ns old at a capture,
+and after a ring reset its first copy shows the counters from the reset's start; release 3.0's
+status copy relies on the specification's 160 ns minimum core reset (tests/extra/status_stable);
+two mutants of the new pair line survive the benches (design review, MR-11).
 
 ## Build
 
     make              # both levels of release 1.0 to GDS (build/ is a link to a cache folder)
     make eco eco2     # release 1.1's ECO on release 1.0's top, release 1.2's on release 1.1's
-    make v2           # release 2.0: both levels from the patched copy (flow/v2.mk)
+    make v2           # release 2.0: both levels from its patched copy (flow/v2.mk)
+    make v3           # release 3.0: both levels from its patched copy (flow/v3.mk)
     make ci           # the test command (CI runs .ci/run, which calls it)
-    make signoff      # outside CI: every release's layouts, the whole runs of release 2.0's
-                      # levels, the lane's run under the release bars, the own layout checks
-    make handoff      # the hand-off views of release 2.0 (below)
+    make signoff      # outside CI: every release's layouts, the DEF checksums of 1.0 to 2.0,
+                      # the whole runs of release 3.0's levels, the lane's run under the
+                      # release bars, the own layout checks
+    make handoff      # the hand-off views of release 3.0 (below)
 
-CI builds release 2.0 alone: its unit benches (the picker's and the spectrum path's v2 benches
-included), the comparison of its lane with release 1.2's, its bench, the 8-root hold check, the
-status copy's age, the sign-off subsets with mutants, both levels through detailed routing, the
+CI builds release 3.0 alone, with release 2.0's copy for the comparisons: its unit benches
+(every one with lint warnings fatal), the new delay lines beside release 2.0's, the comparison of
+its lane with release 2.0's, its bench, the 8-root hold check, the status copy's age and
+stability, the sign-off subsets with mutants, both levels through detailed routing, the
 floorplan check, the early runs, the routed-layout checks and the equivalence proofs. tests/
 and tests/checks/README.rst list the own checks. Needed tools: the `signoff` command, and the
 synthesis, layout, simulation and equivalence tools named in tools/README.rst, with OpenROAD,
@@ -83,9 +100,10 @@ $PDK_ROOT.
 
 ## Views
 
-`make handoff` writes both levels' views of release 2.0 into build/handoff and compares the
+`make handoff` writes both levels' views of release 3.0 into build/handoff and compares the
 top's Liberty with flat timing. The lane's SPEF and Liberty are extracted with the technology
-LEF's via resistance, and each Liberty corner is written in a session of its own.
+LEF's via resistance, and each Liberty corner is written in a session of its own. On release
+3.0's layouts the top's Liberty stays within 29 ps of flat timing at every port.
 
 | view | files |
 |---|---|
@@ -110,6 +128,9 @@ doc/integration.rst holds the integration notes.
   instead of 433.7 mW; flop delay lines as rings of clock-gated segments, complex products with
   three multiplications, both levels laid out anew in lanes of 1,945 x 1,030 um and a die of
   9.30 mm2.
+- 3.0 (runs/release_3_0.rst, make signoff on fb900db): a derivative with the 512-, 128- and 64-word delay lines in
+  SRAMs, a designed clock structure and a status copy that holds through a core reset; lanes
+  of 1,920 x 920 um and a die of 8.34 mm2.
 
 ## Contents
 
