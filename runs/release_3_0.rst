@@ -210,10 +210,11 @@ Runs
      - the equivalence proofs of both levels' routed netlists against release 3.0's RTL, the
        floorplan check, the early runs and the routed-layout subset
      - pass (66, 30, 427 and 2,421 s, beside the sign-off runs)
-   * - ``.ci/run`` with an empty HOME, clean checkout of fb900db
+   * - ``.ci/run`` with an empty HOME, clean checkouts of fb900db and 51eb461
      - the thirteen CI steps of release 3.0 (``tests/README.rst``)
-     - 13 of 13 pass in 1,413 s (``signoff-quick-v3`` 717 s, ``layout-check-v3`` 738 s, ``v3``
-       517 s), beside the clean ``make signoff`` and the kit's extra rules
+     - fb900db: 13 of 13 pass in 1,413 s (``signoff-quick-v3`` 717 s, ``layout-check-v3``
+       738 s, ``v3`` 517 s), beside the clean ``make signoff`` and the kit's extra rules;
+       51eb461 (the lane comparisons' shared recipe): 13 of 13 pass in 1,254 s
 
 What failed on the way
 ----------------------
