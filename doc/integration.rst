@@ -202,11 +202,14 @@ synchronizer in its own domain, at the second rising edge of its clock after the
 are low together, each must meet its own minimum, and they may be released in either order.
 Both clocks must run while either reset is low, because the minimum lengths rely on the other
 domain's synchronizers, and each clock must run for two cycles after its own reset is released.
+Outside the resets either clock may stop. An update reaches the core only after one more
+``ring_clk`` edge than the one that sampled it, and the status copy is renewed only while both
+clocks run.
 
 * At power-up, assert both resets, release them, then load a configuration through the ring.
-  ``spec_ready`` stays low until that configuration is current, at most 3,367 core cycles after
-  the ``ring_clk`` edge that sampled ``ring_update``, so the FFT block can start sending at any
-  time.
+  ``spec_ready`` stays low until that configuration is current, by the 3,368th ``core_clk``
+  edge after the ``ring_clk`` edge that sampled ``ring_update``, so the FFT block can start
+  sending at any time.
 * Ring operations sampled at the two ``ring_clk`` edges of the release are dropped, and the first
   one can be carried out at the third.
 * A core reset alone clears the datapath. Reports not yet transferred are lost, and occasion
@@ -232,16 +235,18 @@ The block sustains one spectrum beat every two cycles in 4-root mode and one eve
 8-root mode. ``rpt_ready`` may be held low for any length of time. No report is dropped, and the
 back-pressure reaches ``spec_ready``. From release 1.1 an occasion that an early marker ends is
 completed with one zero spectrum, which holds ``spec_ready`` low for at most one spectrum's time
-(at most 1,040 cycles in 4-root mode and 3,088 in 8-root mode, design review, case MR-3); release
-1.0 completed it with one zero spectrum per missing spectrum, up to 31 x 2,048 cycles.
+(at most 1,040 cycles in 4-root mode, 2,064 where the spectrum before the marker was written
+while a drain frame owed to an earlier occasion ran, and 3,088 in 8-root mode, design review,
+case MR-3); release 1.0 completed it with one zero spectrum per missing spectrum, up to
+31 x 2,048 cycles.
 
 From release 1.2 an occasion's reports never wait for the source after its last beat. The frames
 that push its last outputs out of the lanes run over a spectrum that has 32 beats, or are drain
 frames, and the first of them is cut after 640 cycles of waiting and repeated later. With
 ``rpt_ready`` high the last report follows the last beat within 2,636 cycles in 4-root mode
-(4,702 in 8-root mode) when the final spectrum was sent at full rate. The FFT block may therefore
-pause at any point, also inside a spectrum. A pause costs the next occasion up to one frame of
-1,024 cycles (the Shorebird-PRACH interface, section Report latency).
+(5,086 in 8-root mode) when the final spectrum was written alongside its pass. The FFT block may
+therefore pause at any point, also inside a spectrum. A pause costs the next occasion up to one
+frame of 1,024 cycles (the Shorebird-PRACH interface, section Report latency).
 
 Scan
 ----

@@ -207,15 +207,20 @@ occasion. The occasion numbers in the reports count the block's own occasions, s
 occasion leaves no number behind. The host can tell from R7 and from the occasion count (R3, R4)
 that spectra were discarded, but not which of its occasions they belonged to.
 
-Ending an occasion early costs the source at most one spectrum's time, whatever the number of
-missing spectra: the zero spectrum is written behind the passes over the spectrum before it,
+Ending an occasion early holds the source for a bounded time, whatever the number of missing
+spectra: the zero spectrum is written behind the passes over the spectrum before it,
 and the marked beat follows it. The hold of ``spec_ready`` is counted from the cycle in which
 the marked beat is accepted to the cycle in which the second beat after it is accepted, with
 the source offering beats back to back. It is at most 1,040 cycles in 4-root mode and 3,088 in
 8-root mode while the broadcast is not held (``st_hold`` low). These are one spectrum's time
 (1,024 cycles, or 2,048 in 8-root mode) and 16 cycles of pipeline, and in 8-root mode up to
 1,024 cycles more for the second pass over the spectrum before the marker, which any beat 0 can
-wait for in an 8-root stream. A marker on a beat n > 0 first ends its own spectrum with zeros,
+wait for in an 8-root stream. In 4-root mode the hold can be up to 1,024 cycles longer, 2,064 in
+all, when the spectrum before the marker was written while a drain frame owed to an earlier
+occasion ran, because its pass and the zero spectrum behind it wait for that frame to end. In
+8-root mode the drain frame takes the place of the second pass over an earlier spectrum that
+the bound already counts, so 3,088 holds. A marker on a beat
+n > 0 first ends its own spectrum with zeros,
 which adds two cycles a missing beat (four in 8-root mode). In 4-root mode a pass that was
 already queued for the next spectrum when the marker arrived runs as a zero frame of 1,024
 cycles, so the next occasion's first pass, and with it its reports, can come up to 1,024 cycles
@@ -419,6 +424,18 @@ that beat, 1,024 cycles a pass and 34 for a decision before one:
    * - 8-root mode, early marker
      - 6,110
      - the marked beat accepted at the port
+   * - 4-root mode, normal end after short spectra
+     - 5,776
+     - the final spectrum's last beat accepted, with marked beats held ahead of the writer
+   * - 8-root mode, normal end after short spectra
+     - 11,264
+     - the final spectrum's last beat accepted, with marked beats held ahead of the writer
+   * - 4-root mode, early marker after short spectra
+     - 6,800
+     - the marked beat accepted at the port, with marked beats held ahead of the writer
+   * - 8-root mode, early marker after short spectra
+     - 12,288
+     - the marked beat accepted at the port, with marked beats held ahead of the writer
 
 A spectrum written alongside its pass has at most 16 reads left after its last beat. In 8-root
 mode a spectrum that follows another one at full rate is written during the other's second pass,
@@ -427,17 +444,38 @@ last pass over the spectrum before the marker. When the marked beat is accepted 
 those passes and the zero spectrum's own still have to run, at most two passes in 4-root mode
 and three in 8-root mode, which add 1,024 cycles a pass and 34 for a decision. A marker on a beat
 n > 0 first fills its own spectrum with zeros, which adds two cycles a missing beat (four in
-8-root mode). The specification's limit is 2,800 cycles for a four-root pass at one lane without
+8-root mode).
+
+After short spectra the writer falls behind the port. A spectrum that ends early, with
+``spec_last`` or a marker, is completed with zeros that the writer writes behind the passes over
+the spectrum before it, while the two-entry skid buffer and the head of the framing logic take
+the next beats, which can be marked beats of further occasions. When a beat is accepted, up to
+four spectra can then run before the counted occasion's final pass ends: the spectrum that the
+writer is completing, the all-zero spectrum that ends its occasion when the marker in the other
+skid entry comes at its beat 0, that marker's one-beat occasion, and the all-zero spectrum with
+which the accepted marked beat ends it. For a normal end the last is the counted spectrum itself,
+so three spectra run. Each occasion adds a decision (34 cycles), and ahead of them the writer
+follows the last pass over the spectrum before, which has at most 16 reads left in 4-root mode
+when that spectrum was written alongside its pass and up to 1,024 in 8-root mode, where both
+passes can still be due (2,048) when the marked beats are taken before its first pass ends. This
+gives 2,620 + 16 + 3 x 1,024 + 68 = 5,776 and 2,620 + 16 + 4 x 1,024 + 68 = 6,800 cycles in
+4-root mode, and 3,004 + 2,048 + 3 x 2,048 + 68 = 11,264 and 3,004 + 1,024 + 4 x 2,048 + 68 =
+12,288 in 8-root mode, where the early marker can only be taken once the writer has left the
+spectrum before. The specification's limit is 2,800 cycles for a four-root pass at one lane without
 contention.
 
-A final pass can also wait for a frame owed to an earlier occasion: a drain frame, or a cut pass
-whose source resumed while it ran. The final spectrum is then complete before its pass starts,
+A final pass can also wait for a frame owed to an earlier occasion: a drain frame, a cut pass
+whose source resumed while it ran, or the pass over an earlier spectrum when the source is a
+spectrum ahead of the passes, as after a drain frame for as long as it then sends back to back.
+The final spectrum is then complete before its pass starts,
 so its reads and that frame, up to 1,058 cycles with its decision, follow its last beat, and the
 latency is at most 4,702 cycles in 4-root mode and 6,144 in 8-root mode. This is
 contention between occasions, as is report back-pressure or a held broadcast, which delay the
-reports by the time they last. A spectrum sent at full rate is written alongside its own pass,
-about 15 reads remain after its last beat, and the first owed frame waits about 25 cycles for
-the next spectrum's first 32 beats, so the 4-root latency is then about 1,640 cycles.
+reports by the time they last. When the final spectrum is written alongside its own pass, about
+15 reads remain after its last beat, and the first owed frame waits about 25 cycles for the next
+spectrum's first 32 beats, so the 4-root latency is then about 1,640 cycles. A spectrum that the
+source sends while a drain frame runs is written ahead of its pass instead, and so is every later
+one while the source then sends back to back.
 
 Arithmetic
 ----------
@@ -691,12 +729,12 @@ current.
 When a configuration takes effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-An accepted update is committed in the core (``cfg_new``) 8 to 9 core cycles after the
-``ring_clk`` edge that sampled ``ring_update``, when the core has no configuration waiting. The
+An accepted update is committed in the core (``cfg_new``) at the 9th or 10th rising ``core_clk``
+edge after the ``ring_clk`` edge that sampled ``ring_update``, when the core has no configuration waiting. The
 core then derives q for each of u0 to u3 serially, in q + 1 cycles a root (2 cycles for a value
 of 0 or 839 and up). The configuration becomes current at the first occasion boundary after the
-derivation, which ends 2 + the sum of those cycles after ``cfg_new``, at most 3,367 core cycles
-after the ``ring_clk`` edge. An occasion boundary begins when the last pass of an occasion's final
+derivation, which ends 2 + the sum of those cycles after ``cfg_new``, by the 3,368th ``core_clk``
+edge after the ``ring_clk`` edge. An occasion boundary begins when the last pass of an occasion's final
 spectrum is queued, which can be up to one pass (1,024 cycles) before that pass starts, and ends
 when the next occasion's first pass starts. When no occasion is
 running the configuration becomes current as soon as it is derived.
@@ -736,8 +774,9 @@ The derivation of the lengths is in the block plan, section Resets.
        handshakes and the status copy
      - the held word (no longer valid, not cleared), the core with its configuration, and all
        spectrum and report traffic
-     - every status byte 0 in a capture at the first to fifth ``ring_clk`` edges after
-       ``ring_rst_n`` rises. Captures at the sixth to eleventh edges show the counters from
+     - every status byte but R0 reads 0 in a capture at the first to fifth ``ring_clk`` edges
+       after ``ring_rst_n`` rises, and R0 shows the flags of an update carried out since the
+       release. Captures at the sixth to eleventh edges show the counters from
        when ``ring_rst_n`` fell, however long the reset was, and later captures a current copy
    * - both
      - everything listed in both rows
@@ -746,7 +785,8 @@ The derivation of the lengths is in the block plan, section Resets.
        release, and ``busy`` low because ``valid`` is clear
 
 After a core reset alone the core asks the ring for the held word by itself. If ``valid`` is set
-the ring re-sends it, ``cfg_new`` follows 5 to 6 core cycles after the release, and the word
+the ring re-sends it, ``cfg_new`` is set at the 5th or 6th rising ``core_clk`` edge after
+``core_rst_n`` rises, and the word
 becomes current as soon as it is derived, since no occasion is running. ``spec_ready`` rises one cycle
 after that. A transfer that the core reset cut is repeated in this way. If ``valid`` is not set
 the core stays without a configuration, with ``spec_ready`` low, until the next accepted update.

@@ -688,9 +688,13 @@ Latency
 
 The specification limits the time from the last spectrum bin of an occasion in to its detection
 report out to 2,800 cycles for a four-root pass without contention. The writer of the spectrum
-buffer keeps pace with the reader at one beat every two cycles, so a spectrum sent at full rate
-is written alongside its own pass, and its last beat is accepted about 1,009 cycles into that
-pass. From the final spectrum's last beat the report is then about 1,650 cycles away.
+buffer keeps pace with the reader at one beat every two cycles, so a spectrum that the source
+sends while its own pass runs is written alongside that pass, and its last beat is accepted
+about 1,009 cycles into it. From the last beat of a final spectrum written alongside its pass
+the report is then about 1,650 cycles away. A spectrum that the source sends while a drain frame
+runs is written ahead of its pass, and so is every later one while the source then sends back to
+back; its final pass then waits for the pass over the spectrum before (interface document,
+section Report latency).
 
 .. list-table::
    :header-rows: 1
@@ -732,9 +736,12 @@ Throughput
 ~~~~~~~~~~
 
 A four-root pass takes 1,024 cycles. Within an occasion the next pass is queued while the
-current one runs, so passes start exactly 1,024 cycles apart in both modes. At an occasion
-boundary the pass controller waits until the reader is idle before it decides, which makes the
-spacing 1,026 cycles. Making a new configuration current takes a cycle of its own, so a boundary
+current one runs, so passes start 1,024 cycles apart in both modes. At an occasion boundary the
+pass controller waits until the reader is idle before it decides, which makes the spacing 1,026
+cycles. The second pass after a boundary (an 8-root spectrum's second pass, or an occasion's
+second spectrum) is the second owed frame, which is also decided once the reader is idle, so it
+starts 2 cycles later. One-spectrum 8-root occasions are therefore 2,052 cycles apart and
+four-spectrum 4-root occasions about 4,100. Making a new configuration current takes a cycle of its own, so a boundary
 at which that falls in the cycle of the decision is 1,027 cycles long. Occasions of one mode
 follow each other with no readout hold, because the alternating location order lets the next
 occasion's writes follow the readout. A change of mode costs about 512 cycles of held broadcast
@@ -755,7 +762,7 @@ sustained workload. The sign-off bench check, ``+test=workload``, measured:
      - 1,024, with the first pass of an occasion now a few cycles later against its spectrum
    * - ``occasion_cycles``
      - 1,283
-     - about 1,282, the mean over one occasion of two spectra and three of one, (2,050 + 3 x
+     - about 1,283, the mean over one occasion of two spectra and three of one, (2,052 + 3 x
        1,026)/4, with the reports moving by a few cycles with the picker's scan
    * - ``report_latency_cycles``
      - 1,640 (1,609 on release 1.1)
