@@ -21,6 +21,7 @@ include flow/eco.mk
 include flow/release.mk
 include flow/v2.mk
 include flow/v3.mk
+include flow/v31.mk
 include flow/handoff.mk
 -include tests/tests.mk
 -include tests/checks/checks.mk

@@ -27,6 +27,10 @@ and applies the patches in this order, each one on the result of those before it
        single-port SRAMs, the 64-word line in a two-port SRAM, a status copy that stays stable
        while the ring side may take it, and both levels' layout settings with a designed clock
        structure
+   * - 3.1
+     - ``rtl_3_1.patch``
+     - every occasion takes the configuration committed last when its marked beat was accepted,
+       and a core reset can only lower the status copy's load enable
 
 Release 1.1's copy (``make eco-tree``) holds its three patches, and release 1.2's copy (``make
 eco2-tree``) holds all six. The 1.2 patches are made against release 1.1's copy, so release 1.1
@@ -45,5 +49,12 @@ nine patches and its own three, and builds into ``build/v3/build`` (``make v3``,
 ``flow/v3.mk``). Its RTL patch also adds the new wrappers and the SRAM models that the unit
 benches read. Its layout patch changes the levels' settings and the shared layout scripts in the
 copy only, where they read the new SRAMs' views and build the clock structure, so releases 1.0
-to 2.0 keep theirs. The copies of releases 2.0 and 3.0 are made by ``flow/release.mk``. The
-patches of releases 1.1 to 2.0 and release 2.0's layout patch are locked.
+to 2.0 keep theirs.
+
+Release 3.1 repairs release 3.0's pass control and status copy. Its copy (``make v31-tree``)
+holds release 3.0's twelve patches and ``rtl_3_1.patch``, which changes ``pass_ctrl``,
+``spec_ingress``, ``shorebird_prach`` and ``cfg_status_cdc``, the spectrum path's unit bench for the
+new ports, and the testbench's runs in the design description. Both levels are laid out anew
+with release 3.0's settings into ``build/v31/build`` (``make v31``, ``flow/v31.mk``); the lane's
+RTL is release 3.0's. The copies of releases 2.0 to 3.1 are made by ``flow/release.mk``. The
+patches of releases 1.1 to 3.0 and release 2.0's layout patch are locked.

@@ -3,7 +3,7 @@
 # then its own RTL patch and layout settings (eco/README.rst). The copy builds itself with its own
 # Makefile into a build folder beside it, so that the layouts of the releases before it stay as
 # they are and rebuild with their recorded checksums.
-RELEASE_MAKEFILES := flow/release.mk flow/v2.mk flow/v3.mk
+RELEASE_MAKEFILES := flow/release.mk flow/v2.mk flow/v3.mk flow/v31.mk
 RELEASE_TREE_INPUTS := $(ECO_TREE_INPUTS) Makefile $(filter-out $(RELEASE_MAKEFILES),$(wildcard flow/*.mk)) \
   $(wildcard flow/lib/* flow/*/*.tcl) $(wildcard constraints/*.sdc constraints/*/*.sdc tools/*.* tools/*/*) \
   $(wildcard tests/*/*.* tests/*.*)
@@ -12,8 +12,9 @@ RELEASE_TREE_INPUTS := $(ECO_TREE_INPUTS) Makefile $(filter-out $(RELEASE_MAKEFI
 # Variables VAR_DIR, VAR_TREE and VAR_BUILD, the function NAME_make, and the targets NAME-tree,
 # NAME-lane, NAME-top, NAME, NAME-bench, NAME-sky130, NAME-design, and floorplan-check-NAME,
 # equivalence-NAME, early-NAME, layout-check-NAME, signoff-quick-NAME and layout-checks-NAME,
-# which read signoff/prach_lane_NAME.toml and signoff/shorebird_prach_NAME.toml, and the
-# extra checks hold8-NAME, status-age-NAME and status-stable-NAME (tests/extra).
+# which read signoff/prach_lane_NAME.toml and signoff/shorebird_prach_NAME.toml, the extra checks
+# hold8-NAME, status-age-NAME, status-stable-NAME and status-reset-NAME (tests/extra), and the
+# testbench's update cases, update-bench-NAME and update-cases-NAME (tests/update).
 define patched_release
 $(2)_DIR := $$(abspath $$(BUILD)/$(1))
 $(2)_TREE := $$($(2)_DIR)/tree
@@ -104,10 +105,11 @@ signoff-quick-$(1): $(1)-design
 
 # EXTRA CHECKS
 # The testbench on a cut 8-root case with a bound checker (tests/extra/hold8), the status copy's
-# age against the interface document (tests/extra/status_age) and its stability across resets
-# (tests/extra/status_stable). Each reads the copy's Makefile for its file lists and its own
-# files from this checkout.
-.PHONY: hold8-$(1) status-age-$(1) status-stable-$(1)
+# age against the interface document (tests/extra/status_age), its stability across resets
+# (tests/extra/status_stable) and with the reset late at its load gate (tests/extra/status_reset),
+# and the testbench on configuration updates around occasion boundaries (tests/update). Each reads
+# the copy's Makefile for its file lists and its own files from this checkout.
+.PHONY: hold8-$(1) status-age-$(1) status-stable-$(1) status-reset-$(1) update-bench-$(1) update-cases-$(1)
 
 hold8-$(1): $$($(2)_TREE)/.patched
 	$$(MAKE) -C $$($(2)_TREE) -f Makefile -f $$(abspath tests/extra/hold8/hold8.mk) hold8 BUILD=$$($(2)_BUILD) \
@@ -118,6 +120,15 @@ status-age-$(1): $$($(2)_TREE)/.patched
 
 status-stable-$(1): $$($(2)_TREE)/.patched
 	$$(call $(1)_make,-f Makefile -f $$(CURDIR)/tests/extra/status_stable/status_stable.mk status-stable)
+
+status-reset-$(1): $$($(2)_TREE)/.patched
+	$$(call $(1)_make,-f Makefile -f $$(CURDIR)/tests/extra/status_reset/status_reset.mk status-reset)
+
+update-bench-$(1): $$($(2)_TREE)/.patched
+	$$(call $(1)_make,-f Makefile -f $$(CURDIR)/tests/update/update.mk update-bench UPDATE_OUT=$$($(2)_DIR)/update)
+
+update-cases-$(1): $$($(2)_TREE)/.patched
+	$$(call $(1)_make,-f Makefile -f $$(CURDIR)/tests/update/update.mk update-cases UPDATE_OUT=$$($(2)_DIR)/update_cases)
 
 # The own layout checks on the release's layouts, with the lane's parasitics extracted with the
 # technology LEF's via resistance, and the four-state run. Both run in the copy, whose flow

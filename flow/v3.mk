@@ -16,12 +16,3 @@ V3_DELAY_LINES_DIR := $(V3_DIR)/delay_lines
 
 v3-delay-lines: $(V2_TREE)/.patched $(V3_TREE)/.patched tests/unit/run_delay_line_v3.sh tests/unit/delay_line_v3_tb.sv
 	timeout $(BUILD_LIMIT) sh tests/unit/run_delay_line_v3.sh $(V2_TREE) $(V3_TREE) $(V3_DELAY_LINES_DIR)
-
-# HAND-OFF
-# Both levels' views from release 3.0's layouts, written in the copy by its own scripts and
-# settings into build/handoff, and the top's Liberty against flat timing.
-.PHONY: handoff
-
-handoff: v3
-	$(call v3_make,handoff-views handoff-liberty-check HANDOFF_DIR=$(abspath $(BUILD))/handoff \
-	  HANDOFF_TOP_SOURCE=$(V3_BUILD)/shorebird_prach HANDOFF_TOP_BUILD=final-top)

@@ -217,10 +217,11 @@ $(BENCH_DIR)/%.pass: $(BENCH_DIR)/prach_tb $(wildcard tests/cases/*/stim.hex tes
 
 # SIGN-OFF
 # Every release's layouts (release 1.0's levels and the ECOs of releases 1.1 and 1.2, both levels
-# of release 2.0 beside both levels of release 3.0), the DEF checksums of releases 1.0 to 2.0
-# against their record, then the whole run of release 3.0's lane, which the top's run reads. The
-# top's whole run, the lane's run under the release bars and the own layout checks on release
-# 3.0's layouts then run side by side. Outside CI: the top's deck runs take over half an hour.
+# of release 2.0 beside both levels of releases 3.0 and 3.1), the DEF checksums of releases 1.0
+# to 3.0 against their record, then the whole run of release 3.1's lane, which the top's run
+# reads. The top's whole run, the lane's run under the release bars and the own layout checks on
+# release 3.1's layouts then run side by side. Outside CI: the top's deck runs take over half an
+# hour.
 .PHONY: signoff-layouts-1 signoff-layouts-2 signoff-layouts-3 layout-md5
 
 signoff-layouts-1:
@@ -230,9 +231,9 @@ signoff-layouts-2:
 	$(MAKE) -j1 v2 v2-design
 
 signoff-layouts-3:
-	$(MAKE) -j1 v3 v3-design
+	$(MAKE) -j1 v3 v3-design v31 v31-design
 
-# The final DEFs of releases 1.0 to 2.0, as recorded in runs/layout_md5.txt.
+# The final DEFs of releases 1.0 to 3.0, as recorded in runs/layout_md5.txt.
 layout-md5:
 	cd $(BUILD) && md5sum --check --strict $(abspath runs/layout_md5.txt)
 
@@ -241,11 +242,11 @@ signoff:
 	$(MAKE) layout-md5
 	mkdir -p $(BUILD)/checks
 	status=0; \
-	signoff run signoff/prach_lane_v3.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/shorebird_prach_v3.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(BUILD)/checks/signoff_top.log 2>&1 & top=$$!; \
-	signoff run signoff/prach_lane_v3.toml --release -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_release/prach_lane_v3 \
+	signoff run signoff/prach_lane_v31.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/shorebird_prach_v31.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(BUILD)/checks/signoff_top.log 2>&1 & top=$$!; \
+	signoff run signoff/prach_lane_v31.toml --release -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_release/prach_lane_v31 \
 	  || status=1; \
-	$(MAKE) -k layout-checks-v3 || status=1; \
+	$(MAKE) -k layout-checks-v31 || status=1; \
 	wait $$top || status=1; \
 	cat $(BUILD)/checks/signoff_top.log; \
 	exit $$status
@@ -314,14 +315,35 @@ floorplan-check: tests/check_floorplan.py
 	done; \
 	exit $$status
 
+# MISSES OF RELEASE 3.0
+# Release 3.1's new checks on release 3.0's RTL, which must fail them as release 3.1's repair
+# expects: the status copy's load rises in a core reset in each of the 18 runs, and each of the
+# 16 update runs reports occasion 1 with the later configuration's sequence number.
+.PHONY: misses-v3
+
+misses-v3:
+	mkdir -p $(CHECK_DIR)
+	if $(MAKE) -k status-reset-v3 > $(CHECK_DIR)/misses_status_reset.log 2>&1; then \
+	  echo "status-reset-v3 passed on release 3.0's RTL"; exit 1; fi
+	test $$(grep -c '^  STATUS_RESET FAIL: load rose' $(CHECK_DIR)/misses_status_reset.log) -eq 18 \
+	  || (tail -20 $(CHECK_DIR)/misses_status_reset.log; echo "status-reset-v3 did not fail in all 18 runs on the load"; exit 1)
+	if $(MAKE) -k update-bench-v3 > $(CHECK_DIR)/misses_update.log 2>&1; then \
+	  echo "update-bench-v3 passed on release 3.0's RTL"; exit 1; fi
+	test $$(grep -c '^update run .* failed' $(CHECK_DIR)/misses_update.log) -eq 16 \
+	  && test $$(grep -c 'end of occasion 1 group 0 seq 2 ' $(CHECK_DIR)/misses_update.log) -ge 16 \
+	  || (tail -20 $(CHECK_DIR)/misses_update.log; echo "update-bench-v3 did not fail in all 16 runs on occasion 1"; exit 1)
+	@echo "release 3.0 fails status-reset in 18 of 18 runs and update-bench in 16 of 16"
+
 # CONTINUOUS INTEGRATION
 # The checks and the layout run side by side, each as a sequence that goes on after a failed
 # step, so that one run shows every failure. Each step's log and time are kept in CHECK_DIR.
 CI_MAKEFILE ?= $(firstword $(MAKEFILE_LIST))
-# CI builds release 3.0 alone, with release 2.0's copy for the comparisons. Releases 1.0 to 2.0
-# are rebuilt by make signoff.
-CI_CHECKS := model-check unit v3-unit v3-bench hold8-v3 status-age-v3 status-stable-v3 signoff-quick-v3
-CI_LAYOUT := v3 floorplan-check-v3 early-v3 layout-check-v3 equivalence-v3
+# CI builds release 3.1 alone, with the copies of releases 2.0 and 3.0 for the lane's benches and
+# comparisons and for the new checks' misses on release 3.0. Releases 1.0 to 3.0 are rebuilt by
+# make signoff.
+CI_CHECKS := model-check unit v3-unit v31-unit v31-bench hold8-v31 status-age-v31 status-stable-v31 \
+  status-reset-v31 update-cases-v31 update-bench-v31 misses-v3 signoff-quick-v31
+CI_LAYOUT := v31 floorplan-check-v31 early-v31 layout-check-v31 equivalence-v31
 
 # ci_sequence STEPS
 ci_sequence = for step in $(1); do \
@@ -335,7 +357,7 @@ ci_sequence = for step in $(1); do \
 ci:
 	@mkdir -p $(CHECK_DIR)
 	@rm -f $(CHECK_DIR)/ci_times.txt $(CHECK_DIR)/ci_*.log
-	@$(MAKE) --no-print-directory v2-tree v3-tree v3-design > $(CHECK_DIR)/ci_tree.log 2>&1 || (tail -20 $(CHECK_DIR)/ci_tree.log; exit 1)
+	@$(MAKE) --no-print-directory v2-tree v3-tree v31-tree v31-design > $(CHECK_DIR)/ci_tree.log 2>&1 || (tail -20 $(CHECK_DIR)/ci_tree.log; exit 1)
 	@start=$$(date +%s); \
 	( $(call ci_sequence,$(CI_CHECKS)) ) & checks=$$!; \
 	( $(call ci_sequence,$(CI_LAYOUT)) ) & layout=$$!; \
