@@ -248,6 +248,13 @@ frames, and the first of them is cut after 640 cycles of waiting and repeated la
 therefore pause at any point, also inside a spectrum. A pause costs the next occasion up to one
 frame of 1,024 cycles (the Shorebird-PRACH interface, section Report latency).
 
+Each occasion is processed with the configuration of the last update that had reached the core
+when its marked beat was accepted. The host changes the configuration between occasions: it stops the stream after an
+occasion's last spectrum, updates it through the ring, and resumes once R2 shows the new sequence
+number. A source that streams on through a change is held at the next occasion's marked beat
+until the new configuration is current (the Shorebird-PRACH interface, section When a
+configuration takes effect).
+
 Scan
 ----
 

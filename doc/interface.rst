@@ -158,8 +158,8 @@ The block frames spectra by counting accepted beats and groups them into occasio
 ``repetitions`` x ``antennas`` spectra. ``spec_first`` is high on beat 0 of the first spectrum of
 each occasion and only there, and ``spec_last`` is high on beat 511 of every spectrum and only
 there. An occasion is open from its marked first beat until its last spectrum has been written.
-Its length is that of the configuration with which its first pass starts. The block handles a
-framing error as follows, and the next spectrum is then framed normally. Where a beat has
+Its length is that of its configuration (section When a configuration takes effect). The block
+handles a framing error as follows, and the next spectrum is then framed normally. Where a beat has
 ``spec_first`` high, the rules for the marker apply ahead of those for ``spec_last``.
 
 * ``spec_last`` on beat n < 511 ends the spectrum. Beat n is used, bins 2n + 2 to 1023 are zero,
@@ -252,16 +252,15 @@ With one spectrum missing releases 1.0 and 1.1 behave alike. Every report and ev
 is the same in the three releases. Release 1.2 changes only which frames follow an occasion's
 final pass, and so the cycle in which reports leave.
 
-The length of an occasion is taken when its first pass starts, so the host changes
-``repetitions`` or ``antennas`` between occasions as follows: it stops the stream after an
+The host changes the configuration between occasions as follows: it stops the stream after an
 occasion's last spectrum, updates the configuration, and resumes once the status byte R2 shows
-the new sequence number. An occasion that is sent while the change is still on its way is
-framed with the old length.
+the new sequence number.
 
 ``spec_ready`` is low while the core is in reset and after it, until a configuration has been
 transferred from the ring, its roots derived and the configuration made current. After that it
 falls only when the skid buffer is full, which happens when the buffer slot is full because the
-broadcast is behind or held, or while an occasion is ended with a zero spectrum. In 4-root mode the block sustains one beat every two cycles and in
+broadcast is behind or held, while an occasion is ended with a zero spectrum, or while a marked
+beat waits for a staged configuration (section When a configuration takes effect). In 4-root mode the block sustains one beat every two cycles and in
 8-root mode one every four, and it takes beats at full rate while there is room.
 
 Report stream
@@ -730,18 +729,39 @@ When a configuration takes effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 An accepted update is committed in the core (``cfg_new``) at the 9th or 10th rising ``core_clk``
-edge after the ``ring_clk`` edge that sampled ``ring_update``, when the core has no configuration waiting. The
-core then derives q for each of u0 to u3 serially, in q + 1 cycles a root (2 cycles for a value
-of 0 or 839 and up). The configuration becomes current at the first occasion boundary after the
-derivation, which ends 2 + the sum of those cycles after ``cfg_new``, by the 3,368th ``core_clk``
-edge after the ``ring_clk`` edge. An occasion boundary begins when the last pass of an occasion's final
-spectrum is queued, which can be up to one pass (1,024 cycles) before that pass starts, and ends
-when the next occasion's first pass starts. When no occasion is
-running the configuration becomes current as soon as it is derived.
+edge after the ``ring_clk`` edge that sampled ``ring_update``, when the core has no configuration
+waiting, and is then the staged configuration. The core derives q for each of u0 to u3 serially,
+in q + 1 cycles a root (2 cycles for a value of 0 or 839 and up), so the derivation ends 2 + the
+sum of those cycles after ``cfg_new``, by the 3,368th ``core_clk`` edge after the ``ring_clk``
+edge.
 
-The occasion in progress finishes with the configuration it started with. Every end-of-occasion
-report carries the sequence number of its occasion's configuration, so the host can see which
-occasion a change reached.
+Every occasion is processed whole with one configuration: that of the last update whose
+``cfg_new`` came at least two ``core_clk`` edges before the edge that accepted the occasion's
+marked first beat at the port, so a marked beat accepted at the 11th or 12th ``core_clk`` edge
+after the ``ring_clk`` edge that sampled ``ring_update``, or later, takes that update's
+configuration. It gives the occasion's length, roots, windows, threshold factor and shift,
+and the sequence number in its reports. An occasion whose beats were all accepted before the
+``ring_clk`` edge that sampled ``ring_update`` therefore keeps the configuration current then,
+and so does an occasion whose marked beat came before the update while the rest of it comes
+after.
+
+The staged configuration becomes current at the first occasion boundary after its derivation at
+which every occasion that keeps the current configuration has queued the last pass of its final
+spectrum and no guarded pass is queued, running or due for a repeat (section Report latency).
+An occasion boundary begins when the last pass of an occasion's final spectrum is queued, which
+can be up to one pass (1,024 cycles) before that pass starts, and ends when the next occasion's
+first pass starts. When no occasion is running or waiting, the configuration becomes current as
+soon as it is derived. Until it is current, a marked beat that begins an occasion for it waits at
+the head of the skid buffer, and ``spec_ready`` falls once the buffer is full. A host that
+follows the rule of section Spectrum stream sends no such beat, and a host that streams on
+through a change sees the hold for at most the derivation and the passes of the occasions
+accepted before the marked beat.
+
+The next update can be committed once the staged configuration is current. Where it comes
+before a marked beat has been accepted for the configuration just made current, it is made
+current in turn as soon as it is derived, and no occasion uses the earlier one. Every
+end-of-occasion report carries the sequence number of its occasion's configuration, so the host
+can see which occasion a change reached.
 
 Resets
 ------
@@ -768,7 +788,8 @@ The derivation of the lengths is in the block plan, section Resets.
        shows ``busy`` until the core has the word again. The status bytes show the values from
        before the reset until the first copy after release, and then the cleared counters.
        In release 2.0 and earlier a copy taken during the reset can show the cleared counters
-       instead, or a mix of both.
+       instead, or a mix of both, and in release 3.0 a mix where the reset reaches the copy's
+       load gate after it has cleared the copy's request.
    * - ring alone
      - the chain (``ring_out`` = 0), ``valid``, ``rejected``, ``ignored``, the ring side of both
        handshakes and the status copy

@@ -122,7 +122,13 @@ to 512 cycles.
 
 A configuration from the ring is staged, its roots are inverted serially (q = u^-1 mod 839, one
 load cycle and q steps a root, at most 3,356 cycles for four roots), and it becomes current at
-the first occasion boundary after that.
+the first occasion boundary after that at which no occasion whose marked beat came before it is
+still to start its passes. Each skid buffer entry carries a flag that is set when its beat is
+taken while a configuration is staged, and a flagged marked beat that begins an occasion waits
+at the head until that configuration is current. Every occasion is therefore processed with the
+configuration staged last before its marked beat was accepted, and a staged configuration waits
+at most for the occasions already taken (interface document, section When a configuration takes
+effect).
 
 Lane
 ~~~~
@@ -423,7 +429,10 @@ request or acknowledge fall before that domain can raise it again.
   further period for the phase of the assertion against ``ring_clk`` gives four ring_clk periods
   (160 ns). Both handshakes then restart from their idle state on both sides. From release 3.0
   the core keeps its status copy unchanged while it is in reset, because until the ring has seen
-  the drop it can still take that copy.
+  the drop it can still take that copy. The copy's load enable is the AND of the reset, a flop
+  that the reset clears and the inverted output of the acknowledge's synchronizer, which has no
+  core reset, so whatever the delays of the reset's branches the reset can only lower it; after
+  the release the core loads the copy once the ring's acknowledge is seen low.
 * ``ring_rst_n`` low for at least 80 ns. A ring reset drops the configuration request and the
   status acknowledge at once. The core sees the drop through its synchronizer in at most three
   core cycles and answers in one more (26 ns). We set the minimum to two ring_clk periods
