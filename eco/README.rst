@@ -53,8 +53,8 @@ to 2.0 keep theirs.
 
 Release 3.1 repairs release 3.0's pass control and status copy. Its copy (``make v31-tree``)
 holds release 3.0's twelve patches and ``rtl_3_1.patch``, which changes ``pass_ctrl``,
-``spec_ingress``, ``shorebird_prach`` and ``cfg_status_cdc``, the spectrum path's unit bench for the
-new ports, and the testbench's runs in the design description. Both levels are laid out anew
+``spec_ingress``, ``shorebird_prach`` and ``cfg_status_cdc``, and the spectrum path's unit bench for
+the new ports. Both levels are laid out anew
 with release 3.0's settings into ``build/v31/build`` (``make v31``, ``flow/v31.mk``); the lane's
 RTL is release 3.0's. The copies of releases 2.0 to 3.1 are made by ``flow/release.mk``. The
 patches of releases 1.1 to 3.0 and release 2.0's layout patch are locked.

@@ -1,37 +1,3 @@
-diff --git a/designs/shorebird_prach.json b/designs/shorebird_prach.json
-index 8945ce2..4559b4f 100644
---- a/designs/shorebird_prach.json
-+++ b/designs/shorebird_prach.json
-@@ -80,7 +80,8 @@
-     ],
-     "inc": [],
-     "data": [
--      "tests/cases"
-+      "tests/cases",
-+      "tests/update"
-     ],
-     "seconds": 40,
-     "plusargs": [
-@@ -95,7 +96,11 @@
-       "+test=ring_reset +seed=5",
-       "+test=both_reset +seed=6",
-       "+test=transfer_core +seed=7",
--      "+test=transfer_ring +seed=8"
-+      "+test=transfer_ring +seed=8",
-+      "+test=config +seed=9 +cases=tests/update/four_sent",
-+      "+test=config +seed=10 +cases=tests/update/eight_sent",
-+      "+test=config +seed=11 +cases=tests/update/four_partial",
-+      "+test=config +seed=12 +cases=tests/update/eight_partial"
-     ],
-     "timescale": "1ns/1ps"
-   },
-@@ -124,4 +129,4 @@
-     "kind": "own",
-     "documents": []
-   }
--}
-\ No newline at end of file
-+}
 diff --git a/rtl/cfg_status_cdc.sv b/rtl/cfg_status_cdc.sv
 index 03a843b..f2c8566 100644
 --- a/rtl/cfg_status_cdc.sv

@@ -18,22 +18,11 @@ bench = design["bench"]
 bench["files"] = [moved(path) for path in bench["files"]]
 bench["inc"] = [moved(path) for path in bench["inc"]]
 bench["data"] = [moved(path) for path in bench["data"]]
-# The bench reads its cases from tests/cases unless a run names its own folder, and sign-off
-# runs it from the project's root.
-if moved("tests/cases") not in bench["data"]:
-    sys.exit(f"{source}: the bench's data {bench['data']} lacks the copy's tests/cases")
-
-
-def with_cases(run):
-    words = run.split()
-    for index, word in enumerate(words):
-        if word.startswith("+cases="):
-            words[index] = "+cases=" + moved(word[len("+cases="):])
-            return " ".join(words)
-    return f"{run} +cases={moved('tests/cases')}"
-
-
-bench["plusargs"] = [with_cases(run) for run in bench["plusargs"]]
+# The bench reads its cases from tests/cases unless told otherwise, and sign-off runs it
+# from the project's root.
+if bench["data"] != [moved("tests/cases")]:
+    sys.exit(f"{source}: the bench's data is {bench['data']}, not the copy's tests/cases")
+bench["plusargs"] = [f"{run} +cases={moved('tests/cases')}" for run in bench["plusargs"]]
 for key in ("spec", "model"):
     if design.get(key):
         design[key] = moved(design[key])
