@@ -28,7 +28,7 @@ and applies the patches in this order, each one on the result of those before it
        while the ring side may take it, and both levels' layout settings with a designed clock
        structure
    * - 3.1
-     - ``rtl_3_1.patch``
+     - ``rtl_3_1.patch``, ``instance_map_3_1.patch``
      - every occasion takes the configuration committed last when its marked beat was accepted,
        and a core reset can only lower the status copy's load enable
 
@@ -52,9 +52,10 @@ copy only, where they read the new SRAMs' views and build the clock structure, s
 to 2.0 keep theirs.
 
 Release 3.1 repairs release 3.0's pass control and status copy. Its copy (``make v31-tree``)
-holds release 3.0's twelve patches and ``rtl_3_1.patch``, which changes ``pass_ctrl``,
+holds release 3.0's twelve patches and its own two. ``rtl_3_1.patch`` changes ``pass_ctrl``,
 ``spec_ingress``, ``shorebird_prach`` and ``cfg_status_cdc``, and the spectrum path's unit bench for
-the new ports. Both levels are laid out anew
+the new ports, and ``instance_map_3_1.patch`` brings the instance map to the top's four new
+registers. Both levels are laid out anew
 with release 3.0's settings into ``build/v31/build`` (``make v31``, ``flow/v31.mk``); the lane's
 RTL is release 3.0's. The copies of releases 2.0 to 3.1 are made by ``flow/release.mk``. The
 patches of releases 1.1 to 3.0 and release 2.0's layout patch are locked.

@@ -2,7 +2,7 @@
 # Release 3.0 with a repair of the pass control and of the status copy's load. Both levels are
 # laid out anew from release 3.0's patches and its own RTL patch, with release 3.0's layout
 # settings (flow/release.mk, eco/README.rst).
-V31_PATCHES := $(V3_PATCHES) eco/rtl_3_1.patch
+V31_PATCHES := $(V3_PATCHES) eco/rtl_3_1.patch eco/instance_map_3_1.patch
 $(eval $(call patched_release,v31,V31,$(V31_PATCHES)))
 
 # The unit benches of the units that release 3.1 changes. The lane is release 3.0's, whose
