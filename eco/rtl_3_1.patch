@@ -211,6 +211,22 @@ index 53f2233..bcf0e81 100644
    assign beat_data = zero_beat ? 64'd0 : head_data;
    assign beat_index = beat_count;
  
+diff --git a/tb/README.rst b/tb/README.rst
+index f6b39c9..43bac18 100644
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -138,8 +138,9 @@ checks show the same configuration, for these reasons:
+ 
+ - The configurations of a run differ only in the sequence number (R0 of the chain), so a word
+   taken in part or from the wrong step shows in R2 exactly as it would in a report.
+-- R2 is the sequence number of the configuration current in the core, and an occasion takes the
+-  current configuration when its first pass starts, so the next spectrum must carry R2.
++- R2 is the sequence number of the configuration current in the core, and an occasion whose
++  marked beat comes while no configuration is staged takes the current one, so the next spectrum
++  must carry R2.
+   ``spec_ready`` high shows that the roots were derived and the configuration made current.
+ - The 100 cycles cover the commit (9 cycles after the update edge, 6 after a core release), the
+   derivation for roots 1 and 420 (11 cycles), ``spec_ready`` one cycle later and the status copy
 diff --git a/tests/unit/spec_path_v2_tb.sv b/tests/unit/spec_path_v2_tb.sv
 index 2772715..cca08d7 100644
 --- a/tests/unit/spec_path_v2_tb.sv
