@@ -117,6 +117,14 @@ top 3.0, sign-off subset               sign-off        +0.175     0      +0.100 
 lane 3.0, make signoff, clean fb900db  SIGNOFF PASS    +0.329     0      +0.055     --        0      0.808 mm2
 lane 3.0, same, --release              SIGNOFF PASS    +0.329     0      +0.055     --        0      0.808 mm2
 top 3.0, same                          SIGNOFF OPEN    +0.175     0      +0.100     --        0      0.641 mm2
+top 3.1, release 3.0's settings        routed          +0.196     0      +0.101     0         0      64.4% placeable
+lane 3.1, working build, record        SIGNOFF PASS    +0.329     0      +0.055     --        0      0.808 mm2
+top 3.1, sign-off subset               sign-off        pass       0      pass       --        --     --
+lane 3.1, make signoff, clean a9a0291  SIGNOFF PASS    +0.329     0      +0.055     --        0      0.808 mm2
+top 3.1, same, no pending row          SIGNOFF FAIL    +0.227     0      +0.099     --        0      0.642 mm2
+lane 3.1, make signoff, clean 0344c76  SIGNOFF PASS    +0.329     0      +0.055     --        0      0.808 mm2
+lane 3.1, same, --release              SIGNOFF PASS    +0.329     0      +0.055     --        0      0.808 mm2
+top 3.1, same                          SIGNOFF OPEN    +0.227     0      +0.099     --        0      0.642 mm2
 =====================================  ==============  =========  =====  =========  ========  =====  ==========
 
 The records beside this table give the paths, the causes and the fixes:
@@ -126,10 +134,10 @@ handoff_liberty.rst and release.rst; for release 1.1 lane_views_via_resistance.r
 eco_short_occasion.rst, drc_extra.rst and release_1_1.rst; for release 1.2
 eco_report_latency.rst and release_1_2.rst; for release 2.0 power_breakdown.rst,
 power_breakdown_2_0.rst and release_2_0.rst; for release 3.0 power_breakdown_3_0.rst and
-release_3_0.rst. signoff_prach_lane.txt, signoff_shorebird_prach.txt,
-signoff_shorebird_prach_eco2.txt, signoff_prach_lane_v2.txt, signoff_shorebird_prach_v2.txt,
-signoff_prach_lane_v3.txt and signoff_shorebird_prach_v3.txt hold
-the whole runs'
+release_3_0.rst; for release 3.1 release_3_1.rst. signoff_prach_lane.txt,
+signoff_shorebird_prach.txt, signoff_shorebird_prach_eco2.txt, signoff_prach_lane_v2.txt,
+signoff_shorebird_prach_v2.txt, signoff_prach_lane_v3.txt, signoff_shorebird_prach_v3.txt,
+signoff_prach_lane_v31.txt and signoff_shorebird_prach_v31.txt hold the whole runs'
 verdict lines, signoff.csv their recorded figures, and own_checks.rst the project's own checks
 on the same layouts.
 

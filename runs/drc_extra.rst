@@ -79,3 +79,16 @@ We did not trace why the M2.c1 marker of the earlier releases is absent. The two
 macros now stand once in each lane's stack, next to a single-port macro back to back, where
 release 2.0's stack had two of them back to back.
 
+
+Release 3.1
+-----------
+
+Release 3.1's top GDS (``make drc-extra DRC_EXTRA_GDS=build/v31/build/shorebird_prach/final.gds
+CHECKS_OUT=build/checks_v31 DRC_EXTRA_JOBS=4`` in the working build at a9a0291, the layout of
+DEF 2960ea8a) ran four parts at a time beside the clean ``make signoff``, in about 40 minutes of
+wall clock, the slowest part 1,520 s (``latchup_a``). All ten parts exited 0 with no marker:
+
+::
+
+    DRC PASS: 0 violations in 10 report(s)
+    TRACE PASS: all 0 markers lie inside cells matching RM_IHPSG13_.*

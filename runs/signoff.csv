@@ -61,6 +61,29 @@ prach_lane_v3,setup_slack_ns,0.328632
 prach_lane_v3,synth_cells,40845
 prach_lane_v3,timed_endpoints,25224
 prach_lane_v3,wire_length_um,2.21235e+06
+prach_lane_v31,bench_cycles,21032
+prach_lane_v31,bench_early_end_next_latency_4root_cycles,1675
+prach_lane_v31,bench_occasion_cycles,1283
+prach_lane_v31,bench_pass_cycles,1023
+prach_lane_v31,bench_paused_report_latency_4root_cycles,2280
+prach_lane_v31,bench_paused_report_latency_4root_marker_cycles,3440
+prach_lane_v31,bench_paused_report_latency_8root_cycles,3658
+prach_lane_v31,bench_paused_report_latency_8root_marker_cycles,5062
+prach_lane_v31,bench_report_latency_cycles,1640
+prach_lane_v31,bench_short_occasion_hold_4root_cycles,1028
+prach_lane_v31,bench_short_occasion_hold_8root_cycles,3080
+prach_lane_v31,cell_area_um2,807682
+prach_lane_v31,core_area_um2,1.73399e+06
+prach_lane_v31,die_area_um2,1.7664e+06
+prach_lane_v31,excepted_endpoints,0
+prach_lane_v31,exceptions,2
+prach_lane_v31,hold_slack_ns,0.054596
+prach_lane_v31,period_ns,6.51
+prach_lane_v31,power_mw,72.1434
+prach_lane_v31,setup_slack_ns,0.328632
+prach_lane_v31,synth_cells,40845
+prach_lane_v31,timed_endpoints,25224
+prach_lane_v31,wire_length_um,2.21235e+06
 shorebird_prach,bench_cycles,21038
 shorebird_prach,bench_occasion_cycles,1283
 shorebird_prach,bench_pass_cycles,1024
@@ -169,3 +192,27 @@ shorebird_prach_v3,setup_slack_ns,0.174968
 shorebird_prach_v3,synth_cells,20234
 shorebird_prach_v3,timed_endpoints,28598
 shorebird_prach_v3,wire_length_um,2.42644e+06
+shorebird_prach_v31,bench_cycles,21032
+shorebird_prach_v31,bench_early_end_next_latency_4root_cycles,1675
+shorebird_prach_v31,bench_occasion_cycles,1283
+shorebird_prach_v31,bench_pass_cycles,1023
+shorebird_prach_v31,bench_paused_report_latency_4root_cycles,2280
+shorebird_prach_v31,bench_paused_report_latency_4root_marker_cycles,3440
+shorebird_prach_v31,bench_paused_report_latency_8root_cycles,3658
+shorebird_prach_v31,bench_paused_report_latency_8root_marker_cycles,5062
+shorebird_prach_v31,bench_report_latency_cycles,1640
+shorebird_prach_v31,bench_short_occasion_hold_4root_cycles,1028
+shorebird_prach_v31,bench_short_occasion_hold_8root_cycles,3080
+shorebird_prach_v31,cell_area_um2,641537
+shorebird_prach_v31,core_area_um2,1.16876e+06
+shorebird_prach_v31,die_area_um2,8.3368e+06
+shorebird_prach_v31,excepted_endpoints,668
+shorebird_prach_v31,exceptions,6
+shorebird_prach_v31,hold_slack_ns,0.099069
+shorebird_prach_v31,max_delays_ns,46.51
+shorebird_prach_v31,period_ns,6.51
+shorebird_prach_v31,power_mw,312.854
+shorebird_prach_v31,setup_slack_ns,0.226827
+shorebird_prach_v31,synth_cells,20246
+shorebird_prach_v31,timed_endpoints,28618
+shorebird_prach_v31,wire_length_um,2.38075e+06
