@@ -15,8 +15,9 @@ The lanes sit in two rows, lanes 0 and 1 in the north and lanes 2 and 3 in the s
 east edge. A lane is 920 um high, which its SRAM stack sets, and its width follows from its
 cell area at the specification's 66% utilization. The spine's height follows from the top's
 cell area at 66% beside the four spectrum buffer SRAMs, which stand at the die's west and east
-ends. Release 3.0 has lanes of 1,920 x 920 um and a 317 um spine, and a die of 3,865 x 2,157 um
-(8.34 mm2), which meets release 3.0's goal of 8.5 mm2 and is over the specification's 7 mm2.
+ends. Releases 3.0 and 3.1 have lanes of 1,920 x 920 um and a 317 um spine, and a die of
+3,865 x 2,157 um (8.34 mm2), which meets release 3.0's goal of 8.5 mm2 and is over the
+specification's 7 mm2.
 That miss is open (section Open items). Release 2.0 had lanes of 1,945 x 1,030 um, a 315 um
 spine and a die of 3,915 x 2,375 um (9.30 mm2).
 
@@ -36,8 +37,8 @@ Pins
    * - west
      - ``spec_valid``, ``spec_ready``, ``spec_data[63:0]``, ``spec_last``, ``spec_first``
      - Metal3, Metal5
-     - on the spine, 10 um inside its north and south edges (release 3.0: y = 1,021.9 to
-       1,099.6)
+     - on the spine, 10 um inside its north and south edges (release 3.1: y = 1,018.1 to
+       1,084.0 on the west edge; release 3.0: 1,021.9 to 1,099.6)
    * - east
      - ``rpt_valid``, ``rpt_ready``, ``rpt_data[63:0]``
      - Metal3, Metal5
@@ -47,7 +48,7 @@ Pins
        ``ring_update``, ``ring_out[7:0]``, ``core_clk``, ``core_rst_n``, ``scan_en``,
        ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - Metal2, Metal4
-     - over the channel between lanes 0 and 1 (release 3.0: x = 1,921.4 to 1,944.0)
+     - over the channel between lanes 0 and 1 (releases 3.0 and 3.1: x = 1,921.4 to 1,944.0)
    * - south
      - none
      -
@@ -84,9 +85,9 @@ and 2.0% in each lane, from its TopMetal1 pins to its cells. Sign-off measures e
 ideal supplies at its pins and holds it to its share, and both levels passed. Any drop in the
 chip grid up to the TopMetal2 pins comes on top of the 3% and is the chip's to budget.
 
-Sign-off estimates 312.2 mW for the whole block of release 3.0, lanes included (72.1 mW in each
+Sign-off estimates 312.9 mW for the whole block of release 3.1, lanes included (72.1 mW in each
 lane), from the testbench's workload activity at the typical corner and without glitch power
-(release 2.0: 332.2 mW, runs/power_breakdown_3_0.rst). The rows are filled with plain filler cells. Decap cells are
+(release 3.0: 312.2 mW, release 2.0: 332.2 mW, runs/power_breakdown_3_0.rst). The rows are filled with plain filler cells. Decap cells are
 left out because they break the kit's rule M1.b, so the block contains none.
 
 Clocks
@@ -109,10 +110,10 @@ Clocks
      - asynchronous to ``core_clk``, crossed inside the block
 
 The port budgets count from the mean arrival of each clock at the block's registers, not from
-its pin. In release 3.0 ``core_clk`` reaches the registers of the top and the lanes 1.958 to
-2.602 ns after the pin at the slow corner (flat timing, ``make layout-checks-v3``), and the
-top's Liberty gives a clock tree path of 1.463 to 2.075 ns at the slow corner and 0.677 to
-0.947 ns at the fast corner (release 2.0: 3.031 to 4.002 ns slow in flat timing). Release 3.0
+its pin. In release 3.1 ``core_clk`` reaches the registers of the top and the lanes 1.968 to
+2.518 ns after the pin at the slow corner (flat timing, ``make layout-checks-v31``), and the
+top's Liberty gives a clock tree path of 1.462 to 1.983 ns at the slow corner and 0.679 to
+0.912 ns at the fast corner (release 2.0: 3.031 to 4.002 ns slow in flat timing). Release 3.0
 lays its trees from the clock gates' positions (doc/plan.rst, section Release 3.0 derivative). The chip's tree must deliver ``core_clk`` to this block's pin early
 by the block's mean insertion delay, so that the mean arrival at the block's registers lines up
 with the clock of the FFT block and the MAC scheduler. Sign-off holds the registers on port
@@ -296,10 +297,10 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels into ``build/handoff/shorebird_prach`` and
-``build/handoff/prach_lane``, both from release 3.0's final databases (``make v3``), written in
-release 3.0's patched copy with its own settings. The lane's SPEF and Liberty are those
+``build/handoff/prach_lane``, both from release 3.1's final databases (``make v31``), written in
+release 3.1's patched copy with its own settings. The lane's SPEF and Liberty are those
 extracted with the technology LEF's via resistance (runs/lane_views_via_resistance.rst), with
-which release 3.0's top was signed off. The chip needs the top's views. The top's netlist instantiates ``prach_lane``, so
+which release 3.1's top was signed off. The chip needs the top's views. The top's netlist instantiates ``prach_lane``, so
 chip-level LVS and flat timing read the lane's netlist and SPEF as well.
 
 .. list-table::
@@ -336,8 +337,8 @@ under the same constraints (``make handoff-liberty-check``, runs/handoff_liberty
 takes setup and hold at the 89 inputs and the earliest and latest clock to output at the 82
 outputs, 342 figures per corner, each counted from the clock's edge at the block's pin. It fails
 where the model is kinder than flat timing by more than 50 ps or where a figure is missing from
-one view. On release 3.0's layouts it passed, and the model stayed within 29 ps of flat timing
-at every port (release 2.0: 13 ps). The check does not cover the ``shift`` mode, the typical
+one view. On release 3.1's layouts it passed, and the model stayed within 34 ps of flat timing
+at every port (release 3.0: 29 ps, release 2.0: 13 ps). The check does not cover the ``shift`` mode, the typical
 view, input slews and output loads other than zero and 10 fF, or paths from a port to registers
 of the other clock. The model leaves out
 exceptions with ``-through`` or ``-to``, which the top's SDC uses to bound its clock crossings.
@@ -345,8 +346,8 @@ exceptions with ``-through`` or ``-to``, which the top's SDC uses to bound its c
 Checks and results
 ------------------
 
-The table gives what ran at each level of release 3.0 in the whole sign-off runs of ``make
-signoff`` on a clean checkout (runs/release_3_0.rst, section Runs).
+The table gives what ran at each level of release 3.1 in the whole sign-off runs of ``make
+signoff`` on a clean checkout (runs/release_3_1.rst, section Runs).
 
 .. list-table::
    :header-rows: 1
@@ -375,7 +376,7 @@ signoff`` on a clean checkout (runs/release_3_0.rst, section Runs).
      - pass
    * - static IR drop
      - 0.085% (limit 2.0%)
-     - 0.058% (limit 1.0%)
+     - 0.055% (limit 1.0%)
    * - TopMetal2 spacing (TM2.bR), own check
      - no TopMetal2
      - pass
@@ -389,7 +390,8 @@ the top's final GDS outside sign-off. The main deck's tables found only 8,704
 off the 5 nm grid, and the extra rules had not finished after 4.3 hours (runs/release.rst). For
 release 1.1 ``make drc-extra`` runs the extra rules in ten parts, six at a time (41 minutes).
 On the tops of releases 1.0 to 2.0 they found one marker (M2.c1) inside the row decoder of the
-kit's two-port SRAM layout and nothing else, and on release 3.0's top none (runs/drc_extra.rst).
+kit's two-port SRAM layout and nothing else, and on the tops of releases 3.0 and 3.1 none
+(runs/drc_extra.rst).
 
 The block's GDS holds no metal fill. Metal fill and the density rules are left to the chip, since
 the density rules were run as a check at neither level.
@@ -413,7 +415,7 @@ Open items
      - 8.5 mm2 (release 3.0, met), 7 mm2
      - The lanes' SRAM stack columns take 2.9 mm2, the lanes' cells 0.81 mm2 each and the
        spine's 0.64 mm2, and 66% utilization sets the outlines
-       (``shorebird_prach_v3:goals:die_area_um2`` in signoff/pending).
+       (``shorebird_prach_v31:goals:die_area_um2`` in signoff/pending).
    * - DRC density rules
      - not run
      -
@@ -421,8 +423,8 @@ Open items
    * - DRC extra rules at the top of releases 1.0 to 2.0
      - one M2.c1 marker
      - none
-     - Inside the kit's two-port SRAM layout (``RM_IHPSG13_2P_ROWDEC6``); release 3.0's top
-       has none (section Checks and results).
+     - Inside the kit's two-port SRAM layout (``RM_IHPSG13_2P_ROWDEC6``); the tops of
+       releases 3.0 and 3.1 have none (section Checks and results).
    * - the kit's stricter antenna deck
      - no violation in one probe run
      -
