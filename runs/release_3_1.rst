@@ -191,6 +191,10 @@ Runs
    * - ``make drc-extra`` on release 3.1's top GDS, working build at a9a0291
      - the kit's extra DRC rules in ten parts
      - pass, 0 markers
+   * - ``.ci/run`` with an empty HOME, clean checkout of 0f55d36
+     - the eighteen CI steps of release 3.1 (``tests/README.rst``)
+     - 18 of 18 pass in 1,175 s (``signoff-quick-v31`` 519 s, ``layout-check-v31`` 438 s,
+       ``v31`` 271 s, ``misses-v3`` 72 s)
    * - ``make floorplan-check-v31``, working build at 0344c76
      - the floorplan check on release 3.1's routed layouts
      - pass: lane rows 67.2%, placeable 66.2%; spine 67.1% and 64.4%
