@@ -77,7 +77,9 @@ Open, from signoff/pending:
 Listed weaknesses, with their figures, are in runs/release_3_1.rst, runs/release_3_0.rst,
 runs/release_2_0.rst and runs/release_1_2.rst. The main ones: an occasion whose final pass waits
 behind a frame owed to an earlier occasion can see up to 4,702 cycles of report latency, which
-the interface document counts as contention (design review, LR-2); the status copy is up to
+the interface document counts as contention (design review, LR-2), and after short spectra,
+while marked beats wait ahead of the buffer's writer, up to 6,800 cycles in 4-root mode
+(interface document, section Report latency); the status copy is up to
 347 ns old at a capture, and after a ring reset its first copy shows the counters from the
 reset's start; the status copy relies on the specification's 160 ns minimum core reset where a
 request is not yet acknowledged; a source that streams on through a configuration change is held
