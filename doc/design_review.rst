@@ -151,9 +151,9 @@ First review
    * - DR-16
      - The host cannot tell which occasion a configuration change reached.
      - medium
-     - Changes apply at the first occasion boundary after transfer and
-       derivation, and every end-of-occasion report carries the sequence
-       number in use.
+     - Changes apply at an occasion boundary after transfer and derivation
+       (interface document, section When a configuration takes effect), and
+       every end-of-occasion report carries the sequence number in use.
      - ``config``
    * - DR-17
      - End-of-pass reports and an overrun counter contradict the plan.
@@ -253,8 +253,8 @@ reviewed against the specification, the plan and the interface document.
      - Release 1.0 documented the stall. Release 1.1 (ECO, ``eco/rtl.patch``) writes one
        zero spectrum and ends the occasion with it; the pass control retags the passes
        already queued over it as final and turns a pass queued for the next spectrum into a
-       zero frame. The hold is now at most one spectrum's time (interface document, section
-       on framing). Reviewed as below.
+       zero frame. The hold is now bounded (interface document, section Spectrum
+       stream). Reviewed as below.
      - ``framing`` (seven early-marker scenarios, holds of 1,028 and 3,078 cycles against
        bounds of 1,040 and 3,088), ``unit-spec-path``
    * - MR-4

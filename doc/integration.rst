@@ -235,11 +235,12 @@ error counts are in the Shorebird-PRACH interface, section Spectrum stream.
 The block sustains one spectrum beat every two cycles in 4-root mode and one every four cycles in
 8-root mode. ``rpt_ready`` may be held low for any length of time. No report is dropped, and the
 back-pressure reaches ``spec_ready``. From release 1.1 an occasion that an early marker ends is
-completed with one zero spectrum, which holds ``spec_ready`` low for at most one spectrum's time
-(at most 1,040 cycles in 4-root mode, 2,064 where the spectrum before the marker was written
-while a drain frame owed to an earlier occasion ran, and 3,088 in 8-root mode, design review,
-case MR-3); release 1.0 completed it with one zero spectrum per missing spectrum, up to
-31 x 2,048 cycles.
+completed with one zero spectrum, which holds ``spec_ready`` low for a bounded time: while the
+broadcast is not held, at most 1,040 cycles in 4-root mode and 3,088 in 8-root mode, and from
+release 1.2 up to 2,064 in 4-root mode where the spectrum before the marker was written while a
+drain frame owed to an earlier occasion ran (the Shorebird-PRACH interface, section Spectrum
+stream); release 1.0 completed it with one zero spectrum per missing spectrum, up to 31 x 2,048
+cycles.
 
 From release 1.2 an occasion's reports never wait for the source after its last beat. The frames
 that push its last outputs out of the lanes run over a spectrum that has 32 beats, or are drain

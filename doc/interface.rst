@@ -237,8 +237,9 @@ The releases differ in these cases only:
      - Release 1.2
    * - marker on beat 0 with k spectra missing
      - k all-zero spectra, R7 +k, ``spec_ready`` low for about k spectra's time
-     - one all-zero spectrum, R7 +1, ``spec_ready`` low for at most one spectrum's time
-     - as release 1.1
+     - one all-zero spectrum, R7 +1, ``spec_ready`` low for at most 1,040 cycles in 4-root mode
+       and 3,088 in 8-root mode while the broadcast is not held
+     - as release 1.1, but up to 2,064 cycles in 4-root mode behind a drain frame (bounds above)
    * - reports of that occasion
      - over the spectra received, framing-error flag set
      - the same
@@ -883,8 +884,8 @@ Where requests meet
      - The lower one is tested first and the upper one in the next cycle, and the picker takes
        no beat meanwhile. The report order within a group is free.
    * - configuration update during an occasion
-     - The occasion finishes with its own configuration, and the new one becomes current at the
-       first occasion boundary after its derivation.
+     - The occasion finishes with its own configuration, and the new one becomes current as
+       section When a configuration takes effect gives.
    * - configuration update during the root-inverse derivation
      - The ring accepts it if it is not busy, but the core takes it only after the configuration
        being derived has become current. The ring shows ``busy`` meanwhile and ignores further

@@ -136,7 +136,8 @@ doc/integration.rst holds the integration notes.
 - 1.0 (runs/release.rst, layouts of commit 052eef8): both levels, lane SIGNOFF PASS, top
   SIGNOFF OPEN on the die area.
 - 1.1 (runs/release_1_1.rst, make signoff on 025d802): an early marker ends the open occasion
-  with one all-zero spectrum, so `spec_ready` is held for at most one spectrum's time.
+  with one all-zero spectrum, so `spec_ready` is held for a bounded time (interface document,
+  section Spectrum stream).
 - 1.2 (runs/release_1_2.rst, make signoff on 55334ef): an ended occasion's reports no longer
   wait for the source, and every register that the ECOs added is on a scan chain.
 - 2.0 (runs/release_2_0.rst, make signoff on 7336115): the same function at 332.2 mW
